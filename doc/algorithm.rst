@@ -6,7 +6,7 @@ This chapter defines the outputs of Dvina-IMD exactly, as a function of the inpu
 Pictures and plane-macroblocks
 ------------------------------
 
-A picture is ``WIDTH_MB`` by ``HEIGHT_MB`` macroblocks, sent in raster order. The three colour planes are coded separately (``separate_colour_plane_flag`` = 1), so each plane of a macroblock is coded as a macroblock of its own, called a plane-macroblock. Every rule below applies to one plane-macroblock, with neighbours taken from the same plane only. ``O[y][x]`` (0 to 15) is the original 16x16 block of samples and ``QP'`` the value of the ``QP`` register, which is QP'Y = QPY + 12 for 10-bit video, 0 to 63.
+A picture is ``WIDTH_MB`` by ``HEIGHT_MB`` macroblocks, sent in raster order. The three colour planes are coded separately (``separate_colour_plane_flag`` = 1), so each plane of a macroblock is coded as a macroblock of its own, called a plane-macroblock. Every rule below applies to one plane-macroblock, with neighbours taken from the same plane only. ``O[y][x]`` (0 to 15) is the original 16x16 block of samples and ``QP'`` the value of the ``QP`` register, which is QP'Y = QPY + 12 for 10-bit video, 1 to 63 (a register value of 0 is used as 1).
 
 Blocks are numbered in the standard's coding order (``blkIdx``, clause 6.4.3), in which the 4x4 block at column ``bx`` and row ``by`` has index::
 

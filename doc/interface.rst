@@ -64,6 +64,11 @@ Ports
      - out, in
      - ``clk``
      - handshake
+   * - ``coef_first``
+     - 1
+     - out
+     - ``clk``
+     - beat 0 of a plane-macroblock
    * - ``coef_last``
      - 1
      - out
@@ -79,6 +84,11 @@ Ports
      - out, in
      - ``clk``
      - handshake
+   * - ``side_first``
+     - 1
+     - out
+     - ``clk``
+     - beat 0 (the header) of a plane-macroblock
    * - ``s_axil_*``
      - AXI4-Lite
      -
@@ -111,12 +121,12 @@ A format error sets ``STATUS.FORMAT_ERROR``: a lane whose bits 15 to 10 are not 
 Coefficient stream
 ------------------
 
-Each plane-macroblock gives sixteen beats, in the layout that the chapter on the algorithm gives, with ``coef_last`` on the sixteenth. Plane-macroblocks leave in input order: macroblock ``n`` planes 0, 1 and 2, then macroblock ``n + 1``.
+Each plane-macroblock gives sixteen beats, in the layout that the chapter on the algorithm gives, with ``coef_first`` on the first and ``coef_last`` on the sixteenth. Plane-macroblocks leave in input order: macroblock ``n`` planes 0, 1 and 2, then macroblock ``n + 1``.
 
 Side information
 ----------------
 
-Each plane-macroblock gives two side beats, in the same order as the coefficient stream.
+Each plane-macroblock gives two side beats, in the same order as the coefficient stream. ``side_first`` is high on beat 0 and low on beat 1. ``coef_first``, ``coef_last`` and ``side_first`` are qualified by their stream's valid and hold with the data until the transfer.
 
 .. list-table:: Beat 0
    :header-rows: 1
@@ -249,6 +259,8 @@ Resets
 Each reset is registered at its port and distributed through a pipeline, so it acts a few cycles after the port changes.
 
 While ``rst_n`` is low, ``s_axis_tready``, ``coef_valid`` and ``side_valid`` are low, every macroblock in flight is dropped, and ``MB_COUNT`` clears. The registers keep their values. After ``rst_n`` rises, ``s_axis_tready`` rises within 8 cycles, and the engine takes and discards beats until a beat 0 with ``s_axis_tuser`` high, which starts a new picture. A beat offered in the first cycle after ``rst_n`` rises is held until ``s_axis_tready`` rises, and is then taken (and discarded unless it starts a picture).
+
+A core reset can cut a plane-macroblock short on either output stream: the receiver may have taken its header and not its mode beat, or some of its sixteen coefficient beats. The receiver need not be reset with the block. The first beat after the reset that the engine sends on each stream has ``side_first`` or ``coef_first`` high, so a receiver that sees a first beat while a plane-macroblock is incomplete discards the incomplete one and starts afresh. Beats are never sent twice: the cut plane-macroblock is lost, and the picture restarts at the next ``s_axis_tuser``.
 
 While ``axil_rst_n`` is low, the AXI4-Lite port accepts nothing (``awready``, ``wready`` and ``arready`` are low) and drives ``bvalid`` and ``rvalid`` low, and every register returns to its reset value. The shadows keep their values, so a picture in flight is finished with its own settings. After ``axil_rst_n`` rises, the ready outputs rise within 4 ``axil_clk`` cycles, and a request offered in the first cycle waits until then and completes normally.
 

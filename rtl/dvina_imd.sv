@@ -17,11 +17,13 @@ module dvina_imd
   output logic [255:0] coef_data,
   output logic coef_valid,
   input  logic coef_ready,
+  output logic coef_first,
   output logic coef_last,
 
   output logic [63:0] side_data,
   output logic side_valid,
   input  logic side_ready,
+  output logic side_first,
 
   input  logic [11:0] s_axil_awaddr,
   input  logic s_axil_awvalid,
@@ -426,10 +428,12 @@ module dvina_imd
     .coef_data(coef_data),
     .coef_valid(coef_valid),
     .coef_ready(coef_ready),
+    .coef_first(coef_first),
     .coef_last(coef_last),
     .side_data(side_data),
     .side_valid(side_valid),
     .side_ready(side_ready),
+    .side_first(side_first),
     .mb_count(mb_count),
     .busy(out_busy)
   );

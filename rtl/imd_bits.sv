@@ -360,6 +360,32 @@ module imd_bits
     init_addr <= init_stage_index[1][7:3];
   end
 
+  // checks
+
+  // costings and landed write-backs are numbered per plane from the picture's initialization. Costing n
+  // must read the store with commits 0 to n - 2 landed, and commit m must not write before costing m + 1
+  // has read the store (its first part, for the partial write-back of a 16x16 commit)
+  logic [2:0][15:0] costing_number;
+  logic [2:0][15:0] landed_number;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 3; p++) begin
+      if (reset || drop) begin
+        costing_number[p] <= 16'd0;
+        landed_number[p] <= 16'd0;
+      end else begin
+        costing_number[p] <= costing_number[p] + 16'(snapshot_taken[p]);
+        landed_number[p] <= landed_number[p] + 16'(writeback_done[p]);
+      end
+      if (!reset && cost_store_req && cost_store_gnt && cost_store_plane == 2'(p)) begin
+        assert (landed_number[p] == (costing_number[p] == 16'd0 ? 16'd0 : costing_number[p] - 16'd1));
+      end
+      if (!reset && engine_write[p]) begin
+        assert (costing_number[p] + 16'(snapshot_partial[p]) >= landed_number[p] + 16'd2);
+      end
+    end
+  end
+
   assign commit_idle = engine_active == 3'd0 && init_state == INIT_IDLE;
   assign busy = cost_busy || engine_active != 3'd0 || init_state != INIT_IDLE;
 

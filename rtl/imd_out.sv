@@ -50,12 +50,14 @@ module imd_out
   output logic [255:0] coef_data,
   output logic coef_valid,
   input  logic coef_ready,
+  output logic coef_first,
   output logic coef_last,
 
   // side stream
   output logic [63:0] side_data,
   output logic side_valid,
   input  logic side_ready,
+  output logic side_first,
 
   output logic [31:0] mb_count,
   output logic busy
@@ -309,6 +311,7 @@ module imd_out
 
   always_ff @(posedge side_clk) begin
     side_data <= side_next;
+    side_first <= !side_half;
   end
 
   assign side_valid = side_out_valid;
@@ -323,6 +326,7 @@ module imd_out
   logic stream_gnt;
   logic [1:0] stream_pending;
   logic [1:0] read_lane [2];
+  logic [1:0] stream_first;
   logic [1:0] stream_end;
   logic out_valid;
   logic out_slot;
@@ -366,6 +370,8 @@ module imd_out
   end
 
   always_ff @(posedge clk) begin
+    stream_first[0] <= beat == 4'd0;
+    stream_first[1] <= stream_first[0];
     stream_end[0] <= beat == 4'd15;
     stream_end[1] <= stream_end[0];
   end
@@ -393,6 +399,7 @@ module imd_out
 
   always_ff @(posedge out_clk) begin
     coef_data <= stream_data;
+    coef_first <= stream_first[1];
     coef_last <= stream_end[1];
     out_slot <= read_lane[1][0];
   end
@@ -518,6 +525,26 @@ module imd_out
           committed[s] <= committed[s] + reads;
         end
       end
+    end
+  end
+
+  // checks
+
+  logic [3:0] coef_sent;
+  logic side_sent;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      coef_sent <= 4'd0;
+      side_sent <= 1'b0;
+    end else begin
+      coef_sent <= coef_sent + 4'(stream_take);
+      side_sent <= side_sent ^ side_take;
+    end
+    if (!reset) begin
+      // beats are counted at the ports from the reset, so a plane-macroblock resumed after a reset fails here
+      assert (!coef_valid || coef_first == (coef_sent == 4'd0) && coef_last == (coef_sent == 4'd15));
+      assert (!side_valid || side_first == !side_sent);
     end
   end
 

@@ -197,7 +197,8 @@ module imd_regs
     settings.lossless_en = ctrl_reg[2];
     settings.width_mb = (width_reg == 8'd0 || width_reg > 8'd240) ? 8'd240 : width_reg;
     settings.height_mb = (height_reg == 8'd0) ? 8'd1 : height_reg;
-    settings.qp = qp_reg;
+    // QP' 0 marks a lossless macroblock to the decoder, so the transform option never gets it
+    settings.qp = (qp_reg == 6'd0) ? 6'd1 : qp_reg;
     settings.th1 = th1_reg;
     settings.th2 = th2_reg;
     settings.lambda = lambda_reg;

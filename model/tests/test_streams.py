@@ -2,7 +2,7 @@ import numpy as np
 import pytest
 
 from model import __main__ as cli
-from model import decoder, make_cases, streams
+from model import decoder, entropy, make_cases, streams
 from model.engine import Settings
 
 
@@ -64,6 +64,26 @@ def test_corrupted_mode_is_caught():
     corrupted = list(out.side)
     corrupted[7] ^= 0x2
     assert decoder.check_streams(out.coef, corrupted, out.pictures)
+
+
+@pytest.mark.parametrize("entropy_mode", [0, 1])
+def test_qp_register_zero_is_used_as_one(entropy_mode):
+    planes = make_cases.mixed(3, 2, np.random.default_rng(21))
+    zero = streams.simulate(streams.picture_beats(planes, 3, 2),
+                            streams.picture_writes(0, Settings(width_mb=3, height_mb=2, qp=0, entropy=entropy_mode,
+                                                               lossless_en=1)), keep_trace=True)
+    one = encode(planes, 3, 2, qp=1, entropy=entropy_mode, lossless_en=1)
+    assert zero.pictures[0].settings.qp == 1
+    assert zero.coef == one.coef and zero.side == one.side
+    headers = zero.side[0::2]
+    lossless = [(word >> 6) & 1 for word in headers]
+    assert 0 < sum(lossless) < len(headers)
+    assert [word & 0x3F for word in headers] == [0 if flag else 1 for flag in lossless]
+    if entropy_mode:
+        # SliceQPY = QP' - 12 clips to 0, as it would for QP' 0
+        assert entropy.initial_contexts(1) == entropy.initial_contexts(12)
+        assert zero.traces[0]["ctx_cost"] == entropy.context_bytes(entropy.initial_contexts(1))
+    assert decoder.check_streams(zero.coef, zero.side, zero.pictures) == []
 
 
 def test_input_beats_round_trip():

@@ -15,10 +15,12 @@ module dvina_imd_xreset_tb;
   logic [255:0] coef_data;
   logic coef_valid;
   logic coef_ready = 1'b1;
+  logic coef_first;
   logic coef_last;
   logic [63:0] side_data;
   logic side_valid;
   logic side_ready = 1'b1;
+  logic side_first;
   logic [11:0] s_axil_awaddr = '0;
   logic s_axil_awvalid = 1'b0;
   logic s_axil_awready;
@@ -50,8 +52,8 @@ module dvina_imd_xreset_tb;
   end
 
   // every control output of the block
-  function automatic logic [13:0] controls();
-    return {s_axis_tready, coef_valid, coef_last, side_valid,
+  function automatic logic [15:0] controls();
+    return {s_axis_tready, coef_valid, coef_first, coef_last, side_valid, side_first,
             s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp,
             s_axil_arready, s_axil_rvalid, s_axil_rresp};
   endfunction

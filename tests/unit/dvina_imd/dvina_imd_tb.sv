@@ -3,7 +3,7 @@ module dvina_imd_tb;
   localparam int MAX_INPUT = 32768;
   localparam int MAX_COEF = 16384;
   localparam int MAX_SIDE = 2048;
-  localparam int MAX_WRITES = 64;
+  localparam int MAX_WRITES = 256;
 
   // clk at 1 ns, axil_clk rising on every other clk rising edge
   logic clk = 1'b0;
@@ -29,10 +29,12 @@ module dvina_imd_tb;
   logic [255:0] coef_data;
   logic coef_valid;
   logic coef_ready = 1'b1;
+  logic coef_first;
   logic coef_last;
   logic [63:0] side_data;
   logic side_valid;
   logic side_ready = 1'b1;
+  logic side_first;
   logic [11:0] s_axil_awaddr = '0;
   logic s_axil_awvalid = 1'b0;
   logic s_axil_awready;
@@ -142,12 +144,12 @@ module dvina_imd_tb;
       if (coef_seen >= int'(counts[1])) begin
         $error("dvina_imd_tb: extra coefficient beat");
         errors++;
-      end else if ({coef_last, coef_data} !== coef_expected[coef_seen][256:0]) begin
+      end else if ({coef_first, coef_last, coef_data} !== {coef_seen % 16 == 0, coef_expected[coef_seen][256:0]}) begin
         coef_errors++;
         if (coef_errors <= 8) begin
-          $display("coef beat %0d (plane-macroblock %0d, beat %0d)\n  got      %h_%h\n  expected %h_%h", coef_seen,
-                   coef_seen / 16, coef_seen % 16, coef_last, coef_data, coef_expected[coef_seen][256],
-                   coef_expected[coef_seen][255:0]);
+          $display("coef beat %0d (plane-macroblock %0d, beat %0d)\n  got      %b%b_%h\n  expected %b%b_%h", coef_seen,
+                   coef_seen / 16, coef_seen % 16, coef_first, coef_last, coef_data, coef_seen % 16 == 0,
+                   coef_expected[coef_seen][256], coef_expected[coef_seen][255:0]);
         end
       end
       coef_seen++;
@@ -156,11 +158,11 @@ module dvina_imd_tb;
       if (side_seen >= int'(counts[2])) begin
         $error("dvina_imd_tb: extra side beat");
         errors++;
-      end else if (side_data !== side_expected[side_seen]) begin
+      end else if ({side_first, side_data} !== {side_seen % 2 == 0, side_expected[side_seen]}) begin
         side_errors++;
         if (side_errors <= 8) begin
-          $display("side beat %0d (plane-macroblock %0d, beat %0d): got %h, expected %h", side_seen, side_seen / 2,
-                   side_seen % 2, side_data, side_expected[side_seen]);
+          $display("side beat %0d (plane-macroblock %0d, beat %0d): got %b_%h, expected %b_%h", side_seen,
+                   side_seen / 2, side_seen % 2, side_first, side_data, side_seen % 2 == 0, side_expected[side_seen]);
         end
       end
       if (side_seen % 6 == 0 && side_data[27]) begin

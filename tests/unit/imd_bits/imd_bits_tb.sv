@@ -175,6 +175,10 @@ module imd_bits_tb;
     while (mb >= 2 && mbs_released < mb - 1) begin
       @(negedge clk);
     end
+    // some long pauses, in which the commit of the plane-macroblock before can land
+    if ($urandom() % 6 == 0) begin
+      repeat (300 + $urandom() % 400) @(negedge clk);
+    end
     for (int k = 0; k < 16; k++) begin
       coef_mem[0][job.coef_slot][16 * job.plane + k] = levels[32 * index + k];
       coef_mem[1][job.coef_slot][16 * job.plane + k] = levels[32 * index + 16 + k];

@@ -42,10 +42,12 @@ module imd_out_tb;
   logic [255:0] coef_data;
   logic coef_valid;
   logic coef_ready = 1'b0;
+  logic coef_first;
   logic coef_last;
   logic [63:0] side_data;
   logic side_valid;
   logic side_ready = 1'b0;
+  logic side_first;
   logic [31:0] mb_count;
   logic busy;
 
@@ -85,10 +87,12 @@ module imd_out_tb;
     .coef_data(coef_data),
     .coef_valid(coef_valid),
     .coef_ready(coef_ready),
+    .coef_first(coef_first),
     .coef_last(coef_last),
     .side_data(side_data),
     .side_valid(side_valid),
     .side_ready(side_ready),
+    .side_first(side_first),
     .mb_count(mb_count),
     .busy(busy)
   );
@@ -105,6 +109,7 @@ module imd_out_tb;
   int job_count;
   int errors = 0;
   bit extra = 0;
+  int main_beats = 0;
 
   function automatic job_t job_of(int index);
     job_t job;
@@ -303,7 +308,10 @@ module imd_out_tb;
 
   always @(posedge clk) begin
     for (int p = 0; p < 3; p++) begin
-      if (due_head[p] != due_tail[p] && due[p][due_head[p]] <= now) begin
+      if (reset) begin
+        due_head[p] = due_tail[p];
+        commit_read_done[p] <= 1'b0;
+      end else if (due_head[p] != due_tail[p] && due[p][due_head[p]] <= now) begin
         commit_read_done[p] <= 1'b1;
         commit_read_slot[p] <= 1'(slots[p][due_head[p]]);
         due_head[p]++;
@@ -338,12 +346,17 @@ module imd_out_tb;
   int releases = 0;
 
   // the valids are registers cleared by the registered reset, so they are low from the first edge that sees it
-  logic stall = 1'b0;
+  int coef_budget = 1 << 30;
+  int side_budget = 1 << 30;
   logic reset_seen = 1'b0;
+  logic coef_waiting = 1'b0;
+  logic side_waiting = 1'b0;
+  logic [257:0] coef_held;
+  logic [64:0] side_held;
 
   always @(posedge clk) begin
-    coef_ready <= !stall && ($urandom() % 4) != 0;
-    side_ready <= !stall && ($urandom() % 5) != 0;
+    coef_ready <= coef_budget > 0 && ($urandom() % 4) != 0;
+    side_ready <= side_budget > 0 && ($urandom() % 5) != 0;
     reset_seen <= reset;
   end
 
@@ -355,20 +368,67 @@ module imd_out_tb;
     if (coef_release) begin
       releases++;
     end
+    if (!reset && coef_waiting && {coef_valid, coef_first, coef_last, coef_data} !== {1'b1, coef_held}) begin
+      fail($sformatf("coefficient beat %0d changed before its transfer", coef_seen));
+    end
+    if (!reset && side_waiting && {side_valid, side_first, side_data} !== {1'b1, side_held}) begin
+      fail($sformatf("side beat %0d changed before its transfer", side_seen));
+    end
+    coef_waiting = !reset && coef_valid && !coef_ready;
+    side_waiting = !reset && side_valid && !side_ready;
+    coef_held = {coef_first, coef_last, coef_data};
+    side_held = {side_first, side_data};
     if (!reset && coef_valid && coef_ready) begin
-      if ({3'd0, coef_last, coef_data} !== coef_expected[coef_seen]) begin
-        fail($sformatf("coefficient beat %0d: %b %h, expected %h", coef_seen, coef_last, coef_data,
-                       coef_expected[coef_seen]));
+      if ({3'd0, coef_last, coef_data} !== coef_expected[coef_seen] || coef_first !== (coef_seen % 16 == 0)) begin
+        fail($sformatf("coefficient beat %0d: first %b, last %b, %h, expected %h", coef_seen, coef_first, coef_last,
+                       coef_data, coef_expected[coef_seen]));
       end
       coef_seen++;
+      coef_budget--;
     end
     if (!reset && side_valid && side_ready) begin
-      if (side_data !== side_expected[side_seen]) begin
-        fail($sformatf("side beat %0d: %h, expected %h", side_seen, side_data, side_expected[side_seen]));
+      if (side_data !== side_expected[side_seen] || side_first !== (side_seen % 2 == 0)) begin
+        fail($sformatf("side beat %0d: first %b, %h, expected %h", side_seen, side_first, side_data,
+                       side_expected[side_seen]));
       end
       side_seen++;
+      side_budget--;
     end
   end
+
+  // the receiver is not reset, so both streams must start again on a first beat
+  task automatic cut(int coef_beats, int side_beats);
+    coef_seen = 0;
+    side_seen = 0;
+    coef_budget = coef_beats;
+    side_budget = side_beats;
+    write_job(0);
+    offer(0);
+    while (coef_seen != coef_beats || side_seen != side_beats || !coef_valid || !side_valid) begin
+      @(negedge clk);
+    end
+    reset = 1'b1;
+    repeat (4) @(negedge clk);
+    reset = 1'b0;
+    repeat (4) @(negedge clk);
+    if (coef_valid || side_valid || busy) begin
+      fail($sformatf("beats or work left after a reset at coefficient beat %0d", coef_beats));
+    end
+
+    coef_seen = 0;
+    side_seen = 0;
+    coef_budget = 1 << 30;
+    side_budget = 1 << 30;
+    write_job(0);
+    offer(0);
+    while (coef_seen != 16 || side_seen != 2) begin
+      @(negedge clk);
+    end
+    repeat (20) @(negedge clk);
+    if (coef_valid || side_valid) begin
+      fail("beats left over after a reset");
+    end
+  endtask
 
   initial begin
     wait (job_count != 0);
@@ -384,26 +444,22 @@ module imd_out_tb;
       fail("beats left over");
     end
 
-    // one more plane-macroblock held on both streams, then a reset
+    // the first plane-macroblock again, cut short by a reset, then sent in full
+    main_beats = coef_seen;
     extra = 1;
-    stall = 1'b1;
-    write_job(0);
-    offer(0);
-    while (!coef_valid || !side_valid) begin
-      @(negedge clk);
-    end
-    reset = 1'b1;
-    repeat (4) @(negedge clk);
-    reset = 1'b0;
-    repeat (4) @(negedge clk);
-    if (coef_valid || side_valid || busy) begin
-      fail("beats or work left after the reset");
-    end
+    settings.entropy = pictures[0][0];
+    settings.lossless_en = pictures[0][1];
+    settings.qp = pictures[0][7:2];
+    settings.lambda = pictures[0][23:8];
+    cut(0, 0);
+    cut(5, 0);
+    cut(0, 1);
+    cut(15, 1);
     if (errors != 0) begin
       $fatal(1, "imd_out: %0d errors", errors);
     end
     $display("imd_out: PASS, %0d plane-macroblocks, %0d coefficient beats, %0d estimator reads checked", job_count,
-             coef_seen, read_checks);
+             main_beats, read_checks);
     $finish;
   end
 

@@ -63,7 +63,7 @@ class Registers:
             (ctrl >> 2 & 1, 1),
             (width, 8),
             (height, 8),
-            (self.values[4], 6),
+            (max(1, self.values[4]), 6),
             (self.values[5], 24),
             (self.values[6], 24),
             (self.values[7], 16),
@@ -102,9 +102,13 @@ def main():
         line |= raddr << 60 | rdata << 28
         lines.append((line, model.settings()))
 
-    # clamping of the picture size
+    # clamping of the picture size, and a QP of 0 used as 1 but read back as written
     for value in (0x0000_0000, 0x00FF_00F1, 0x0001_00F0, 0x0087_0001):
         emit(WRITE, 0xC, value, 0xF, model.write(0xC, value, 0xF))
+    for written in (0, 1, 0x40, 0x28):
+        emit(WRITE, 0x10, written, 0xF, model.write(0x10, written, 0xF))
+        value, resp = model.read(0x10)
+        emit(READ, raddr=0x10, rdata=value, rresp=resp)
 
     for number in range(400):
         choice = rng.random()
