@@ -4,6 +4,13 @@ create_generated_clock -name axil_clk -source [get_ports clk] -master_clock clk 
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# the two clock ports are fed by different routes from the divider outside the block, and the integration
+# keeps their arrivals within 50 ps of each other, so every crossing allows that much on top
+set_clock_uncertainty -setup 85 -from [get_clocks clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -setup 85 -from [get_clocks axil_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 60 -from [get_clocks clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -hold 60 -from [get_clocks axil_clk] -to [get_clocks clk]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -32,7 +39,7 @@ set_output_delay {*}$core_clock -min 0 [get_ports s_axis_tready]
 
 # coefficient stream and side information
 set inputs [get_ports {coef_ready side_ready}]
-set outputs [get_ports {coef_data[*] coef_valid coef_last side_data[*] side_valid}]
+set outputs [get_ports {coef_data[*] coef_valid coef_first coef_last side_data[*] side_valid side_first}]
 set_input_delay {*}$core_clock -max 470 $inputs
 set_input_delay {*}$core_clock -min 0 $inputs
 set_output_delay {*}$core_clock -max 530 $outputs

@@ -4,6 +4,12 @@ create_clock -name axil_clk -period 10000 [get_ports axil_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# the tester's skew between the two clock ports is held within 50 ps, and every crossing allows that much on top
+set_clock_uncertainty -setup 85 -from [get_clocks clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -setup 85 -from [get_clocks axil_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 60 -from [get_clocks clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -hold 60 -from [get_clocks axil_clk] -to [get_clocks clk]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -25,7 +31,7 @@ set axil_clock [at_mean_arrival axil_clk]
 
 # core ports and chains 0 to 14
 set inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser* rst_n coef_ready side_ready scan_en}]
-set outputs [get_ports {s_axis_tready coef_data[*] coef_valid coef_last side_data[*] side_valid}]
+set outputs [get_ports {s_axis_tready coef_data[*] coef_valid coef_first coef_last side_data[*] side_valid side_first}]
 for {set chain 0} {$chain < 15} {incr chain} {
   lappend inputs [get_ports "scan_in\[$chain\]"]
   lappend outputs [get_ports "scan_out\[$chain\]"]

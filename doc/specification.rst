@@ -155,6 +155,8 @@ Clocks and resets
 
 ``axil_clk`` is divided by two from the core clock's source outside the block, and its rising edges coincide with every other rising edge of ``clk``. It enters on its own port and is a generated clock of ``clk`` in the constraints, so paths between the two domains are timed with one core period and need no synchronizer. The clock tree balances the two trees at their crossing registers, and the ``axil_clk`` root gets inserted delay to match the larger core tree.
 
+The two clock ports are reached by different routes from the divider, so their edges are not exactly together at the block. The integration must keep the arrival of ``axil_clk`` at its port within 50 ps of that of ``clk``, and the tester must do the same in scan. Every path between the two clocks is timed with that skew added to its uncertainty, 85 ps for setup and 60 ps for hold, in both modes.
+
 Both resets are synchronous to their own clock, so no flip-flop has an asynchronous reset and every flip-flop can become a scan flop. Each reset is registered at its port and distributed through a pipeline of registers. A synchronous reset needs a clock edge, so every clock gate opens while its unit's reset is asserted.
 
 Clock gates are ``ICGx1`` cells behind the wrapper ``imd_clock_gate``, with the test enable on ``scan_en``. Each unit is gated when it has no work, and wide register banks are gated by their load enables.
@@ -163,6 +165,8 @@ Test
 ----
 
 In ``scan_shift`` both clock ports run at 100 MHz from the tester with ``scan_en`` high, and the same constraints time capture at 100 MHz. In ``func``, ``scan_en`` is held low by case analysis. Sixteen chains are stitched by placement: chains 0 to 14 on ``clk``, balanced to within one flip-flop, and chain 15 on ``axil_clk``. The kit's scan flip-flop has only an inverted output, so the chains invert.
+
+Capture pulses one clock at a time: a capture edge of ``clk`` with ``axil_clk`` held, then one of ``axil_clk`` with ``clk`` held. A register that crosses between the domains then never changes in the same capture as the register that reads it, so tester skew between the two clock ports cannot corrupt a capture.
 
 Timing targets
 --------------
@@ -247,4 +251,4 @@ Signals use M2 to M7, and M8 and M9 carry power only. One third of the M7 tracks
 Final RTL drop
 --------------
 
-The final revision adds per-macroblock QP adaptation: an activity measure from AC1 and AC2 mapped to a QP offset, TH1 and TH2 recomputed from that QP, and a second quantizer scale path, because the two interleaved plane-macroblocks can then have different QPs. Its registers use the addresses that the base reserves (0x040 to 0x07C). It is a patch applied to a copy of the frozen base RTL and testbench, and its layout starts from the base's floorplan, so outline, pins, SRAM places, M7 bands and grid are the base's.
+The final revision adds per-macroblock QP adaptation: an activity measure from AC1 and AC2 mapped to a QP offset, TH1 and TH2 recomputed from that QP, and a second quantizer scale path, because the two interleaved plane-macroblocks can then have different QPs. The adapted QP' of the transform option is clamped to at least 1, so only the lossless option carries QP' 0. Its registers use the addresses that the base reserves (0x040 to 0x07C). It is a patch applied to a copy of the frozen base RTL and testbench, and its layout starts from the base's floorplan, so outline, pins, SRAM places, M7 bands and grid are the base's.
