@@ -17,3 +17,21 @@ xreset:
 
 xreset-short:
 	! $(SIM) $(SIM_FLAGS) -F tests/xreset/files.f --top dvina_imd_xreset_tb +reset_cycles=1
+
+# scan shift through every chain of a layout netlist, from unknown flop states with the kit's cell models
+# scan-shift-swapped must fail, since two chains trade the scan inputs of one flop each in a copy of the netlist
+NETLIST ?= build/flow/results/asap7/dvina_imd/base/6_final.v
+CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+SCAN_SHIFT_DIR ?= build/scan_shift
+SCAN_SHIFT = python3 scripts/scan_shift.py --netlist $(NETLIST) --cells $(CELL_MODELS) --sources $(wildcard sram/*.sv) \
+  --simulate "$(SIM) $(SIM_FLAGS) -nospecify -f {files} --top {top} --seed 1"
+
+scan-shift:
+	$(SCAN_SHIFT) --out $(SCAN_SHIFT_DIR)
+
+scan-shift-swapped:
+	mkdir -p $(SCAN_SHIFT_DIR)_swapped
+	! $(SCAN_SHIFT) --out $(SCAN_SHIFT_DIR)_swapped --swap tests/cases/scan_swap/flops.txt > $(SCAN_SHIFT_DIR)_swapped/report.txt
+	cat $(SCAN_SHIFT_DIR)_swapped/report.txt
+	grep -q "^chain 3: scan_out\[3\] is" $(SCAN_SHIFT_DIR)_swapped/report.txt
+	grep -q "^chain 7: scan_out\[7\] is" $(SCAN_SHIFT_DIR)_swapped/report.txt
