@@ -47,7 +47,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   WORK_HOME=$(FLOW_DIR) NETLIST=$(NETLIST) OUTLINE=$(OUTLINE) NUM_CORES=$(THREADS) \
   ASAP7_USE_VT="$(FLOW_VT:%=%VT)" DONT_USE_CELLS="$(FLOW_DONT_USE)" $(PNR_SETTINGS)
 
-.PHONY: synth floorplan global-place place report early check-floorplan eqcheck eqcheck-rtl eqcheck-layout images ci ci-layout test-checks
+.PHONY: synth floorplan global-place place cts global-route route finish signoff signoff-scripts clock-report report early check-floorplan scan-shift eqcheck eqcheck-rtl eqcheck-layout images ci ci-layout test-checks
 
 # synthesis
 synth: $(NETLIST)
@@ -87,6 +87,30 @@ $(RESULTS)/3_5_place_dp.odb: $(FIRST_PLACED).odb
 $(PLACED).odb: $(RESULTS)/3_5_place_dp.odb
 	$(ORFS) do-3_6_place_repair_timing
 
+# clock trees and timing repair against the constraints read again
+cts: $(RESULTS)/4_cts.def
+
+$(RESULTS)/4_cts.odb: $(PLACED).odb flow/cts_setup.tcl flow/cts_repair.tcl $(SDC)
+	cp $(PLACED).odb $(RESULTS)/3_place.odb
+	$(ORFS) do-4_1_cts do-4_cts
+
+# global route with repair, then detailed route and fill
+global-route: $(RESULTS)/5_1_grt.def
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+route: $(RESULTS)/5_route.def
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, DEF, netlist and the merged GDS
+finish: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final_setup.tcl
+	$(ORFS) do-finish do-gds
+
 # every stage's database also as DEF, for other readers
 $(RESULTS)/%.def: $(RESULTS)/%.odb flow/write_def.tcl
 	$(call run_layout_script,flow/write_def.tcl,ODB=$< DEF=$@)
@@ -121,6 +145,16 @@ $(REPORTS)/placed.png: $(PLACED).def flow/image.tcl
 $(REPORTS)/placed_demand.png: $(PLACED).def flow/image.tcl
 	$(call run_image,flow/image.tcl,DEF=$< PNG=$@ LEFS="$(LEFS)" VIEW=demand)
 
+# insertion delay and skew of each clock at the port registers and the SRAMs, with the final parasitics where they exist
+CLOCKED ?= $(RESULTS)/6_final
+clock-report: $(REPORTS)/clocks_$(notdir $(CLOCKED)).txt
+
+$(REPORTS)/clocks_$(notdir $(CLOCKED)).txt: flow/report_clocks.tcl | $(CLOCKED).odb
+	$(call run_layout_script,flow/report_clocks.tcl,ODB=$(CLOCKED).odb SDC=$(CLOCKED).sdc LIB_FILES="$(FLOW_SLOW_LIBS) $(SRAM_LIBS)" \
+	  SPEF=$(wildcard $(CLOCKED).spef) PLATFORM_DIR=$(PLATFORM_DIR)) > $@.log
+	grep -A 6 "^clock " $@.log > $@
+	cat $@
+
 # floorplan and flow settings against their targets
 CHECKED ?= $(PLACED)
 check-floorplan: $(CHECKED).def $(OUTLINE) scripts/check_floorplan.py scripts/count_vt.py
@@ -128,9 +162,29 @@ check-floorplan: $(CHECKED).def $(OUTLINE) scripts/check_floorplan.py scripts/co
 	  --config flow/config.mk --chains
 	python3 scripts/count_vt.py $(CHECKED).def
 
+# the whole sign-off run on the routed block, recorded in runs/signoff.csv, then the project's own checks
+SIGNOFF_JOBS ?= 4
+FINAL = $(RESULTS)/6_final
+
+signoff: $(FINAL).gds
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record; \
+	status=$$?; $(MAKE) -k signoff-scripts || status=1; exit $$status
+
+signoff-scripts: $(FINAL).gds
+	$(MAKE) -k CHECKED=$(FINAL) check-floorplan
+	$(MAKE) -k CLOCKED=$(FINAL) clock-report
+	$(MAKE) -k scan-shift
+	$(MAKE) -f tools/sim.mk scan-shift-swapped NETLIST=$(FINAL).v SCAN_SHIFT_DIR=$(BUILD)/scan_shift_swapped
+	$(MAKE) -f tools/sim.mk xreset
+
 # constraints and taps before routing
 early: $(CHECKED).def
 	signoff run signoff/$(TOP).toml --early $(CHECKED).def
+
+# scan shift through every chain of a layout netlist in the simulator, the final netlist unless NETLIST names another
+scan-shift: NETLIST = $(RESULTS)/6_final.v
+scan-shift:
+	$(MAKE) -f tools/sim.mk scan-shift NETLIST=$(NETLIST) SCAN_SHIFT_DIR=$(BUILD)/scan_shift
 
 # the synthesized netlist against the RTL, and the placed one against the synthesized
 EQUIV_DIR = $(BUILD)/eqcheck
@@ -193,6 +247,7 @@ test-checks:
 	  --outline $(BAD_FLOORPLAN)/outline.mk --config $(BAD_FLOORPLAN)/config.mk --chains > $(BUILD)/tests/floorplan_bad.txt
 	grep -q "M7 band at x 10.24 holds a supply wire" $(BUILD)/tests/floorplan_bad.txt
 	grep -q "is placed FS" $(BUILD)/tests/floorplan_bad.txt
+	grep -q "M7 band at x 10.24 holds a wire of net s_axis_tvalid" $(BUILD)/tests/floorplan_bad.txt
 	! python3 scripts/count_vt.py tests/cases/slvt_heavy.v > $(BUILD)/tests/slvt_heavy.txt
 	! python3 scripts/ci_step.py --pending tests/cases/ci_step_pending --log-dir $(BUILD)/tests unlisted -- false
 	python3 scripts/ci_step.py --pending tests/cases/ci_step_pending --log-dir $(BUILD)/tests listed -- false

@@ -29,3 +29,18 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/repair.tcl
+
+# clock trees
+export PRE_CTS_TCL = flow/cts_setup.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/cts_repair.tcl
+export TIMING_SDC = constraints/func.sdc
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
+
+# routing
+export MIN_CLK_ROUTING_LAYER = M5
+
+# final report
+export PRE_FINAL_REPORT_TCL = flow/final_setup.tcl

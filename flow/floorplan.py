@@ -7,6 +7,11 @@ import sys
 
 SITE = 0.054
 ROW = 0.27
+M4_PITCH = 0.048
+
+# macros side by side or stacked keep their edge obstructions apart, and stacked ones stay on the M4 grid
+MACRO_GAP = 0.54
+STACK_GAP = 0.96
 UTILIZATION = 0.54
 SPARE = 1.08
 DIE_MARGIN = 1.08
@@ -97,6 +102,13 @@ def snap(value, step):
     return round(math.floor(value / step + 1e-6) * step, 4)
 
 
+def on_track(y, upward):
+    """Moves a macro's lower edge onto the M4 grid, so that its pins, which lie on that grid, meet the tracks."""
+    steps = y / M4_PITCH
+    steps = math.ceil(steps - 1e-6) if upward else math.floor(steps + 1e-6)
+    return round(steps * M4_PITCH, 4)
+
+
 def outline(args):
     cells = read_lef(args.lef)
     standard, macro = cell_area(args.netlist, cells)
@@ -125,36 +137,36 @@ def sram_places(width, height, cells):
 
     # input tiles stacked from the south edge, pins east
     x = max(EDGE_CLEAR, sx(15))
-    places["input"] = [(x, i * big["height"], "MY") for i in range(3)]
+    places["input"] = [(x, i * (big["height"] + STACK_GAP), "MY") for i in range(3)]
 
     # line buffers along the north edge: one alone, pins west, then four facing pairs
     channel = 6.0
     x = sx(88)
     y = height - line["height"]
     row = [(x, y, "R0")]
-    x += line["width"]
+    x += line["width"] + MACRO_GAP
     for _ in range(4):
-        row.append((x, y, "MY"))
+        row.append((snap(x, SITE), y, "MY"))
         row.append((snap(x + line["width"] + channel, SITE), y, "R0"))
-        x = row[-1][0] + line["width"]
+        x = row[-1][0] + line["width"] + MACRO_GAP
     places["line"] = row
 
     # coefficient buffers: two columns facing a channel, clear of the east edge
     channel = 30.0
     east = snap(width - EDGE_CLEAR - big["width"], SITE)
     west = snap(east - channel - big["width"], SITE)
-    places["output"] = [(west, 0.0, "MY"), (west, big["height"], "MY"),
-                        (east, 0.0, "R0"), (east, big["height"], "R0")]
+    places["output"] = [(west, 0.0, "MY"), (west, big["height"] + STACK_GAP, "MY"),
+                        (east, 0.0, "R0"), (east, big["height"] + STACK_GAP, "R0")]
 
     # context stores clear of the south edge: a facing pair, and one against the coefficient buffers
     channel = 6.0
     y = EDGE_CLEAR
     x = sx(150)
     places["bits"] = [(x, y, "MY"), (snap(x + bits["width"] + channel, SITE), y, "R0"),
-                      (snap(west - bits["width"], SITE), y, "R0")]
+                      (snap(west - bits["width"] - MACRO_GAP, SITE), y, "R0")]
 
     # neighbour store against the back of the context stores, pins west
-    places["ctrl"] = [(snap(x - ctrl["width"], SITE), y, "R0")]
+    places["ctrl"] = [(snap(x - ctrl["width"] - MACRO_GAP, SITE), y, "R0")]
     return places
 
 
@@ -190,7 +202,7 @@ def place(args):
             sys.exit(f"floorplan: {len(found)} instances of {master} match {pattern}, {count} expected")
         for name, (x, y, orient) in zip(found, places[group]):
             cell = cells[master]
-            lines.append(f"place_macro -macro_name {{{name}}} -location {{{core[0] + x:.3f} {core[1] + y:.3f}}} "
+            lines.append(f"place_macro -macro_name {{{name}}} -location {{{core[0] + x:.3f} {on_track(core[1] + y, y < height / 2):.3f}}} "
                          f"-orientation {orient} -exact")
             taken.add(name)
 

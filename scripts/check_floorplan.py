@@ -12,6 +12,14 @@ EDGE_CLEAR = 14.0
 HOLD_ROOM_DENSITY = 0.6
 ORIENTATIONS = {"N": "R0", "FN": "MY"}
 ROUTING_LAYERS = ("M2", "M7")
+# half the widest M7 wire or via enclosure, taken around each centre line
+SHAPE_HALF_WIDTH = 0.04
+# layers of each via, from the LEFs and the DEF's own via definitions
+VIA_LAYERS = {}
+# cells that are not logic: fill, decap and well taps
+NO_LOGIC = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+# a macro flush with a core edge may stand off by up to one M4 pitch to put its pins on the tracks
+TRACK_SNAP = 0.048
 SUPPLY_PIN_LAYER = "M9"
 BAND_OFFSET = 10.24
 BAND_WIDTH = 10.24
@@ -81,7 +89,7 @@ def point(words, at):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "blockages": [], "special": [], "nets": {}, "rows": []}
+    design = {"components": {}, "pins": {}, "blockages": [], "special": [], "nets": {}, "wires": [], "rows": []}
     section = None
     for words in statements(tokens(path)):
         head = words[0]
@@ -100,7 +108,15 @@ def read_def(path):
             continue
         if head != "-":
             continue
-        if section == "COMPONENTS":
+        if section == "VIAS":
+            layers = set()
+            for at, word in enumerate(words):
+                if word == "LAYERS":
+                    layers.update(words[at + 1:at + 4])
+                elif word in ("RECT", "POLYGON"):
+                    layers.add(words[at + 1])
+            VIA_LAYERS[words[1]] = layers
+        elif section == "COMPONENTS":
             component = {"master": words[2], "status": None}
             for status in ("PLACED", "FIXED", "FIRM", "COVER"):
                 if status in words:
@@ -140,6 +156,7 @@ def read_def(path):
                 pins.append((words[at + 1], words[at + 2]))
                 at += 4 if words[at + 3] == ")" else 5
             design["nets"][words[1]] = pins
+            read_routing(words[1], words[at:], design["wires"])
     for key in ("dbu", "die"):
         if key not in design:
             sys.exit(f"check_floorplan: no {key} in {path}")
@@ -175,16 +192,63 @@ def read_special(words, shapes):
         at += 1
 
 
+def read_routing(net, words, shapes):
+    """Wire segments and vias of a signal net as (net, kind, layer, box); patches as boxes around their point."""
+    layer = None
+    last = None
+    at = 0
+    while at < len(words):
+        word = words[at]
+        if word in ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD") and at + 1 < len(words):
+            layer = words[at + 1]
+            last = None
+            at += 2
+            continue
+        if word in ("TAPERRULE", "STYLE", "MASK"):
+            at += 2
+            continue
+        if word == "RECT" and layer and last is not None:
+            dx1, dy1, dx2, dy2 = (float(words[at + k]) for k in (2, 3, 4, 5))
+            shapes.append((net, "wire", layer, (last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2)))
+            at += 7
+            continue
+        if word == "VIRTUAL":
+            last = (float(words[at + 2]), float(words[at + 3]))
+            at += 5
+            continue
+        if word == "(" and layer:
+            x, y = words[at + 1], words[at + 2]
+            x = last[0] if x == "*" else float(x)
+            y = last[1] if y == "*" else float(y)
+            if last is not None:
+                shapes.append((net, "wire", layer, (last[0], last[1], x, y)))
+            last = (x, y)
+            at += 4 if words[at + 3] == ")" else 5
+            if at < len(words) and words[at] not in ("(", "NEW", "+", ";", "RECT", "VIRTUAL", "MASK"):
+                shapes.append((net, "via", words[at], (x, y, x, y)))
+                at += 1
+            continue
+        at += 1
+
+
 def read_lef(paths):
     cells = {}
     for path in paths:
         name = None
         pin = None
+        via = None
         for line in open(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "MACRO":
+            if words[0] == "VIA" and len(words) > 1:
+                via = words[1]
+                VIA_LAYERS[via] = set()
+            elif via and words[0] == "LAYER":
+                VIA_LAYERS[via].add(words[1])
+            elif via and words[0] == "END" and len(words) > 1 and words[1] == via:
+                via = None
+            elif words[0] == "MACRO":
                 name = words[1]
                 cells[name] = {"size": None, "pins": {}, "class": None}
             elif name and words[0] == "CLASS" and cells[name]["class"] is None:
@@ -269,7 +333,7 @@ def check_macros(design, cells, core):
             miss(f"macro {name} leaves the core")
         for gap, edge in ((box[0] - core[0], "west"), (core[2] - box[2], "east"),
                           (box[1] - core[1], "south"), (core[3] - box[3], "north")):
-            if 1e-3 < gap < EDGE_CLEAR - 1e-3:
+            if TRACK_SNAP + 1e-3 < gap < EDGE_CLEAR - 1e-3:
                 miss(f"macro {name} stands {gap:.2f} um from the core's {edge} edge")
         for other, other_box in boxes.items():
             if other < name and overlap(box, other_box):
@@ -300,7 +364,7 @@ def check_cells(design, cells, core, rooms, macro_area):
         if cell is None:
             miss(f"no LEF for {component['master']}")
             continue
-        if cell["class"] == "BLOCK":
+        if cell["class"] == "BLOCK" or NO_LOGIC.match(component["master"]):
             continue
         if component["status"] is None:
             unplaced += 1
@@ -355,15 +419,24 @@ def bands(die):
         x += BAND_PITCH
 
 
+def touches_m7(via):
+    if via not in VIA_LAYERS:
+        miss(f"via {via} has no definition")
+        return True
+    return bool(VIA_LAYERS[via] & {"M7", "V6", "V7"})
+
+
 def check_bands(design, die):
     dbu = design["dbu"]
     blocked = [box for kind, layer, box, _ in design["blockages"] if kind == "LAYER" and layer == "M7"]
     blocked = [[v / dbu for v in box] for box in blocked]
+    routed = any(kind == "wire" for _, kind, _, _ in design["wires"])
     count = 0
     for band in bands(die):
         count += 1
-        if not any(b[0] <= band[0] + 1e-3 and b[2] >= band[2] - 1e-3 and b[1] <= band[1] + 1e-3
-                   and b[3] >= band[3] - 1e-3 for b in blocked):
+        # the final database drops routing obstructions, so a routed design is judged by its wires alone
+        if not routed and not any(b[0] <= band[0] + 1e-3 and b[2] >= band[2] - 1e-3 and b[1] <= band[1] + 1e-3
+                                  and b[3] >= band[3] - 1e-3 for b in blocked):
             miss(f"M7 band at x {band[0]:.2f} has no routing blockage")
         for kind, layer, width, shape in design["special"]:
             x1, y1, x2, y2 = (v / dbu for v in shape)
@@ -372,10 +445,22 @@ def check_bands(design, die):
             if kind == "wire" and layer == "M7" and overlap(box, band):
                 miss(f"M7 band at x {band[0]:.2f} holds a supply wire")
                 break
-            if kind == "via" and ("M7" in layer or "67" in layer or "78" in layer) and overlap(box, band):
+            if kind == "via" and overlap(box, band) and touches_m7(layer):
                 miss(f"M7 band at x {band[0]:.2f} holds a supply via {layer}")
                 break
-    print(f"bands: {count} on M7")
+        for net, kind, layer, shape in design["wires"]:
+            x1, y1, x2, y2 = (v / dbu for v in shape)
+            box = (min(x1, x2) - SHAPE_HALF_WIDTH, min(y1, y2) - SHAPE_HALF_WIDTH,
+                   max(x1, x2) + SHAPE_HALF_WIDTH, max(y1, y2) + SHAPE_HALF_WIDTH)
+            if not overlap(box, band):
+                continue
+            if kind == "wire" and layer == "M7":
+                miss(f"M7 band at x {band[0]:.2f} holds a wire of net {net}")
+                break
+            if kind == "via" and touches_m7(layer):
+                miss(f"M7 band at x {band[0]:.2f} holds via {layer} of net {net}")
+                break
+    print(f"bands: {count} on M7, {len(design['wires'])} signal shapes read")
 
 
 def check_routing(design, settings):

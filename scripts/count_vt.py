@@ -5,6 +5,8 @@ import sys
 
 FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT", "SRAM": "SRAM"}
 MAX_SLVT_SHARE = 0.32
+# fill, decap and well taps are no logic and are not counted
+NO_LOGIC = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 
 def masters(path):
@@ -37,7 +39,7 @@ def main():
     try:
         for master in masters(args.design):
             found = re.search(r"_ASAP7_75t_(SL|L|R|SRAM)$", master)
-            if found:
+            if found and not NO_LOGIC.match(master):
                 counts[FLAVOURS[found.group(1)]] += 1
     except OSError as error:
         sys.exit(f"count_vt: {error}")

@@ -28,7 +28,9 @@ SPECIALNETS 1 ;
       + ROUTED M7 544 + SHAPE STRIPE ( 15000 1000 ) ( 15000 99000 ) ;
 END SPECIALNETS
 NETS 2 ;
-    - s_axis_tvalid ( PIN s_axis_tvalid ) ( u_regs.status_q D ) ;
+    - s_axis_tvalid ( PIN s_axis_tvalid ) ( u_regs.status_q D )
+      + ROUTED M4 ( 299900 50000 ) ( 100000 * ) M4_M5 ( * 60000 ) M5_M6 ( 25000 * ) M6_M7
+      NEW M7 ( 25000 60000 ) ( 12000 * ) ;
     - clk ( PIN clk ) ( u_regs.status_q CLK ) ;
 END NETS
 END DESIGN
