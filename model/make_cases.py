@@ -450,6 +450,16 @@ CASES = [
                                th2=THRESHOLD_MAX, rate_weight=4),
                    plane_tiles([FAST_ROW, FAST_ROW, SLOW_ROW], 46, entropy=1, lossless_en=1, qp=20, th1=0x2000,
                                th2=THRESHOLD_MAX, rate_weight=4)]),
+    dict(name="qp_zero", width=4, height=2,
+         note="The QP register written as 0, which is used as QP' 1, with the transform option chosen in some "
+              "plane-macroblocks and the lossless option in others, in both entropy modes. The last picture repeats "
+              "the first with the register at 1, so its streams equal those of the first.",
+         pictures=[picture("mixed", 60, entropy=1, lossless_en=1, qp=0, th1=0x4000, th2=0x1000, rate_weight=0x100,
+                           mode_weight=0x40),
+                   picture("alternating", 61, lossless_en=1, qp=0, th1=0x4000, th2=0x1000, rate_weight=0x100,
+                           mode_weight=0x40),
+                   picture("mixed", 60, entropy=1, lossless_en=1, qp=1, th1=0x4000, th2=0x1000, rate_weight=0x100,
+                           mode_weight=0x40)]),
     dict(name="knife_reset", width=3, height=1,
          note="One CABAC knife-edge picture whose target is costed from the contexts committed by the first "
               "plane-macroblock, for core resets at many points of a picture.",

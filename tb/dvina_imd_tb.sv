@@ -48,10 +48,12 @@ module dvina_imd_tb;
   logic [255:0] coef_data;
   logic coef_valid;
   logic coef_ready = 1'b0;
+  logic coef_first;
   logic coef_last;
   logic [63:0] side_data;
   logic side_valid;
   logic side_ready = 1'b0;
+  logic side_first;
 
   logic [11:0] s_axil_awaddr = '0;
   logic s_axil_awvalid = 1'b0;
@@ -88,10 +90,12 @@ module dvina_imd_tb;
     .coef_data(coef_data),
     .coef_valid(coef_valid),
     .coef_ready(coef_ready),
+    .coef_first(coef_first),
     .coef_last(coef_last),
     .side_data(side_data),
     .side_valid(side_valid),
     .side_ready(side_ready),
+    .side_first(side_first),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),
@@ -255,12 +259,14 @@ module dvina_imd_tb;
   endtask
 
   // output expectation and monitors
-  typedef enum logic [1:0] {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_t;
+  typedef enum logic [1:0] {READY_HIGH, READY_LOW, READY_RANDOM, READY_COUNT} ready_mode_t;
 
   ready_mode_t coef_mode = READY_HIGH;
   ready_mode_t side_mode = READY_HIGH;
   int coef_percent = 100;
   int side_percent = 100;
+  int coef_stop = 0;
+  int side_stop = 0;
 
   logic judge_core = 1'b0;
   logic judge_axil = 1'b0;
@@ -272,10 +278,22 @@ module dvina_imd_tb;
   longint mb_out_cycle [MB_DEPTH];
   longint mb_in_cycle [MB_DEPTH];
   int beats_sent = 0;
+  longint mb_start_cycle = 0;
+  longint side_taken_cycle = 0;
   logic coef_stalled = 1'b0;
-  logic [256:0] coef_held = '0;
+  logic [257:0] coef_held = '0;
   logic side_stalled = 1'b0;
-  logic [63:0] side_held = '0;
+  logic [64:0] side_held = '0;
+  int transform_headers = 0;
+
+  // receiver, which a core reset leaves as it is
+  int coef_phase = 0;
+  int side_phase = 0;
+  logic coef_after_reset = 1'b1;
+  logic side_after_reset = 1'b1;
+  int coef_discarded = 0;
+  int header_for_mode = 0;
+
   int core_reset_cycles = 0;
   longint core_release_cycle = 0;
   logic await_tready = 1'b0;
@@ -293,6 +311,17 @@ module dvina_imd_tb;
     end
   endtask
 
+  task automatic expect_picture(input int picture);
+    int first, last;
+    first = picture_first_mb[picture];
+    last = picture + 1 < picture_count ? picture_first_mb[picture + 1] : case_mbs;
+    coef_seen = 48 * first;
+    side_seen = 6 * first;
+    coef_limit = 48 * last;
+    side_limit = 6 * last;
+    pictures_out = picture;
+  endtask
+
   task automatic expect_nothing();
     coef_seen = 0;
     side_seen = 0;
@@ -301,12 +330,84 @@ module dvina_imd_tb;
     side_limit = 0;
   endtask
 
+  // a first beat ends an incomplete plane-macroblock, which the receiver then discards
+  task automatic take_coef();
+    if (coef_after_reset && !coef_first) fail("first coefficient beat after the core reset has coef_first low");
+    if (coef_first && coef_phase != 0) begin
+      coef_discarded++;
+      $display("receiver discards %0d coefficient beats of a plane-macroblock cut short at cycle %0d", coef_phase, cycle);
+      coef_phase = 0;
+    end
+    coef_after_reset = 1'b0;
+
+    if (coef_seen >= coef_limit) begin
+      fail($sformatf("unexpected coefficient beat %0d in case %s", coef_seen, case_name));
+    end else begin
+      if (coef_phase != coef_seen % 16) begin
+        fail($sformatf("receiver misaligned: coefficient beat %0d of plane-macroblock %0d taken as its beat %0d",
+                       coef_seen % 16, coef_seen / 16, coef_phase));
+      end
+      if (coef_first !== (coef_seen % 16 == 0)) begin
+        fail($sformatf("coef_first %b on beat %0d of plane-macroblock %0d in case %s", coef_first, coef_seen % 16,
+                       coef_seen / 16, case_name));
+      end
+      if ({coef_last, coef_data} !== coef_expected[coef_seen][256:0]) begin
+        fail($sformatf("coefficient beat %0d (plane-macroblock %0d, beat %0d) of case %s:\n  got      %h_%h\n  expected %h_%h",
+                       coef_seen, coef_seen / 16, coef_seen % 16, case_name, coef_last, coef_data,
+                       coef_expected[coef_seen][256], coef_expected[coef_seen][255:0]));
+      end
+      if (coef_seen % 48 == 0 && coef_seen / 48 < MB_DEPTH) mb_out_cycle[coef_seen / 48] = cycle;
+    end
+    coef_phase = (coef_phase + 1) % 16;
+    coef_seen++;
+  endtask
+
+  // a header that arrives while the receiver waits for a mode beat shows a plane-macroblock cut between its side beats
+  task automatic take_side();
+    if (side_after_reset && !side_first) fail("first side beat after the core reset has side_first low");
+    if (side_first && side_phase != 0) begin
+      if (side_after_reset) header_for_mode++;
+      $display("receiver discards a side header whose mode beat was cut off, at cycle %0d", cycle);
+      side_phase = 0;
+    end
+    side_after_reset = 1'b0;
+    side_taken_cycle = cycle;
+
+    // QP' 0 would mark the plane-macroblock as lossless to the decoder
+    if (side_phase == 0 && !side_data[6]) begin
+      transform_headers++;
+      if (side_data[5:0] == 6'd0) fail($sformatf("transform-coded plane-macroblock with QP' 0 in its header %h", side_data));
+    end
+
+    if (side_seen >= side_limit) begin
+      fail($sformatf("unexpected side beat %0d in case %s", side_seen, case_name));
+    end else begin
+      if (side_phase != side_seen % 2) begin
+        fail($sformatf("receiver misaligned: side beat %0d of plane-macroblock %0d taken as its beat %0d",
+                       side_seen % 2, side_seen / 2, side_phase));
+      end
+      if (side_first !== (side_seen % 2 == 0)) begin
+        fail($sformatf("side_first %b on beat %0d of plane-macroblock %0d in case %s", side_first, side_seen % 2,
+                       side_seen / 2, case_name));
+      end
+      if (side_data !== side_expected[side_seen][63:0]) begin
+        fail($sformatf("side beat %0d (plane-macroblock %0d, beat %0d) of case %s: got %h, expected %h",
+                       side_seen, side_seen / 2, side_seen % 2, case_name, side_data, side_expected[side_seen][63:0]));
+      end
+      if (side_seen % 6 == 0 && side_expected[side_seen][27]) pictures_out++;
+    end
+    side_phase = (side_phase + 1) % 2;
+    side_seen++;
+  endtask
+
   // inputs change on the falling edge of clk, half a cycle away from every edge the design samples
   always @(negedge clk) begin
     if (coef_mode == READY_HIGH) begin
       coef_ready = 1'b1;
     end else if (coef_mode == READY_LOW) begin
       coef_ready = 1'b0;
+    end else if (coef_mode == READY_COUNT) begin
+      coef_ready = coef_seen < coef_stop;
     end else begin
       if (cycle % 512 == 0) coef_percent = 10 + random_below(91);
       coef_ready = random_below(100) < coef_percent;
@@ -315,6 +416,8 @@ module dvina_imd_tb;
       side_ready = 1'b1;
     end else if (side_mode == READY_LOW) begin
       side_ready = 1'b0;
+    end else if (side_mode == READY_COUNT) begin
+      side_ready = side_seen < side_stop;
     end else begin
       if (cycle % 512 == 256) side_percent = 10 + random_below(91);
       side_ready = random_below(100) < side_percent;
@@ -356,51 +459,39 @@ module dvina_imd_tb;
     end
 
     if (judge_core) begin
-      if ($isunknown({s_axis_tready, coef_valid, side_valid}) || (coef_valid && $isunknown({coef_last, coef_data})) ||
-          (side_valid && $isunknown(side_data))) begin
+      if ($isunknown({s_axis_tready, coef_valid, side_valid}) ||
+          (coef_valid && $isunknown({coef_first, coef_last, coef_data})) ||
+          (side_valid && $isunknown({side_first, side_data}))) begin
         fail("unknown value on a stream output");
       end
 
       // coefficient stream
-      if (coef_stalled && rst_n && (!coef_valid || {coef_last, coef_data} !== coef_held)) begin
+      if (coef_stalled && rst_n && (!coef_valid || {coef_first, coef_last, coef_data} !== coef_held)) begin
         fail("coefficient beat changed or withdrawn while stalled");
       end
       if (coef_valid && coef_ready) begin
         progress_cycle = cycle;
-        if (coef_seen >= coef_limit) begin
-          fail($sformatf("unexpected coefficient beat %0d in case %s", coef_seen, case_name));
-        end else begin
-          if ({coef_last, coef_data} !== coef_expected[coef_seen][256:0]) begin
-            fail($sformatf("coefficient beat %0d (plane-macroblock %0d, beat %0d) of case %s:\n  got      %h_%h\n  expected %h_%h",
-                           coef_seen, coef_seen / 16, coef_seen % 16, case_name, coef_last, coef_data,
-                           coef_expected[coef_seen][256], coef_expected[coef_seen][255:0]));
-          end
-          if (coef_seen % 48 == 0 && coef_seen / 48 < MB_DEPTH) mb_out_cycle[coef_seen / 48] = cycle;
-        end
-        coef_seen++;
+        take_coef();
       end
       coef_stalled = coef_valid && !coef_ready;
-      coef_held = {coef_last, coef_data};
+      coef_held = {coef_first, coef_last, coef_data};
 
       // side stream
-      if (side_stalled && rst_n && (!side_valid || side_data !== side_held)) begin
+      if (side_stalled && rst_n && (!side_valid || {side_first, side_data} !== side_held)) begin
         fail("side beat changed or withdrawn while stalled");
       end
       if (side_valid && side_ready) begin
         progress_cycle = cycle;
-        if (side_seen >= side_limit) begin
-          fail($sformatf("unexpected side beat %0d in case %s", side_seen, case_name));
-        end else begin
-          if (side_data !== side_expected[side_seen][63:0]) begin
-            fail($sformatf("side beat %0d (plane-macroblock %0d, beat %0d) of case %s: got %h, expected %h",
-                           side_seen, side_seen / 2, side_seen % 2, case_name, side_data, side_expected[side_seen][63:0]));
-          end
-          if (side_seen % 6 == 0 && side_expected[side_seen][27]) pictures_out++;
-        end
-        side_seen++;
+        take_side();
       end
       side_stalled = side_valid && !side_ready;
-      side_held = side_data;
+      side_held = {side_first, side_data};
+    end
+
+    // from here on the reset has acted, so the next beat of each stream must be a first beat
+    if (core_reset_cycles > 8) begin
+      coef_after_reset = 1'b1;
+      side_after_reset = 1'b1;
     end
   end
 
@@ -645,6 +736,7 @@ module dvina_imd_tb;
       do @(posedge clk); while (!s_axis_tready && !send_abort);
       if (s_axis_tready) begin
         beats_sent++;
+        if (i % 96 == 0) mb_start_cycle = cycle;
         if (i % 96 == 95 && i / 96 < MB_DEPTH) mb_in_cycle[i / 96] = cycle;
       end
     end
@@ -841,6 +933,101 @@ module dvina_imd_tb;
     check_mb_count();
   endtask
 
+  // the commit of a plane-macroblock ends at most this many cycles after its compare
+  localparam int COMMIT_CYCLES = 306;
+  localparam int PAUSE_LONGEST = 700;
+  localparam string CABAC_KNIFE_CASES [3] = '{"knife_edge", "mpm16", "knife_reset"};
+
+  // each CABAC picture alone, with every macroblock from the third on held back until the one before it has left
+  // and then for longer than a commit, so that the macroblock before is committed when this one is costed
+  task automatic test_stalls();
+    int pictures, pauses, shortest;
+    pictures = 0;
+    pauses = 0;
+    shortest = PAUSE_LONGEST;
+    coef_mode = READY_RANDOM;
+    side_mode = READY_RANDOM;
+    gap_percent = 5;
+    gap_longest = 40;
+    foreach (CABAC_KNIFE_CASES[n]) begin
+      int earlier;
+      earlier = pictures;
+      load_case(CABAC_KNIFE_CASES[n]);
+      for (int p = 0; p < picture_count; p++) begin
+        int first, last;
+        first = picture_first_mb[p];
+        last = p + 1 < picture_count ? picture_first_mb[p + 1] : case_mbs;
+        if (!side_expected[6 * first][28]) continue;
+        if (last - first < 3) fail($sformatf("CABAC picture %0d of case %s has no third macroblock", p, case_name));
+        pictures++;
+        expect_picture(p);
+        send_beats(96 * first, 96 * first + 96);
+
+        // the second macroblock after a random pause, which may end anywhere in the first one's commit
+        repeat (random_below(PAUSE_LONGEST)) @(posedge clk);
+        send_beats(96 * first + 96, 96 * first + 192);
+
+        for (int m = first + 2; m < last; m++) begin
+          longint settled;
+          int pause;
+          while (side_seen < 6 * m) @(posedge clk);
+          settled = side_taken_cycle;
+          repeat (COMMIT_CYCLES + 14 + random_below(PAUSE_LONGEST - COMMIT_CYCLES - 14)) @(posedge clk);
+          send_beats(96 * m, 96 * m + 96);
+          pause = int'(mb_start_cycle - settled);
+          pauses++;
+          if (pause < shortest) shortest = pause;
+          if (pause <= COMMIT_CYCLES) begin
+            fail($sformatf("macroblock %0d of case %s taken %0d cycles after the last side beat before it", m, case_name, pause));
+          end
+        end
+        wait_outputs();
+      end
+      if (pictures == earlier) fail($sformatf("case %s has no CABAC picture", case_name));
+    end
+    gap_percent = 0;
+    coef_mode = READY_HIGH;
+    side_mode = READY_HIGH;
+    $display("stalls: %0d CABAC pictures, %0d macroblocks held back, the shortest for %0d cycles", pictures, pauses, shortest);
+  endtask
+
+  // QP written as 0 is used as 1 in every transform-coded header, while lossless headers carry 0
+  task automatic test_qp_zero();
+    int written, lossless, transform, headers;
+    load_case("qp_zero");
+    written = 0;
+    for (int i = 0; i < write_count; i++) begin
+      if (reg_writes[i][43:32] == REG_QP && reg_writes[i][31:0] == 32'h0) written++;
+    end
+    lossless = 0;
+    transform = 0;
+    for (int k = 0; k < side_count; k += 2) begin
+      if (side_expected[k][6]) lossless++;
+      else transform++;
+    end
+    $display("qp_zero: QP written as 0 for %0d pictures, %0d lossless and %0d transform plane-macroblocks", written,
+             lossless, transform);
+    if (written < 2 || lossless == 0 || transform == 0) fail("qp_zero lacks pictures at QP 0 with both options chosen");
+
+    // the last picture repeats the first at QP 1
+    for (int k = 0; k < 6 * picture_first_mb[1]; k++) begin
+      if (side_expected[k] !== side_expected[6 * picture_first_mb[2] + k]) fail($sformatf("qp_zero side beat %0d differs at QP 1", k));
+    end
+    for (int k = 0; k < 48 * picture_first_mb[1]; k++) begin
+      if (coef_expected[k] !== coef_expected[48 * picture_first_mb[2] + k]) fail($sformatf("qp_zero coefficient beat %0d differs at QP 1", k));
+    end
+
+    headers = transform_headers;
+    coef_mode = READY_RANDOM;
+    side_mode = READY_RANDOM;
+    run_case();
+    coef_mode = READY_HIGH;
+    side_mode = READY_HIGH;
+    if (transform_headers - headers != transform) begin
+      fail($sformatf("%0d transform-coded headers checked, %0d expected", transform_headers - headers, transform));
+    end
+  endtask
+
   task automatic test_backpressure();
     int earlier;
     load_case("edges");
@@ -1001,6 +1188,42 @@ module dvina_imd_tb;
     wait_outputs();
     check_mb_count();
     hooks_on = 1'b1;
+
+    // core reset after the header of plane-macroblock 1 and 7 of its coefficient beats, with the next side beat
+    // waiting, so that the receiver kept through the reset must find the new picture by the first flags
+    load_case("edges");
+    coef_mode = READY_COUNT;
+    side_mode = READY_COUNT;
+    coef_stop = 16 + 7;
+    side_stop = 3;
+    expect_case();
+    start_sender(0, input_count);
+    while (coef_seen < coef_stop || side_seen < side_stop) @(posedge clk);
+    repeat (100) @(posedge clk);
+    if (!coef_valid || !side_valid || !sender_busy) begin
+      fail($sformatf("cut not made mid-traffic: coef_valid %b, side_valid %b, input busy %b", coef_valid, side_valid,
+                     sender_busy));
+    end
+    stop_sender();
+    pulse_core_reset(12);
+    if (coef_phase != 7 || side_phase != 1) fail($sformatf("receiver at beats %0d and %0d after the reset", coef_phase, side_phase));
+    begin
+      int headers, discarded;
+      headers = header_for_mode;
+      discarded = coef_discarded;
+      coef_mode = READY_HIGH;
+      side_mode = READY_HIGH;
+      expect_case();
+      await_tready = 1'b1;
+      start_sender(0, input_count, 1'b1);
+      wait_sender();
+      wait_outputs();
+      check_mb_count();
+      if (header_for_mode != headers + 1 || coef_discarded != discarded + 1) begin
+        fail($sformatf("%0d headers arrived where a mode beat was due and %0d cut plane-macroblocks were discarded, 1 of each expected",
+                       header_for_mode - headers, coef_discarded - discarded));
+      end
+    end
 
     // core resets at points spread over the commits of the first macroblock, each followed by the whole picture,
     // whose target is costed from the contexts that the first commit after the reset leaves
@@ -1307,6 +1530,7 @@ module dvina_imd_tb;
       "rows", "gaps": watchdog_cycles = 100_000;
       "workload": watchdog_cycles = 150_000;
       "backpressure": watchdog_cycles = 60_000;
+      "stalls": watchdog_cycles = 600_000;
       default: watchdog_cycles = 40_000;
     endcase
 
@@ -1320,6 +1544,8 @@ module dvina_imd_tb;
       "gaps": test_gaps();
       "resets": test_resets();
       "regs": test_regs();
+      "stalls": test_stalls();
+      "qp_zero": test_qp_zero();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
