@@ -70,11 +70,19 @@ Test cases
    * - ``knife_reset``
      - 3 x 1
      - a CABAC knife-edge target for the core reset sweep
+   * - ``knife_window``
+     - 3 x 1, 4 pictures
+     - CABAC knife-edge targets costed from commits whose last window word holds the target's first contexts
+   * - ``qp_zero``
+     - 4 x 2, 3 pictures
+     - the QP register written as 0, with both options chosen, then the first picture again at QP 1, which must give the same streams
 
 Testbench
 ---------
 
 ``tb/dvina_imd_tb.sv`` drives the block at its ports only and checks both streams against the expected files, with monitors for the stream and AXI4-Lite rules. Its runs are listed in ``tb/README.rst``. The workload run prints the sustained throughput as ``FIGURE cycles_per_mb`` and the boundary run the cost of a picture boundary as ``FIGURE boundary_cycles``. The sign-off command builds and runs it in Verilator, and it also runs in the simulator of the project.
+
+Assertions in the RTL hold rules that the ports show only indirectly. The loop's fetch-to-fetch latency is held at 13 cycles. ``imd_bits`` numbers the costings and landed write-backs of each plane from the picture's initialization, and asserts that costing n reads the states of commit n-2 and that no commit writes before the next costing in its plane has read. ``imd_out`` counts beats at the ports from the core reset and asserts ``coef_first`` on beat 0, ``coef_last`` on beat 15 and ``side_first`` on each header only.
 
 Unit tests
 ----------
@@ -101,20 +109,29 @@ The sign-off command covers the testbench on RTL and netlists, coverage, mutants
    * - SLVT share of cells
      - ``scripts/count_vt.py``
      - ``tests/cases/slvt_heavy.v``
+   * - M7 bands free of every routed wire and via
+     - ``make check-floorplan CHECKED=build/flow/results/asap7/dvina_imd/base/6_final``
+     - ``tests/cases/floorplan_bad`` (a signal wire on M7 across a band)
+   * - scan shift through every chain of the final netlist, from unknown states
+     - ``make scan-shift``
+     - the same netlist with the scan inputs of one flop in chains 3 and 7 swapped (``make -f tools/sim.mk scan-shift-swapped``, flops named in ``tests/cases/scan_swap``)
+   * - insertion delay and skew of each clock at the port registers and the SRAMs
+     - ``make clock-report``
+     - a report only, read against the limits
 
 Surviving mutants
 -----------------
 
-The sign-off draw on commit 526b831 leaves three mutants that no run catches. None was proved equivalent, and none has a test yet.
+The sign-off draw leaves two mutants that no run catches, with 93.3 % of all mutants caught (28 of 30, and 2 more proved equivalent) and 100 % of the control mutants (20 of 20). Neither can change the output streams or the registers for any input at the ports while ``scan_en`` is 0, so both are known misses. A third survivor of the earlier draws is now caught.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - what is known
+     - outcome
    * - ``imd_lossless.sv`` line 331, the reset value of ``unit_valid`` inverted
-     - Every run starts from this reset, and the resets run resets mid-picture and sends a picture in the first cycle after. The streams stay correct, so the spurious result seems never to be taken, which the ports cannot show.
+     - Equivalent at the ports. The mutant holds ``unit_valid`` high during a core reset and for one cycle after it, which can give one spurious ``sum_valid`` and then one ``decided``. These load ``sums``, ``cand_sad``, ``sum_tag``, ``best_sad``, ``best_mode`` and one entry of ``lmodes``, and clear ``waiting``, which the reset has already cleared. Each of them is written again before it is read. The first unit of each candidate sets its entry of ``sums`` without adding the old value, candidate 0 of each block always loads ``best_sad`` and ``best_mode``, and ``lmodes`` is loaded whole when a job is taken. All units leave reset in the same cycle, and a job reaches the lossless unit only after the 32 input beats of its plane, so no job is taken while the pulses last. In all 11 runs on the mutant the pulses end at most 2 cycles after a release, the first job is taken at least 415 cycles after it (17 releases in the resets run), and every run passes.
    * - ``imd_linebuf.sv`` line 252, ``avail_topright`` reloaded in every cycle
-     - A model that loses the top-right neighbour at column ``WIDTH_MB - 2`` changes 48 side beats of ``mpm16``, yet the mutant changes none, so the fetch request appears to hold its flags for the whole fetch.
+     - Equivalent at the ports. The register only reaches ``fetch_top.topright``, which the control unit takes in the cycle of ``fetch_done``. Its input ``fetch_avail_topright`` comes from the macroblock position in the control unit and the ``WIDTH_MB`` shadow. The position changes only in the ``OFFER`` state and the shadow only in ``DRAIN``, and the control unit stays in ``TOP`` from the cycle in which the line buffer takes a fetch until ``fetch_done``. The input is therefore constant over every fetch, and reloading it gives the value taken with the fetch. Both units leave reset in the same cycle. With ``scan_en`` high the clock gate of the shadow opens, but ``scan_en`` is 0 in functional mode. In all 11 runs on the mutant, 2,702 fetches (525 with the flag set) never saw the input change during a fetch, and the register held the value of the take at every ``fetch_done``.
    * - ``imd_bits_commit.sv`` line 601, plane 1, context cache entry 43 taking every update
-     - It survives 26 CABAC knife-edge pictures costed from committed contexts and the reset sweep. The entry's context is not yet known from the ports, so no case aims at it.
+     - Caught by ``knife_window`` in the alternating run. Entry 43 is byte 3 of the last of the six store words that a commit loads for category ``c``, which holds context ``40*c + 43``. For category 3 it is the last level context, and for the others it is context ``2 - c`` of the next category, which the commit must write back unchanged. The mutant also writes every level-prefix update of plane 1 into this entry, so a commit with levels above one leaves a wrong state in it. In the first picture of ``knife_window`` the DC pass of a lossless 16x16 plane-macroblock overwrites the AC coded-block flag, the target's transform rate rises from 935 to 1559, and the lossless option is taken. The testbench reports side beat 14 as ``00fcffff10001340`` where ``0000000010001333`` is expected, and then the coefficient beats of the same plane-macroblock. A copy of the model with the same fault also reverses the 8x8 target of the third picture, through an 8x8 significance context that a 4x4 commit overwrites.

@@ -294,6 +294,11 @@ FLAT_8X8_LONG = ["flat flat quadrants:150 quadrants:150", "flat quadrants:150 qu
 SLOW_ROW = ["noise:300 ramp:2 noise:300 ramp:2 noise:300 ramp:2"]
 FAST_ROW = ["flat flat flat flat flat flat"]
 
+# a dense plane-macroblock whose last committed word holds the first contexts of the target's category, the DC
+# contexts of 16x16 before a 16x16 target and 4x4 before an 8x8 target
+DENSE_16X16 = ["noise:300 ramp:4 noise:60"]
+DENSE_8X8 = ["noise:300 noise:300 quadrants:150"]
+
 # upper row ends in vertical stripes above column 15, lower row is faint noise steered by the modes above it
 WIDE = ["flat flat flat flat " + " ".join(["texture:200", "quadrants:150", "edge:1", "noise:40"] * 3) + " edge:0" * 4,
         " ".join(["noise:20"] * 20)]
@@ -460,6 +465,19 @@ CASES = [
                            mode_weight=0x40),
                    picture("mixed", 60, entropy=1, lossless_en=1, qp=1, th1=0x4000, th2=0x1000, rate_weight=0x100,
                            mode_weight=0x40)]),
+    dict(name="knife_window", width=3, height=1,
+         note="CABAC knife-edge targets costed from the commit of a plane-macroblock with many levels above one, whose "
+              "last committed word also holds the first contexts of the target's category, at 16x16 after 16x16 and at "
+              "8x8 after 4x4.",
+         pictures=[
+             knife(DENSE_16X16, 170, (2, 0), 0, 174, entropy=1, lossless_en=1,
+                   qp=51, th1=THRESHOLD_MAX, th2=THRESHOLD_MAX, rate_weight=1900),
+             knife(DENSE_16X16, 171, (2, 0), -1, 286, entropy=1, lossless_en=1,
+                   qp=51, th1=THRESHOLD_MAX, th2=THRESHOLD_MAX, rate_weight=1900),
+             knife(DENSE_8X8, 172, (2, 0), 0, 446, entropy=1, lossless_en=1,
+                   qp=40, th1=0x4000, th2=0x800, rate_weight=300),
+             knife(DENSE_8X8, 173, (2, 0), -1, 239, entropy=1, lossless_en=1,
+                   qp=40, th1=0x4000, th2=0x800, rate_weight=300)]),
     dict(name="knife_reset", width=3, height=1,
          note="One CABAC knife-edge picture whose target is costed from the contexts committed by the first "
               "plane-macroblock, for core resets at many points of a picture.",

@@ -875,7 +875,7 @@ module dvina_imd_tb;
     report_boundary_cycles();
   endtask
 
-  localparam string KNIFE_CASES [2] = '{"knife_edge", "mpm16"};
+  localparam string KNIFE_CASES [3] = '{"knife_edge", "mpm16", "knife_window"};
 
   task automatic test_alternating();
     int lossless, transform, changes;
