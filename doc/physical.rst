@@ -6,11 +6,12 @@ Dvina-IMD is laid out as one flat block in the ASAP7 kit, with its 20 SRAMs plac
 Outline
 -------
 
-The core is a 2:1 rectangle whose area follows the latest synthesized netlist until the outline is frozen::
+The outline was frozen with the RTL, from the routed base design and the final drop's growth of 8%::
 
-    core area = (19,701 um2 + standard-cell area x 1.08) / 0.54
+    core area = (macro area + routed standard-cell area x 1.08) / 0.54
+              = (19,701 um2 + 24,175 um2 x 1.08) / 0.54 = 84,834 um2
 
-The standard-cell area is summed from the LEF sizes of the cells in the netlist. The height is rounded down to an even number of rows (0.54 um) and the width to the site (0.054 um). The die is 1.08 um larger than the core on every side. ``flow/floorplan.py outline`` writes the result to ``build/flow/outline.mk``, and the first line of that file records both areas.
+The routed standard-cell area is that of run 05 (``runs/04_first_route.rst``), the base RTL routed in the provisional outline: every logic, clock, repair and tie cell, without fill, decap and well taps. A 2:1 core of that area is 411.9 by 205.9 um. The height is rounded up to an even number of rows (0.54 um) and the width is twice the height, so the core is 412.56 by 206.28 um (85,103 um2) and the die, 1.08 um larger on every side, is 414.72 by 208.44 um. ``flow/floorplan.py outline`` writes these figures to ``build/flow/outline.mk`` and stops if a synthesized netlist would need a larger core at 54%.
 
 Floorplan
 ---------
@@ -27,17 +28,19 @@ All places are worked out from the core's size at run time. The floorplan hook r
      - stacked from the south edge, 15 um from the west edge
      - MY, pins east
    * - 9 line buffers (``u_linebuf``)
-     - against the north edge from x 88 um: one alone, then four facing pairs with 6 um channels, backs touching
+     - against the north edge from x 88 um: one alone, then four facing pairs with 6 um channels, backs 0.54 um apart
      - R0 alone, then MY and R0 in each pair
    * - 4 coefficient buffers (``u_out``)
-     - two columns of two from the south edge, a 30 um channel between them, the east column 14 um from the east edge
+     - two columns of two from the south edge, 0.96 um apart in each column, a 30 um channel between them, the east column 14 um from the east edge
      - MY west, R0 east
    * - 3 context stores (``u_bits``)
-     - 14 um above the south edge: a facing pair from x 150 um with a 6 um channel, and one against the back of the west coefficient column
+     - 14 um above the south edge: a facing pair from x 150 um with a 6 um channel, and one 0.54 um from the back of the west coefficient column
      - MY, R0, R0
    * - neighbour store (``u_ctrl``)
-     - 14 um above the south edge, against the back of the context-store pair
+     - 14 um above the south edge, 0.54 um from the back of the context-store pair
      - R0, pins west
+
+Every SRAM pin lies on the M4 track grid relative to the macro's origin, so each macro's lower edge is moved onto that grid (a multiple of 0.048 um), up for macros in the south half and down for those at the north edge. Off the grid, the router found no access point for any macro pin. Macros side by side keep 0.54 um between them and stacked ones 0.96 um, because their edge obstructions on M4 broke the spacing rule where they touched. The three tile buffers are stacked 0.96 um apart in the same way.
 
 The context stores and the neighbour store stand clear of the south edge, so the strip beneath them holds the register file beside its AXI4-Lite pins. Instances are matched to their slots by name pattern and taken in name order.
 
@@ -176,6 +179,59 @@ A strap of one net at pitch p carries i = j x p per um of its length. Fed from t
 
 The sum is 8.7 mV, 1.2% of the supply, against the limit of 3% (21 mV), so a hot spot at twice the mean density still passes. M7 sets the reach of M6, because the bands leave gaps of 20.48 um. With one M7 pair in each gap the M6 drop alone would be 8.1 mV and the sum about 15 mV, so each gap holds two pairs.
 
+Clock trees
+-----------
+
+The tree builder runs on the placed design with clock wires estimated on M5, and the clock nets are routed on M5 to M7, where a wire has about a third of the resistance per um that the platform assumes for clocks. Its buffers are LVT (``BUFx4`` to ``BUFx12``). The SRAM clock pins hang on the register tree, and the tree balances the branches behind the 402 clock gates against the rest.
+
+The ``axil_clk`` tree reaches its 148 registers about 80 ps after the port, against about 320 ps for the 29,948 sinks of ``clk``. Paths between the two clocks would then need hold buffers for the whole difference, so the hook after the tree (``flow/cts_repair.tcl``) inserts ``BUFx4`` stages at the ``axil_clk`` root until the mean arrival of its registers at the slow corner is within 12 ps of that of ``clk``. Eight stages of about 31 ps were needed in run 06. The constraints are then read again, so that port budgets count from the mean arrival of the built tree, and setup and hold are repaired at both corners with 10 ps of hold margin.
+
+``make clock-report`` gives the latency of each clock pin, midway between early and late arrival, at the slow corner with the final parasitics. Port registers are those that a data port reaches or that drive one, scan aside.
+
+.. list-table:: Run 06, slow corner, extracted
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - pins
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+     - skew (ps)
+   * - ``clk``
+     - registers
+     - 29,928
+     - 294.9
+     - 314.1
+     - 336.9
+     - 42.0
+   * - ``clk``
+     - port registers
+     - 430
+     - 298.9
+     - 323.6
+     - 336.9
+     - 38.0
+   * - ``clk``
+     - SRAMs
+     - 20
+     - 306.7
+     - 323.8
+     - 331.8
+     - 25.1
+   * - ``axil_clk``
+     - registers (all on port paths but one)
+     - 148
+     - 326.9
+     - 328.3
+     - 329.1
+     - 2.2
+
+Routing
+-------
+
+Global routing with repair follows the tree, and the detailed router then works within M2 to M7 with the M7 bands blocked. In run 06 global routing left 53 gcell edges over their adjusted capacity, all with free tracks, and the detailed router ended with no violation. Every row is then filled, the final report extracts parasitics and writes the DEF, netlist and SPEF, and the GDS is merged with KLayout. The final database drops the M7 routing obstructions, so the M7 check on the routed design (``make check-floorplan CHECKED=.../6_final``) reads every routed wire and via instead.
+
 Scan
 ----
 
@@ -233,14 +289,24 @@ Flow
      - the checks below, on ``CHECKED`` (the placed stage by default)
    * - ``eqcheck-rtl``, ``eqcheck-layout``, ``eqcheck``
      - the synthesized netlist against the RTL, the netlist of ``CHECKED`` against the synthesized one, both
+   * - ``cts``
+     - clock trees, the ``axil_clk`` root delay and repair: ``4_cts``
+   * - ``global-route``, ``route``
+     - global routing with repair: ``5_1_grt``; detailed routing and fill: ``5_route``
+   * - ``finish``
+     - final report, DEF, netlist, SPEF and the merged GDS: ``6_final``
+   * - ``clock-report``, ``scan-shift``
+     - clock figures and the scan shift simulation on the final stage
+   * - ``signoff``
+     - the whole sign-off run, recorded in ``runs/signoff.csv``, then the project's own checks on the final stage
    * - ``ci-layout``
      - synthesis through global placement, ``eqcheck-layout``, ``check-floorplan`` and ``early``, as CI runs it
 
 Each stage writes its database and a DEF in ``build/flow/results/asap7/dvina_imd/base``, and a stage is redone only when its inputs change. The settings that steer synthesis and layout are kept in ``build/settings.txt``, which changes only with them.
 
-At the present size of about 276,000 placed cells, ``ci-layout`` takes about 25 minutes on eight threads, of which the early sign-off run takes 16. The proof of the synthesized netlist against the RTL did not end within its hour, so it is left out of CI until the netlist is near its planned 50,000 cells.
+On eight threads the flow takes about 8 minutes from synthesis to GDS at about 155,000 logic cells (run 06), of which detailed routing takes under one.
 
 Checks
 ------
 
-``scripts/check_floorplan.py`` holds a placed DEF and the flow's settings to the targets of this chapter: the outline against the synthesized area, utilization at most 62%, macro groups, orientations and edge distances, pin edges facing no other macro, the hold room at most 60% full, ports on their edges and layers, the M7 bands blocked and free of supply shapes, signals on M2 to M7 at the slow and fast corners, and the chains traced from each ``scan_in`` to its ``scan_out``. ``scripts/count_vt.py`` fails when SLVT cells pass 32%. ``make test-checks`` shows both failing on the cases in ``tests/cases``.
+``scripts/check_floorplan.py`` holds a placed or routed DEF and the flow's settings to the targets of this chapter: the frozen outline, with room for the synthesized area, utilization at most 62% without fill and taps, macro groups, orientations and edge distances, pin edges facing no other macro, the hold room at most 60% full, ports on their edges and layers, the M7 bands blocked before routing and free of supply shapes and of routed wires and vias, signals on M2 to M7 at the slow and fast corners, and the chains traced from each ``scan_in`` to its ``scan_out``. ``scripts/count_vt.py`` fails when SLVT cells pass 32%. ``make test-checks`` shows both failing on the cases in ``tests/cases``.

@@ -199,11 +199,28 @@ The planned size was about 50,000 cells. The first synthesis of the complete RTL
 Outline
 -------
 
-The outline is a 2:1 rectangle with its long axis from west to east. It is fixed at the base RTL freeze so that the final netlist sits at 54% utilization::
+The outline is a 2:1 rectangle with its long axis from west to east. It was fixed at the base RTL freeze so that the final netlist sits at 54% utilization::
 
     core area = (macro area + base standard-cell area x (1 + growth)) / 0.54
 
-The macros total 19,701 um2 and the planned growth of the final drop is 8%. Utilization counts every placed standard cell except fill and decap, plus the macros. The first estimate of the core, about 336 by 168 um, corresponds to about 10,000 um2 of standard cells. Until the freeze the outline follows the latest synthesized area.
+The macros total 19,701 um2 and the planned growth of the final drop is 8%. Utilization counts every placed standard cell except fill, decap and well taps, plus the macros. At the freeze the base RTL, routed in the provisional outline, had 24,175 um2 of standard cells (run 05, ``runs/04_first_route.rst``), so::
+
+    core area = (19,701 + 24,175 x 1.08) / 0.54 = 84,834 um2
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+   * - core
+     - 412.56
+     - 206.28
+   * - die
+     - 414.72
+     - 208.44
+
+The core height is rounded up to an even number of rows and the width is twice the height, which gives 85,103 um2. The die is 1.08 um larger than the core on every side. The routed base then sits at 51.4% (run 06), and the final drop must fit the same outline, pins, SRAM places and M7 bands.
 
 Floorplan
 ---------

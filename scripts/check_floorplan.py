@@ -14,6 +14,8 @@ ORIENTATIONS = {"N": "R0", "FN": "MY"}
 ROUTING_LAYERS = ("M2", "M7")
 # half the widest M7 wire or via enclosure, taken around each centre line
 SHAPE_HALF_WIDTH = 0.04
+# core outline frozen with the RTL
+FROZEN_CORE = (412.56, 206.28)
 # layers of each via, from the LEFs and the DEF's own via definitions
 VIA_LAYERS = {}
 # cells that are not logic: fill, decap and well taps
@@ -296,8 +298,10 @@ def check_outline(outline, core, die):
     standard, macro = float(found.group(1)), float(found.group(2))
     planned = (macro + standard * 1.08) / 0.54
     width, height = core[2] - core[0], core[3] - core[1]
-    if abs(width * height - planned) > OUTLINE_TOLERANCE * planned:
+    if width * height < planned * (1 - OUTLINE_TOLERANCE):
         miss(f"outline: core {width * height:.0f} um2, the synthesized area asks {planned:.0f}")
+    if abs(width - FROZEN_CORE[0]) > 0.01 or abs(height - FROZEN_CORE[1]) > 0.01:
+        miss(f"outline: core {width:.2f} x {height:.2f} um, not the frozen {FROZEN_CORE[0]} x {FROZEN_CORE[1]}")
     if abs(width / height - ASPECT) > 0.02:
         miss(f"outline: core {width:.2f} x {height:.2f} um is not 2:1")
     print(f"outline: core {width:.2f} x {height:.2f} um, die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
