@@ -92,3 +92,38 @@ Two later decisions changed the plan and were reviewed the same way.
      - minor
      - The lossless pass has prediction lanes of its own.
      - ``test=workload`` and the first synthesis count
+
+Second review
+-------------
+
+A second reading of the plan found four more cases. Each was turned into a test, assertion or timing check and run on the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 14
+     - With transform bypass enabled for the sequence, a decoder treats every macroblock at QP' 0 as lossless. The QP register written as 0 reached the engine unchanged, so transform-coded plane-macroblocks carried QP' 0 in their headers (the new run failed with 26 side beats wrong). In the final drop a slice QP' near 0 with a negative adaptive offset would do the same.
+     - serious
+     - A QP register of 0 is used as 1 in ``imd_regs``, as the model already did, and the contexts initialize from SliceQPY 0. The specification clamps the final drop's adapted QP' of the transform option to at least 1, so only the lossless option carries QP' 0.
+     - ``test=qp_zero``, the ``imd_regs`` unit vectors for QP 0, and the model test ``test_qp_register_zero_is_used_as_one``
+   * - 15
+     - An input pause, or a sparse plane-macroblock n, lets n's commit end before n+1 of the same plane is costed. If costing read the latest states, the same picture would give different streams with and without stalls.
+     - serious
+     - None needed. Costing reads a snapshot of the context store, and each commit holds its updated contexts until the next costing in its plane has read, so plane-macroblock n is always costed from the states left by commit n-2. An assertion in ``imd_bits`` now numbers costings and write-backs in each plane and holds that rule.
+     - ``test=stalls`` (CABAC knife-edge pictures with pauses of 320 to 700 cycles after each macroblock's last side beat), and the assertion in every run
+   * - 16
+     - The two clock ports are fed by different routes from the divider. With ``clk`` 60 ps after ``axil_clk``, a register write can race into the shadows on the edge that loads them, while sign-off, which assumed coincident edges, is clean. Tester skew does the same to captures between the domains.
+     - serious
+     - The integration holds the two ports within 50 ps of each other, in function and on the tester. Both modes time every crossing with 85 ps of setup and 60 ps of hold uncertainty, and scan capture pulses one clock at a time.
+     - sign-off ``slack`` in ``func`` and ``scan_shift``, which reads the constraints with the added uncertainty
+   * - 17
+     - A core reset between a plane-macroblock's header and its mode beat drops the mode beat. A receiver that is not reset takes the next header as the missing modes and stays misaligned, since nothing in the 64-bit beats marks a header.
+     - serious
+     - ``coef_first`` and ``side_first`` mark beat 0 of each plane-macroblock on both streams. A receiver that sees a first beat while a plane-macroblock is incomplete discards the incomplete one, and the first beat each stream sends after a reset is always a first beat.
+     - ``test=resets`` (a core reset with the header taken and the mode beat waiting, checked by a receiver that is not reset), the first-beat checks in every run, the ``imd_out`` unit bench and its assertion
