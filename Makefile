@@ -36,6 +36,7 @@ RESULTS = $(FLOW_DIR)/results/asap7/$(TOP)/base
 REPORTS = $(FLOW_DIR)/reports/asap7/$(TOP)/base
 OUTLINE = $(FLOW_DIR)/outline.mk
 PLACED = $(RESULTS)/3_6_place_repair_timing
+FINAL = $(RESULTS)/6_final
 FIRST_PLACED = $(RESULTS)/3_3_place_gp
 
 # settings that the netlist and the layout follow; the file changes only with them
@@ -47,7 +48,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   WORK_HOME=$(FLOW_DIR) NETLIST=$(NETLIST) OUTLINE=$(OUTLINE) NUM_CORES=$(THREADS) \
   ASAP7_USE_VT="$(FLOW_VT:%=%VT)" DONT_USE_CELLS="$(FLOW_DONT_USE)" $(PNR_SETTINGS)
 
-.PHONY: synth floorplan global-place place cts global-route route finish signoff signoff-scripts clock-report report early check-floorplan scan-shift eqcheck eqcheck-rtl eqcheck-layout images ci ci-layout test-checks
+.PHONY: synth floorplan global-place place cts global-route route finish signoff signoff-scripts clock-report image-final report early check-floorplan scan-shift eqcheck eqcheck-rtl eqcheck-layout images ci ci-layout test-checks
 
 # synthesis
 synth: $(NETLIST)
@@ -139,8 +140,13 @@ run_image = QT_QPA_PLATFORM=offscreen $(2) openroad -exit -no_init $(1) > $(base
 
 images: $(REPORTS)/placed.png $(REPORTS)/placed_demand.png
 
+image-final: $(REPORTS)/final.png
+
 $(REPORTS)/placed.png: $(PLACED).def flow/image.tcl
 	$(call run_image,flow/image.tcl,DEF=$< PNG=$@ LEFS="$(LEFS)" VIEW=layout)
+
+$(REPORTS)/final.png: flow/image.tcl | $(FINAL).gds
+	$(call run_image,flow/image.tcl,DEF=$(FINAL).def PNG=$@ LEFS="$(LEFS)" VIEW=routed)
 
 $(REPORTS)/placed_demand.png: $(PLACED).def flow/image.tcl
 	$(call run_image,flow/image.tcl,DEF=$< PNG=$@ LEFS="$(LEFS)" VIEW=demand)
@@ -164,7 +170,6 @@ check-floorplan: $(CHECKED).def $(OUTLINE) scripts/check_floorplan.py scripts/co
 
 # the whole sign-off run on the routed block, recorded in runs/signoff.csv, then the project's own checks
 SIGNOFF_JOBS ?= 4
-FINAL = $(RESULTS)/6_final
 
 signoff: $(FINAL).gds
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record; \
