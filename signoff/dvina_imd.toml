@@ -1,6 +1,10 @@
 include = "signoff/dvina_imd.limits.toml"
 design = "design.json"
 
+# axil_clk is clk divided by two outside the block, its rising edges on every other edge of clk, and both modes
+# time the paths between them with the port skew added
+related_clocks = [["clk", "axil_clk"]]
+
 [files]
 synth = "build/synth/dvina_imd.v"
 def = "build/flow/results/asap7/dvina_imd/base/6_final.def"
