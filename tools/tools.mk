@@ -34,12 +34,19 @@ define drop_scan_out
 	perl -0pe 's/,\s*scan_out(?=[,)])|scan_out,\s*//; s/output\s+\[15:0\]\s+scan_out;/wire [15:0] scan_out;/' $(1) > $(2)
 endef
 
-# the synthesized netlist against the RTL, guided by the synthesis stages; folder $(1)
+# the synthesized netlist against the RTL, unit by unit, then the flat netlist against the units; folder $(1)
+# the units are the modules that synthesis kept in its second netlist
+EQUIV_THREADS = 6
+EQUIV_RTL_BUDGET ?= 2400
+EQUIV_CLOCKS = clk axil_clk
 define run_eqcheck_rtl
-	rm -rf $(1) && mkdir -p $(1)/in
-	cp -r $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(SYNTH_DIR)/stages $(1)/in/
-	cp $(NETLIST) $(1)/in/netlist.v
-	$(call equiv_job,tools/eqcheck_rtl.yaml,$(1))
+	rm -rf $(1) && mkdir -p $(1)
+	SYNTH_SDC=$(SDC) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_LIBS="$(SLOW_LIBS) $(SRAM_LIBS)" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" python3 tools/eqcheck_rtl.py --top $(TOP) --units $(basename $(NETLIST))_units.v \
+	  --netlist $(NETLIST) --out $(1) --clocks $(EQUIV_CLOCKS) --liberty $(FLOW_SLOW_LIBS) $(SRAM_LIBS) \
+	  --threads $(EQUIV_THREADS) --budget $(EQUIV_RTL_BUDGET) --synthesis $(SYNTH_TOOL) --checker $(EQUIV_TOOL) \
+	  --reference-script tools/eqcheck_reference.tcl --template tools/eqcheck_rtl.yaml --flat-template tools/eqcheck_flat.yaml \
+	  > $(1)/run.log 2>&1 || (tail -n 15 $(1)/run.log; exit 1)
 endef
 
 # the netlist of layout database $(2) against the synthesized one, register by register; folder $(1)
