@@ -197,7 +197,7 @@ eqcheck: eqcheck-rtl eqcheck-layout
 eqcheck-rtl: $(EQUIV_DIR)/rtl/passed
 eqcheck-layout: $(EQUIV_DIR)/layout/passed
 
-$(EQUIV_DIR)/rtl/passed: $(NETLIST) tools/eqcheck_rtl.yaml
+$(EQUIV_DIR)/rtl/passed: $(NETLIST) tools/eqcheck_rtl.py tools/eqcheck_reference.tcl tools/eqcheck_rtl.yaml tools/eqcheck_flat.yaml
 	$(call run_eqcheck_rtl,$(@D))
 	touch $@
 
@@ -234,9 +234,8 @@ ci-layout:
 ci-eqcheck-layout:
 	$(CI_STEP) eqcheck_layout -- $(MAKE) CHECKED=$(FIRST_PLACED) $(EQUIV_DIR)/layout/passed
 
-# the whole block's proof against the RTL does not finish in the checker's budget; CI gives it ten minutes
 ci-eqcheck-rtl:
-	$(CI_STEP) eqcheck_rtl -- $(MAKE) EQUIV_BUDGET=600 $(EQUIV_DIR)/rtl/passed
+	$(CI_STEP) eqcheck_rtl -- $(MAKE) $(EQUIV_DIR)/rtl/passed
 
 ci-floorplan:
 	$(CI_STEP) floorplan -- $(MAKE) CHECKED=$(FIRST_PLACED) check-floorplan
