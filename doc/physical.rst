@@ -276,7 +276,7 @@ Flow
    * - target
      - result under ``build/``
    * - ``synth``
-     - ``synth/dvina_imd.v``, with the reference and stages for the equivalence check
+     - ``synth/dvina_imd.v`` for layout, and ``synth/dvina_imd_units.v`` with the five large units kept, for the equivalence check
    * - ``floorplan``
      - outline, macros, pins, bands, keep-outs, taps, scan swap and grid: ``2_floorplan``
    * - ``global-place``
@@ -288,7 +288,7 @@ Flow
    * - ``check-floorplan``, ``early``
      - the checks below, on ``CHECKED`` (the placed stage by default)
    * - ``eqcheck-rtl``, ``eqcheck-layout``, ``eqcheck``
-     - the synthesized netlist against the RTL, the netlist of ``CHECKED`` against the synthesized one, both
+     - the synthesized netlist against the RTL unit by unit and then flat, the netlist of ``CHECKED`` against the synthesized one, both
    * - ``cts``
      - clock trees, the ``axil_clk`` root delay and repair: ``4_cts``
    * - ``global-route``, ``route``
