@@ -34,6 +34,14 @@ model = ["sram/fakeram7_128x64.sv"]
 name = "fakeram_256x128"
 model = ["sram/fakeram_256x128.sv"]
 
+# registers sit at word addresses and hold no bit above 23
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]",
+         "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+         "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
+reason = "the registers are 32-bit words at word addresses, so the byte offset is ignored, and no register holds a writable bit above 23"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
