@@ -179,7 +179,7 @@ signoff-scripts: $(FINAL).gds
 	$(MAKE) -k CHECKED=$(FINAL) check-floorplan
 	$(MAKE) -k CLOCKED=$(FINAL) clock-report
 	$(MAKE) -k scan-shift
-	$(MAKE) -f tools/sim.mk scan-shift-swapped NETLIST=$(FINAL).v SCAN_SHIFT_DIR=$(BUILD)/scan_shift_swapped
+	$(MAKE) -f tools/sim.mk scan-shift-swapped NETLIST=$(FINAL).v SCAN_SHIFT_DIR=$(BUILD)/scan_shift
 	$(MAKE) -f tools/sim.mk xreset
 
 # constraints and taps before routing

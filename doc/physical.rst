@@ -184,11 +184,11 @@ Clock trees
 
 The tree builder runs on the placed design with clock wires estimated on M5, and the clock nets are routed on M5 to M7, where a wire has about a third of the resistance per um that the platform assumes for clocks. Its buffers are LVT (``BUFx4`` to ``BUFx12``). The SRAM clock pins hang on the register tree, and the tree balances the branches behind the 402 clock gates against the rest.
 
-The ``axil_clk`` tree reaches its 148 registers about 80 ps after the port, against about 320 ps for the 29,948 sinks of ``clk``. Paths between the two clocks would then need hold buffers for the whole difference, so the hook after the tree (``flow/cts_repair.tcl``) inserts ``BUFx4`` stages at the ``axil_clk`` root until the mean arrival of its registers at the slow corner is within 12 ps of that of ``clk``. Eight stages of about 31 ps were needed in run 06. The constraints are then read again, so that port budgets count from the mean arrival of the built tree, and setup and hold are repaired at both corners with 10 ps of hold margin.
+The ``axil_clk`` tree reaches its 148 registers about 80 ps after the port, against about 320 ps for the 29,948 sinks of ``clk``. Paths between the two clocks would then need hold buffers for the whole difference, so the hook after the tree (``flow/cts_repair.tcl``) inserts ``BUFx4`` stages at the ``axil_clk`` root until the mean arrival of its registers at the slow corner is within 12 ps of that of ``clk``. Eight stages of about 31 ps were needed in runs 06 and 07. The constraints are then read again, so that port budgets count from the mean arrival of the built tree, and setup and hold are repaired at both corners with 10 ps of hold margin.
 
 ``make clock-report`` gives the latency of each clock pin, midway between early and late arrival, at the slow corner with the final parasitics. Port registers are those that a data port reaches or that drive one, scan aside.
 
-.. list-table:: Run 06, slow corner, extracted
+.. list-table:: Run 07, slow corner, extracted
    :header-rows: 1
 
    * - clock
@@ -201,36 +201,36 @@ The ``axil_clk`` tree reaches its 148 registers about 80 ps after the port, agai
    * - ``clk``
      - registers
      - 29,928
-     - 294.9
-     - 314.1
-     - 336.9
-     - 42.0
+     - 307.3
+     - 325.2
+     - 348.0
+     - 40.8
    * - ``clk``
      - port registers
      - 430
-     - 298.9
-     - 323.6
-     - 336.9
-     - 38.0
+     - 313.2
+     - 321.3
+     - 331.4
+     - 18.2
    * - ``clk``
      - SRAMs
      - 20
-     - 306.7
-     - 323.8
-     - 331.8
-     - 25.1
+     - 318.4
+     - 324.1
+     - 334.3
+     - 15.9
    * - ``axil_clk``
      - registers (all on port paths but one)
      - 148
-     - 326.9
-     - 328.3
-     - 329.1
-     - 2.2
+     - 324.2
+     - 324.9
+     - 325.7
+     - 1.6
 
 Routing
 -------
 
-Global routing with repair follows the tree, and the detailed router then works within M2 to M7 with the M7 bands blocked. In run 06 global routing left 53 gcell edges over their adjusted capacity, all with free tracks, and the detailed router ended with no violation. Every row is then filled, the final report extracts parasitics and writes the DEF, netlist and SPEF, and the GDS is merged with KLayout. The final database drops the M7 routing obstructions, so the M7 check on the routed design (``make check-floorplan CHECKED=.../6_final``) reads every routed wire and via instead.
+Global routing with repair follows the tree, and the detailed router then works within M2 to M7 with the M7 bands blocked. In run 07 global routing left 30 gcell edges over their adjusted capacity, all with free tracks, and the detailed router ended with no violation. Every row is then filled, the final report extracts parasitics and writes the DEF, netlist and SPEF, and the GDS is merged with KLayout. The final database drops the M7 routing obstructions, so the M7 check on the routed design (``make check-floorplan CHECKED=.../6_final``) reads every routed wire and via instead.
 
 Scan
 ----
@@ -304,7 +304,7 @@ Flow
 
 Each stage writes its database and a DEF in ``build/flow/results/asap7/dvina_imd/base``, and a stage is redone only when its inputs change. The settings that steer synthesis and layout are kept in ``build/settings.txt``, which changes only with them.
 
-On eight threads the flow takes about 8 minutes from synthesis to GDS at about 155,000 logic cells (run 06), of which detailed routing takes under one.
+The flow takes about 8 to 10 minutes from synthesis to GDS on six to eight threads at about 157,000 logic cells (runs 06 and 07), of which detailed routing takes under one.
 
 Checks
 ------

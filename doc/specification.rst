@@ -220,7 +220,7 @@ The macros total 19,701 um2 and the planned growth of the final drop is 8%. Util
      - 414.72
      - 208.44
 
-The core height is rounded up to an even number of rows and the width is twice the height, which gives 85,103 um2. The die is 1.08 um larger than the core on every side. The routed base then sits at 51.4% (run 06), and the final drop must fit the same outline, pins, SRAM places and M7 bands.
+The core height is rounded up to an even number of rows and the width is twice the height, which gives 85,103 um2. The die is 1.08 um larger than the core on every side. The routed base then sits at 51.6% with 24,201 um2 of standard cells (run 07, whose synthesis keeps the units' ports for the equivalence proof), and the final drop must fit the same outline, pins, SRAM places and M7 bands.
 
 Floorplan
 ---------

@@ -1,7 +1,7 @@
 Clock trees, routing and GDS
 ============================
 
-Runs 04 to 06 take the RTL of commit d88bc03 (first-beat flags, QP 0 used as 1) from synthesis through clock trees, routing and fill to a merged GDS. Run 04 found two faults in the macro placement, run 05 routed clean in the provisional outline and gave the area that froze the outline, and run 06 is the same flow in the frozen outline.
+Runs 04 to 07 take the RTL of commit d88bc03 (first-beat flags, QP 0 used as 1) from synthesis through clock trees, routing and fill to a merged GDS. Run 04 found two faults in the macro placement, run 05 routed clean in the provisional outline and gave the area that froze the outline, and run 06 is the same flow in the frozen outline. Run 07 repeats run 06 with the synthesis that keeps the five large units' ports for the unit-by-unit equivalence proof (commit f62da56), and is the layout of the whole sign-off run.
 
 Run 04: pins off the track grid
 -------------------------------
@@ -59,6 +59,8 @@ Run 05 routed with no violation in the provisional outline (392.04 x 197.10 um d
      - 8 min 21 s
      - 7 min 40 s
 
+Run 07 synthesizes 135,919 cells against 129,246 (the units keep logic that fed unread bits at their ports) and routes with 24,201 um2 of standard cells, 0.1% more than run 05, so the frozen outline stands. Its figures: utilization 0.516, SLVT share 8.3% of 157,389 logic cells, eight ``axil_clk`` root stages, 7,630 and 4,217 hold buffers, 30 global-route edges over adjusted capacity (all with free tracks), no router violation, and 9 min 24 s from synthesis to GDS on six threads.
+
 Most hold buffers sit on scan paths, where the next flop's SI is a few microns away and the tree's skew between neighbouring leaves exceeds the short path. The flow's own static drop estimate at the slow corner, with default activity (368 mW), was 8.4% on VDD; the sign-off run measures it with the workload's activity at TT.
 
-Clock figures of run 06 are in the physical design chapter, under Clock trees. The figures of the whole sign-off run on run 06 are in ``signoff.rst``.
+Clock figures of run 07 are in the physical design chapter, under Clock trees. The whole sign-off run on run 07 is recorded in ``signoff.rst``.
