@@ -179,6 +179,23 @@ A strap of one net at pitch p carries i = j x p per um of its length. Fed from t
 
 The sum is 8.7 mV, 1.2% of the supply, against the limit of 3% (21 mV), so a hot spot at twice the mean density still passes. M7 sets the reach of M6, because the bands leave gaps of 20.48 um. With one M7 pair in each gap the M6 drop alone would be 8.1 mV and the sum about 15 mV, so each gap holds two pairs.
 
+The sign-off run on run 07 measured the workload's power and drop, fed over the 21 M9 supply pins of each net at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - hand estimate
+     - sign-off, run 07
+   * - power
+     - 750 mW (default activity)
+     - 141 mW (the ``workload`` run)
+   * - worst static drop
+     - 8.7 mV, 1.2%
+     - VDD 11.0 mV (1.57%), VSS 13.4 mV (1.91%)
+
+At a fifth of the power the measured drop is larger than the estimate, so the estimate misses most of the grid's resistance per unit of current, by about a factor of seven. It assumed feeds on every M9 strap and uniform current, while the sign-off analysis feeds each net at its pin shapes only and sees the cells' real spread. The grid pitch stands, because the drop stays under the 3% limit with a margin of 1.1 points. The limit would be reached near 220 mW, well above the final drop's expected growth of 8% in logic.
+
 Clock trees
 -----------
 
