@@ -3,3 +3,7 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,std_area_um2,utilization,
 01 after,0920310,3_6_place_repair_timing,-63.1,-5397,0.8,18,,274424,44050,0.572,0.0,01_repair_dont_use.rst
 02 after,0920310,3_6_place_repair_timing,19.2,0,0.4,36,,276627,43941,0.571,9.2,02_slvt_in_layout.rst
 03 after,5c72001,3_6_place_repair_timing,25.7,0,2.7,63,,150881,23040,0.562,4.4,03_reduced_rtl.rst
+04,d88bc03,5_route,,,,0,6,,,,,04_first_route.rst
+05,d88bc03,6_final,,,,0,0,154343,24175,0.577,12.7,04_first_route.rst
+06,d88bc03,6_final,,,,0,0,153591,24004,0.514,8.5,04_first_route.rst
+07,d88bc03,6_final,21.2,0,3.1,0,0,157389,24201,0.516,8.3,04_first_route.rst
