@@ -1,14 +1,22 @@
 Whole sign-off run
 ==================
 
-The whole sign-off run (``signoff run signoff/dvina_imd.toml -j 8 --record``, version 1.6d) judged run 07: the RTL of commit d88bc03, the synthesis of commit f62da56 and the layout in the frozen outline. It started at commit fbbbd13 on eight cores and used about 35 GB at its peak. Its router check (``routing``), which rechecks the markers of each tile in smaller windows, was still running after 1 h 40 min when the work had to land, so ``routing``, ``levels``, ``goals``, ``faults`` and ``record`` have no verdict, and the run wrote no final line and no ``runs/signoff.csv``.
+The whole sign-off run (``signoff run signoff/dvina_imd.toml -j 8 --record``, version 1.6d) judged run 07: the RTL of commit d88bc03, the synthesis of commit f62da56 and the layout in the frozen outline. It started at commit fbbbd13 and took 1 h 46 min on eight cores, with about 35 GB at its peak. ``runs/signoff.csv`` holds its figures.
 
 An earlier whole run on run 06 was lost after 2 h 45 min, when the terminal that had started it closed its output and the command stopped on the next line it wrote. Its partial reports agreed with run 07's (setup +38.6 ps at SS, hold +3.3 ps at FF, 141 mW, drop 1.57% and 1.90%).
 
 Verdict
 -------
 
-The run had no final line when the work landed. Every check that reported passed except ``structure``, which was not listed in ``signoff/pending``, so the verdict would be SIGNOFF FAIL on that one check. With the list added after the run, no check that reported fails.
+::
+
+    PASS  routing      6 of 6 items passed, 6136 s
+    PASS  goals        1 of 1 items passed, 0 s
+    figures: bench_cycles_per_mb=384 bench_boundary_cycles=371 synth_cells=1.359e+05 die_area_um2=86444 core_area_um2=85103
+      cell_area_um2=24201 wire_length_um=1.2866e+06 power_mw=141.09 period_ns=1.176 setup_slack_ns=0.021188 hold_slack_ns=0.003122
+    SIGNOFF FAIL dvina_imd (not signed off): 27 passed; failed: structure; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The one failing check, ``structure``, was a missing list in the configuration, added after the run (below). No check fails on the design itself.
 
 Results by class
 ----------------
@@ -40,9 +48,12 @@ Results by class
    * - not applicable
      - ``antenna`` (no rules in the kit), ``frozen``, ``rebuilt``
      - N/A
-   * - not reported
-     - ``routing``, ``levels``, ``goals``, ``faults``, ``record``
-     - the run was stopped in ``routing``; the router itself ended with no violation (run 07), and the tiles rechecked so far held markers on M2 to M6 at tile edges (Min Width, Corner Spacing, EOL keep-out) that the check refines before it judges
+   * - layout
+     - ``routing`` (the router's checker afresh, opens, shorts, wires inside the die, signals on M2 to M7), ``goals`` (``bench_cycles_per_mb`` 384 against 400)
+     - pass
+   * - not applicable
+     - ``levels`` (no hardened block), ``faults`` (none listed), ``record`` (figures written, none compared)
+     - N/A
 
 .. list-table:: Slack (ns), extracted, clocks propagated
    :header-rows: 1

@@ -6,13 +6,13 @@ Dvina-IMD is the intra mode-decision engine of one 4K60 channel of an H.264 High
 
 The picture shows run 07's signal wires, without fill and supply straps, over the SRAM columns on the west and east edges.
 
-The block is routed to GDS in its frozen outline and has had a whole sign-off run. It is not signed off: that run passed every check that reported except `structure` (13 unread AXI4-Lite bits not listed, fixed after the run), and its router check had not ended when the work landed (`runs/signoff.rst`); what is open is listed below, and `signoff/pending` lists no item.
+The block is routed to GDS in its frozen outline and has had a whole sign-off run. It is not signed off: that run ended SIGNOFF FAIL with 27 checks passed and one failed, `structure`, on 13 unread AXI4-Lite input bits that the configuration did not list. The list was added after the run and the check then passed alone (`runs/signoff.rst`). No check fails on the design, and `signoff/pending` lists no item; a new whole run is needed for SIGNOFF PASS.
 
 The RTL is frozen at commit d88bc03. From there on every RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Layout figures come from run 07 (`runs/04_first_route.rst`): the RTL of commit d88bc03, synthesized with the script of commit f62da56 and routed in the frozen outline, and from the whole sign-off run on it (`runs/signoff.rst`, `runs/signoff.csv`), started at commit fbbbd13 with the netlist of f62da56. Testbench, coverage and mutant figures come from the CI run of commit 11acc5b.
+Layout figures come from run 07 (`runs/04_first_route.rst`): the RTL of commit d88bc03, synthesized with the script of commit f62da56 and routed in the frozen outline, and from the whole sign-off run on it (`runs/signoff.rst`, `runs/signoff.csv`), started at commit fbbbd13 with the synthesis of f62da56. Testbench, coverage and mutant figures come from the CI run of commit 11acc5b.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -41,7 +41,7 @@ Closed: the specification and its design review, with the four cases of the seco
 
 Open:
 
-- the whole sign-off run's `routing`, `levels`, `goals`, `faults` and `record` checks have no verdict, since the run was stopped in the router check, so `runs/signoff.csv` was not written; `make signoff` repeats the run (about two hours on eight cores);
+- the whole sign-off run has to be repeated with the list of unread inputs to reach SIGNOFF PASS (`make signoff`, about two hours on eight cores);
 - the size is 2.6 times the planned 50,000 cells (about 157,000 logic cells routed), within the synthesis ceiling of 150,000 (135,919 synthesized);
 - two mutants survive, both shown to change no output at the ports (`doc/verification.rst`);
 - hold at the fast corner closes with 3.1 ps, the smallest margin of the run;
