@@ -20,6 +20,19 @@ xreset:
 xreset-short:
 	! $(SIM) $(SIM_FLAGS) -F $(XRESET_FILES) --top dvina_imd_xreset_tb +reset_cycles=1
 
+# the same check on a layout netlist, with the cell models that the scan shift run of that netlist wrote; the
+# one-cycle reset must fail there too
+XRESET_TB ?= tests/xreset/dvina_imd_xreset_tb.sv
+XRESET_DIR ?= build/xreset_netlist
+
+xreset-netlist:
+	mkdir -p $(XRESET_DIR)
+	realpath $(SCAN_SHIFT_DIR)/cells.v $(wildcard sram/*.sv) $(NETLIST) $(XRESET_TB) > $(XRESET_DIR)/files.f
+	$(SIM) $(SIM_FLAGS) -nospecify -f $(XRESET_DIR)/files.f --top dvina_imd_xreset_tb
+	! $(SIM) $(SIM_FLAGS) -nospecify -f $(XRESET_DIR)/files.f --top dvina_imd_xreset_tb +reset_cycles=1 \
+	  > $(XRESET_DIR)/short.log
+	grep -q "XRESET FAIL" $(XRESET_DIR)/short.log
+
 # scan shift through every chain of a layout netlist, from unknown flop states with the kit's cell models
 # scan-shift-swapped must fail, since two chains trade the scan inputs of one flop each in a copy of the netlist
 NETLIST ?= build/flow/results/asap7/dvina_imd/base/6_final.v
