@@ -36,6 +36,7 @@ endif
 # sources, from the design description
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(DESIGN)"))["files"] if not f.startswith("sram/")))' 2>/dev/null)
 SDC = constraints/func.sdc
+FUNC_SDC = constraints/func.sdc constraints/func_case.sdc
 
 # libraries of both corners, and the SRAMs' one view; layout may swap in SLVT where timing needs it
 VT = L R
@@ -74,7 +75,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   WORK_HOME=$(FLOW_DIR) NETLIST=$(NETLIST) OUTLINE=$(OUTLINE) NUM_CORES=$(THREADS) \
   ASAP7_USE_VT="$(FLOW_VT:%=%VT)" DONT_USE_CELLS="$(FLOW_DONT_USE)" DESIGN_TOP=$(TOP) $(PNR_SETTINGS) $(REVISION_SETTINGS)
 
-.PHONY: signoff-revision final-sources synth floorplan global-place place cts global-route route finish signoff signoff-scripts clock-report image-final report early check-floorplan scan-shift path-report floorplan-tables equivalence equivalence-rtl equivalence-layout images ci ci-layout test-checks
+.PHONY: eco sram-clock-paths signoff-routed signoff-revision final-sources synth floorplan global-place place cts global-route route finish signoff signoff-scripts clock-report image-final report early check-floorplan scan-shift path-report floorplan-tables equivalence equivalence-rtl equivalence-layout images ci ci-layout test-checks
 
 # synthesis
 synth: $(NETLIST)
@@ -163,6 +164,38 @@ finish: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final_setup.tcl
 	$(ORFS) do-finish do-gds
 
+# hold ECO on the routed layout: sign-off extracts it (its configuration of the routed layout, parasitics
+# only), the ECO stage repairs hold at every mode and corner against those parasitics with delay cells in free
+# sites and routes the changed nets again, and the flow's final report and GDS follow as the variant eco
+PRE_ECO = $(BUILD_REVISION)/pre_eco
+PRE_ECO_SPEFS = $(PRE_ECO)/parasitics/SS.spef $(PRE_ECO)/parasitics/TT.spef $(PRE_ECO)/parasitics/FF.spef
+ECO_RESULTS = $(FLOW_DIR)/results/asap7/$(TOP)/eco
+ECO_LOGS = $(FLOW_DIR)/logs/asap7/$(TOP)/eco
+ECO = $(ECO_RESULTS)/6_final
+ECO_HOLD_CELLS = $(foreach vt,R L,HB1xp67_ASAP7_75t_$(vt) HB2xp67_ASAP7_75t_$(vt) HB3xp67_ASAP7_75t_$(vt) HB4xp67_ASAP7_75t_$(vt))
+ECO_HOLD_MARGIN = 15
+ECO_SETUP_MARGIN = 30
+ECO_SETTINGS = LIBS_SS="$(FLOW_SLOW_LIBS)" LIBS_TT="$(call corner_libs,TT,$(FLOW_VT))" LIBS_FF="$(FLOW_FAST_LIBS)" \
+  SRAM_LIBS="$(SRAM_LIBS)" FUNC_SDC="$(FUNC_SDC)" SCAN_SDC=constraints/scan_shift.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M5 DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  HOLD_CELLS="$(ECO_HOLD_CELLS)" HOLD_MARGIN=$(ECO_HOLD_MARGIN) SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+eco: $(ECO).gds
+
+$(PRE_ECO_SPEFS) &: $(FINAL).gds $(FROZEN_START)
+	signoff run signoff/$(TOP).toml --only parasitics -j $(SIGNOFF_JOBS) --out $(PRE_ECO)
+	test -s $(PRE_ECO)/parasitics/SS.spef -a -s $(PRE_ECO)/parasitics/TT.spef -a -s $(PRE_ECO)/parasitics/FF.spef
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FINAL).gds $(PRE_ECO_SPEFS) flow/eco_hold.tcl flow/eco_scenes.tcl $(FUNC_SDC) constraints/scan_shift.sdc
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+	$(call run_layout_script,flow/eco_hold.tcl,$(ECO_SETTINGS) ODB=$(FINAL).odb SPEF_DIR=$(PRE_ECO)/parasitics \
+	  DRC_REPORT=$(ECO_LOGS)/eco_route_drc.rpt OUT_ODB=$@.new) > $(ECO_LOGS)/6_0_eco.log 2>&1 || (tail -n 20 $(ECO_LOGS)/6_0_eco.log; exit 1)
+	grep -A 8 "^before the ECO" $(ECO_LOGS)/6_0_eco.log; grep "^ECO cells" $(ECO_LOGS)/6_0_eco.log
+	mv $@.new $@
+
+$(ECO).gds: $(ECO_RESULTS)/6_1_fill.odb flow/final_setup.tcl
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
 # every stage's database also as DEF, for other readers
 $(RESULTS)/%.def: $(RESULTS)/%.odb flow/write_def.tcl
 	$(call run_layout_script,flow/write_def.tcl,ODB=$< DEF=$@)
@@ -186,22 +219,27 @@ $(REPORTS)/placed_route.txt: $(PLACED).odb flow/route_trial.tcl
 	$(call run_layout_script,flow/route_trial.tcl,ODB=$< REPORT=$(REPORTS)/placed_congestion.rpt \
 	  PLATFORM_DIR=$(PLATFORM_DIR) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4) > $@
 
+# what is handed over and signed off: the ECO'd layout, or the routed layout of release 1.0 (HANDOFF_VARIANT=base)
+HANDOFF_VARIANT ?= eco
+HANDOFF = $(FLOW_DIR)/results/asap7/$(TOP)/$(HANDOFF_VARIANT)/6_final
+HANDOFF_REPORTS = $(FLOW_DIR)/reports/asap7/$(TOP)/$(HANDOFF_VARIANT)
+
 # pictures of the placed layout and of its wire demand, drawn by OpenROAD from the DEF
 run_image = QT_QPA_PLATFORM=offscreen $(2) openroad -exit -no_init $(1) > $(basename $@).log 2>&1
 
 images: $(REPORTS)/placed.png $(REPORTS)/placed_demand.png
 
-image-final: $(REPORTS)/final.png $(REPORTS)/floorplan.png
+image-final: $(HANDOFF_REPORTS)/final.png $(HANDOFF_REPORTS)/floorplan.png
 
 $(REPORTS)/placed.png: $(PLACED).def flow/image.tcl
 	$(call run_image,flow/image.tcl,DEF=$< PNG=$@ LEFS="$(LEFS)" VIEW=layout)
 
-$(REPORTS)/final.png: flow/image.tcl | $(FINAL).gds
-	$(call run_image,flow/image.tcl,DEF=$(FINAL).def PNG=$@ LEFS="$(LEFS)" VIEW=routed)
+$(HANDOFF_REPORTS)/final.png: flow/image.tcl | $(HANDOFF).gds
+	$(call run_image,flow/image.tcl,DEF=$(HANDOFF).def PNG=$@ LEFS="$(LEFS)" VIEW=routed)
 
 # the final layout's cell density with the macros named, the M7 bands and the pin edges, labelled by a script
-$(REPORTS)/floorplan.png: flow/image.tcl scripts/label_image.py | $(FINAL).gds
-	$(call run_image,flow/image.tcl,DEF=$(FINAL).def PNG=$(basename $@)_plain.png LEFS="$(LEFS)" VIEW=floorplan)
+$(HANDOFF_REPORTS)/floorplan.png: flow/image.tcl scripts/label_image.py | $(HANDOFF).gds
+	$(call run_image,flow/image.tcl,DEF=$(HANDOFF).def PNG=$(basename $@)_plain.png LEFS="$(LEFS)" VIEW=floorplan)
 	python3 scripts/label_image.py $(basename $@)_plain.png $(basename $@)_plain.png.labels --out $@ \
 	  --title "$(TOP): placed cell density, macros by function, M7 bands (cyan) and pin edges"
 
@@ -209,10 +247,10 @@ $(REPORTS)/placed_demand.png: $(PLACED).def flow/image.tcl
 	$(call run_image,flow/image.tcl,DEF=$< PNG=$@ LEFS="$(LEFS)" VIEW=demand)
 
 # insertion delay and skew of each clock at the port registers and the SRAMs, with the final parasitics where they exist
-CLOCKED ?= $(RESULTS)/6_final
-clock-report: $(REPORTS)/clocks_$(notdir $(CLOCKED)).txt
+CLOCKED ?= $(HANDOFF)
+clock-report: $(HANDOFF_REPORTS)/clocks_$(notdir $(CLOCKED)).txt
 
-$(REPORTS)/clocks_$(notdir $(CLOCKED)).txt: flow/report_clocks.tcl | $(CLOCKED).odb
+$(HANDOFF_REPORTS)/clocks_$(notdir $(CLOCKED)).txt: flow/report_clocks.tcl | $(CLOCKED).odb
 	$(call run_layout_script,flow/report_clocks.tcl,ODB=$(CLOCKED).odb SDC=$(CLOCKED).sdc LIB_FILES="$(FLOW_SLOW_LIBS) $(SRAM_LIBS)" \
 	  SPEF=$(wildcard $(CLOCKED).spef) PLATFORM_DIR=$(PLATFORM_DIR)) > $@.log
 	grep -A 6 "^clock " $@.log > $@
@@ -220,19 +258,34 @@ $(REPORTS)/clocks_$(notdir $(CLOCKED)).txt: flow/report_clocks.tcl | $(CLOCKED).
 
 # worst hold endpoints at the fast corner and worst setup endpoints at the slow one in func, with the
 # parasitics of a sign-off run in SIGNOFF_OUT
-SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(notdir $(basename $(SIGNOFF_CONFIG)))
 PATHS_DIR = $(BUILD_REVISION)/paths
 PATHS_RUN ?= the final layout
-FUNC_SDC = constraints/func.sdc constraints/func_case.sdc
-path-report: flow/report_paths.tcl scripts/path_table.py | $(FINAL).odb
+path-report: flow/report_paths.tcl scripts/path_table.py | $(HANDOFF).odb
 	mkdir -p $(PATHS_DIR)
-	$(call run_layout_script,flow/report_paths.tcl,ODB=$(FINAL).odb SDC="$(FUNC_SDC)" LIB_FILES="$(FLOW_FAST_LIBS) $(SRAM_LIBS)" \
+	$(call run_layout_script,flow/report_paths.tcl,ODB=$(HANDOFF).odb SDC="$(FUNC_SDC)" LIB_FILES="$(FLOW_FAST_LIBS) $(SRAM_LIBS)" \
 	  SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef PATH_DELAY=min COUNT=50) > $(PATHS_DIR)/hold_FF.txt
-	$(call run_layout_script,flow/report_paths.tcl,ODB=$(FINAL).odb SDC="$(FUNC_SDC)" LIB_FILES="$(FLOW_SLOW_LIBS) $(SRAM_LIBS)" \
+	$(call run_layout_script,flow/report_paths.tcl,ODB=$(HANDOFF).odb SDC="$(FUNC_SDC)" LIB_FILES="$(FLOW_SLOW_LIBS) $(SRAM_LIBS)" \
 	  SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef PATH_DELAY=max COUNT=10) > $(PATHS_DIR)/setup_SS.txt
 	python3 scripts/path_table.py $(PATHS_DIR)/hold_FF.txt --check hold --count 50 --run "$(PATHS_RUN)" > $(PATHS_DIR)/hold_FF.rst
 	python3 scripts/path_table.py $(PATHS_DIR)/setup_SS.txt --check setup --count 10 --run "$(PATHS_RUN)" > $(PATHS_DIR)/setup_SS.rst
 	tail -n 8 $(PATHS_DIR)/hold_FF.rst $(PATHS_DIR)/setup_SS.rst
+
+# the worst hold paths into the SRAMs with both clock paths cell by cell, and the leaf net of every SRAM clock pin,
+# in func at SS and FF, on layout CLOCK_PATHS_OF with the parasitics that sign-off extracted from it in CLOCK_PATHS_SPEF
+CLOCK_PATHS_OF ?= $(HANDOFF)
+CLOCK_PATHS_SPEF ?= $(SIGNOFF_OUT)/parasitics
+CLOCK_PATHS_DIR ?= $(BUILD_REVISION)/paths/$(notdir $(patsubst %/,%,$(dir $(CLOCK_PATHS_OF))))
+sram-clock-paths: flow/report_clock_paths.tcl | $(CLOCK_PATHS_OF).odb
+	mkdir -p $(CLOCK_PATHS_DIR)
+	$(call run_layout_script,flow/report_clock_paths.tcl,ODB=$(CLOCK_PATHS_OF).odb SDC="$(FUNC_SDC)" \
+	  LIB_FILES="$(FLOW_FAST_LIBS) $(SRAM_LIBS)" SPEF=$(CLOCK_PATHS_SPEF)/FF.spef COUNT=10) > $(CLOCK_PATHS_DIR)/sram_hold_FF.txt
+	$(call run_layout_script,flow/report_clock_paths.tcl,ODB=$(CLOCK_PATHS_OF).odb SDC="$(FUNC_SDC)" \
+	  LIB_FILES="$(FLOW_SLOW_LIBS) $(SRAM_LIBS)" SPEF=$(CLOCK_PATHS_SPEF)/SS.spef COUNT=10) > $(CLOCK_PATHS_DIR)/sram_hold_SS.txt
+	for corner in FF SS; do python3 scripts/clock_path_table.py $(CLOCK_PATHS_DIR)/sram_hold_$$corner.txt --count 10 \
+	  --run "$(PATHS_RUN), $$corner, $(notdir $(patsubst %/,%,$(dir $(CLOCK_PATHS_OF)))) layout" \
+	  > $(CLOCK_PATHS_DIR)/sram_hold_$$corner.rst || exit 1; done
+	grep "^sram_clock" $(CLOCK_PATHS_DIR)/sram_hold_FF.txt | head -n 3
 
 # hand-off views of the routed layout: copies of the database, GDS and netlist, a LEF abstract, and SPEF
 # and Liberty at each corner, then an SDC of each mode with every value resolved
@@ -241,7 +294,9 @@ VIEW_LOGS = $(BUILD_REVISION)/views_work
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func scan_shift
 VIEW_SPEFS = $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.spef)
-VIEW_FILES = $(addprefix $(VIEWS)/$(TOP),.odb .gds .v .lef $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc))
+VIEW_SCAN_CORNERS = SS FF
+VIEW_FILES = $(addprefix $(VIEWS)/$(TOP),.odb .gds .v .lef $(VIEW_CORNERS:%=_%.lib) $(VIEW_SCAN_CORNERS:%=_scan_shift_%.lib) \
+  $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc))
 VIEW_LIBS_SS = $(FLOW_SLOW_LIBS) $(SRAM_LIBS)
 VIEW_LIBS_TT = $(call corner_libs,TT,$(FLOW_VT)) $(SRAM_LIBS)
 VIEW_LIBS_FF = $(FLOW_FAST_LIBS) $(SRAM_LIBS)
@@ -255,40 +310,46 @@ views: $(VIEW_FILES) scripts/check_views.py
 $(VIEWS) $(VIEW_LOGS):
 	mkdir -p $@
 
-$(VIEWS)/$(TOP).odb $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v: $(VIEWS)/$(TOP).%: $(FINAL).odb | $(VIEWS)
-	cp $(FINAL).$* $@
+$(VIEWS)/$(TOP).odb $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v: $(VIEWS)/$(TOP).%: $(HANDOFF).odb | $(VIEWS)
+	cp $(HANDOFF).$* $@
 
-$(VIEWS)/$(TOP).lef: $(FINAL).odb flow/write_abstract.tcl | $(VIEWS) $(VIEW_LOGS)
+$(VIEWS)/$(TOP).lef: $(HANDOFF).odb flow/write_abstract.tcl | $(VIEWS) $(VIEW_LOGS)
 	$(call run_layout_script,flow/write_abstract.tcl,ODB=$< LEF=$@) > $(VIEW_LOGS)/abstract.log
 
 # one extraction with the kit's rules serves every corner
-$(VIEW_SPEFS) &: $(FINAL).odb flow/write_parasitics.tcl | $(VIEWS) $(VIEW_LOGS)
+$(VIEW_SPEFS) &: $(HANDOFF).odb flow/write_parasitics.tcl | $(VIEWS) $(VIEW_LOGS)
 	$(call run_layout_script,flow/write_parasitics.tcl,ODB=$< PLATFORM_DIR=$(PLATFORM_DIR) SPEF="$(VIEW_SPEFS)") \
 	  > $(VIEW_LOGS)/parasitics.log
 
 # each corner in a session of its own, since a session with several gives every view the slow clock-to-output
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef flow/write_timing_view.tcl $(FUNC_SDC)
-	$(call run_layout_script,flow/write_timing_view.tcl,ODB=$(FINAL).odb SPEF=$< SDC="$(FUNC_SDC)" \
+	$(call run_layout_script,flow/write_timing_view.tcl,ODB=$(HANDOFF).odb SPEF=$< SDC="$(FUNC_SDC)" \
 	  LIB_FILES="$(VIEW_LIBS_$*)" LIB=$@ LIBRARY=$(TOP)_$* TOP=$(TOP) WORK=$(VIEW_LOGS)) > $(VIEW_LOGS)/timing_$*.log
 
+# scan shift, which the chip times at the block's ports too, at SS and FF
+$(VIEWS)/$(TOP)_scan_shift_%.lib: $(VIEWS)/$(TOP)_%.spef flow/write_timing_view.tcl $(VIEW_SDC_scan_shift)
+	$(call run_layout_script,flow/write_timing_view.tcl,ODB=$(HANDOFF).odb SPEF=$< SDC="$(VIEW_SDC_scan_shift)" \
+	  LIB_FILES="$(VIEW_LIBS_$*)" LIB=$@ LIBRARY=$(TOP)_scan_shift_$* TOP=$(TOP) WORK=$(VIEW_LOGS)) \
+	  > $(VIEW_LOGS)/timing_scan_shift_$*.log
+
 $(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP)_SS.spef flow/write_constraints.tcl $(FUNC_SDC) $(VIEW_SDC_scan_shift)
-	$(call run_layout_script,flow/write_constraints.tcl,ODB=$(FINAL).odb SPEF=$< SDC="$(VIEW_SDC_$*)" \
+	$(call run_layout_script,flow/write_constraints.tcl,ODB=$(HANDOFF).odb SPEF=$< SDC="$(VIEW_SDC_$*)" \
 	  LIB_FILES="$(VIEW_LIBS_SS)" OUT=$@) > $(VIEW_LOGS)/constraints_$*.log
 
 # clock arrival at the registers at SS and at FF, for the chip's tree, with the parasitics of a sign-off run in
 # SIGNOFF_OUT; the flow's own SDC names the slow library, so the constraints are read instead
 .PHONY: clock-insertion
-clock-insertion: flow/report_clocks.tcl | $(FINAL).odb $(VIEW_LOGS)
-	$(call run_layout_script,flow/report_clocks.tcl,ODB=$(FINAL).odb SDC=constraints/func.sdc LIB_FILES="$(VIEW_LIBS_SS)" \
+clock-insertion: flow/report_clocks.tcl | $(HANDOFF).odb $(VIEW_LOGS)
+	$(call run_layout_script,flow/report_clocks.tcl,ODB=$(HANDOFF).odb SDC=constraints/func.sdc LIB_FILES="$(VIEW_LIBS_SS)" \
 	  SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef PLATFORM_DIR=$(PLATFORM_DIR)) > $(VIEW_LOGS)/clocks_SS.log
-	$(call run_layout_script,flow/report_clocks.tcl,ODB=$(FINAL).odb SDC=constraints/func.sdc LIB_FILES="$(VIEW_LIBS_FF)" \
+	$(call run_layout_script,flow/report_clocks.tcl,ODB=$(HANDOFF).odb SDC=constraints/func.sdc LIB_FILES="$(VIEW_LIBS_FF)" \
 	  SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef PLATFORM_DIR=$(PLATFORM_DIR)) > $(VIEW_LOGS)/clocks_FF.log
 	grep -A 6 "^clock " $(VIEW_LOGS)/clocks_SS.log $(VIEW_LOGS)/clocks_FF.log
 
 # the specification's floorplan tables, from the final layout of the run named by FLOORPLAN_RUN
 FLOORPLAN_RUN ?= the final layout
-floorplan-tables: scripts/floorplan_table.py | $(FINAL).gds
-	python3 scripts/floorplan_table.py --def $(FINAL).def $(LEFS:%=--lef %) --run "$(FLOORPLAN_RUN)" --out doc/floorplan_placed.rst
+floorplan-tables: scripts/floorplan_table.py | $(HANDOFF).gds
+	python3 scripts/floorplan_table.py --def $(HANDOFF).def $(LEFS:%=--lef %) --run "$(FLOORPLAN_RUN)" --out doc/floorplan_placed.rst
 
 # floorplan and flow settings against their targets, and against a frozen floorplan's DEF if FROZEN names one
 CHECKED ?= $(PLACED)
@@ -298,8 +359,19 @@ check-floorplan: $(CHECKED).def $(OUTLINE) scripts/check_floorplan.py scripts/co
 	  --config flow/config.mk --chains $(if $(FROZEN),--frozen $(FROZEN))
 	python3 scripts/count_vt.py $(CHECKED).def
 
-# the whole sign-off run on the routed block, recorded in runs/signoff.csv, then the project's own checks
+# the whole sign-off run of what is handed over, recorded in runs/signoff.csv, then the project's own checks on
+# the same layout: each revision built to its routed layout, its hold ECO, and the run of the ECO'd layout with
+# the ECO's configuration. signoff-routed runs release 1.0's configurations on the routed layouts, on request
 SIGNOFF_JOBS ?= 4
+ifeq ($(HANDOFF_VARIANT),eco)
+SIGNOFF_CONFIG = signoff/$(TOP)_eco.toml
+SIGNOFF_RECORD = --record
+SIGNOFF_BEFORE = $(MAKE) sram-clock-paths CLOCK_PATHS_OF=$(FINAL) CLOCK_PATHS_SPEF=$(PRE_ECO)/parasitics || status=1;
+else
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_RECORD =
+SIGNOFF_BEFORE =
+endif
 
 # both revisions, the base first since the final takes its pins and frozen floorplan from it
 signoff:
@@ -308,19 +380,28 @@ signoff:
 	$(MAKE) REVISION=final signoff-revision || status=1; \
 	exit $$status
 
-signoff-revision: $(FINAL).gds $(FROZEN_START)
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record; \
+signoff-routed:
+	status=0; \
+	$(MAKE) REVISION=base HANDOFF_VARIANT=base signoff-revision || status=1; \
+	$(MAKE) REVISION=final HANDOFF_VARIANT=base signoff-revision || status=1; \
+	exit $$status
+
+signoff-revision: $(HANDOFF).gds $(FROZEN_START)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); \
 	status=$$?; $(MAKE) signoff-scripts || status=1; exit $$status
 
 # every script runs even after one fails, and the target fails if any did
-signoff-scripts: $(FINAL).gds
+signoff-scripts: $(HANDOFF).gds
 	status=0; \
-	$(MAKE) CHECKED=$(FINAL) FROZEN=$(FROZEN_FLOORPLAN) check-floorplan || status=1; \
-	$(MAKE) CLOCKED=$(FINAL) clock-report || status=1; \
+	$(MAKE) CHECKED=$(HANDOFF) FROZEN=$(FROZEN_FLOORPLAN) check-floorplan || status=1; \
+	$(MAKE) CLOCKED=$(HANDOFF) clock-report || status=1; \
 	$(MAKE) scan-shift || status=1; \
-	$(MAKE) -f tools/sim.mk scan-shift-swapped NETLIST=$(FINAL).v SCAN_SHIFT_DIR=$(BUILD_REVISION)/scan_shift || status=1; \
+	$(MAKE) -f tools/sim.mk scan-shift-swapped NETLIST=$(HANDOFF).v SCAN_SHIFT_DIR=$(BUILD_REVISION)/scan_shift || status=1; \
 	$(MAKE) -f tools/sim.mk xreset XRESET_FILES=$(XRESET_FILES) || status=1; \
-	$(MAKE) path-report image-final || status=1; \
+	$(MAKE) -f tools/sim.mk xreset-netlist NETLIST=$(HANDOFF).v SCAN_SHIFT_DIR=$(BUILD_REVISION)/scan_shift \
+	  XRESET_TB=$(dir $(XRESET_FILES))dvina_imd_xreset_tb.sv XRESET_DIR=$(BUILD_REVISION)/xreset_netlist || status=1; \
+	$(MAKE) path-report sram-clock-paths image-final || status=1; \
+	$(SIGNOFF_BEFORE) \
 	exit $$status
 
 # constraints and taps before routing
@@ -328,7 +409,7 @@ early: $(CHECKED).def
 	signoff run signoff/$(TOP).toml --early $(CHECKED).def
 
 # scan shift through every chain of a layout netlist in the simulator, the final netlist unless NETLIST names another
-scan-shift: NETLIST = $(RESULTS)/6_final.v
+scan-shift: NETLIST = $(HANDOFF).v
 scan-shift:
 	$(MAKE) -f tools/sim.mk scan-shift NETLIST=$(NETLIST) SCAN_SHIFT_DIR=$(BUILD_REVISION)/scan_shift
 
@@ -411,6 +492,8 @@ test-checks:
 	grep -q "frozen: grid on M8 has 0 shapes more and 1 fewer" $(BUILD)/tests/floorplan_frozen.txt
 	! python3 scripts/path_table.py tests/cases/path_report_cut.txt --check hold --count 1 > $(BUILD)/tests/path_report_cut.txt 2>&1
 	grep -q "a path without its slack" $(BUILD)/tests/path_report_cut.txt
+	! python3 scripts/clock_path_table.py tests/cases/clock_paths_cut.txt --count 1 > $(BUILD)/tests/clock_paths_cut.txt 2>&1
+	grep -q "a path without its slack" $(BUILD)/tests/clock_paths_cut.txt
 	! python3 scripts/signoff_table.py tests/cases/signoff_report_cut.json --run test > $(BUILD)/tests/signoff_report_cut.txt 2>&1
 	grep -q "has no setup slack in func at TT" $(BUILD)/tests/signoff_report_cut.txt
 	! python3 scripts/count_vt.py tests/cases/slvt_heavy.v > $(BUILD)/tests/slvt_heavy.txt
@@ -423,6 +506,7 @@ test-checks:
 	  $${view#*:} > $(BUILD)/tests/views_bad/bad_$${view%:*}.lib; done
 	! python3 scripts/check_views.py --views $(BUILD)/tests/views_bad --top bad > $(BUILD)/tests/views_bad.txt
 	grep -q "bad.gds is missing" $(BUILD)/tests/views_bad.txt
+	grep -q "bad_scan_shift_FF.lib is missing" $(BUILD)/tests/views_bad.txt
 	grep -q "bad_FF.spef is empty" $(BUILD)/tests/views_bad.txt
 	grep -q "bad_func.sdc line 3 reads another file" $(BUILD)/tests/views_bad.txt
 	grep -q "bad.lef blocks the M7 band at x 10.24" $(BUILD)/tests/views_bad.txt

@@ -8,6 +8,8 @@ from check_floorplan import bands
 
 CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "scan_shift")
+# the chip times scan shift at the block's ports at its slow and fast corners
+SCAN_CORNERS = ("SS", "FF")
 
 problems = []
 
@@ -20,6 +22,7 @@ def miss(text):
 def expected(top):
     names = [f"{top}.odb", f"{top}.gds", f"{top}.lef", f"{top}.v"]
     names += [f"{top}_{corner}.lib" for corner in CORNERS]
+    names += [f"{top}_scan_shift_{corner}.lib" for corner in SCAN_CORNERS]
     names += [f"{top}_{corner}.spef" for corner in CORNERS]
     names += [f"{top}_{mode}.sdc" for mode in MODES]
     return names
@@ -79,19 +82,19 @@ def tree_delay(path):
     return float(found.group(1)) if found else None
 
 
-def check_corners(folder, top):
+def check_corners(folder, top, view, corners):
     delays = {}
-    for corner in CORNERS:
-        path = os.path.join(folder, f"{top}_{corner}.lib")
+    for corner in corners:
+        path = os.path.join(folder, f"{top}{view}_{corner}.lib")
         if os.path.getsize(path) > 0:
             delays[corner] = tree_delay(path)
             if delays[corner] is None:
-                miss(f"{top}_{corner}.lib has no clock tree delay for clk")
-    order = [delays.get(corner) for corner in CORNERS]
+                miss(f"{top}{view}_{corner}.lib has no clock tree delay for clk")
+    order = [delays.get(corner) for corner in corners]
     if None not in order:
-        print("views: clk tree delay " + ", ".join(f"{corner} {delay:.1f}" for corner, delay in zip(CORNERS, order)))
-        if not order[0] > order[1] > order[2]:
-            miss("the clock tree delays of the Liberty views do not fall from SS to TT to FF")
+        print(f"views: clk tree delay{view} " + ", ".join(f"{corner} {delay:.1f}" for corner, delay in zip(corners, order)))
+        if any(slower <= faster for slower, faster in zip(order, order[1:])):
+            miss(f"the clock tree delays of the Liberty views{view} do not fall from {' to '.join(corners)}")
 
 
 def main():
@@ -119,8 +122,9 @@ def main():
     path = os.path.join(args.views, f"{args.top}.lef")
     if os.path.isfile(path):
         check_lef(path)
-    if all(os.path.isfile(os.path.join(args.views, f"{args.top}_{corner}.lib")) for corner in CORNERS):
-        check_corners(args.views, args.top)
+    for view, corners in (("", CORNERS), ("_scan_shift", SCAN_CORNERS)):
+        if all(os.path.isfile(os.path.join(args.views, f"{args.top}{view}_{corner}.lib")) for corner in corners):
+            check_corners(args.views, args.top, view, corners)
 
     if problems or not present:
         print(f"views: FAIL, {len(problems)} problems")

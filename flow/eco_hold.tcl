@@ -1,0 +1,98 @@
+# hold ECO on a routed database: delay cells on the data inputs that meet hold narrowly at sign-off's
+# parasitics, placed in free sites with every other cell held in place, and only the changed nets routed again
+source flow/eco_scenes.tcl
+set block [ord::get_db_block]
+eco_report_slack "before the ECO (ps)"
+
+# every cell as it stands, so that the changed ones can be told apart afterwards
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# the fill goes back with the masters that it had
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fillers [[$inst getMaster] getName]
+  }
+}
+set fillers [lsort -unique $fillers]
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
+# the flow's cell bars, with the delay cells freed for this repair
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+
+# hold at every scene to the margin, without taking setup below its margin, and with no cell moved or
+# logic rebuilt
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+  -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_remap -verbose
+
+# new and resized cells take free sites; every other cell is locked while they do
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# the nets of every added, resized or moved cell lose their wires and are routed again
+set added 0
+set resized 0
+set moved 0
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } else {
+    lassign [dict get $before $name] master location
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {$location ne [$inst getLocation]} {
+      incr moved
+    } else {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set removed 0
+dict for {name entry} $before {
+  if {[$block findInst $name] eq "NULL" && [lindex $entry 0] ni $fillers} {
+    incr removed
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO cells: $added added, $resized resized, $moved moved, $removed removed; [dict size $nets] nets to route again"
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter 64 -verbose 1 -output_drc $::env(DRC_REPORT)
+
+filler_placement $fillers
+global_connect
+check_placement -verbose
+write_db $::env(OUT_ODB)
+

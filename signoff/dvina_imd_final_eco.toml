@@ -1,0 +1,65 @@
+include = "signoff/dvina_imd.limits.toml"
+design = "eco/dvina_imd_final.json"
+
+# axil_clk is clk divided by two outside the block, its rising edges on every other edge of clk, and both modes
+# time the paths between them with the port skew added
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/final/synth/dvina_imd_final.v"
+def = "build/final/flow/results/asap7/dvina_imd_final/eco/6_final.def"
+gds = "build/final/flow/results/asap7/dvina_imd_final/eco/6_final.gds"
+
+# the hold ECO adds and resizes delay cells on data nets and routes only their nets again; every other cell,
+# the clock trees, the pins and the outline stay as the routed layout had them
+[frozen]
+start = "build/final/flow/results/asap7/dvina_imd_final/base/6_final.def"
+keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the hold ECO changes no function, moves no cell of the routed layout and leaves its clock trees, pins and outline alone; the project's floorplan check holds the final's SRAM places, bands, grid and pins to the base's routed layout"
+
+# the ECO's own targets: hold and setup margins at every mode and corner, beyond the limits' zero
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.030
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/func_case.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sram/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sram/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sram/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sram/fakeram_256x128.sv"]
+
+# registers sit at word addresses and hold no bit above 23
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]",
+         "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+         "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
+reason = "the registers are 32-bit words at word addresses, so the byte offset is ignored, and no register holds a writable bit above 23"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
