@@ -1,16 +1,14 @@
-# hold ECO on a routed database: delay cells on the data inputs that meet hold narrowly at sign-off's
-# parasitics, placed in free sites with every other cell held in place, and only the changed nets routed again
 source flow/eco_scenes.tcl
 set block [ord::get_db_block]
 eco_report_slack "before the ECO (ps)"
 
-# every cell as it stands, so that the changed ones can be told apart afterwards
+# cells before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# the fill goes back with the masters that it had
+# fill masters, for the refill
 set fillers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
@@ -23,16 +21,15 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
-# the flow's cell bars, with the delay cells freed for this repair
+# delay cells freed
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
-# hold at every scene to the margin, without taking setup below its margin, and with no cell moved or
-# logic rebuilt
+# hold repair at every scene
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
   -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_remap -verbose
 
-# new and resized cells take free sites; every other cell is locked while they do
+# legalization of the new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -48,7 +45,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# the nets of every added, resized or moved cell lose their wires and are routed again
+# nets of changed cells routed again
 set added 0
 set resized 0
 set moved 0
@@ -94,5 +91,6 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 filler_placement $fillers
 global_connect
 check_placement -verbose
+
 write_db $::env(OUT_ODB)
 

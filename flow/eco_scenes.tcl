@@ -1,7 +1,7 @@
-# a routed database timed as sign-off times it: both modes at SS, TT and FF, each corner with its own libraries
-# and with the parasitics that sign-off extracted from this layout (SPEF_DIR/CORNER.spef)
 set eco_corners {SS TT FF}
 set eco_modes {func scan_shift}
+
+# libraries of every corner
 foreach corner $eco_corners {
   foreach lib $::env(LIBS_$corner) {
     read_liberty $lib
@@ -10,12 +10,16 @@ foreach corner $eco_corners {
 foreach lib $::env(SRAM_LIBS) {
   read_liberty $lib
 }
+
+# sign-off's extraction of this layout, one file a corner
 read_db $::env(ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 foreach corner $eco_corners {
   read_spef -name $corner $::env(SPEF_DIR)/$corner.spef
 }
+
+# both modes at every corner
 foreach sdc $::env(FUNC_SDC) {
   read_sdc -mode func $sdc
 }

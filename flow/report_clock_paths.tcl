@@ -1,5 +1,3 @@
-# the worst hold paths into the SRAMs at one corner, with both clock paths cell by cell, and the leaf net of
-# every SRAM clock pin: its driver and what else it clocks
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
@@ -15,11 +13,13 @@ if {[info exists ::env(NOMINAL)] && $::env(NOMINAL)} {
   unset_timing_derate
 }
 
+# worst hold paths into the SRAMs
 set srams [get_cells -filter "ref_name =~ fakeram*"]
 set data_pins [get_pins -of_objects $srams -filter "direction == input"]
 report_checks -path_delay min -to $data_pins -group_path_count $::env(COUNT) -endpoint_path_count 1 \
   -sort_by_slack -format full_clock_expanded -fields {fanout} -digits 1
 
+# leaf of each SRAM clock pin
 set block [ord::get_db_block]
 foreach sram [lsort [lmap cell $srams {get_full_name $cell}]] {
   set inst [$block findInst $sram]
