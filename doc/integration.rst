@@ -381,7 +381,7 @@ The chip's floorplan, supply and bus routing therefore need no change between th
 Views
 -----
 
-``make views`` builds the hand-off views of the base from its routed database (``make finish``) into ``build/views/``, and ``make REVISION=final views`` those of the final into ``build/final/views/``. Views are built, never committed. On run 08 the target took 68 s on four threads (``THREADS=4``), with 1.5 GB at its peak.
+``make views`` builds the hand-off views of the base from its ECO'd database (``make eco``) into ``build/views/``, and ``make REVISION=final views`` those of the final into ``build/final/views/``. Views are built, never committed. On run 08 the target took 68 s on four threads (``THREADS=4``), with 1.5 GB at its peak, and with the two ``scan_shift`` views it took 64 s on eight threads on the ECO'd base of run 10.
 
 .. list-table:: Views of the base, run 08
    :header-rows: 1
@@ -404,6 +404,9 @@ Views
    * - ``dvina_imd_SS.lib``, ``dvina_imd_TT.lib``, ``dvina_imd_FF.lib``
      - a timing view of mode ``func`` at each corner
      - 1.5 each
+   * - ``dvina_imd_scan_shift_SS.lib``, ``dvina_imd_scan_shift_FF.lib``
+     - a timing view of mode ``scan_shift`` at SS and FF, for the chip's timing of shift at the block's ports
+     - 1.5 each
    * - ``dvina_imd_SS.spef``, ``dvina_imd_TT.spef``, ``dvina_imd_FF.spef``
      - parasitics
      - 179 each
@@ -413,13 +416,13 @@ Views
 
 The final's views carry the name ``dvina_imd_final``.
 
-Each timing view is written in a session with its corner's libraries alone, because a session with several corners gives every view the slow corner's clock-to-output, which hides hold at the chip. The views are written from a copy of the ``func`` constraints without ``set_driving_cell``, because the view would otherwise count the clock port's driving cell into every arc. The clock tree of each view is given as its minimum and maximum clock tree path. At zero input slew the maximum path of ``clk`` in the views of run 08 is 339.0 ps at SS, 250.1 ps at TT and 199.1 ps at FF.
+Each timing view is written in a session with its corner's libraries alone, because a session with several corners gives every view the slow corner's clock-to-output, which hides hold at the chip. The views are written from a copy of each mode's constraints without ``set_driving_cell``, because the view would otherwise count the clock port's driving cell into every arc. The clock tree of each view is given as its minimum and maximum clock tree path. At zero input slew the maximum path of ``clk`` in the views of run 08 is 339.0 ps at SS, 250.1 ps at TT and 199.1 ps at FF.
 
 The parasitics come from one extraction in the layout tool with the kit's RC rules (``rcx_patterns.rules``) and the platform's via resistances. The kit's rules hold one corner, so the three files are equal, as are those of the sign-off run. This extraction reads about 9% more capacitance than the sign-off run's own (Tools, Notes), so the views are slightly slower than the sign-off timing of the same layout.
 
 The constraints source a procedure of the sign-off command that finds the register nearest the mean clock arrival. A hand-off SDC must read no file outside the project, so each mode's SDC is written from a session that read the constraints on the routed design with propagated clocks. Each port budget then stands as a ``-reference_pin`` to that register. The file sources nothing and names no library, so it reads at every corner.
 
-The target ends with ``scripts/check_views.py``. It fails when a view is missing or empty, when an SDC sources or reads another file, when the abstract has an M7 obstruction in a band, or when the views' clock tree delays do not fall from SS to TT to FF. ``make test-checks`` shows it failing on a bad set.
+The target ends with ``scripts/check_views.py``. It fails when a view is missing or empty, when an SDC sources or reads another file, when the abstract has an M7 obstruction in a band, or when the views' clock tree delays do not fall from SS to TT to FF (from SS to FF in ``scan_shift``). ``make test-checks`` shows it failing on a bad set.
 
 Estimates
 ---------

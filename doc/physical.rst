@@ -244,6 +244,53 @@ The ``axil_clk`` tree reaches its 148 registers about 80 ps after the port, agai
      - 325.7
      - 1.6
 
+Tree settings
+~~~~~~~~~~~~~
+
+The flow sets only the buffer list and M5 as the lowest clock layer. The tree builder's other settings are its defaults, and each suits this block for the reason below. The figures are those of the base's tree in run 09 (``4_1_cts.log`` and ``make clock-report``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - default
+     - why it stands
+   * - leaf size and slew aim
+     - leaves drive at most 64 pins, and aim at a slew of 37.5 ps at the registers
+     - The largest leaf drives 45 pins and the largest register slew is 38.3 ps at SS, against the sign-off limit of 60 ps at TT. Smaller leaves would add buffers and insertion delay for slew that is not needed.
+   * - distance between buffers
+     - long clock wires are buffered while the tree is built
+     - The core is 413 um wide, and the tree reaches every sink within 7 to 9 levels.
+   * - skew bound
+     - none given
+     - The tree came out with 33.1 ps of skew over 29,948 sinks (38.4 ps extracted at SS), and the port registers lie within 16.8 ps, inside the port-skew limit of 30 ps about the mean. A tighter bound would buy nothing that sign-off asks for.
+   * - useful skew
+     - none
+     - Setup closes without it (+39.7 ps at SS). Skew spent on setup would widen the spread that hold repair must cover.
+   * - latency for late inputs
+     - none (the tree is not delayed)
+     - Port budgets count from the tree's mean arrival (Constraints), so a later tree gains the inputs nothing and costs insertion delay.
+   * - non-default rules
+     - double spacing on the upper half of the levels
+     - Those nets routed clean, and the leaf nets keep plain rules, which leaves the rows' tracks to the logic.
+   * - macro sinks
+     - each SRAM clock pin on a leaf buffer of its own (``BUFx12``), balanced to the tree's mean arrival
+     - An SRAM clock pin loads 25 fF, as much as a few dozen register clock pins, so a leaf of its own keeps its slew. The SRAMs' mean arrival (324.4 ps at SS) is that of the registers (325.4 ps), and their views give no internal clock delay, so there is nothing for the builder to take off.
+   * - clock gates
+     - branches behind gates balanced against the rest, gates not copied
+     - Copies of the 402 gates would only add cells that the equivalence check must pair, and the gated branches already land within the tree's spread.
+
+The tree is not changed in the released layouts, since any change moves every clock arrival. The one change that the SRAM analysis below supports is listed there for the next re-implementation.
+
+SRAM clock arrival
+~~~~~~~~~~~~~~~~~~
+
+The thinnest hold margins of release 1.0 were on the SRAMs' write data at FF (+4.1 ps in the base), where the SRAM clock pin reads 21 to 25 ps later than the clock of the register that launches the data. ``make sram-clock-paths`` lists the ten worst SRAM hold paths at SS and FF with both clock paths cell by cell, and the leaf of each SRAM clock pin (``runs/10_sram_hold.rst``). In the routed layout of run 09 each side has seven buffers. The registers that launch the line buffers' write data (``u_linebuf.write_row``) hang behind the write gate ``u_linebuf.u_write_gate`` at the seventh level, and each SRAM pin on its own ``BUFx12`` leaf, also at the seventh level. Both paths share only the port, the root buffer and the first level (about 45 ps at FF) and part after the second of seven levels.
+
+The lateness is mostly on-chip variation and not the tree. With the 5% derates removed the same ten SRAM pins arrive only 3 to 6 ps after their launching registers at FF (13 to 17 ps at SS), and the worst SRAM hold slack is +18.3 ps instead of +4.8 ps. Sign-off times the launch early (0.95) and the capture late (1.05), and credits back only the common 45 ps, so about 150 ps of separate path on each side turns into about 15 ps at FF (about 30 ps at SS). Against that stands a short data path (clock to output, one inverter and the wire, about 80 ps at FF) and the SRAM's hold time of 50 ps from its typical-only view. SS keeps more margin (+54.5 ps on the same pins) because the data path slows with the corner while the SRAM's hold time does not.
+
+At the next re-implementation the SRAM clock pins can hang one level higher, on the net that feeds their leaf buffer, by moving each pin after the tree (the tree builder balances macro pins to the mean and takes no latency target for them). That removes the leaf stage of about 30 ps at FF and 57 ps at SS from the capture path, so the SRAM inputs would gain about 30 ps of hold at FF and need no hold cells, the read paths would gain about 57 ps at SS (their worst setup slack is +757 ps), and the write paths would lose the same 57 ps at SS (their worst is +136.6 ps, on ``u_bits.u_ctx_0``). The cost is a new clock tree, a full layout and sign-off run, and a slightly larger load on 20 level-6 nets. It is not done in the released layouts, whose trees the hold ECO keeps.
+
 Routing
 -------
 
@@ -253,6 +300,22 @@ Final revision
 --------------
 
 The final drop is laid out by the same flow and settings (``make REVISION=final finish``) from the patched copy of the sources. Its floorplan is the base's: the same outline, the same slots of ``flow/floorplan.py`` for the SRAMs (matched by instance name), the same bands and grid. Pins are placed from the base's pin placement (``build/flow/.../3_2_place_iop.tcl``) by ``flow/frozen_pins.tcl`` just before the timing-driven placement, because the pin step of the flow follows the new netlist and writes its database before its own hook. ``make REVISION=final check-floorplan FROZEN=<base 6_final.def>`` compares every macro's place and orientation, every pin's layer, shape and place, and every grid shape on M5 to M9 with the base's routed DEF, and fails on any difference (``tests/cases/floorplan_frozen``). The sign-off command's ``frozen`` check compares pins, pin order and outline with the same DEF, read under the final's top name.
+
+Hold ECO
+--------
+
+Release 1.1 hands over each revision's routed layout after a hold ECO (``make eco``, ``flow/eco_hold.tcl``). The flow's own hold repair works on estimated wires after global routing, which read about 10 ps kinder than the extracted layout on the SRAM inputs (``runs/08_scan_reorder.rst``), so hold closed with only +4.1 ps (base) and +1.2 ps (final) at FF. The ECO repairs hold on the routed database against the extracted layout instead, and changes nothing else:
+
+#. The sign-off command extracts the routed layout with its release 1.0 configuration (``--only parasitics``), into ``pre_eco/parasitics``.
+#. The ECO stage reads the routed database, times ``func`` and ``scan_shift`` at SS, TT and FF, each corner with its own libraries and that extraction (``flow/eco_scenes.tcl``), and removes the fill.
+#. ``repair_timing -hold`` aims every endpoint at 15 ps of hold at every scene, while setup keeps 30 ps. It may use the ``HB1xp67`` to ``HB4xp67`` delay cells (RVT and LVT), which the flow otherwise bars, and it moves no cell, swaps no pins and rebuilds no logic.
+#. Every unchanged cell is locked while the detailed placer legalizes the new and resized ones into free sites.
+#. The wires of every net on an added, resized or moved cell are removed, the incremental global route and the detailed router route those nets again, and the rows are refilled with the fill cells that they had.
+#. The database goes to the flow's final report and GDS merge as the variant ``eco`` (``build/flow/results/asap7/dvina_imd/eco``), which writes the DEF, netlist, SPEF and GDS.
+
+The margin of 15 ps is 10 ps, the ECO's target, with 5 ps for what the final extraction and the router's detours add. The ECO stage's own timing of the routed base read hold 0.6 ps kinder at FF than sign-off's (+4.8 against +4.1 ps) and setup the same within 0.1 ps.
+
+``signoff/dvina_imd_eco.toml`` and ``signoff/dvina_imd_final_eco.toml`` include the same limits as release 1.0. Their ``[frozen]`` table compares the ECO'd layout with the routed one before the ECO and keeps the logic (sizes and buffers may change), the placement of every cell of the routed layout, the clock trees, the pins, the pin order and the outline, with nothing excepted. Their goals are the ECO's targets, hold slack of at least 10 ps and setup slack of at least 30 ps at every mode and corner. The final's ECO'd DEF is also held to the base's routed DEF in every macro, signal pin and grid shape by ``scripts/check_floorplan.py --frozen``.
 
 Scan
 ----
@@ -319,16 +382,20 @@ Flow
      - global routing with repair: ``5_1_grt``; detailed routing and fill: ``5_route``
    * - ``finish``
      - final report, DEF, netlist, SPEF and the merged GDS: ``6_final``
-   * - ``clock-report``, ``scan-shift``
-     - clock figures and the scan shift simulation on the final stage
+   * - ``eco``
+     - the sign-off command's extraction of ``6_final`` and the hold ECO on it, then the final report and GDS: ``eco/6_final``
+   * - ``clock-report``, ``scan-shift``, ``path-report``, ``sram-clock-paths``
+     - clock figures, the scan shift simulation, the worst endpoints and the SRAM hold paths with both clock paths, on the layout handed over (``eco/6_final``; ``HANDOFF_VARIANT=base`` takes ``base/6_final``)
    * - ``views``, ``clock-insertion``
-     - the hand-off views of the final stage in ``views/``, and clock arrival at the registers at SS and FF, as the integration notes give them
+     - the hand-off views of the layout handed over in ``views/``, and clock arrival at the registers at SS and FF, as the integration notes give them
    * - ``signoff``
-     - the whole sign-off run, recorded in ``runs/signoff.csv``, then the project's own checks on the final stage
+     - the ECO'd layout built, the whole sign-off run with the ECO's configuration recorded in ``runs/signoff.csv``, then the project's own checks on it
+   * - ``signoff-routed``
+     - release 1.0's configurations on the routed layouts before the ECO, on request
    * - ``ci-layout``
      - synthesis through global placement, ``equivalence-layout``, ``check-floorplan`` and ``early``, as CI runs it
 
-Each stage writes its database and a DEF in ``build/flow/results/asap7/dvina_imd/base``, and a stage is redone only when its inputs change. The settings that steer synthesis and layout are kept in ``build/settings.txt``, which changes only with them.
+Each stage writes its database and a DEF in ``build/flow/results/asap7/dvina_imd/base`` (the ECO in ``eco`` beside it), and a stage is redone only when its inputs change. The settings that steer synthesis and layout are kept in ``build/settings.txt``, which changes only with them.
 
 The flow takes about 8 to 10 minutes from synthesis to GDS on six to eight threads at about 157,000 logic cells (runs 06 and 07), of which detailed routing takes under one.
 

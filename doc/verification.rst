@@ -103,6 +103,9 @@ The sign-off command covers the testbench on RTL and netlists, coverage, mutants
    * - four-state reset: no control output unknown after reset, from unknown register states
      - ``make -f tools/sim.mk xreset``
      - a reset of one cycle (``xreset-short``), which the reset pipeline does not pass
+   * - the same on the layout netlist handed over, with the kit's cell models from unknown states
+     - ``make -f tools/sim.mk xreset-netlist`` (``make signoff`` runs it on each revision's ECO'd netlist)
+     - a reset of one cycle, which the same target runs and must see fail
    * - floorplan and scan targets on the placed design
      - ``make check-floorplan``
      - ``tests/cases/floorplan_bad``
@@ -118,6 +121,9 @@ The sign-off command covers the testbench on RTL and netlists, coverage, mutants
    * - insertion delay and skew of each clock at the port registers and the SRAMs
      - ``make clock-report``
      - a report only, read against the limits
+   * - the ten worst SRAM hold paths with both clock paths, tabulated
+     - ``make sram-clock-paths``
+     - a report cut after its data arrival (``tests/cases/clock_paths_cut.txt``)
 
 Surviving mutants
 -----------------
