@@ -13,3 +13,5 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,std_area_um2,utilization,
 09 final,d88bc03 + eco,6_final,51.9,0,1.2,71,0,155282,24324,0.517,8.1,09_release.rst
 10 eco trial,d88bc03,eco/6_final,39.6,0,16.5,,,153840,23924,0.513,8.8,10_hold_eco.rst
 10 eco trial final,d88bc03 + eco,eco/6_final,51.6,0,13.0,,,157581,24455,0.519,8.0,10_hold_eco.rst
+11,d88bc03,eco/6_final,39.6,0,16.5,,0,153840,23924,0.513,8.8,11_release.rst
+11 final,d88bc03 + eco,eco/6_final,51.6,0,13.0,,0,157581,24455,0.519,8.0,11_release.rst
