@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Dvina-IMD is delivered to the chip as one hard block in ASAP7, with its 20 SRAMs inside and a single supply. Signals enter and leave at the west, east and south edges on M4 and M5, the supply is taken from M9 straps over the whole block, and the chip's buses may cross it from north to south in reserved bands on M7. Every figure here is from run 08, the layout of the run record "Scan chains reordered after the clock tree". Coordinates are in um from the die's lower left corner with the block placed R0.
+Dvina-IMD is delivered to the chip as one hard block in ASAP7, with its 20 SRAMs inside and a single supply. Signals enter and leave at the west, east and south edges on M4 and M5, the supply is taken from M9 straps over the whole block, and the chip's buses may cross it from north to south in reserved bands on M7. Every figure here is from run 08, the layout of the run record "Scan chains reordered after the clock tree", unless a run is named. Release 1.1 hands over that layout after a hold ECO (run 11), which added delay cells in free sites and changed no pin, macro, grid shape, clock tree or cell place (Revisions). Coordinates are in um from the die's lower left corner with the block placed R0.
 
 Outline
 -------
@@ -370,37 +370,43 @@ The base ``dvina_imd`` and the final ``dvina_imd_final`` differ in their logic a
      - 1,995 to 1,996 flops on ``clk``, 148 on ``axil_clk``
      - 2,033 to 2,034 flops on ``clk``, 315 on ``axil_clk``
    * - power at the workload (TT), static drop of the worst rail
-     - 141.1 mW, 1.91%
-     - 141.6 mW, 1.90% (run 09)
+     - 141.1 mW, 1.91%; after the ECO 141.1 mW, 1.91% (run 11)
+     - 141.6 mW, 1.90% (run 09); after the ECO 141.6 mW, 1.90% (run 11)
+   * - hold ECO of release 1.1 (run 11)
+     - 2,188 cells added and 483 resized, 4,569 nets rerouted
+     - 2,299 cells added and 488 resized, 4,875 nets rerouted
+   * - worst slack after the ECO, SS, TT, FF, both modes (run 11)
+     - hold +41.7, +27.0, +16.5 ps; setup +39.6, +289.1, +373.1 ps
+     - hold +25.7, +19.4, +13.0 ps; setup +51.6, +318.4, +395.9 ps
    * - views
      - ``make views``
      - ``make REVISION=final views``
 
-The chip's floorplan, supply and bus routing therefore need no change between the revisions. The views, the insertion delays and the chain lengths differ and must be taken from each revision's own build. The final's insertion figures come from ``make REVISION=final clock-insertion`` on run 09 with its sign-off parasitics. Run 09's base layout is the same as run 08's, so the base figures stand for both.
+The chip's floorplan, supply and bus routing therefore need no change between the revisions. The views, the insertion delays and the chain lengths differ and must be taken from each revision's own build. The final's insertion figures come from ``make REVISION=final clock-insertion`` on run 09 with its sign-off parasitics. Run 09's base layout is the same as run 08's, so the base figures stand for both. The hold ECO of release 1.1 added cells on data nets only, so the clock trees, insertion delays, scan chains, pins and grid of runs 08 and 09 stand for the ECO'd layouts too. The chip must take the timing views of the ECO'd layouts, in which every hold path inside the block keeps at least 10 ps at every corner.
 
 Views
 -----
 
 ``make views`` builds the hand-off views of the base from its ECO'd database (``make eco``) into ``build/views/``, and ``make REVISION=final views`` those of the final into ``build/final/views/``. Views are built, never committed. On run 08 the target took 68 s on four threads (``THREADS=4``), with 1.5 GB at its peak, and with the two ``scan_shift`` views it took 64 s on eight threads on the ECO'd base of run 10.
 
-.. list-table:: Views of the base, run 08
+.. list-table:: Views of the ECO'd base, run 10
    :header-rows: 1
 
    * - file
      - content
      - size (MB)
    * - ``dvina_imd.odb``
-     - the routed database, a copy of the final stage
-     - 362
+     - the ECO'd database, a copy of ``eco/6_final``
+     - 365
    * - ``dvina_imd.gds``
      - the merged GDS, a copy
-     - 219
+     - 220
    * - ``dvina_imd.lef``
      - LEF abstract with the outline, signal pins, M9 supply pins and the obstructions of each layer, the M7 bands left open
-     - 6.1
+     - 6.2
    * - ``dvina_imd.v``
-     - the routed netlist, a copy
-     - 19.8
+     - the ECO'd netlist, a copy
+     - 20.0
    * - ``dvina_imd_SS.lib``, ``dvina_imd_TT.lib``, ``dvina_imd_FF.lib``
      - a timing view of mode ``func`` at each corner
      - 1.5 each
@@ -409,14 +415,14 @@ Views
      - 1.5 each
    * - ``dvina_imd_SS.spef``, ``dvina_imd_TT.spef``, ``dvina_imd_FF.spef``
      - parasitics
-     - 179 each
+     - 180 each
    * - ``dvina_imd_func.sdc``, ``dvina_imd_scan_shift.sdc``
      - the constraints of each mode with every value resolved
      - 0.25 each
 
 The final's views carry the name ``dvina_imd_final``.
 
-Each timing view is written in a session with its corner's libraries alone, because a session with several corners gives every view the slow corner's clock-to-output, which hides hold at the chip. The views are written from a copy of each mode's constraints without ``set_driving_cell``, because the view would otherwise count the clock port's driving cell into every arc. The clock tree of each view is given as its minimum and maximum clock tree path. At zero input slew the maximum path of ``clk`` in the views of run 08 is 339.0 ps at SS, 250.1 ps at TT and 199.1 ps at FF.
+Each timing view is written in a session with its corner's libraries alone, because a session with several corners gives every view the slow corner's clock-to-output, which hides hold at the chip. The views are written from a copy of each mode's constraints without ``set_driving_cell``, because the view would otherwise count the clock port's driving cell into every arc. The clock tree of each view is given as its minimum and maximum clock tree path. At zero input slew the maximum path of ``clk`` in the views of run 08 is 339.0 ps at SS, 250.1 ps at TT and 199.1 ps at FF, and the same in the ECO'd views of run 10, in both modes.
 
 The parasitics come from one extraction in the layout tool with the kit's RC rules (``rcx_patterns.rules``) and the platform's via resistances. The kit's rules hold one corner, so the three files are equal, as are those of the sign-off run. This extraction reads about 9% more capacitance than the sign-off run's own (Tools, Notes), so the views are slightly slower than the sign-off timing of the same layout.
 

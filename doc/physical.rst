@@ -317,6 +317,8 @@ The margin of 15 ps is 10 ps, the ECO's target, with 5 ps for what the final ext
 
 ``signoff/dvina_imd_eco.toml`` and ``signoff/dvina_imd_final_eco.toml`` include the same limits as release 1.0. Their ``[frozen]`` table compares the ECO'd layout with the routed one before the ECO and keeps the logic (sizes and buffers may change), the placement of every cell of the routed layout, the clock trees, the pins, the pin order and the outline, with nothing excepted. Their goals are the ECO's targets, hold slack of at least 10 ps and setup slack of at least 30 ps at every mode and corner. The final's ECO'd DEF is also held to the base's routed DEF in every macro, signal pin and grid shape by ``scripts/check_floorplan.py --frozen``.
 
+In run 11 the ECO added 2,188 cells to the base and 2,299 to the final, resized 483 and 488, moved none and routed 4,569 and 4,875 nets again. Hold at FF rose from +4.1 to +16.5 ps and from +1.2 to +13.0 ps in both modes, setup at SS stayed at +39.6 and +51.6 ps, and standard-cell area grew by 0.5% (``runs/11_release.rst``).
+
 Scan
 ----
 

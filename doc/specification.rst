@@ -635,6 +635,11 @@ As built
 
 The final drop synthesizes to 138,045 cells and 31,171 registers, 2,126 cells (1.6%) more than the base, which is a fifth of the planned 8% growth. Routed in the base's floorplan it has 24,324 um2 of standard cells, 2.2% over the base's 23,800 um2 of the same flow, and sits at 51.7% utilization instead of the 54% that the outline allows, so the outline keeps room for about 1,900 um2 more logic. The bench gives 385 cycles a macroblock on the worst-case workload and 366 cycles at a picture boundary. At sign-off the worst setup slack at SS in ``func`` is +51.9 ps, on the loop's plane prediction (``u_qrl.s_plane``) as in the base, and the header sum of the bit estimate, the tightest of the paths that the drop lengthens, reads +80.9 ps (+56.0 ps in the base), since the drop adds it as a registered operand. The worst hold slack at FF is +1.2 ps, on the line buffers' write data as in the base (run 09, ``runs/09_release.rst``).
 
+Hold ECO
+~~~~~~~~
+
+Release 1.1 hands over both revisions after a hold ECO on their routed databases, a script run by ``make`` after routing (Physical design, Hold ECO). It changes no RTL, test, clock tree, pin or cell place. Its sign-off configurations (``signoff/dvina_imd_eco.toml``, ``signoff/dvina_imd_final_eco.toml``) include the same limits, freeze logic, placement, clock trees, pins, pin order and outline against the routed layout, and have the ECO's own targets of at least +10 ps of hold and +30 ps of setup at every mode and corner. In run 11 hold at FF rose from +4.1 to +16.5 ps in the base and from +1.2 to +13.0 ps in the final, with setup at SS at +39.6 and +51.6 ps (``runs/11_release.rst``).
+
 Known limits
 ~~~~~~~~~~~~
 
