@@ -125,6 +125,8 @@ The sign-off command covers the testbench on RTL and netlists, coverage, mutants
      - ``make sram-clock-paths``
      - a report cut after its data arrival (``tests/cases/clock_paths_cut.txt``)
 
+In run 11 every check of this table passed on both revisions' ECO'd layouts, and each one shown to fail did so again there: the scan shift copy with swapped inputs on chains 3 and 7, and the one-cycle reset on the RTL and on each ECO'd netlist (``runs/11_release.rst``).
+
 Surviving mutants
 -----------------
 
