@@ -120,7 +120,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.py flow/floorp
 # first placement and scan stitching, then timing-driven placement
 global-place: $(FIRST_PLACED).def
 
-$(FIRST_PLACED).odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl $(FROZEN_PINS)
+$(FIRST_PLACED).odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/spares.tcl flow/spare_group.txt $(FROZEN_PINS)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # sign-off compares the final's pins and outline with the base's routed layout, read under the final's top name
@@ -134,7 +134,7 @@ $(BASE_RESULTS)/3_2_place_iop.tcl:
 # repair, detailed placement and timing repair
 place: $(RESULTS)/2_floorplan.def $(FIRST_PLACED).def $(RESULTS)/3_5_place_dp.def $(PLACED).def
 
-$(RESULTS)/3_5_place_dp.odb: $(FIRST_PLACED).odb
+$(RESULTS)/3_5_place_dp.odb: $(FIRST_PLACED).odb flow/spares_fix.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(PLACED).odb: $(RESULTS)/3_5_place_dp.odb

@@ -26,6 +26,12 @@ export PDN_TCL = flow/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/spares.tcl
+export SPARE_GROUP = flow/spare_group.txt
+export SPARE_COLUMNS = 16
+export SPARE_ROWS = 8
+export SPARE_AXIL_GROUPS = 4
+export POST_DETAIL_PLACE_TCL = flow/spares_fix.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/repair.tcl

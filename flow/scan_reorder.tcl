@@ -60,7 +60,7 @@ set successor [dict create]
 set heads [dict create]
 set buffers {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   lassign [dvina_chain_source [[$inst findITerm SI] getNet]] kind source path
