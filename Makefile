@@ -484,12 +484,19 @@ test-checks:
 	grep -q "M7 band at x 10.24 holds a supply wire" $(BUILD)/tests/floorplan_bad.txt
 	grep -q "is placed FS" $(BUILD)/tests/floorplan_bad.txt
 	grep -q "M7 band at x 10.24 holds a wire of net s_axis_tvalid" $(BUILD)/tests/floorplan_bad.txt
+	grep -q "1 scan flops are on no chain, such as u_regs.status_q" $(BUILD)/tests/floorplan_bad.txt
+	grep -q "chains: 1 spare flops skipped" $(BUILD)/tests/floorplan_bad.txt
 	! python3 scripts/check_floorplan.py --def $(BAD_FLOORPLAN)/layout.def $(LEFS:%=--lef %) \
 	  --outline $(BAD_FLOORPLAN)/outline.mk --config $(BAD_FLOORPLAN)/config.mk \
 	  --frozen tests/cases/floorplan_frozen/reference.def > $(BUILD)/tests/floorplan_frozen.txt
 	grep -q "frozen: macro u_in.u_tile_1.u_macro moved" $(BUILD)/tests/floorplan_frozen.txt
 	grep -q "frozen: pin clk changed" $(BUILD)/tests/floorplan_frozen.txt
 	grep -q "frozen: grid on M8 has 0 shapes more and 1 fewer" $(BUILD)/tests/floorplan_frozen.txt
+	! python3 scripts/scan_shift.py --netlist tests/cases/scan_spares/netlist.v --out $(BUILD)/tests/scan_spares --trace-only \
+	  > $(BUILD)/tests/scan_spares.txt
+	grep -q "1 scan flops are on no chain, such as u_lost" $(BUILD)/tests/scan_spares.txt
+	grep -q "spare flop spare_001_flop0 is on chain 3" $(BUILD)/tests/scan_spares.txt
+	grep -q "spare flops skipped: 1" $(BUILD)/tests/scan_spares.txt
 	! python3 scripts/path_table.py tests/cases/path_report_cut.txt --check hold --count 1 > $(BUILD)/tests/path_report_cut.txt 2>&1
 	grep -q "a path without its slack" $(BUILD)/tests/path_report_cut.txt
 	! python3 scripts/clock_path_table.py tests/cases/clock_paths_cut.txt --count 1 > $(BUILD)/tests/clock_paths_cut.txt 2>&1

@@ -31,6 +31,8 @@ BAND_PITCH = 30.72
 CORE_CHAINS = 15
 CORE_CLOCK = "clk"
 AXIL_CLOCK = "axil_clk"
+# spare flops stay off the chains by plan
+SPARE = re.compile(r"^spare_\d{3,}_")
 
 # interfaces and their edges
 PIN_SIDES = [
@@ -549,6 +551,8 @@ def check_chains(design, cells):
         return None
 
     scan = {name for name, c in design["components"].items() if c["master"].startswith("SDFH")}
+    spares = {name for name in scan if SPARE.match(name)}
+    scan -= spares
     chained = set()
     lengths = {}
     for chain in range(CORE_CHAINS + 1):
@@ -570,6 +574,8 @@ def check_chains(design, cells):
                 length = None
                 break
             flop = flops[0]
+            if flop in spares:
+                miss(f"chain {chain}: spare flop {flop} is stitched in")
             if flop in chained:
                 miss(f"chain {chain}: {flop} is on two chains")
                 length = None
@@ -588,8 +594,9 @@ def check_chains(design, cells):
     if core and max(core) - min(core) > 1:
         miss(f"chains 0 to {CORE_CHAINS - 1} hold {min(core)} to {max(core)} flops")
     if scan - chained:
-        miss(f"{len(scan - chained)} scan flops are on no chain")
+        miss(f"{len(scan - chained)} scan flops are on no chain, such as {min(scan - chained)}")
     print("chains: " + " ".join(f"{c}:{n}" for c, n in sorted(lengths.items())))
+    print(f"chains: {len(spares - chained)} spare flops skipped, as they are on no chain by plan")
 
 
 def check_frozen(design, reference):

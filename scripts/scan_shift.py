@@ -20,6 +20,8 @@ SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
+# spare flops stay off the chains by plan
+SPARE = re.compile(r"^spare_\d{3,}_")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBoOdDhH][\w?]+|\d+|\S")
 COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
 
@@ -251,7 +253,10 @@ def trace(netlist):
             chain.problem = f"holds flops on {names}, not only on {chain.clock}"
     unchained = [name for index, (master, name, _) in enumerate(netlist.instances)
                  if SCAN_FLOP.match(master) and index not in owner]
-    return chains, unchained
+    spares = [name for name in unchained if SPARE.match(name)]
+    stitched = [(owner[index], name) for index, (master, name, _) in enumerate(netlist.instances)
+                if index in owner and SPARE.match(name)]
+    return chains, [name for name in unchained if not SPARE.match(name)], spares, stitched
 
 
 def swap_scan_inputs(netlist, chains, swaps, out_path):
@@ -462,22 +467,24 @@ def simulate(command, out, sources, top):
 def main():
     parser = argparse.ArgumentParser(description="scan shift through every chain of a layout netlist")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--cells", nargs="+", required=True, help="the kit's cell models")
+    parser.add_argument("--cells", nargs="+", help="the kit's cell models")
     parser.add_argument("--sources", nargs="*", default=[], help="models of the macros")
     parser.add_argument("--out", required=True, help="build folder")
-    parser.add_argument("--simulate", required=True,
-                        help="simulator command, with {files} for the file list and {top} for the testbench")
+    parser.add_argument("--simulate", help="simulator command, with {files} for the file list and {top} for the testbench")
+    parser.add_argument("--trace-only", action="store_true", help="trace the chains and stop before the simulation")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--swap", help="file naming two flops as CHAIN POSITION lines; "
                                        "their SI nets are exchanged in a copy of the netlist, which is checked instead")
     args = parser.parse_args()
+    if not args.trace_only and not (args.cells and args.simulate):
+        parser.error("--cells and --simulate are needed unless --trace-only is given")
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     started = time.monotonic()
     try:
         netlist = Netlist(args.netlist)
-        chains, unchained = trace(netlist)
+        chains, unchained, spares, stitched = trace(netlist)
         if args.swap:
             swaps = [tuple(int(word) for word in line.split()[:2]) for line in Path(args.swap).read_text().splitlines()
                      if line.strip() and not line.startswith("#")]
@@ -486,14 +493,15 @@ def main():
             copy = out / "swapped.v"
             swap_scan_inputs(netlist, chains, swaps, copy)
             netlist = Netlist(copy)
-            chains, unchained = trace(netlist)
-        empty = cell_models(netlist, args.cells, out / "cells.v")
-        testbench(netlist, chains, args.seed, out / "scan_shift_tb.sv")
+            chains, unchained, spares, stitched = trace(netlist)
+        if not args.trace_only:
+            empty = cell_models(netlist, args.cells, out / "cells.v")
+            testbench(netlist, chains, args.seed, out / "scan_shift_tb.sv")
     except (OSError, NetlistError, ValueError) as error:
         print(f"scan_shift: cannot prepare the simulation: {error}")
         sys.exit(2)
     print(f"netlist {netlist.path}: {len(netlist.instances)} cells, read and traced in {time.monotonic() - started:.0f} s")
-    if empty:
+    if not args.trace_only and empty:
         print(f"cells without pins, modelled empty: {' '.join(empty)}")
 
     print(f"{'chain':>5}  {'clock':8}  {'flops':>5}  {'inverters':>9}  scan_out")
@@ -503,8 +511,16 @@ def main():
     problems = [f"chain {chain.number} {chain.problem}" for chain in chains if chain.problem]
     if unchained:
         problems.append(f"{len(unchained)} scan flops are on no chain, such as {unchained[0]}")
+    problems += [f"spare flop {name} is on chain {number}" for number, name in stitched]
+    print(f"spare flops skipped: {len(spares)}, on no chain by plan")
     for problem in problems:
         print(f"scan_shift: {problem}")
+    if args.trace_only:
+        if problems:
+            print("scan_shift: FAILED")
+            sys.exit(1)
+        print("scan_shift: every chain traced, not shifted")
+        return
 
     passed = simulate(args.simulate, out, [out / "cells.v", *args.sources, netlist.path, out / "scan_shift_tb.sv"],
                       "scan_shift_tb")

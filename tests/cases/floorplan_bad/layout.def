@@ -4,10 +4,11 @@ BUSBITCHARS "[]" ;
 DESIGN dvina_imd ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 300000 100000 ) ;
-COMPONENTS 3 ;
+COMPONENTS 4 ;
     - u_in.u_tile_0.u_macro fakeram7_64x256 + FIXED ( 6000 1000 ) FS ;
     - u_in.u_tile_1.u_macro fakeram7_64x256 + FIXED ( 6000 30000 ) N ;
     - u_regs.status_q SDFHx1_ASAP7_75t_R + PLACED ( 100000 50000 ) N ;
+    - spare_000_flop0 SDFHx1_ASAP7_75t_R + PLACED ( 120000 50000 ) N ;
 END COMPONENTS
 PINS 3 ;
     - s_axis_tvalid + NET s_axis_tvalid + DIRECTION INPUT + USE SIGNAL
