@@ -75,7 +75,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   WORK_HOME=$(FLOW_DIR) NETLIST=$(NETLIST) OUTLINE=$(OUTLINE) NUM_CORES=$(THREADS) \
   ASAP7_USE_VT="$(FLOW_VT:%=%VT)" DONT_USE_CELLS="$(FLOW_DONT_USE)" DESIGN_TOP=$(TOP) $(PNR_SETTINGS) $(REVISION_SETTINGS)
 
-.PHONY: eco sram-clock-paths signoff-routed signoff-revision final-sources synth floorplan global-place place cts global-route route finish signoff signoff-scripts clock-report image-final report early check-floorplan scan-shift path-report floorplan-tables equivalence equivalence-rtl equivalence-layout images ci ci-layout test-checks
+.PHONY: check-spares eco sram-clock-paths signoff-routed signoff-revision final-sources synth floorplan global-place place cts global-route route finish signoff signoff-scripts clock-report image-final report early check-floorplan scan-shift path-report floorplan-tables equivalence equivalence-rtl equivalence-layout images ci ci-layout test-checks
 
 # synthesis
 synth: $(NETLIST)
@@ -359,6 +359,13 @@ check-floorplan: $(CHECKED).def $(OUTLINE) scripts/check_floorplan.py scripts/co
 	  --config flow/config.mk --chains $(if $(FROZEN),--frozen $(FROZEN))
 	python3 scripts/count_vt.py $(CHECKED).def
 
+# spare-cell groups of CHECKED: complete, tied, clocked and within reach of every site outside the flow's row halos
+SPARE_GROUP = flow/spare_group.txt
+flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+SPARE_HALO = --halo-x $(call flow_setting,MACRO_ROWS_HALO_X) --halo-y $(call flow_setting,MACRO_ROWS_HALO_Y)
+check-spares: $(CHECKED).def $(SPARE_GROUP) scripts/check_spares.py scripts/check_floorplan.py
+	python3 scripts/check_spares.py --def $(CHECKED).def $(LEFS:%=--lef %) --group $(SPARE_GROUP) $(SPARE_HALO)
+
 # the whole sign-off run of what is handed over, recorded in runs/signoff.csv, then the project's own checks on
 # the same layout: each revision built to its routed layout, its hold ECO, and the run of the ECO'd layout with
 # the ECO's configuration. signoff-routed runs release 1.0's configurations on the routed layouts, on request
@@ -477,6 +484,7 @@ ci-early:
 
 # the checks fail on deliberately bad cases
 BAD_FLOORPLAN = tests/cases/floorplan_bad
+BAD_SPARES = tests/cases/spares_bad
 test-checks:
 	mkdir -p $(BUILD)/tests
 	! python3 scripts/check_floorplan.py --def $(BAD_FLOORPLAN)/layout.def $(LEFS:%=--lef %) \
@@ -497,6 +505,18 @@ test-checks:
 	grep -q "1 scan flops are on no chain, such as u_lost" $(BUILD)/tests/scan_spares.txt
 	grep -q "spare flop spare_001_flop0 is on chain 3" $(BUILD)/tests/scan_spares.txt
 	grep -q "spare flops skipped: 1" $(BUILD)/tests/scan_spares.txt
+	python3 scripts/check_spares.py --def tests/cases/spares_good/layout.def $(LEFS:%=--lef %) --group $(SPARE_GROUP) \
+	  $(SPARE_HALO) > $(BUILD)/tests/spares_good.txt
+	grep -q "distance: greatest 24.435 um" $(BUILD)/tests/spares_good.txt
+	for name in none incomplete untied distance; do ! python3 scripts/check_spares.py --def $(BAD_SPARES)/$$name.def \
+	  $(LEFS:%=--lef %) --group $(SPARE_GROUP) $(SPARE_HALO) > $(BUILD)/tests/spares_$$name.txt || exit 1; done
+	grep -q "no spare cells" $(BUILD)/tests/spares_none.txt
+	grep -q "group 002 is incomplete, so its 18 spares are outside any complete group: no nand1" $(BUILD)/tests/spares_incomplete.txt
+	grep -q "spare_01_inv3 is outside any group" $(BUILD)/tests/spares_incomplete.txt
+	grep -q "spare_001_nand1 pin B is on net n_open, not on its group's tie net spare_001_lo" $(BUILD)/tests/spares_untied.txt
+	grep -q "spare_002_flop0 CLK is unconnected" $(BUILD)/tests/spares_untied.txt
+	grep -q "spare_002_flop1 CLK is on the tie net spare_002_lo" $(BUILD)/tests/spares_untied.txt
+	grep -q "is 39.879 um from the nearest complete group, over 30 um" $(BUILD)/tests/spares_distance.txt
 	! python3 scripts/path_table.py tests/cases/path_report_cut.txt --check hold --count 1 > $(BUILD)/tests/path_report_cut.txt 2>&1
 	grep -q "a path without its slack" $(BUILD)/tests/path_report_cut.txt
 	! python3 scripts/clock_path_table.py tests/cases/clock_paths_cut.txt --count 1 > $(BUILD)/tests/clock_paths_cut.txt 2>&1
