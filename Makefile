@@ -336,6 +336,55 @@ $(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP)_SS.spef flow/write_constraints.tcl $(FUNC
 	$(call run_layout_script,flow/write_constraints.tcl,ODB=$(HANDOFF).odb SPEF=$< SDC="$(VIEW_SDC_$*)" \
 	  LIB_FILES="$(VIEW_LIBS_SS)" OUT=$@) > $(VIEW_LOGS)/constraints_$*.log
 
+# trial chip-level route from the abstract alone: a top slightly larger than the block, a bus from its north edge
+# to its south edge with the pins over the M7 bands, and the check that every net crosses on M7 in its own band.
+# It reads the abstract that make views wrote as it stands and never remakes it, so that a release's views are
+# tried as handed over
+.PHONY: band-route band-route-bad band-tracks
+BAND_ROUTE = $(BUILD_REVISION)/band_route
+BAND_ABSTRACT = $(VIEWS)/$(TOP).lef
+BAND_NETS = 128
+BAND_BLOCKED = 7
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# the detailed router keeps the bus on M7; given M6 as well, it moved three nets at band edges onto M6 over the
+# block, following global routing cells that straddle the edges
+BUS_MIN_LAYER = M7
+BAND_SETTINGS = TECH_LEF=$(TECH_LEF) PLATFORM_DIR=$(PLATFORM_DIR) INSTANCE=u_block MIN_ROUTING_LAYER=M6 \
+  MAX_ROUTING_LAYER=M7 BUS_MIN_LAYER=$(BUS_MIN_LAYER)
+
+# top of abstract $(2) with options $(3) in folder $(1), routed, or only checked if $(4) is 1, then the check
+define band_trial
+	test -s $(2) || (echo "$(2) is missing: make views first"; exit 1)
+	python3 scripts/band_top.py top --lef $(2) --tech $(TECH_LEF) --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+	  $(3) --def $(1)/top.def --verilog $(1)/top.v
+	$(call run_layout_script,flow/band_route.tcl,$(BAND_SETTINGS) BUS_DRAWN=$(4) ABSTRACT=$(2) DEF=$(1)/top.def OUT=$(1)) \
+	  > $(1)/route.log 2>&1 || (tail -n 20 $(1)/route.log; exit 1)
+endef
+band_check = python3 scripts/check_band_route.py --def $(1)/routed.def --abstract $(2) --tech $(TECH_LEF) \
+  --drc $(1)/drc.rpt --report $(1)/route.log > $(1)/check.txt
+
+band-route:
+	rm -rf $(BAND_ROUTE)/route && mkdir -p $(BAND_ROUTE)/route
+	$(call band_trial,$(BAND_ROUTE)/route,$(BAND_ABSTRACT),--nets $(BAND_NETS),0)
+	$(call band_check,$(BAND_ROUTE)/route,$(BAND_ABSTRACT)); status=$$?; cat $(BAND_ROUTE)/route/check.txt; exit $$status
+
+# one band obstructed on M7 in a copy of the abstract: the check must fail on the router's violations there
+band-route-bad:
+	rm -rf $(BAND_ROUTE)/bad && mkdir -p $(BAND_ROUTE)/bad
+	test -s $(BAND_ABSTRACT) || (echo "$(BAND_ABSTRACT) is missing: make views first"; exit 1)
+	python3 scripts/band_top.py obstruct --lef $(BAND_ABSTRACT) --band $(BAND_BLOCKED) --out $(BAND_ROUTE)/bad/abstract.lef
+	$(call band_trial,$(BAND_ROUTE)/bad,$(BAND_ROUTE)/bad/abstract.lef,--nets $(BAND_NETS),0)
+	! $(call band_check,$(BAND_ROUTE)/bad,$(BAND_ROUTE)/bad/abstract.lef)
+	grep -v "^band route: net " $(BAND_ROUTE)/bad/check.txt
+	grep -q "^band route: the router reports [0-9]* violations" $(BAND_ROUTE)/bad/check.txt
+
+# a straight wire on every track of the bands, held to the router's rules as drawn
+band-tracks:
+	rm -rf $(BAND_ROUTE)/tracks && mkdir -p $(BAND_ROUTE)/tracks
+	$(call band_trial,$(BAND_ROUTE)/tracks,$(BAND_ABSTRACT),--every-track --drawn,1)
+	$(call band_check,$(BAND_ROUTE)/tracks,$(BAND_ABSTRACT)); status=$$?; cat $(BAND_ROUTE)/tracks/check.txt; exit $$status
+
 # clock arrival at the registers at SS and at FF, for the chip's tree, with the parasitics of a sign-off run in
 # SIGNOFF_OUT; the flow's own SDC names the slow library, so the constraints are read instead
 .PHONY: clock-insertion
