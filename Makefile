@@ -355,7 +355,6 @@ BAND_SETTINGS = TECH_LEF=$(TECH_LEF) PLATFORM_DIR=$(PLATFORM_DIR) INSTANCE=u_blo
 
 # top of abstract $(2) with options $(3) in folder $(1), routed, or only checked if $(4) is 1, then the check
 define band_trial
-	test -s $(2) || (echo "$(2) is missing: make views first"; exit 1)
 	python3 scripts/band_top.py top --lef $(2) --tech $(TECH_LEF) --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl \
 	  $(3) --def $(1)/top.def --verilog $(1)/top.v
 	$(call run_layout_script,flow/band_route.tcl,$(BAND_SETTINGS) BUS_DRAWN=$(4) ABSTRACT=$(2) DEF=$(1)/top.def OUT=$(1)) \
@@ -363,16 +362,18 @@ define band_trial
 endef
 band_check = python3 scripts/check_band_route.py --def $(1)/routed.def --abstract $(2) --tech $(TECH_LEF) \
   --drc $(1)/drc.rpt --report $(1)/route.log > $(1)/check.txt
+band_abstract = test -s $(BAND_ABSTRACT) || (echo "$(BAND_ABSTRACT) is missing: make views first"; exit 1)
 
 band-route:
+	$(band_abstract)
 	rm -rf $(BAND_ROUTE)/route && mkdir -p $(BAND_ROUTE)/route
 	$(call band_trial,$(BAND_ROUTE)/route,$(BAND_ABSTRACT),--nets $(BAND_NETS),0)
 	$(call band_check,$(BAND_ROUTE)/route,$(BAND_ABSTRACT)); status=$$?; cat $(BAND_ROUTE)/route/check.txt; exit $$status
 
 # one band obstructed on M7 in a copy of the abstract: the check must fail on the router's violations there
 band-route-bad:
+	$(band_abstract)
 	rm -rf $(BAND_ROUTE)/bad && mkdir -p $(BAND_ROUTE)/bad
-	test -s $(BAND_ABSTRACT) || (echo "$(BAND_ABSTRACT) is missing: make views first"; exit 1)
 	python3 scripts/band_top.py obstruct --lef $(BAND_ABSTRACT) --band $(BAND_BLOCKED) --out $(BAND_ROUTE)/bad/abstract.lef
 	$(call band_trial,$(BAND_ROUTE)/bad,$(BAND_ROUTE)/bad/abstract.lef,--nets $(BAND_NETS),0)
 	! $(call band_check,$(BAND_ROUTE)/bad,$(BAND_ROUTE)/bad/abstract.lef)
@@ -381,6 +382,7 @@ band-route-bad:
 
 # a straight wire on every track of the bands, held to the router's rules as drawn
 band-tracks:
+	$(band_abstract)
 	rm -rf $(BAND_ROUTE)/tracks && mkdir -p $(BAND_ROUTE)/tracks
 	$(call band_trial,$(BAND_ROUTE)/tracks,$(BAND_ABSTRACT),--every-track --drawn,1)
 	$(call band_check,$(BAND_ROUTE)/tracks,$(BAND_ABSTRACT)); status=$$?; cat $(BAND_ROUTE)/tracks/check.txt; exit $$status
