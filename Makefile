@@ -526,8 +526,9 @@ ci-floorplan:
 ci-early:
 	$(CI_STEP) early -- $(MAKE) CHECKED=$(FIRST_PLACED) early
 
-# the checks fail on deliberately bad cases
+# the checks fail on deliberately bad cases; the band route's stand-in abstract passes first
 BAD_FLOORPLAN = tests/cases/floorplan_bad
+BAND_STAND_IN = tests/cases/band_stand_in/abstract.lef
 test-checks:
 	mkdir -p $(BUILD)/tests
 	! python3 scripts/check_floorplan.py --def $(BAD_FLOORPLAN)/layout.def $(LEFS:%=--lef %) \
@@ -562,6 +563,13 @@ test-checks:
 	grep -q "bad_func.sdc line 3 reads another file" $(BUILD)/tests/views_bad.txt
 	grep -q "bad.lef blocks the M7 band at x 10.24" $(BUILD)/tests/views_bad.txt
 	grep -q "do not fall from SS to TT to FF" $(BUILD)/tests/views_bad.txt
+	rm -rf $(BUILD)/tests/band_stand_in $(BUILD)/tests/band_bad && mkdir -p $(BUILD)/tests/band_stand_in $(BUILD)/tests/band_bad
+	$(call band_trial,$(BUILD)/tests/band_stand_in,$(BAND_STAND_IN),--nets 12,0)
+	$(call band_check,$(BUILD)/tests/band_stand_in,$(BAND_STAND_IN))
+	python3 scripts/band_top.py obstruct --lef $(BAND_STAND_IN) --band 2 --out $(BUILD)/tests/band_bad/abstract.lef
+	$(call band_trial,$(BUILD)/tests/band_bad,$(BUILD)/tests/band_bad/abstract.lef,--nets 12,0)
+	! $(call band_check,$(BUILD)/tests/band_bad,$(BUILD)/tests/band_bad/abstract.lef)
+	grep -q "the router reports 4 violations: Short 4" $(BUILD)/tests/band_bad/check.txt
 	! python3 scripts/ci_step.py --pending tests/cases/ci_step_pending --log-dir $(BUILD)/tests unlisted -- false
 	python3 scripts/ci_step.py --pending tests/cases/ci_step_pending --log-dir $(BUILD)/tests listed -- false
 	! python3 scripts/ci_step.py --pending tests/cases/ci_step_pending --log-dir $(BUILD)/tests listed -- true
