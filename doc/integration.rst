@@ -157,6 +157,78 @@ A third of the M7 tracks over the block is kept for the chip's buses, as 14 vert
 
 The bands hold no wire, via or strap of the block. ``scripts/check_floorplan.py`` checks this on the routed DEF, and the views' check holds the LEF abstract's M7 obstructions clear of them. The offsets hold for the block placed R0 or MX. Mirrored about the y axis, the bands move to 414.72 um less these offsets.
 
+M7 is vertical in the kit's technology LEF, with a pitch of 0.064 um, a width of 0.032 um and a spacing of 0.032 um, and the platform's M7 tracks start 0.016 um from the die's west edge. The band offset of 10.24 um is 160 pitches and the band pitch of 30.72 um is 480, so the wire on a band's first track has its west side on the band's west edge. A full band holds::
+
+    10.24 um / 0.064 um = 160 tracks
+
+The last band, cut to 5.12 um, holds 80. The 14 bands therefore offer 13 x 160 + 80 = 2,160 tracks, a third of the 414.72 / 0.064 = 6,480 M7 tracks over the block.
+
+Bus route through the bands
+---------------------------
+
+A trial top checks that a chip bus can cross the block through the bands with nothing but the LEF abstract and the kit's technology LEF. ``make band-route`` builds it from the abstract of ``make views`` as it stands, and ``make REVISION=final band-route`` from the final's. The target never rebuilds the views, and it fails if the abstract is missing.
+
+``scripts/band_top.py`` writes the top's DEF and netlist into ``build/band_route/route/`` (``build/final/band_route/route/`` for the final). The die is 437.76 x 231.48 um, with the block placed R0 at (11.52, 11.52) um and no standard cells. The margin of 11.52 um is 180 M7 pitches, so the block's tracks fall on the top's. The bus has 128 nets, ``bus[0]`` to ``bus[127]``, each from a pin on the top's north edge to a pin on its south edge at the same x. The pins are 0.032 x 0.128 um on M7 and stand on band tracks. The nets are shared among the bands by their tracks, 10 in each of bands 1 to 6, 9 in each of bands 7 to 13 and 5 in band 14, and spread over each band from its first track to its last.
+
+``flow/band_route.tcl`` routes the bus with global routing on M6 and M7 and detailed routing on M7 alone. It writes the routed DEF and reports the router's violations, the unrouted nets, and for each net the layers that it uses over the block's outline. Global routing needs a layer in each direction, so M6 stays in its range. The bus is held to M7 in detailed routing because the bands exist on M7 only. On the base with M6 allowed as well (``make band-route BUS_MIN_LAYER=M6``), the router moved the nets on the first track of bands 4, 7 and 10 five tracks east for part of their length, with M6 jogs over the block, and the check failed. The global routing cells are 15 tracks (0.96 um) wide, and the cell that holds a band's first track has only five of them in the band. Where the block's obstructions fill the other ten, the global route of the net on that track ran partly in the next cell, and the detailed router followed it.
+
+``scripts/check_band_route.py`` reads the routed DEF, the router's violation report and the script's report. It fails when the router reports a violation, when a net is unrouted or its wires do not join its two pins, when a net uses a layer other than M7 over the block or does not cross it, and when a net's M7 wire over the block leaves the band under its pins. It also fails when the script's report and the DEF disagree, or when a report line is missing or not understood.
+
+.. list-table:: Bus route on release 1.1's abstracts (run 11), ``make band-route THREADS=4``
+   :header-rows: 1
+
+   * - figure
+     - base ``dvina_imd``
+     - final ``dvina_imd_final``
+   * - nets
+     - 128
+     - 128
+   * - router violations
+     - 0
+     - 0
+   * - unrouted nets
+     - 0
+     - 0
+   * - layers over the block
+     - M7 alone, every net in its own band
+     - M7 alone, every net in its own band
+   * - M7 over the block
+     - 26,680.3 um (128 x 208.44 um)
+     - 26,680.3 um
+   * - all wire
+     - 29,623.3 um
+     - 29,623.3 um
+   * - global and detailed routing
+     - 1.4 s
+     - 1.3 s
+   * - whole target, peak memory
+     - 2.4 s, 210 MB
+     - 2.2 s, 190 MB
+
+Every net runs straight on its pins' track from edge to edge. The times vary by about half a second between runs on this machine. The check's lines on the base::
+
+    band route: 128 nets, 0 violations, 26680.3 um of M7 over the block
+    band route: nets by band 1: 10, 2: 10, 3: 10, 4: 10, 5: 10, 6: 10, 7: 9, 8: 9, 9: 9, 10: 9, 11: 9, 12: 9, 13: 9, 14: 5
+    band route: pass, every net crosses the block on M7 in its own band
+
+``make band-route-bad`` copies the abstract into ``build/band_route/bad/`` with an M7 obstruction over band 7 (x 194.56 to 204.80 um) for the block's full height, routes the same bus, and passes only when the check fails on the router's violations. On both revisions the nine nets of band 7 (``bus[60]`` to ``bus[68]``) stayed on their tracks through the obstruction, each with a short against the block, and the check failed::
+
+    band route: the router reports 9 violations: Short 9
+    band route: 128 nets, 9 violations, 26680.3 um of M7 over the block
+    band route: FAIL, 1 problems
+
+That target took 3.6 s on the base and 3.4 s on the final. ``make test-checks`` shows the same failure in about 2 s on a stand-in abstract of 81.92 x 40.96 um with three bands (``tests/cases/band_stand_in``), which routes 12 nets clean and fails on 4 shorts with its second band obstructed.
+
+``make band-tracks`` draws a straight M7 wire from pin to pin on each of the 2,160 band tracks (``build/band_route/tracks/``) and runs the router's rule check on the wires as drawn, without routing. It found no violation on either revision, and the check passed, so every band track clears the abstract's obstructions with their spacing. The router does not fill the bands, though. On the base, ``make band-route BAND_NETS=1080`` (every other track) routed clean in 2.3 s, 1,440 nets left 735 unrouted, and with 1,800 and 2,160 nets the layout script stopped in global routing on overflow. A bus wider than about half the band tracks should be drawn straight or routed with guides of its own.
+
+The trial does not show the following:
+
+- crosstalk and coupling between the bus and the block's own wires on M6 and M8, or the bus's delay, since the abstract carries no nets of the block and nothing was timed
+- buses on M8 or M9, which have no bands. The block's M8 straps run every 10 um across it and its M9 straps are its supply pins
+- the block mirrored about the y axis, where the bands move (Chip-bus bands)
+- wires of a chip router that may use M2 to M6 over the block. The abstract obstructs those layers only where the block has shapes, so such a router could place wires over the block outside the bands, and the trial keeps the bus on M7
+- a sign-off check of the merged layout, since only the router's own rule check against the abstract was run
+
 Clocks
 ------
 

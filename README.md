@@ -26,7 +26,7 @@ All figures come from run 11, the release run (`runs/11_release.rst`, `runs/sign
 | SLVT share | at most 32% of cells | 8.8% | 8.0% | `scripts/count_vt.py` |
 | utilization | 54% at the final drop, base near 50% | 51.3% (23,924 um2 of cells) | 51.9% (24,455 um2) | `scripts/check_floorplan.py` |
 | outline | 2:1, frozen, die at most 86,445 um2 | core 412.56 x 206.28 um, die 414.72 x 208.44 um | the base's, with its macros, pins and grid | `scripts/check_floorplan.py --frozen`, sign-off `frozen` |
-| M7 bands | a third of the tracks free of every shape | 14 bands, nothing in them | the same | `scripts/check_floorplan.py` |
+| M7 bands | a third of the tracks free of every shape | 14 bands, nothing in them, and a 128-net trial bus crosses on M7 in its own bands with no router violation | the same | `scripts/check_floorplan.py`, `make band-route` on run 11's views |
 | routing | M2 to M7, no router violation | 0 violations | 0 violations | sign-off `routing` |
 | scan | 16 chains, 0 to 14 within one flop | 1,995 to 1,996 flops, chain 15 148; every chain shifts | 2,033 to 2,034, chain 15 315; every chain shifts | `make scan-shift` |
 | power, workload at TT | | 141.1 mW (1.0: 141.1) | 141.6 mW (1.0: 141.6) | sign-off `power` (estimate: typical-only SRAM views) |
@@ -55,7 +55,7 @@ Open:
 - The final drop added 1.6% of cells instead of the planned 8%, so it sits at 51.9% utilization, below the 54% that the outline was sized for.
 - Two mutants survive in both revisions and are shown to change no output at the ports (`doc/verification.rst`).
 - The final's rate estimate keeps three known limits of `mb_qp_delta` costing (specification, Final RTL drop, Known limits).
-- The views were built and checked for content, but not read by a chip-level tool.
+- The views were built and checked for content. Only the LEF abstract was read at the chip level, by the trial bus route through the M7 bands (integration notes, Bus route through the bands). The timing views, parasitics and netlist were not read by a chip-level tool, and the bus route leaves crosstalk, the bus's timing and buses on M8 and M9 untried.
 
 ## Use
 
@@ -70,6 +70,7 @@ The documents are in `doc/` (reStructuredText): `specification.rst` (the plan wi
 | `make signoff` | both revisions to GDS and through the hold ECO, the whole sign-off run of each ECO'd layout recorded in `runs/signoff.csv`, then the project's own checks on it: floorplan, M7 bands and (final) the base's floorplan, SLVT share, clock figures, scan shift and its failing copy, the four-state reset check on the RTL and the netlist, path tables, SRAM hold paths before and after the ECO, and pictures |
 | `make signoff-routed` | release 1.0's configurations on the routed layouts before the ECO |
 | `make views`, `make REVISION=final views` | the hand-off views of the ECO'd layout: database, GDS, LEF, Liberty for `func` at SS, TT and FF and for `scan_shift` at SS and FF, netlist, SPEF and an SDC for each mode (`doc/integration.rst`) |
+| `make band-route`, `make band-route-bad`, `make band-tracks` | a trial top from the views' LEF abstract with a 128-net bus routed through the M7 bands and checked, the same with one band obstructed (which must fail), and a wire drawn on every band track (`doc/integration.rst`) |
 | `python3 -m model run tests/cases/NAME` | the reference model on one case, compared with its expected streams |
 
 The test command is `make ci`, which `.ci/run` calls after installing `requirements-test.txt`. `make signoff` runs outside CI and took 3 h 26 min on this machine for both revisions in run 11 (15 cores, 47 GB, six sign-off jobs); release 1.0's took 2 h 55 min here and 3 h 33 min on another machine of the same kind, so the time varies between machines. Run one at a time, since each whole run needs up to about 30 GB.
