@@ -336,6 +336,57 @@ $(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP)_SS.spef flow/write_constraints.tcl $(FUNC
 	$(call run_layout_script,flow/write_constraints.tcl,ODB=$(HANDOFF).odb SPEF=$< SDC="$(VIEW_SDC_$*)" \
 	  LIB_FILES="$(VIEW_LIBS_SS)" OUT=$@) > $(VIEW_LOGS)/constraints_$*.log
 
+# trial chip-level route from the abstract alone: a top slightly larger than the block, a bus from its north edge
+# to its south edge with the pins over the M7 bands, and the check that every net crosses on M7 in its own band.
+# It reads the abstract that make views wrote as it stands and never remakes it, so that a release's views are
+# tried as handed over
+.PHONY: band-route band-route-bad band-tracks
+BAND_ROUTE = $(BUILD_REVISION)/band_route
+BAND_ABSTRACT = $(VIEWS)/$(TOP).lef
+BAND_NETS = 128
+BAND_BLOCKED = 7
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# the detailed router keeps the bus on M7; given M6 as well, it moved three nets at band edges onto M6 over the
+# block, following global routing cells that straddle the edges
+BUS_MIN_LAYER = M7
+BAND_SETTINGS = TECH_LEF=$(TECH_LEF) PLATFORM_DIR=$(PLATFORM_DIR) INSTANCE=u_block MIN_ROUTING_LAYER=M6 \
+  MAX_ROUTING_LAYER=M7 BUS_MIN_LAYER=$(BUS_MIN_LAYER)
+
+# top of abstract $(2) with options $(3) in folder $(1), routed, or only checked if $(4) is 1, then the check
+define band_trial
+	python3 scripts/band_top.py top --lef $(2) --tech $(TECH_LEF) --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+	  $(3) --def $(1)/top.def --verilog $(1)/top.v
+	$(call run_layout_script,flow/band_route.tcl,$(BAND_SETTINGS) BUS_DRAWN=$(4) ABSTRACT=$(2) DEF=$(1)/top.def OUT=$(1)) \
+	  > $(1)/route.log 2>&1 || (tail -n 20 $(1)/route.log; exit 1)
+endef
+band_check = python3 scripts/check_band_route.py --def $(1)/routed.def --abstract $(2) --tech $(TECH_LEF) \
+  --drc $(1)/drc.rpt --report $(1)/route.log > $(1)/check.txt
+band_abstract = test -s $(BAND_ABSTRACT) || (echo "$(BAND_ABSTRACT) is missing: make views first"; exit 1)
+
+band-route:
+	$(band_abstract)
+	rm -rf $(BAND_ROUTE)/route && mkdir -p $(BAND_ROUTE)/route
+	$(call band_trial,$(BAND_ROUTE)/route,$(BAND_ABSTRACT),--nets $(BAND_NETS),0)
+	$(call band_check,$(BAND_ROUTE)/route,$(BAND_ABSTRACT)); status=$$?; cat $(BAND_ROUTE)/route/check.txt; exit $$status
+
+# one band obstructed on M7 in a copy of the abstract: the check must fail on the router's violations there
+band-route-bad:
+	$(band_abstract)
+	rm -rf $(BAND_ROUTE)/bad && mkdir -p $(BAND_ROUTE)/bad
+	python3 scripts/band_top.py obstruct --lef $(BAND_ABSTRACT) --band $(BAND_BLOCKED) --out $(BAND_ROUTE)/bad/abstract.lef
+	$(call band_trial,$(BAND_ROUTE)/bad,$(BAND_ROUTE)/bad/abstract.lef,--nets $(BAND_NETS),0)
+	! $(call band_check,$(BAND_ROUTE)/bad,$(BAND_ROUTE)/bad/abstract.lef)
+	grep -v "^band route: net " $(BAND_ROUTE)/bad/check.txt
+	grep -q "^band route: the router reports [0-9]* violations" $(BAND_ROUTE)/bad/check.txt
+
+# a straight wire on every track of the bands, held to the router's rules as drawn
+band-tracks:
+	$(band_abstract)
+	rm -rf $(BAND_ROUTE)/tracks && mkdir -p $(BAND_ROUTE)/tracks
+	$(call band_trial,$(BAND_ROUTE)/tracks,$(BAND_ABSTRACT),--every-track --drawn,1)
+	$(call band_check,$(BAND_ROUTE)/tracks,$(BAND_ABSTRACT)); status=$$?; cat $(BAND_ROUTE)/tracks/check.txt; exit $$status
+
 # clock arrival at the registers at SS and at FF, for the chip's tree, with the parasitics of a sign-off run in
 # SIGNOFF_OUT; the flow's own SDC names the slow library, so the constraints are read instead
 .PHONY: clock-insertion
@@ -482,9 +533,10 @@ ci-floorplan:
 ci-early:
 	$(CI_STEP) early -- $(MAKE) CHECKED=$(FIRST_PLACED) early
 
-# the checks fail on deliberately bad cases
+# the checks fail on deliberately bad cases; the band route's stand-in abstract passes first
 BAD_FLOORPLAN = tests/cases/floorplan_bad
 BAD_SPARES = tests/cases/spares_bad
+BAND_STAND_IN = tests/cases/band_stand_in/abstract.lef
 test-checks:
 	mkdir -p $(BUILD)/tests
 	! python3 scripts/check_floorplan.py --def $(BAD_FLOORPLAN)/layout.def $(LEFS:%=--lef %) \
@@ -538,6 +590,13 @@ test-checks:
 	grep -q "bad_func.sdc line 3 reads another file" $(BUILD)/tests/views_bad.txt
 	grep -q "bad.lef blocks the M7 band at x 10.24" $(BUILD)/tests/views_bad.txt
 	grep -q "do not fall from SS to TT to FF" $(BUILD)/tests/views_bad.txt
+	rm -rf $(BUILD)/tests/band_stand_in $(BUILD)/tests/band_bad && mkdir -p $(BUILD)/tests/band_stand_in $(BUILD)/tests/band_bad
+	$(call band_trial,$(BUILD)/tests/band_stand_in,$(BAND_STAND_IN),--nets 12,0)
+	$(call band_check,$(BUILD)/tests/band_stand_in,$(BAND_STAND_IN))
+	python3 scripts/band_top.py obstruct --lef $(BAND_STAND_IN) --band 2 --out $(BUILD)/tests/band_bad/abstract.lef
+	$(call band_trial,$(BUILD)/tests/band_bad,$(BUILD)/tests/band_bad/abstract.lef,--nets 12,0)
+	! $(call band_check,$(BUILD)/tests/band_bad,$(BUILD)/tests/band_bad/abstract.lef)
+	grep -q "the router reports 4 violations: Short 4" $(BUILD)/tests/band_bad/check.txt
 	! python3 scripts/ci_step.py --pending tests/cases/ci_step_pending --log-dir $(BUILD)/tests unlisted -- false
 	python3 scripts/ci_step.py --pending tests/cases/ci_step_pending --log-dir $(BUILD)/tests listed -- false
 	! python3 scripts/ci_step.py --pending tests/cases/ci_step_pending --log-dir $(BUILD)/tests listed -- true
