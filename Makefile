@@ -346,6 +346,79 @@ clock-insertion: flow/report_clocks.tcl | $(HANDOFF).odb $(VIEW_LOGS)
 	  SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef PLATFORM_DIR=$(PLATFORM_DIR)) > $(VIEW_LOGS)/clocks_FF.log
 	grep -A 6 "^clock " $(VIEW_LOGS)/clocks_SS.log $(VIEW_LOGS)/clocks_FF.log
 
+# chip-level read of the hand-off views: a chip of one instance of the block, written from the abstract's pins and
+# timed from the abstract and the Liberty view of each mode at SS and FF against constraints/chip_MODE.sdc, beside
+# the block's own timing of the same ports from its database with the views' parasitics and its own constraints;
+# one corner a session. The views are read as they were handed over and are never made here
+CHIP_READ_PARASITICS ?= views
+CHIP_READ = $(BUILD_REVISION)/chip_read$(if $(filter signoff,$(CHIP_READ_PARASITICS)),_signoff)
+CHIP_READ_RUN ?= the views in $(VIEWS)
+CHIP_SPEF_views = $(VIEWS)/$(TOP)_$(1).spef
+CHIP_SPEF_signoff = $(SIGNOFF_OUT)/parasitics/$(1).spef
+CHIP_READ_MODES = func scan_shift
+CHIP_READ_CORNERS = SS FF
+CHIP_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CHIP_LIBS_SS = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+CHIP_LIBS_FF = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+CHIP_VIEW_func = $(VIEWS)/$(TOP)_
+CHIP_VIEW_scan_shift = $(VIEWS)/$(TOP)_scan_shift_
+
+# ports that no logic reads (Integration, Port budgets), and scan_en, which case analysis holds in func
+CHIP_UNREAD = s_axil_awaddr[1:0] s_axil_araddr[1:0] s_axil_wdata[31:24] s_axil_wstrb[3]
+CHIP_UNTIMED = --untimed func scan_en $(CHIP_UNREAD:%='%') --untimed scan_shift $(CHIP_UNREAD:%='%')
+
+# tolerance in ps either way, and the share of the latest clock tree path that an output may read slower
+# (Integration, Chip-level read)
+CHIP_READ_TOLERANCE = 25
+CHIP_READ_SHARE = 0.10
+CHIP_READ_LIMITS = --tolerance $(CHIP_READ_TOLERANCE) --share $(CHIP_READ_SHARE)
+CHIP_READ_CHECK = python3 scripts/chip_read.py $(CHIP_UNTIMED) $(CHIP_READ_LIMITS)
+
+# the chip's session of mode $(1) at corner $(2), with the Liberty views named $(3)CORNER.lib, into folder $(4)
+define chip_session
+	$(call run_layout_script,flow/chip_read.tcl,TECH_LEF=$(CHIP_TECH_LEF) LEF=$(VIEWS)/$(TOP).lef \
+	  LIB_FILES="$(3)$(2).lib $(CHIP_LIBS_$(2))" NETLIST=$(CHIP_READ)/chip.v TOP=$(TOP)_chip SDC=constraints/chip_$(1).sdc) \
+	  > $(4)/chip_$(1)_$(2).txt 2>&1 || (tail -n 5 $(4)/chip_$(1)_$(2).txt; exit 1)
+
+endef
+
+# the block's own session of mode $(1) at corner $(2), with the views' parasitics or (CHIP_READ_PARASITICS=signoff)
+# those of the sign-off run
+define block_session
+	$(call run_layout_script,flow/block_port_timing.tcl,ODB=$(VIEWS)/$(TOP).odb SPEF=$(call CHIP_SPEF_$(CHIP_READ_PARASITICS),$(2)) \
+	  SDC="$(VIEW_SDC_$(1))" LIB_FILES="$(VIEW_LIBS_$(2))") > $(CHIP_READ)/block_$(1)_$(2).txt 2>&1 \
+	  || (tail -n 5 $(CHIP_READ)/block_$(1)_$(2).txt; exit 1)
+
+endef
+
+CHIP_READ_PAIRS = $(foreach mode,$(CHIP_READ_MODES),$(foreach corner,$(CHIP_READ_CORNERS),$(mode):$(corner)))
+chip_mode = $(word 1,$(subst :, ,$(1)))
+chip_corner = $(word 2,$(subst :, ,$(1)))
+
+.PHONY: chip-read chip-read-bad
+chip-read: scripts/chip_top.py scripts/chip_read.py scripts/strip_arcs.py flow/chip_read.tcl flow/block_port_timing.tcl
+	rm -rf $(CHIP_READ) && mkdir -p $(CHIP_READ)
+	python3 scripts/chip_top.py --lef $(VIEWS)/$(TOP).lef --macro $(TOP) --module $(TOP)_chip --out $(CHIP_READ)/chip.v
+	$(foreach pair,$(CHIP_READ_PAIRS),$(call chip_session,$(call chip_mode,$(pair)),$(call chip_corner,$(pair)),$(CHIP_VIEW_$(call chip_mode,$(pair))),$(CHIP_READ)))
+	$(foreach pair,$(CHIP_READ_PAIRS),$(call block_session,$(call chip_mode,$(pair)),$(call chip_corner,$(pair))))
+	$(CHIP_READ_CHECK) --run "$(CHIP_READ_RUN)" --table $(CHIP_READ)/differences.rst \
+	  $(foreach pair,$(CHIP_READ_PAIRS),--pair $(subst :, ,$(pair)) $(CHIP_READ)/block_$(subst :,_,$(pair)).txt \
+	  $(CHIP_READ)/chip_$(subst :,_,$(pair)).txt) > $(CHIP_READ)/differences.txt; \
+	  status=$$?; grep -v "^chip read: largest" $(CHIP_READ)/differences.txt; exit $$status
+	$(MAKE) --no-print-directory chip-read-bad
+
+# the same read with the arcs of one port taken out of a copy of the func view at SS must fail
+CHIP_BAD = $(CHIP_READ)/bad
+CHIP_BAD_PORT = s_axis_tvalid
+chip-read-bad: scripts/strip_arcs.py
+	test -s $(CHIP_READ)/block_func_SS.txt || (echo "chip-read-bad compares with the block's timing of chip-read"; exit 1)
+	rm -rf $(CHIP_BAD) && mkdir -p $(CHIP_BAD)
+	python3 scripts/strip_arcs.py $(VIEWS)/$(TOP)_SS.lib --pin $(CHIP_BAD_PORT) --out $(CHIP_BAD)/$(TOP)_SS.lib
+	$(call chip_session,func,SS,$(CHIP_BAD)/$(TOP)_,$(CHIP_BAD))
+	! $(CHIP_READ_CHECK) --run bad --pair func SS $(CHIP_READ)/block_func_SS.txt $(CHIP_BAD)/chip_func_SS.txt \
+	  > $(CHIP_BAD)/differences.txt
+	grep "$(CHIP_BAD_PORT) has no setup slack at the chip" $(CHIP_BAD)/differences.txt
+
 # the specification's floorplan tables, from the final layout of the run named by FLOORPLAN_RUN
 FLOORPLAN_RUN ?= the final layout
 floorplan-tables: scripts/floorplan_table.py | $(HANDOFF).gds
