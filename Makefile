@@ -584,6 +584,11 @@ test-checks:
 	grep -q "bad_func.sdc line 3 reads another file" $(BUILD)/tests/views_bad.txt
 	grep -q "bad.lef blocks the M7 band at x 10.24" $(BUILD)/tests/views_bad.txt
 	grep -q "do not fall from SS to TT to FF" $(BUILD)/tests/views_bad.txt
+	! python3 scripts/chip_read.py $(CHIP_READ_LIMITS) --run test --pair func SS tests/cases/chip_read_cut/block.txt tests/cases/chip_read_cut/chip_altered.txt \
+	  --pair func FF tests/cases/chip_read_cut/block.txt tests/cases/chip_read_cut/chip_cut.txt > $(BUILD)/tests/chip_read_cut.txt
+	grep -q "s_axis_tvalid has no setup slack at the chip" $(BUILD)/tests/chip_read_cut.txt
+	grep -q "coef_data\[0\] hold slack 170.5 ps at the chip against 137.5 in the block" $(BUILD)/tests/chip_read_cut.txt
+	grep -q "chip_cut.txt ends before its last line" $(BUILD)/tests/chip_read_cut.txt
 	! python3 scripts/ci_step.py --pending tests/cases/ci_step_pending --log-dir $(BUILD)/tests unlisted -- false
 	python3 scripts/ci_step.py --pending tests/cases/ci_step_pending --log-dir $(BUILD)/tests listed -- false
 	! python3 scripts/ci_step.py --pending tests/cases/ci_step_pending --log-dir $(BUILD)/tests listed -- true
