@@ -430,6 +430,196 @@ The constraints source a procedure of the sign-off command that finds the regist
 
 The target ends with ``scripts/check_views.py``. It fails when a view is missing or empty, when an SDC sources or reads another file, when the abstract has an M7 obstruction in a band, or when the views' clock tree delays do not fall from SS to TT to FF (from SS to FF in ``scan_shift``). ``make test-checks`` shows it failing on a bad set.
 
+Chip-level read
+---------------
+
+``make chip-read`` times the hand-off views in a chip and sets the result beside the block's own timing at the same ports, in both modes at SS and FF. ``make REVISION=final chip-read`` does the same for the final. Results go to ``build/chip_read/`` and ``build/final/chip_read/``. The target reads the views as they were handed over and never builds them, so it does not depend on the view targets.
+
+The chip is a top with one instance ``u_block`` of the block and a port on each signal pin, written by ``scripts/chip_top.py`` from the pins of the LEF abstract. It is read with the abstract, the Liberty view of the mode and corner (``TOP_SS.lib`` and ``TOP_FF.lib`` in ``func``, ``TOP_scan_shift_SS.lib`` and ``TOP_scan_shift_FF.lib`` in ``scan_shift``) and the kit's RVT buffer library, which holds the driver of the inputs. Each mode and corner is timed in a session of its own. The constraints are ``constraints/chip_func.sdc`` and ``constraints/chip_scan_shift.sdc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - chip constraint
+   * - clocks
+     - ``clk`` at 1.176 ns and ``axil_clk`` as ``clk`` divided by two in ``func``, both at 10 ns in ``scan_shift``, at the chip's pins and propagated
+   * - registers facing the block
+     - virtual clocks ``clk_io`` and ``axil_clk_io`` of the same periods, with 0.95 and 1.05 times the block's insertion delay as early and late source latency
+   * - port budgets
+     - the input and output delays of Port budgets, on the facing clock of each port's clock
+   * - drivers and loads
+     - ``BUFx4_ASAP7_75t_R`` on every input, 10 fF on every output
+   * - uncertainty
+     - 35 ps setup and 10 ps hold, 85 ps and 60 ps between the two clocks
+   * - variation
+     - 5% early and late on cell and net delays
+   * - case analysis
+     - ``scan_en`` at 0 in ``func``
+
+The insertion delay is read from the view itself. ``constraints/block_insertion.tcl`` takes the earliest and latest arrival that the view's minimum and maximum clock tree paths give at the slew of the chip's clock pin, and the facing registers are clocked at their midpoint. They stand where the block's budgets count from, the mean clock arrival at its registers, as closely as the view can tell it.
+
+The view's delays through the block are nominal, without the block's 5% derate, while its setup and hold checks include it. The chip's own 5% therefore falls on the block's delays and not on its checks. At ``coef_data[0]`` of the base at SS the view gives 519.8 ps from ``clk`` to the pin, which the chip's derate makes 545.7 ps, and the block's own late path takes 545.3 ps without its clock port's driver.
+
+Block timing and extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's own timing runs on the views' copy of its database with the block's constraints (``constraints/func.sdc`` with ``constraints/func_case.sdc``, or ``constraints/scan_shift.sdc``) and the views' parasitics of the same corner. The parasitics are read before the constraints, so that the register of the budgets is chosen with them, as it was for the views' SDC.
+
+The views' parasitics are used, not those of the sign-off run, because the Liberty views were written from them. The difference then holds only what the view loses. The two extractions differ by about 9% in capacitance (Tools, Notes), and the clock arrival moves with them. In one read of each revision against the sign-off run's parasitics (``make chip-read CHIP_READ_PARASITICS=signoff``) the block's mean ``clk`` arrival was 326.2 ps at SS and 195.0 ps at FF in the base (313.3 and 184.4 ps in the final), against 316.7 and 184.5 ps (305.5 and 175.3 ps) with the views' parasitics. The largest differences grew to +25.1 and +25.6 ps (``scan_in[12]`` hold at SS, base and final) and -46.4 ps (``scan_out[15]`` setup at SS, base), and that read failed the tolerance at ``scan_in[12]`` in both revisions. The views' insertion delay is 3.8 to 10.4 ps smaller than the sign-off figures of Clocks, so a chip tree balanced to the views reaches the block's clock ports that much later.
+
+Checks
+~~~~~~
+
+The difference is the chip's slack less the block's slack at the same port, so a negative difference means that the chip reads the port more pessimistically. ``scripts/chip_read.py`` compares the two reports of each mode and corner, tabulates the largest difference of each port class of the interface chapter, and fails on any of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - rule
+   * - a view or the chip's constraints do not read, or a session stops
+     - fail, since its report lacks its last line
+   * - a pin of the abstract without a pin in the timing view, or a port of the chip or the block without its match
+     - fail
+   * - a data port without setup or hold slack at the chip
+     - fail, unless the block leaves it untimed too and it is listed as untimed
+   * - untimed ports
+     - ``scan_en`` in ``func``, held by case analysis, and the 13 AXI4-Lite input bits that no logic reads (Port budgets), in both modes
+   * - an input
+     - difference within -25 ps to +25 ps
+   * - an output
+     - difference within -(25 ps + 10% of the view's latest clock tree path) to +25 ps
+   * - a clock port
+     - the chip's insertion delay within 25 ps of the block's mean clock arrival
+
+Clock ports carry no setup or hold figure. Their row in the tables gives the chip's insertion delay less the block's mean arrival, which shifts every port of the clock alike.
+
+The tolerance of 25 ps covers what the view cannot hold exactly. The sizes below were measured on release 1.1's views (run 11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - effect at the chip
+     - size, release 1.1
+   * - reference arrival
+     - The budgets count from the register nearest the mean arrival, but the view gives only the earliest and latest clock tree path, whose midpoint stands in for the mean.
+     - +0.2 to +4.0 ps (clock rows)
+   * - early and late arrival of that register
+     - The chip puts exactly 5% either side of the midpoint. The block's derates also act on slews, so its early arrival lies a little earlier and its late arrival a little later.
+     - up to 7 ps, in hold at SS (input medians +9.0 and +10.9 ps)
+   * - slew and load at the boundary
+     - The view's arcs start at an ideal port and its pin load is one lumped capacitance, while in the block the buffer drives the port's wire.
+     - up to 11 ps from the class median (``s_axis_tvalid`` setup in the final, +14.4 ps against +3.0)
+   * - table interpolation
+     - The view's tables change by under 2 ps between neighbouring points at the chip's slews.
+     - under 1 ps
+   * - extraction
+     - none, as both sides read the same parasitics
+     - 0
+
+Summed at their worst these reach about 24 ps, and the tolerance is 25 ps. The largest input difference of run 11's views is +17.7 ps (``scan_in[2]`` hold at SS, final). Known faults of a timing view fall outside it. A view written with several corners loaded gives the slow corner's clock-to-output at FF, which here would add over 200 ps of hold slack at the outputs. One that counts the clock port's driver into every arc reads about 23 ps more hold slack at every input, on top of hold medians of +4 to +11 ps.
+
+Outputs may read slower by a further 10% of the view's latest clock tree path. The block credits the pessimism on the clock path that an output's register shares with the register of the budget (clock reconvergence), which is at most the 10% between the late and early derates of the whole tree. The view gives clock-to-output from the clock pin and cannot hold that path. The limit is -59.7 ps at SS and -45.3 ps at FF for the base. The largest output differences are -37.0 ps (``scan_out[15]``) and -31.8 ps (AXI4-Lite), both on ``axil_clk``, whose registers share the delay stages of its root.
+
+Results
+~~~~~~~
+
+Both revisions passed on release 1.1's views (run 11). Each read took about 30 s on four threads, with the failing copy below. The largest differences are the same in both modes, since they come from the clock tree and the ports' paths, which the modes share.
+
+.. list-table:: Largest difference of chip from block slack, setup / hold (ps), release 1.1's base views (run 11)
+   :header-rows: 1
+
+   * - ports
+     - ``func`` SS
+     - ``func`` FF
+     - ``scan_shift`` SS
+     - ``scan_shift`` FF
+   * - clocks
+     - +2.8 / +2.8
+     - +0.2 / +0.2
+     - +2.8 / +2.8
+     - +0.2 / +0.2
+   * - resets
+     - +3.7 / +9.2
+     - +3.3 / +3.8
+     - +3.7 / +9.2
+     - +3.3 / +3.8
+   * - macroblock input
+     - +3.5 / +10.5
+     - -9.7 / -9.8
+     - +3.5 / +10.5
+     - -9.7 / -9.8
+   * - coefficient stream
+     - -12.1 / -17.4
+     - -2.6 / +4.5
+     - -12.1 / -17.4
+     - -2.6 / +4.5
+   * - side information
+     - -7.1 / +13.0
+     - -2.3 / +7.3
+     - -7.1 / +13.0
+     - -2.3 / +7.3
+   * - AXI4-Lite
+     - -31.8 / -31.1
+     - -19.1 / -18.9
+     - -31.8 / -31.1
+     - -19.1 / -18.9
+   * - scan
+     - -37.0 / -36.5
+     - -16.3 / -15.7
+     - -37.0 / -36.5
+     - -16.3 / -15.7
+
+.. list-table:: Largest difference of chip from block slack, setup / hold (ps), release 1.1's final views (run 11)
+   :header-rows: 1
+
+   * - ports
+     - ``func`` SS
+     - ``func`` FF
+     - ``scan_shift`` SS
+     - ``scan_shift`` FF
+   * - clocks
+     - +4.0 / +4.0
+     - +2.5 / +2.5
+     - +4.0 / +4.0
+     - +2.5 / +2.5
+   * - resets
+     - +4.6 / +10.9
+     - +2.0 / +5.7
+     - +4.6 / +10.9
+     - +2.0 / +5.7
+   * - macroblock input
+     - +14.4 / +13.1
+     - +6.7 / +7.6
+     - +14.4 / +13.1
+     - +6.7 / +7.6
+   * - coefficient stream
+     - -5.7 / -13.7
+     - -0.5 / +6.7
+     - -5.7 / -13.7
+     - -0.5 / +6.7
+   * - side information
+     - -11.5 / -20.0
+     - +0.7 / +6.8
+     - -11.5 / -20.0
+     - +0.7 / +6.8
+   * - AXI4-Lite
+     - -29.9 / -29.1
+     - -18.6 / -18.5
+     - -29.9 / -29.1
+     - -18.6 / -18.5
+   * - scan
+     - -29.7 / -28.8
+     - -15.1 / -14.8
+     - -29.7 / -28.8
+     - -15.1 / -14.8
+
+Each class gives the difference of largest size, so a class with inputs and outputs shows whichever is larger. The port of each figure is in ``differences.txt`` beside the table.
+
+``make chip-read`` ends with ``make chip-read-bad``, which takes the two timing groups of ``s_axis_tvalid`` out of a copy of the ``func`` view at SS and reads it again. That read must fail at ``s_axis_tvalid``, and it failed there for both revisions. ``make test-checks`` shows the comparison failing on cut reports in ``tests/cases/chip_read_cut``. TT was not read, and no chip-level tool other than the layout tool's timer has read the views.
+
 Estimates
 ---------
 

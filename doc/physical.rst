@@ -390,6 +390,8 @@ Flow
      - clock figures, the scan shift simulation, the worst endpoints and the SRAM hold paths with both clock paths, on the layout handed over (``eco/6_final``; ``HANDOFF_VARIANT=base`` takes ``base/6_final``)
    * - ``views``, ``clock-insertion``
      - the hand-off views of the layout handed over in ``views/``, and clock arrival at the registers at SS and FF, as the integration notes give them
+   * - ``chip-read``
+     - the views read in a chip of one instance and set beside the block's own port timing, in ``chip_read/`` (Integration, Chip-level read)
    * - ``signoff``
      - the ECO'd layout built, the whole sign-off run with the ECO's configuration recorded in ``runs/signoff.csv``, then the project's own checks on it
    * - ``signoff-routed``

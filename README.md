@@ -44,7 +44,7 @@ All figures come from run 11, the release run (`runs/11_release.rst`, `runs/sign
 
 ## What is closed and what is open
 
-Closed: the specification with its design reviews (rows 1 to 26 of `doc/design_review.rst`, each with its test or run); the reference model of both revisions and its cases; the base RTL, frozen at d88bc03, and the final drop as patches in `eco/` with their unit benches; the self-checking testbenches of both revisions; coverage, mutants, equivalence, the four-state reset check on the RTL and the netlist, and the scan shift check on both; constraints for `func` and `scan_shift`; synthesis, the floorplan in the frozen outline, scan, clock trees with the scan chains reordered by leaf, routing to M7 with the bands free, the hold ECO, fill and GDS for both revisions, the final in the base's floorplan with every macro, pin and grid shape unchanged; timing at every corner in both modes with the ECO's margins, the clock targets, the electrical limits, static drop and the decks; the hand-off views (`make views`) and the integration notes (`doc/integration.rst`).
+Closed: the specification with its design reviews (rows 1 to 26 of `doc/design_review.rst`, each with its test or run); the reference model of both revisions and its cases; the base RTL, frozen at d88bc03, and the final drop as patches in `eco/` with their unit benches; the self-checking testbenches of both revisions; coverage, mutants, equivalence, the four-state reset check on the RTL and the netlist, and the scan shift check on both; constraints for `func` and `scan_shift`; synthesis, the floorplan in the frozen outline, scan, clock trees with the scan chains reordered by leaf, routing to M7 with the bands free, the hold ECO, fill and GDS for both revisions, the final in the base's floorplan with every macro, pin and grid shape unchanged; timing at every corner in both modes with the ECO's margins, the clock targets, the electrical limits, static drop and the decks; the hand-off views (`make views`), their chip-level read against the block's own port timing, which passed for both revisions on release 1.1's views (run 11), and the integration notes (`doc/integration.rst`).
 
 Open:
 
@@ -55,7 +55,7 @@ Open:
 - The final drop added 1.6% of cells instead of the planned 8%, so it sits at 51.9% utilization, below the 54% that the outline was sized for.
 - Two mutants survive in both revisions and are shown to change no output at the ports (`doc/verification.rst`).
 - The final's rate estimate keeps three known limits of `mb_qp_delta` costing (specification, Final RTL drop, Known limits).
-- The views were built and checked for content, but not read by a chip-level tool.
+- The views are read at chip level by the layout tool's timer only (`make chip-read`), at SS and FF. No other chip-level tool has read them, and TT was not read.
 
 ## Use
 
@@ -70,6 +70,7 @@ The documents are in `doc/` (reStructuredText): `specification.rst` (the plan wi
 | `make signoff` | both revisions to GDS and through the hold ECO, the whole sign-off run of each ECO'd layout recorded in `runs/signoff.csv`, then the project's own checks on it: floorplan, M7 bands and (final) the base's floorplan, SLVT share, clock figures, scan shift and its failing copy, the four-state reset check on the RTL and the netlist, path tables, SRAM hold paths before and after the ECO, and pictures |
 | `make signoff-routed` | release 1.0's configurations on the routed layouts before the ECO |
 | `make views`, `make REVISION=final views` | the hand-off views of the ECO'd layout: database, GDS, LEF, Liberty for `func` at SS, TT and FF and for `scan_shift` at SS and FF, netlist, SPEF and an SDC for each mode (`doc/integration.rst`) |
+| `make chip-read`, `make REVISION=final chip-read` | the views in a chip of one instance against `constraints/chip_func.sdc` and `constraints/chip_scan_shift.sdc`, setup and hold slack at every port at SS and FF in both modes beside the block's own, tabulated by port class; fails beyond the tolerance of `doc/integration.rst` (Chip-level read), and ends with a copy of a view without one port's arcs, which must fail |
 | `python3 -m model run tests/cases/NAME` | the reference model on one case, compared with its expected streams |
 
 The test command is `make ci`, which `.ci/run` calls after installing `requirements-test.txt`. `make signoff` runs outside CI and took 3 h 26 min on this machine for both revisions in run 11 (15 cores, 47 GB, six sign-off jobs); release 1.0's took 2 h 55 min here and 3 h 33 min on another machine of the same kind, so the time varies between machines. Run one at a time, since each whole run needs up to about 30 GB.
