@@ -526,7 +526,7 @@ Outputs may read slower by a further 10% of the view's latest clock tree path. T
 Results
 ~~~~~~~
 
-Both revisions passed on release 1.1's views (run 11). Each read took about 30 s on four threads, with the failing copy below. The largest differences are the same in both modes, since they come from the clock tree and the ports' paths, which the modes share.
+Both revisions passed on release 1.1's views (run 11). Each read took 22 to 32 s on four threads, with the failing copy below. The largest differences are the same in both modes, since they come from the clock tree and the ports' paths, which the modes share.
 
 .. list-table:: Largest difference of chip from block slack, setup / hold (ps), release 1.1's base views (run 11)
    :header-rows: 1
