@@ -630,11 +630,11 @@ test-checks:
 	grep -q "1 scan flops are on no chain, such as u_lost" $(BUILD)/tests/scan_spares.txt
 	grep -q "spare flop spare_001_flop0 is on chain 3" $(BUILD)/tests/scan_spares.txt
 	grep -q "spare flops skipped: 1" $(BUILD)/tests/scan_spares.txt
-	python3 scripts/check_spares.py --def tests/cases/spares_good/layout.def $(LEFS:%=--lef %) --group $(SPARE_GROUP) \
+	python3 scripts/check_spares.py --def tests/cases/spares_good/layout.def $(LEFS:%=--lef %) --group tests/cases/spares_group.txt \
 	  $(SPARE_HALO) > $(BUILD)/tests/spares_good.txt
 	grep -q "distance: greatest 24.435 um" $(BUILD)/tests/spares_good.txt
 	for name in none incomplete untied distance; do ! python3 scripts/check_spares.py --def $(BAD_SPARES)/$$name.def \
-	  $(LEFS:%=--lef %) --group $(SPARE_GROUP) $(SPARE_HALO) > $(BUILD)/tests/spares_$$name.txt || exit 1; done
+	  $(LEFS:%=--lef %) --group tests/cases/spares_group.txt $(SPARE_HALO) > $(BUILD)/tests/spares_$$name.txt || exit 1; done
 	grep -q "no spare cells" $(BUILD)/tests/spares_none.txt
 	grep -q "group 002 is incomplete, so its 18 spares are outside any complete group: no nand1" $(BUILD)/tests/spares_incomplete.txt
 	grep -q "spare_01_inv3 is outside any group" $(BUILD)/tests/spares_incomplete.txt

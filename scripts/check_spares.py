@@ -9,7 +9,7 @@ from check_floorplan import NO_LOGIC, read_lef
 
 DISTANCE_LIMIT = 30.0
 HALO = 1.0
-CORE_CLOCK = "clk"
+CLOCKS = ["clk", "axil_clk"]
 SPARE = re.compile(r"^spare_(\d{3,})_(.+)$")
 CLOCK_GATE = re.compile(r"^ICG")
 TIE = re.compile(r"^TIE")
@@ -257,10 +257,11 @@ def clock_root(layout, net):
     return None, f"net {net} is on a loop"
 
 
-def check_connections(layout, cells, groups, clock):
+def check_connections(layout, cells, groups, clocks):
     net_of = layout["net_of"]
     tie_nets = {net for net, (inst, _) in layout["driver"].items()
                 if inst != "PIN" and TIE.match(layout["components"][inst]["master"])}
+    clocked = {}
     for group, present in sorted(groups.items()):
         tie = present.get("tie")
         tie_net = None
@@ -284,13 +285,17 @@ def check_connections(layout, cells, groups, clock):
                         fault("clock", f"{name} CLK is on the tie net {net}")
                     else:
                         root, stop = clock_root(layout, net)
-                        if root != clock:
-                            fault("clock", f"{name} CLK is off the tree of {clock}: {stop or f'it reaches port {root}'}")
+                        if root not in clocks:
+                            fault("clock", f"{name} CLK is off the trees of {' and '.join(clocks)}: "
+                                  f"{stop or f'it reaches port {root}'}")
+                        else:
+                            clocked[root] = clocked.get(root, 0) + 1
                     continue
                 if net is None or net != tie_net:
                     where = "unconnected" if net is None else f"on net {net}"
                     tied = f"not on its group's tie net {tie_net}" if tie_net else "and its group's tie drives no net"
                     fault("untied", f"{name} pin {pin} is {where}, {tied}")
+    print("spare registers by clock: " + (" ".join(f"{clock} {count}" for clock, count in sorted(clocked.items())) or "none"))
 
 
 def row_sites(row, sites, dbu):
@@ -403,7 +408,7 @@ def main():
                         help="greatest Manhattan distance in um from a site to the centre of the nearest complete group")
     parser.add_argument("--halo-x", type=float, default=HALO, help="um around each macro without sites")
     parser.add_argument("--halo-y", type=float, default=HALO)
-    parser.add_argument("--clock", default=CORE_CLOCK, help="port whose tree clocks the spare flops")
+    parser.add_argument("--clock", nargs="+", default=CLOCKS, help="ports whose trees may clock the spare flops")
     args = parser.parse_args()
 
     started = time.monotonic()
