@@ -291,6 +291,24 @@ The lateness is mostly on-chip variation and not the tree. With the 5% derates r
 
 At the next re-implementation the SRAM clock pins can hang one level higher, on the net that feeds their leaf buffer, by moving each pin after the tree (the tree builder balances macro pins to the mean and takes no latency target for them). That removes the leaf stage of about 30 ps at FF and 57 ps at SS from the capture path, so the SRAM inputs would gain about 30 ps of hold at FF and need no hold cells, the read paths would gain about 57 ps at SS (their worst setup slack is +757 ps), and the write paths would lose the same 57 ps at SS (their worst is +136.6 ps, on ``u_bits.u_ctx_0``). The cost is a new clock tree, a full layout and sign-off run, and a slightly larger load on 20 level-6 nets. It is not done in the released layouts, whose trees the hold ECO keeps.
 
+SRAM clock pins one level higher
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 makes that change in a form that keeps each SRAM's own leaf buffer. After the tree is built, the hook after the tree (``flow/cts_repair.tcl``) finds every SRAM's clock pin by query (the clock pins of block masters). Its net must have that pin as its only sink, and its driver, the leaf buffer, and the buffer that drives the leaf buffer must both be buffers of the tree's list. The leaf buffer's input then moves from its net to the net that feeds its driver, so the SRAM skips one stage of the tree and still has a ``BUFx12`` beside it. The level it left loses one load, and the one it joins gains a buffer input of about 1 fF and a wire. The hook stops the flow unless all 20 leaves move. It runs after the tree builder's own repair of clock nets, and before the ``axil_clk`` root delay, the scan reorder and the repair, so all of them see the tree as it is handed over. It prints the worst hold at the SRAM inputs at the fast corner, with placement parasitics, before and after the move.
+
+Moving the SRAM pin itself to the net above its leaf buffer would also skip a stage, but would hang its 25 fF on a net that reaches other leaves, slowing them and the SRAM's own edge. The SRAMs' views do not show a slow clock edge, since their delays do not change with clock slew.
+
+The tree builder has no setting for this. It balances a macro's clock pin to the registers' mean arrival like any other sink, and takes an insertion delay for a macro pin only from the macro's timing view, which the SRAMs' views do not give. A negative internal clock delay written into a copy of the views would move the SRAMs by the same amount, but would make the flow's timing disagree with sign-off's, which reads the kit's views.
+
+The targets on the routed layout before the hold ECO, with the sign-off command's extraction, are:
+
+* hold at every SRAM input of at least +10 ps at FF, in ``func`` and ``scan_shift``
+* setup of the worst SRAM write path of at least +30 ps at SS (release 1.1's base had +136.6 ps on ``u_bits.u_ctx_0``, so about +80 ps is expected)
+
+After the hold ECO both revisions must meet release 1.1's ECO goals, hold of at least +10 ps at SS, TT and FF in both modes and setup of at least +30 ps at SS. ``make sram-clock-paths`` is run on the routed layouts of release 1.1 and 1.2 before their ECOs, and the ECO's added cells are counted by the class of endpoint that they serve. The clock report gives the SRAMs' new insertion delay. The SRAM pins are not port registers, so the port-skew limit of the specification does not bind them.
+
+The move removes one stage from the SRAM's side, but the launching registers and the SRAM still part near the root, so most of the derate on the separate branches stays. Hanging each SRAM leaf on the branch of its launching registers (for the line buffers, the net ahead of ``u_linebuf.u_write_gate``) would share more of the path, but it depends on each SRAM's logic and is not done.
+
 Routing
 -------
 
@@ -318,6 +336,98 @@ The margin of 15 ps is 10 ps, the ECO's target, with 5 ps for what the final ext
 ``signoff/dvina_imd_eco.toml`` and ``signoff/dvina_imd_final_eco.toml`` include the same limits as release 1.0. Their ``[frozen]`` table compares the ECO'd layout with the routed one before the ECO and keeps the logic (sizes and buffers may change), the placement of every cell of the routed layout, the clock trees, the pins, the pin order and the outline, with nothing excepted. Their goals are the ECO's targets, hold slack of at least 10 ps and setup slack of at least 30 ps at every mode and corner. The final's ECO'd DEF is also held to the base's routed DEF in every macro, signal pin and grid shape by ``scripts/check_floorplan.py --frozen``.
 
 In run 11 the ECO added 2,188 cells to the base and 2,299 to the final, resized 483 and 488, moved none and routed 4,569 and 4,875 nets again. Hold at FF rose from +4.1 to +16.5 ps and from +1.2 to +13.0 ps in both modes, setup at SS stayed at +39.6 and +51.6 ps, and standard-cell area grew by 0.5% (``runs/11_release.rst``).
+
+Spare cells
+-----------
+
+The tapeout layouts of both revisions carry groups of spare cells, so that a functional fix found after the base layers are released can be made by changing metal and via masks only. The groups are placed over the whole core, the channels beside the SRAMs included, and every standard-cell site lies within 30 um (Manhattan) of the centre of a complete group.
+
+.. list-table:: One spare group (``flow/spare_group.txt``)
+   :header-rows: 1
+
+   * - members
+     - cell
+     - use in a fix
+   * - ``inv0`` to ``inv2``
+     - ``INVx2``
+     - inversion, the second input of an AND or OR made from a NAND or NOR, a constant 1 from the tie
+   * - ``buf0``
+     - ``BUFx4``
+     - a repeater on a long fix wire, or a delay on a short path
+   * - ``nand0``, ``nand1``, ``nor0``, ``nor1``
+     - ``NAND2x1``, ``NOR2x1``
+     - two-input logic, enables and masks
+   * - ``aoi21``, ``oai21``, ``aoi22``, ``oai22``
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - compound logic in one stage, carry terms
+   * - ``mux0``, ``mux1``
+     - ``AO22x1``
+     - a 2:1 select with one inverter on the select, since the library has no mux
+   * - ``xor0``, ``xnor0``
+     - ``XOR2x1``, ``XNOR2x1``
+     - compares and single sum bits
+   * - ``sum0``, ``sum1``
+     - ``FAx1``
+     - adder and incrementer bits, with inverted sum and carry outputs
+   * - ``flop0``, ``flop1``
+     - ``SDFHx1``
+     - a new register or a retimed one
+   * - ``tie``
+     - ``TIELOx1``
+     - holds every input of the group low
+
+The gates are LVT, because a late fix usually lands on a path that was closed without it, such as the header sum of ``imd_bits_cost`` (+80.9 ps at SS in the final), and the flavour cannot change after the base layers. The 128 groups' 2,304 LVT gates add leakage of no account against the block's. The registers are RVT, the flavour of 95% of the design's registers, so a spare register has the timing of the ones beside it. The tie cell is RVT. A group holds 18 gates, two registers and the tie cell in 10.91 um of row (2.95 um2).
+
+Size of a group
+~~~~~~~~~~~~~~~
+
+The likeliest late fixes of this design are the three known limits of the final drop's ``mb_qp_delta`` costing (specification, Final RTL drop, Known limits). Each is local to ``imd_bits_cost``, and their logic was estimated from the registers that the RTL already has (``delta_bits`` and ``delta_rate`` of each option).
+
+.. list-table::
+   :header-rows: 1
+
+   * - fix
+     - logic
+     - gates
+     - registers
+   * - no ``mb_qp_delta`` cost for a 4x4 or 8x8 plane-macroblock without a nonzero level
+     - an OR of the four coded-block-pattern bits and the 16x16 flag, and an AND on each of the 5-bit ``delta_bits`` of both options
+     - about 14
+     - none
+   * - lossless option wrapped to ``64 - QP'`` above QP' 32
+     - a compare with 32 and a 6-bit two's complement of QP' in front of the existing bit-count table, with a select
+     - about 26, 12 of them sum bits or selects
+     - none, ``delta_bits[1]`` stays the register
+   * - unary CABAC bins of ``mb_qp_delta``
+     - ``m + 1`` bins at a fixed rate added into the 9-bit ``delta_rate``
+     - about 45, of which about 18 sum bits
+     - none to two
+
+A fix then takes 14 to 45 gates, with sum and select terms, and rarely a register. A group gives four sum cells (two full adders, an XOR and an XNOR) and two selects, so the smallest fix fits the nearest group and its neighbour, and the largest draws on the four or five groups nearest the logic, within about two group pitches. A larger group would put most of its cells where no fix of this kind will reach them. Two registers a group give 256 spare registers over the block, for a retimed path or a small state machine.
+
+Number and pitch
+~~~~~~~~~~~~~~~~
+
+The groups stand on a square grid of 16 columns and 8 rows over the core (a pitch of 25.785 um in both directions), each at the centre of its grid cell, so that no site of a cell lies more than 25.8 um from its centre. The remaining 4.2 um of the 30 um limit cover the moves of legalization. A grid point that falls on a macro or its halo is moved to the nearest row site outside it, into the channel beside the macro. Where the row there is shorter than a group, as in the 3.9 um channels between the line-buffer SRAMs, the group continues on the rows above and below, so it stands as a block of a few rows. Points are then added at the site farthest from every group until every sampled site is within 25.8 um of one, which the grid already gives. This makes 128 groups, 2,688 cells and 377 um2, about 1.5% of the standard-cell area.
+
+Ties, clock and scan
+~~~~~~~~~~~~~~~~~~~~
+
+Every input of a group's gates and the ``D``, ``SI`` and ``SE`` pins of its registers are on the net of the group's own tie cell. The tie net then stays within the group, a fix cuts one input from it on M1 or M2 beside the cell, and no input reaches a supply rail directly. Inputs are held low, which leaves every output at a fixed level.
+
+The spare registers' ``CLK`` is connected before the tree is built, so the tree builder balances them as ordinary sinks. A fix then uses a register with a clock arrival that sign-off has already timed, because a metal-only fix cannot add a branch to the tree. ``flop1`` of the four groups nearest the mean place of the ``axil_clk`` registers is on ``axil_clk``, so that a fix in the AXI4-Lite registers (``imd_regs``, 315 registers in the final) finds a register of its own clock, and every other spare register is on ``clk``. The registers have no reset pin, like the design's own (synthesis maps every register to ``DFFHQN``, whose scan twin is ``SDFH``), and a fix that needs a reset builds it with a spare gate ahead of ``D``, as the design's registers do.
+
+The spares join no scan chain. An unused spare register holds 0 and drives nothing, so in a chain it would only test itself, and the chains keep their stitching and lengths. A fix that takes a spare register must stitch it on metal, with ``SE`` on ``scan_en`` and ``SI`` and ``QN`` between two neighbours of a chain of its clock, or list its logic's faults as untested. The chain checks leave out instances named ``spare_*``, fail on any other scan register outside a chain, and fail on a spare register in a chain.
+
+Placement and protection
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/spares.tcl`` runs after the timing-driven global placement of each revision (the flow's hook after global placement) and places the groups as above. It finds the rows, macros and clock nets by query, lays each group's cells side by side at its point, ties their inputs, connects the spare registers' clocks and the supplies, and names every instance ``spare_<group>_<member>``. The detailed placement then puts them on legal sites, and its hook (``flow/spares_fix.tcl``) makes every spare FIRM, so that no later legalization moves it, the hold ECO's included. The gates, the tie cells and the tie nets are marked don't-touch, so that repair, resizing and buffer removal leave them alone. The registers are marked only after the tree is built, because the tree builder stops on a don't-touch sink. The same script, with the same grid, serves the final revision, whose macros, pins and grid are the base's.
+
+Spare check
+~~~~~~~~~~~
+
+``scripts/check_spares.py`` (``make check-spares``, on ``CHECKED``) reads a placed or routed DEF with the kit's LEFs and ``flow/spare_group.txt``. It lists the spares by cell with their count and area, and gives their total as a share of the standard-cell area, which counts logic, clock, repair and tie cells without fill, decap and taps, the spares included. A group is complete when every member of ``flow/spare_group.txt`` is present under the name ``spare_<group>_<member>`` with its cell and is placed or fixed, and its place is the centre of the bounding box of its members. The sites are those of every row whose centre lies outside each macro's outline grown by the rows' halo of the flow (1 um). The distance of a site is the Manhattan distance from its centre to the nearest complete group. The check finds the greatest distance exactly by sweeping each row in both directions, reports it with its site, and fails above 30 um. It also fails on a layout without spares, on an incomplete group, on a spare whose name names no member of the group, on a gate input or a register's ``D``, ``SI`` or ``SE`` that is not on its own group's tie net, and on a register whose ``CLK`` is unconnected, on a tie net, or not reached from a clock port through buffers, inverters and clock gates. ``make test-checks`` shows it failing on the layouts in ``tests/cases/spares_bad`` and passing the one in ``tests/cases/spares_good``. Once a fix takes a spare, its group no longer passes, so the check serves the layouts before any fix.
 
 Scan
 ----
