@@ -185,13 +185,18 @@ $(PRE_ECO_SPEFS) &: $(FINAL).gds $(FROZEN_START)
 	signoff run signoff/$(TOP).toml --only parasitics -j $(SIGNOFF_JOBS) --out $(PRE_ECO)
 	test -s $(PRE_ECO)/parasitics/SS.spef -a -s $(PRE_ECO)/parasitics/TT.spef -a -s $(PRE_ECO)/parasitics/FF.spef
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FINAL).gds $(PRE_ECO_SPEFS) flow/eco_hold.tcl flow/eco_scenes.tcl $(FUNC_SDC) constraints/scan_shift.sdc
+$(ECO_RESULTS)/6_1_fill.odb: $(FINAL).gds $(PRE_ECO_SPEFS) flow/eco_hold.tcl flow/eco_scenes.tcl flow/eco_endpoints.tcl $(FUNC_SDC) constraints/scan_shift.sdc
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	$(call run_layout_script,flow/eco_hold.tcl,$(ECO_SETTINGS) ODB=$(FINAL).odb SPEF_DIR=$(PRE_ECO)/parasitics \
 	  DRC_REPORT=$(ECO_LOGS)/eco_route_drc.rpt OUT_ODB=$@.new) > $(ECO_LOGS)/6_0_eco.log 2>&1 || (tail -n 20 $(ECO_LOGS)/6_0_eco.log; exit 1)
 	grep -A 8 "^before the ECO" $(ECO_LOGS)/6_0_eco.log; grep "^ECO cells" $(ECO_LOGS)/6_0_eco.log
 	mv $@.new $@
+
+# the ECO's added cells by the class of endpoint that they serve, against the routed layout before it
+.PHONY: eco-endpoints
+eco-endpoints: flow/report_eco_endpoints.tcl flow/eco_endpoints.tcl | $(ECO).odb
+	$(call run_layout_script,flow/report_eco_endpoints.tcl,BEFORE_DEF=$(FINAL).def ODB=$(ECO).odb) | grep "^ECO cells by endpoint"
 
 $(ECO).gds: $(ECO_RESULTS)/6_1_fill.odb flow/final_setup.tcl
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
@@ -497,7 +502,8 @@ SIGNOFF_JOBS ?= 4
 ifeq ($(HANDOFF_VARIANT),eco)
 SIGNOFF_CONFIG = signoff/$(TOP)_eco.toml
 SIGNOFF_RECORD = --record
-SIGNOFF_BEFORE = $(MAKE) sram-clock-paths CLOCK_PATHS_OF=$(FINAL) CLOCK_PATHS_SPEF=$(PRE_ECO)/parasitics || status=1;
+SIGNOFF_BEFORE = $(MAKE) sram-clock-paths CLOCK_PATHS_OF=$(FINAL) CLOCK_PATHS_SPEF=$(PRE_ECO)/parasitics || status=1; \
+  $(MAKE) eco-endpoints || status=1;
 else
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_RECORD =
@@ -532,6 +538,10 @@ signoff-scripts: $(HANDOFF).gds
 	$(MAKE) -f tools/sim.mk xreset-netlist NETLIST=$(HANDOFF).v SCAN_SHIFT_DIR=$(BUILD_REVISION)/scan_shift \
 	  XRESET_TB=$(dir $(XRESET_FILES))dvina_imd_xreset_tb.sv XRESET_DIR=$(BUILD_REVISION)/xreset_netlist || status=1; \
 	$(MAKE) path-report sram-clock-paths image-final || status=1; \
+	$(MAKE) CHECKED=$(HANDOFF) check-spares || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) chip-read || status=1; \
+	$(MAKE) band-route band-route-bad || status=1; \
 	$(SIGNOFF_BEFORE) \
 	exit $$status
 

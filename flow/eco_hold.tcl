@@ -84,6 +84,9 @@ foreach net [dict values $nets] {
   }
 }
 puts "ECO cells: $added added, $resized resized, $moved moved, $removed removed; [dict size $nets] nets to route again"
+
+source flow/eco_endpoints.tcl
+eco_endpoint_classes $block $before
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter 64 -verbose 1 -output_drc $::env(DRC_REPORT)
