@@ -144,7 +144,8 @@ set group 0
 foreach point $points {
   lassign $point center_x center_y
   set prefix [format spare_%03d $group]
-  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  # the tie net's name differs from the tie cell's, which would share it in the parasitics' name map
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
   set pending $members
   set remaining $group_width
   foreach offset {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
@@ -197,7 +198,7 @@ foreach point $points {
   if {$pending ne {}} {
     error "spares: group $group at $center_x $center_y does not fit its rows"
   }
-  set_dont_touch [get_nets ${prefix}_tie]
+  set_dont_touch [get_nets ${prefix}_low]
   incr group
 }
 global_connect
