@@ -479,7 +479,7 @@ Flow
    * - ``floorplan``
      - outline, macros, pins, bands, keep-outs, taps, scan swap and grid: ``2_floorplan``
    * - ``global-place``
-     - first placement, scan stitching and timing-driven placement: ``3_3_place_gp``
+     - first placement, scan stitching, timing-driven placement and the spare groups: ``3_3_place_gp``
    * - ``place``
      - repair, detailed placement and timing repair: ``3_6_place_repair_timing``
    * - ``report``, ``images``
@@ -496,14 +496,20 @@ Flow
      - final report, DEF, netlist, SPEF and the merged GDS: ``6_final``
    * - ``eco``
      - the sign-off command's extraction of ``6_final`` and the hold ECO on it, then the final report and GDS: ``eco/6_final``
+   * - ``eco-endpoints``
+     - the ECO's added cells by the class of endpoint that they serve, against ``6_final``
    * - ``clock-report``, ``scan-shift``, ``path-report``, ``sram-clock-paths``
      - clock figures, the scan shift simulation, the worst endpoints and the SRAM hold paths with both clock paths, on the layout handed over (``eco/6_final``; ``HANDOFF_VARIANT=base`` takes ``base/6_final``)
    * - ``views``, ``clock-insertion``
      - the hand-off views of the layout handed over in ``views/``, and clock arrival at the registers at SS and FF, as the integration notes give them
    * - ``chip-read``
      - the views read in a chip of one instance and set beside the block's own port timing, in ``chip_read/`` (Integration, Chip-level read)
+   * - ``band-route``, ``band-route-bad``
+     - a chip bus routed through the M7 bands of the views' abstract, and the same with one band obstructed, which must fail, in ``band_route/`` (Integration, Bus route through the bands)
+   * - ``check-spares``
+     - the spare check of ``CHECKED``
    * - ``signoff``
-     - the ECO'd layout built, the whole sign-off run with the ECO's configuration recorded in ``runs/signoff.csv``, then the project's own checks on it
+     - the ECO'd layout built, the whole sign-off run with the ECO's configuration recorded in ``runs/signoff.csv``, then the project's own checks on it, the spare check, the views, the chip-level read and the band route included
    * - ``signoff-routed``
      - release 1.0's configurations on the routed layouts before the ECO, on request
    * - ``ci-layout``
