@@ -493,7 +493,8 @@ SPARE_GROUP = flow/spare_group.txt
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 SPARE_HALO = --halo-x $(call flow_setting,MACRO_ROWS_HALO_X) --halo-y $(call flow_setting,MACRO_ROWS_HALO_Y)
 check-spares: $(CHECKED).def $(SPARE_GROUP) scripts/check_spares.py scripts/check_floorplan.py
-	python3 scripts/check_spares.py --def $(CHECKED).def $(LEFS:%=--lef %) --group $(SPARE_GROUP) $(SPARE_HALO)
+	python3 scripts/check_spares.py --def $(CHECKED).def $(LEFS:%=--lef %) --group $(SPARE_GROUP) $(SPARE_HALO) \
+	  --picture $(CHECKED)_spares.png
 
 # the whole sign-off run of what is handed over, recorded in runs/signoff.csv, then the project's own checks on
 # the same layout: each revision built to its routed layout, its hold ECO, and the run of the ECO'd layout with

@@ -399,6 +399,29 @@ def standard_area(layout, cells):
     return total
 
 
+def draw(path, layout, cells, centres, farthest):
+    from PIL import Image, ImageDraw
+
+    dbu = layout["dbu"]
+    macros = [box(c, cells[c["master"]], dbu) for c in layout["components"].values()
+              if cells[c["master"]]["class"] == "BLOCK"]
+    width = max(max(b[2] for b in macros), max(x for x, _ in centres.values()) + 10)
+    height = max(max(b[3] for b in macros), max(y for _, y in centres.values()) + 10)
+    scale = 1200 / width
+    image = Image.new("RGB", (1200, int(height * scale) + 1), "white")
+    pen = ImageDraw.Draw(image)
+    flip = lambda x, y: (x * scale, (height - y) * scale)
+    for low_x, low_y, high_x, high_y in macros:
+        pen.rectangle([flip(low_x, high_y), flip(high_x, low_y)], fill=(170, 170, 170))
+    pen.rectangle([0, 0, image.width - 1, image.height - 1], outline=(0, 0, 0))
+    for x, y in centres.values():
+        pen.ellipse([flip(x - 1.5, y + 1.5), flip(x + 1.5, y - 1.5)], fill=(200, 30, 30))
+    x, y = farthest
+    pen.line([flip(x - 4, y), flip(x + 4, y)], fill=(0, 0, 0), width=2)
+    pen.line([flip(x, y - 4), flip(x, y + 4)], fill=(0, 0, 0), width=2)
+    image.save(path)
+
+
 def main():
     parser = argparse.ArgumentParser(description="spare-cell groups of a placed or routed DEF")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -409,6 +432,7 @@ def main():
     parser.add_argument("--halo-x", type=float, default=HALO, help="um around each macro without sites")
     parser.add_argument("--halo-y", type=float, default=HALO)
     parser.add_argument("--clock", nargs="+", default=CLOCKS, help="ports whose trees may clock the spare flops")
+    parser.add_argument("--picture", help="PNG of the macros (grey), the groups' centres (red) and the farthest site (cross)")
     args = parser.parse_args()
 
     started = time.monotonic()
@@ -454,6 +478,8 @@ def main():
             else:
                 print(f"distance: greatest {distance:.3f} um, at the site centred ({x:.3f}, {y:.3f}) um in row {row}, "
                       f"to the centre of group {group}; limit {args.distance:g} um")
+                if args.picture:
+                    draw(args.picture, layout, cells, complete, (x, y))
                 if distance > args.distance + 1e-9:
                     fault("distance", f"the site at ({x:.3f}, {y:.3f}) um in row {row} is {distance:.3f} um from the "
                                       f"nearest complete group, over {args.distance:g} um")
