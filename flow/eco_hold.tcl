@@ -21,8 +21,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
-# delay cells freed
+# setup first, by sizing in place, where the extracted layout leaves less than the target
 set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -setup_margin $::env(SETUP_TARGET) -skip_cell_moves -skip_pin_swap -skip_gate_cloning \
+  -skip_remap -skip_buffer_removal -verbose
+
+# delay cells freed
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
 # hold repair at every scene
