@@ -412,6 +412,15 @@ The figures are from the sign-off command's ``power`` and ``ir`` checks on run 0
 
 The worst rail leaves 3 - 1.91 = 1.09 points, or 7.6 mV at 0.7 V, to the block's limit. The chip's grid takes its own share of the chip's budget on top of that.
 
+Spare cells
+-----------
+
+Both revisions carry 128 groups of spare cells for metal-only fixes (Physical design, Spare cells). Each group holds 18 LVT gates (three ``INVx2``, a ``BUFx4``, two each of ``NAND2x1``, ``NOR2x1``, ``AO22x1`` and ``FAx1``, and one each of ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1`` and ``XNOR2x1``), two RVT ``SDFHx1`` registers and a ``TIELOx1``, 2.95 um2 in all. The groups stand on a grid of 16 by 8 over the core, moved off the macros, so that every row site lies within 30 um of the centre of a group. The spares take 377 um2, about 1.5% of the standard-cell area.
+
+Every spare is named ``spare_<group>_<member>`` at the top of the netlist, with the members of ``flow/spare_group.txt``. Every gate input and each register's ``D``, ``SI`` and ``SE`` is on the group's tie net ``spare_<group>_low``, and every output is open. The registers' ``CLK`` is on the clock tree, ``axil_clk`` for ``flop1`` of the four groups nearest the AXI4-Lite registers and ``clk`` for the rest, so a register that a fix takes is already balanced. The spares are in no scan chain. The spares are placed FIRM, and the gates, tie cells and tie nets are marked don't-touch, so a chip-level flow that reads the block's database must keep those marks.
+
+A fix disconnects a spare's inputs from its tie net on M1 or M2 beside the cell, connects the new drivers and loads, and leaves the base layers as they are. ``make check-spares`` then no longer passes on the changed group, which the fix's own record lists. The fix must also stitch a spare register it takes into a chain of its clock, or list its logic's faults as untested.
+
 Revisions
 ---------
 
