@@ -74,13 +74,13 @@ source flow/scan_reorder.tcl
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 
-# the estimated wires read the SRAM inputs' hold about 3 ps kinder at FF than sign-off's extraction, so the
-# flow's repair aims 5 ps above the constraints' 10 ps there; sign-off keeps the constraints' own figure
+# the estimated wires read the SRAM inputs' hold 3 to 5 ps kinder at FF than sign-off's extraction, so the
+# flow's repair aims 10 ps above the constraints' 10 ps there; sign-off keeps the constraints' own figure
 set sram_clocks {}
 foreach inst $srams {
   lappend sram_clocks {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock"]
 }
-set_clock_uncertainty -hold 15 $sram_clocks
+set_clock_uncertainty -hold 20 $sram_clocks
 estimate_parasitics -placement
 
 repair_timing_helper
