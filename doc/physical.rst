@@ -247,7 +247,7 @@ The ``axil_clk`` tree reaches its 148 registers about 80 ps after the port, agai
 Tree settings
 ~~~~~~~~~~~~~
 
-The flow sets only the buffer list and M5 as the lowest clock layer. The tree builder's other settings are its defaults, and each suits this block for the reason below. The figures are those of the base's tree in run 09 (``4_1_cts.log`` and ``make clock-report``).
+The flow sets only the buffer list and M5 as the lowest clock layer. The tree builder's other settings are its defaults, and each suits this block for the reason below. The figures are those of the base's tree in run 09 (``4_1_cts.log`` and ``make clock-report``), and of the tapeout tree of run 12 where it differs. That tree also balances the 256 spare registers, and at SS its registers span 297.2 to 350.8 ps (53.6 ps) in the base and 307.1 to 348.2 ps in the final, the port registers 26.5 and 21.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +275,7 @@ The flow sets only the buffer list and M5 as the lowest clock layer. The tree bu
      - Those nets routed clean, and the leaf nets keep plain rules, which leaves the rows' tracks to the logic.
    * - macro sinks
      - each SRAM clock pin on a leaf buffer of its own (``BUFx12``), balanced to the tree's mean arrival
-     - An SRAM clock pin loads 25 fF, as much as a few dozen register clock pins, so a leaf of its own keeps its slew. The SRAMs' mean arrival (324.4 ps at SS) is that of the registers (325.4 ps), and their views give no internal clock delay, so there is nothing for the builder to take off.
+     - An SRAM clock pin loads 25 fF, as much as a few dozen register clock pins, so a leaf of its own keeps its slew. The builder balances the SRAMs to the registers' mean (324.4 against 325.4 ps at SS in release 1.1), and their views give no internal clock delay, so there is nothing for it to take off. The hook after the tree then hangs each leaf buffer one level higher (SRAM clock pins one level higher), which brings the SRAMs to 284.8 ps against the registers' 319.3 ps at SS in the base (run 12).
    * - clock gates
      - branches behind gates balanced against the rest, gates not copied
      - Copies of the 402 gates would only add cells that the equivalence check must pair, and the gated branches already land within the tree's spread.
@@ -307,7 +307,9 @@ The targets on the routed layout before the hold ECO, with the sign-off command'
 
 After the hold ECO both revisions must meet release 1.1's ECO goals, hold of at least +10 ps at SS, TT and FF in both modes and setup of at least +30 ps at SS. ``make sram-clock-paths`` is run on the routed layouts of release 1.1 and 1.2 before their ECOs, and the ECO's added cells are counted by the class of endpoint that they serve. The clock report gives the SRAMs' new insertion delay. The SRAM pins are not port registers, so the port-skew limit of the specification does not bind them.
 
-The move removes one stage from the SRAM's side, but the launching registers and the SRAM still part near the root, so most of the derate on the separate branches stays. Hanging each SRAM leaf on the branch of its launching registers (for the line buffers, the net ahead of ``u_linebuf.u_write_gate``) would share more of the path, but it depends on each SRAM's logic and is not done.
+The flow's hold repair works on estimated wires, which read the SRAM inputs 3 to 5 ps kinder at FF than sign-off's extraction (run 12). After the constraints are read again, the hook therefore gives the SRAM clock pins a hold uncertainty of 20 ps, 10 ps above the constraints, so that the flow's repair after the tree and after global routing leaves that much more at the SRAM inputs. The figure stays in the flow's own constraints (``4_cts.sdc`` and after), and sign-off, the ECO and the views read the project's constraints with their 10 ps.
+
+In run 12 the move alone raised the worst SRAM input hold at the fast corner from -16.1 to +10.8 ps in the base and from -16.7 to -6.1 ps in the final, with placement parasitics and before any repair (``runs/12_sram_clock_tree.rst``). The SRAMs now reach their clock pins about 35 ps before the registers' mean at SS. The move removes one stage from the SRAM's side, but the launching registers and the SRAM still part near the root, so most of the derate on the separate branches stays. Hanging each SRAM leaf on the branch of its launching registers (for the line buffers, the net ahead of ``u_linebuf.u_write_gate``) would share more of the path, but it depends on each SRAM's logic and is not done.
 
 Routing
 -------
@@ -326,6 +328,7 @@ Release 1.1 hands over each revision's routed layout after a hold ECO (``make ec
 
 #. The sign-off command extracts the routed layout with its release 1.0 configuration (``--only parasitics``), into ``pre_eco/parasitics``.
 #. The ECO stage reads the routed database, times ``func`` and ``scan_shift`` at SS, TT and FF, each corner with its own libraries and that extraction (``flow/eco_scenes.tcl``), and removes the fill.
+#. ``repair_timing -setup`` brings every endpoint to 35 ps of setup at SS by sizing in place and by swapping to a faster flavour, where the extracted layout leaves less. That is the goal of 30 ps with 5 ps for the final extraction.
 #. ``repair_timing -hold`` aims every endpoint at 15 ps of hold at every scene, while setup keeps 30 ps. It may use the ``HB1xp67`` to ``HB4xp67`` delay cells (RVT and LVT), which the flow otherwise bars, and it moves no cell, swaps no pins and rebuilds no logic.
 #. Every unchanged cell is locked while the detailed placer legalizes the new and resized ones into free sites.
 #. The wires of every net on an added, resized or moved cell are removed, the incremental global route and the detailed router route those nets again, and the rows are refilled with the fill cells that they had.
