@@ -124,6 +124,18 @@ The sign-off command covers the testbench on RTL and netlists, coverage, mutants
    * - the ten worst SRAM hold paths with both clock paths, tabulated
      - ``make sram-clock-paths``
      - a report cut after its data arrival (``tests/cases/clock_paths_cut.txt``)
+   * - spare groups complete, tied and clocked, every site within 30 um of a group
+     - ``make check-spares``
+     - ``tests/cases/spares_bad`` (no spares, an incomplete group, untied and badly clocked pins, a site 39.9 um away)
+   * - no scan register outside a chain but the spares, and no spare in a chain
+     - ``make check-floorplan``, ``make scan-shift``
+     - ``tests/cases/floorplan_bad`` and ``tests/cases/scan_spares`` (an unchained register, a spare stitched into chain 3)
+   * - the hand-off views in a chip of one instance against the block's own port timing
+     - ``make chip-read``
+     - a copy of the ``func`` view at SS without the arcs of ``s_axis_tvalid`` (``make chip-read-bad``), and cut reports (``tests/cases/chip_read_cut``)
+   * - a 128-net chip bus routed through the M7 bands of the abstract
+     - ``make band-route``
+     - the abstract with band 7 obstructed (``make band-route-bad``), and a stand-in abstract with band 2 obstructed (``tests/cases/band_stand_in``)
 
 In run 11 every check of this table passed on both revisions' ECO'd layouts, and each one shown to fail did so again there: the scan shift copy with swapped inputs on chains 3 and 7, and the one-cycle reset on the RTL and on each ECO'd netlist (``runs/11_release.rst``).
 
