@@ -206,22 +206,22 @@ The plan of the spare cells and of the SRAM clock change was reviewed against th
      - A late fix of the unary CABAC bins of ``mb_qp_delta`` needs about 18 sum bits, and a group of the first plan held one XOR and one XNOR, so the fix would have reached ten or more groups, up to about 100 um from ``imd_bits_cost``.
      - serious
      - Each group has two ``FAx1`` full adders beside its XOR and XNOR, and a ``BUFx4`` instead of a ``BUFx2`` (Physical design, Spare cells).
-     - ``make check-spares`` counts 256 ``FAx1`` in 128 complete groups on both revisions. No fix was laid out on the spares.
+     - ``make check-spares`` counts 256 ``FAx1`` in 128 complete groups on both revisions of run 12. No fix was laid out on the spares.
    * - 28
      - Moving an SRAM's clock pin to the net above its leaf buffer hangs its 25 fF at the end of an unbuffered branch, which slows the other leaves of that net and the SRAM's own edge, and the SRAM's views show no penalty for a slow edge.
      - serious
      - The SRAM keeps its leaf buffer, and the leaf buffer's input moves one level higher instead, so the SRAM skips one stage with a ``BUFx12`` still beside it (Physical design, SRAM clock pins one level higher).
-     - The tree hook's log (20 leaves moved), the clock report and ``make sram-clock-paths`` on the routed layouts, and the sign-off command's electrical and clock checks.
+     - The tree hook moved 20 leaves in both revisions of run 12 (``runs/12_sram_clock_tree.rst``). The sign-off command's electrical and clock checks of the release run.
    * - 29
      - The targets could pass without the change working: a skipped pin would keep its thin hold, and the flow's hold repair would then make the target with buffers.
      - serious
      - The hook stops the flow unless all 20 leaves move, and prints the worst SRAM input hold at the fast corner before and after the move, ahead of any repair. The ECO's added cells are counted by the class of endpoint that they serve.
-     - Tree hook's log of the trial layouts, and the ECO's cells by endpoint class in the run record
+     - Run 12: the worst SRAM input hold at the fast corner rose from -16.1 to +10.8 ps with the move before any repair (base), and the ECO's cells on SRAM inputs fell from 251 to 64 (base) and 234 to 34 (final).
    * - 30
      - A grid point moved into a channel narrower than a group could not hold it, so sites at the north end of the 3.9 um channels between the line-buffer SRAMs lay about 43 um from the nearest group.
      - serious
      - A group that does not fit its row continues on the rows above and below. The distance is taken to the centre of a group's bounding box, on the routed layout.
-     - The placement hook's log (every sampled site within 25.7 um) and ``make check-spares`` on the routed and ECO'd layouts
+     - Run 12: every sampled site within 25.7 um at placement, and 26.03 and 26.08 um on the routed layouts by ``make check-spares``, which ``make signoff`` runs on the ECO'd layouts.
    * - 31
      - Every spare was RVT, and a fix of 14 gates on the header sum of ``imd_bits_cost`` (+80.9 ps at SS in the final) would add some 60 to 80 ps there.
      - minor
@@ -231,7 +231,7 @@ The plan of the spare cells and of the SRAM clock change was reviewed against th
      - Spares kept the status PLACED, so every later legalization, the ECO's included, could split a group, and the spare registers were unprotected after the tree.
      - serious
      - The detailed placement's hook makes every spare FIRM, and the spare registers are marked don't-touch once the tree stands. The spare check runs on the handed-over layout in ``make signoff``.
-     - ``make check-spares`` on the ECO'd layouts of both revisions
+     - ``make check-spares`` on the routed layouts of run 12 (2,688 cells held in place), and on the ECO'd layouts in ``make signoff``
    * - 33
      - The SRAMs have typical views only, whose setup time at SS may be optimistic, and the move spends about 57 ps of write setup at SS.
      - minor
@@ -251,17 +251,17 @@ The plan of the spare cells and of the SRAM clock change was reviewed against th
      - The hook did not check what it bypassed, so a clock gate or inverter as the leaf's driver would have been skipped or the clock inverted.
      - serious
      - Both the leaf buffer and its driver must be buffers of the tree's list and the leaf must drive the SRAM alone, or the flow stops. The hook runs after the tree builder's own repair of clock nets.
-     - Tree hook's log of the trial layouts
+     - The hook's log of run 12 names each moved leaf, its old net and its new one.
    * - 37
      - How the equivalence check and the four-state reset check treat 2,400 unloaded spare gates and 256 spare registers was not stated.
      - minor
      - The checks are run on the layouts with spares, and any setting that they need is written with its reason (Physical design, Spare cells).
-     - Layout equivalence in CI, the sign-off command's equivalence check, and the four-state reset check on the ECO'd netlists
+     - Run 12, routed base with spares: ``structure``, ``equiv``, ``lvs``, ``placement`` and ``crossings`` passed with no setting for the spares, and CI's layout equivalence passed. ``rtl``, ``gatesim`` and the four-state reset check on the netlists are run by ``make signoff``.
    * - 38
      - The final adds AXI4-Lite registers on ``axil_clk`` in ``imd_regs`` (315 in all), and a spare register on ``clk`` would move a fix's register into the other clock domain.
      - minor
      - ``flop1`` of the four groups nearest the ``axil_clk`` registers is on ``axil_clk``.
-     - ``make check-spares`` (spare registers by clock: ``axil_clk`` 4)
+     - ``make check-spares`` on run 12 (spare registers by clock: ``axil_clk`` 4, ``clk`` 252)
    * - 39
      - Figures of the SRAM analysis disagreed: hold of +4.1 ps (sign-off) beside +4.8 ps (the ECO stage's own timing), and the paths said to share the first level and to part after the second.
      - minor
@@ -271,4 +271,4 @@ The plan of the spare cells and of the SRAM clock change was reviewed against th
      - The final's frozen floorplan is compared with the base's routed layout of the same build, so a change in both would pass.
      - minor
      - The floorplan check of both new layouts is also run against release 1.1's routed base DEF once.
-     - ``make check-floorplan FROZEN=`` with release 1.1's base DEF, in the run record
+     - ``make check-floorplan FROZEN=`` with release 1.1's routed base DEF passed on both routed layouts of run 12 (20 macros, 604 pins and 559 grid shapes)
