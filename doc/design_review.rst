@@ -211,17 +211,17 @@ The plan of the spare cells and of the SRAM clock change was reviewed against th
      - Moving an SRAM's clock pin to the net above its leaf buffer hangs its 25 fF at the end of an unbuffered branch, which slows the other leaves of that net and the SRAM's own edge, and the SRAM's views show no penalty for a slow edge.
      - serious
      - The SRAM keeps its leaf buffer, and the leaf buffer's input moves one level higher instead, so the SRAM skips one stage with a ``BUFx12`` still beside it (Physical design, SRAM clock pins one level higher).
-     - The tree hook moved 20 leaves in both revisions of run 12 (``runs/12_sram_clock_tree.rst``). The sign-off command's electrical and clock checks of the release run.
+     - The tree hook moved 20 leaves in both revisions of runs 12 and 13 (``runs/12_sram_clock_tree.rst``), and the sign-off command's ``electrical`` and ``clocks`` checks passed on both ECO'd layouts of run 13.
    * - 29
      - The targets could pass without the change working: a skipped pin would keep its thin hold, and the flow's hold repair would then make the target with buffers.
      - serious
      - The hook stops the flow unless all 20 leaves move, and prints the worst SRAM input hold at the fast corner before and after the move, ahead of any repair. The ECO's added cells are counted by the class of endpoint that they serve.
-     - Run 12: the worst SRAM input hold at the fast corner rose from -16.1 to +10.8 ps with the move before any repair (base), and the ECO's cells on SRAM inputs fell from 251 to 64 (base) and 234 to 34 (final).
+     - Run 12: the worst SRAM input hold at the fast corner rose from -16.1 to +10.8 ps with the move before any repair (base). Run 13: the ECO's cells on SRAM inputs fell from 251 to 26 (base) and 234 to 1 (final). The base's worst SRAM input before the ECO stays 0.5 ps under the target and is listed in ``signoff/pending``.
    * - 30
      - A grid point moved into a channel narrower than a group could not hold it, so sites at the north end of the 3.9 um channels between the line-buffer SRAMs lay about 43 um from the nearest group.
      - serious
      - A group that does not fit its row continues on the rows above and below. The distance is taken to the centre of a group's bounding box, on the routed layout.
-     - Run 12: every sampled site within 25.7 um at placement, and 26.03 and 26.08 um on the routed layouts by ``make check-spares``, which ``make signoff`` runs on the ECO'd layouts.
+     - Run 12: every sampled site within 25.7 um at placement. Run 13: 26.03 and 26.08 um on the ECO'd layouts by ``make check-spares``.
    * - 31
      - Every spare was RVT, and a fix of 14 gates on the header sum of ``imd_bits_cost`` (+80.9 ps at SS in the final) would add some 60 to 80 ps there.
      - minor
@@ -231,17 +231,17 @@ The plan of the spare cells and of the SRAM clock change was reviewed against th
      - Spares kept the status PLACED, so every later legalization, the ECO's included, could split a group, and the spare registers were unprotected after the tree.
      - serious
      - The detailed placement's hook makes every spare FIRM, and the spare registers are marked don't-touch once the tree stands. The spare check runs on the handed-over layout in ``make signoff``.
-     - ``make check-spares`` on the routed layouts of run 12 (2,688 cells held in place), and on the ECO'd layouts in ``make signoff``
+     - ``make check-spares`` passed on the ECO'd layouts of both revisions in run 13, every group complete after the ECO
    * - 33
      - The SRAMs have typical views only, whose setup time at SS may be optimistic, and the move spends about 57 ps of write setup at SS.
      - minor
      - None in the layout. The write setup target of +30 ps at SS leaves room for a setup time 30% over the typical one. The SRAM estimates stay open.
-     - Worst SRAM write setup at SS in the run record
+     - Run 13: worst SRAM write setup at SS +172.4 ps (base) and +102.1 ps (final) before the ECO
    * - 34
      - The move leaves the parting point of the SRAM and its launching registers near the root, so most of the derate on the separate branches stays.
      - minor
      - None. Hanging each SRAM leaf on its launching registers' branch depends on each SRAM's logic. It is described as a possible change.
-     - ``make sram-clock-paths`` before and after the change
+     - ``make sram-clock-paths`` before and after the change (``runs/12_sram_clock_tree.rst``): the line buffers still part from their launching registers near the root
    * - 35
      - A spare register taken by a fix would leave scan unnoticed, since the chain checks pass every ``spare_*`` register.
      - minor
@@ -256,7 +256,7 @@ The plan of the spare cells and of the SRAM clock change was reviewed against th
      - How the equivalence check and the four-state reset check treat 2,400 unloaded spare gates and 256 spare registers was not stated.
      - minor
      - The checks are run on the layouts with spares, and any setting that they need is written with its reason (Physical design, Spare cells).
-     - Run 12, routed base with spares: ``structure``, ``equiv``, ``lvs``, ``placement`` and ``crossings`` passed with no setting for the spares, and CI's layout equivalence passed. ``rtl``, ``gatesim`` and the four-state reset check on the netlists are run by ``make signoff``.
+     - Run 13: every check of the sign-off command passed on both ECO'd layouts with spares, ``equiv``, ``rtl``, ``structure``, ``gatesim`` and ``lvs`` among them, with no setting for the spares, and so did the four-state reset check on both netlists and CI's layout equivalence.
    * - 38
      - The final adds AXI4-Lite registers on ``axil_clk`` in ``imd_regs`` (315 in all), and a spare register on ``clk`` would move a fix's register into the other clock domain.
      - minor

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Dvina-IMD is delivered to the chip as one hard block in ASAP7, with its 20 SRAMs inside and a single supply. Signals enter and leave at the west, east and south edges on M4 and M5, the supply is taken from M9 straps over the whole block, and the chip's buses may cross it from north to south in reserved bands on M7. Every figure here is from run 08, the layout of the run record "Scan chains reordered after the clock tree", unless a run is named. Release 1.1 hands over that layout after a hold ECO (run 11), which added delay cells in free sites and changed no pin, macro, grid shape, clock tree or cell place (Revisions). Coordinates are in um from the die's lower left corner with the block placed R0.
+Dvina-IMD is delivered to the chip as one hard block in ASAP7, with its 20 SRAMs inside and a single supply. Signals enter and leave at the west, east and south edges on M4 and M5, the supply is taken from M9 straps over the whole block, and the chip's buses may cross it from north to south in reserved bands on M7. Release 1.2 hands over the tapeout layouts of run 13, which carry spare-cell groups and hang the SRAM leaf buffers one level higher in the clock tree, each after a hold ECO that added delay cells in free sites and changed no pin, macro, grid shape, clock tree or cell place (Revisions). The outline, pins, bands, grid and port budgets are those of every earlier release. Figures are from run 13 where a run is named so, and otherwise from run 08, the layout of the run record "Scan chains reordered after the clock tree", whose floorplan, pins and grid run 13 keeps. Coordinates are in um from the die's lower left corner with the block placed R0.
 
 Outline
 -------
@@ -174,6 +174,8 @@ A trial top checks that a chip bus can cross the block through the bands with no
 
 ``scripts/check_band_route.py`` reads the routed DEF, the router's violation report and the script's report. It fails when the router reports a violation, when a net is unrouted or its wires do not join its two pins, when a net uses a layer other than M7 over the block or does not cross it, and when a net's M7 wire over the block leaves the band under its pins. It also fails when the script's report and the DEF disagree, or when a report line is missing or not understood.
 
+The abstracts of release 1.2 (run 13, ``make signoff``) routed the same bus with the same figures on both revisions: 128 nets, 0 violations and 26,680.3 um of M7 over the block, each net in its own band, and the copy with band 7 obstructed failed on 9 shorts.
+
 .. list-table:: Bus route on release 1.1's abstracts (run 11), ``make band-route THREADS=4``
    :header-rows: 1
 
@@ -247,13 +249,13 @@ Clocks
 
 The two clocks are related. Paths between them are timed with one core period and have no synchronizer (specification, Clocks and resets). The chip must bring the two clock ports within 50 ps of each other, in function and on the tester. The constraints add those 50 ps to the uncertainty of every crossing, which is 85 ps for setup and 60 ps for hold against 35 ps and 10 ps inside each clock.
 
-The chip's tree should reach the block's clock ports early by the block's insertion delay, so that the block's registers and the chip's registers that face them are clocked together. The port budgets (Port budgets) count from that mean arrival. The table gives the arrival at the register clock pins, midway between early and late arrival, from the port edge. It was measured by ``make clock-insertion`` on run 08 with the sign-off run's parasitics, one corner in each session. Port registers are those that a data port reaches or that drive one, scan aside.
+The chip's tree should reach the block's clock ports early by the block's insertion delay, so that the block's registers and the chip's registers that face them are clocked together. The port budgets (Port budgets) count from that mean arrival. The table gives the arrival at the clock pins, midway between early and late arrival, from the port edge. It was measured by ``make clock-insertion`` on the ECO'd base of run 13, the release run of release 1.2, with the sign-off run's parasitics, one corner in each session. Port registers are those that a data port reaches or that drive one, scan aside. The registers include the spare registers, 252 on ``clk`` and 4 on ``axil_clk``.
 
-.. list-table:: Clock arrival at the registers, run 08, extracted
+.. list-table:: Clock arrival in the base, run 13, extracted
    :header-rows: 1
 
    * - clock
-     - registers
+     - sinks
      - corner
      - count
      - mean (ps)
@@ -261,156 +263,71 @@ The chip's tree should reach the block's clock ports early by the block's insert
      - max (ps)
      - spread (ps)
    * - ``clk``
-     - all
+     - registers
      - SS
-     - 29,928
-     - 326.2
-     - 308.9
-     - 346.2
-     - 37.3
+     - 30,180
+     - 321.0
+     - 297.6
+     - 352.4
+     - 54.8
    * - ``clk``
      - on ports
      - SS
      - 430
-     - 322.6
-     - 315.0
-     - 332.8
-     - 17.8
+     - 324.2
+     - 312.1
+     - 338.1
+     - 26.0
+   * - ``clk``
+     - SRAMs
+     - SS
+     - 20
+     - 287.9
+     - 264.7
+     - 303.0
+     - 38.2
    * - ``axil_clk``
      - all
      - SS
-     - 148
-     - 324.0
-     - 323.3
-     - 324.8
-     - 1.5
+     - 152
+     - 320.6
+     - 319.9
+     - 322.4
+     - 2.5
    * - ``clk``
-     - all
+     - registers
      - FF
-     - 29,928
-     - 195.0
-     - 176.7
-     - 209.4
-     - 32.8
+     - 30,180
+     - 190.4
+     - 172.6
+     - 214.4
+     - 41.7
    * - ``clk``
      - on ports
      - FF
      - 430
-     - 192.8
-     - 185.8
-     - 199.4
-     - 13.6
+     - 196.1
+     - 185.3
+     - 206.7
+     - 21.4
+   * - ``clk``
+     - SRAMs
+     - FF
+     - 20
+     - 174.7
+     - 161.9
+     - 186.1
+     - 24.2
    * - ``axil_clk``
      - all
      - FF
-     - 148
-     - 172.2
-     - 171.5
-     - 172.9
-     - 1.5
+     - 152
+     - 170.0
+     - 169.2
+     - 172.1
+     - 2.9
 
-147 of the 148 ``axil_clk`` registers are on ports. The ``axil_clk`` root has delay stages that match its mean arrival to that of ``clk`` at SS (Physical design, Clock trees). At FF these stages are faster than the deeper ``clk`` tree, so ``axil_clk`` reaches its registers 22.8 ps before ``clk`` reaches its own. Sign-off timed the crossings with this difference, and it is inside the block. The chip's tree balances the ports to the figure of each clock.
-
-Resets
-------
-
-``rst_n`` resets the core on ``clk`` and ``axil_rst_n`` resets the register file on ``axil_clk``. Both are active low and synchronous to their own clock, and each is registered at its port and spread through a pipeline of registers, so it acts a few cycles after the port changes. The clocks must run while a reset is asserted. Each reset may be asserted alone, in any order, and a reset of one domain leaves the other working. The full behaviour is in the interface chapter (Interface, Resets).
-
-.. list-table::
-   :header-rows: 1
-
-   * - reset
-     - while low
-     - after it rises
-   * - ``rst_n``
-     - ``s_axis_tready``, ``coef_valid`` and ``side_valid`` are low, work in flight is dropped, and ``MB_COUNT`` (and ``AQ_LOADS`` in the final revision) clear. The registers keep their values.
-     - ``s_axis_tready`` rises within 8 ``clk`` cycles, and beats are discarded until a beat 0 with ``s_axis_tuser`` high.
-   * - ``axil_rst_n``
-     - the AXI4-Lite port accepts nothing and every register returns to its reset value, so ``CTRL.ENABLE`` is 0. A picture in flight finishes with its own settings once input resumes.
-     - the ready outputs rise within 4 ``axil_clk`` cycles.
-
-Each reset port has the input budget of its clock (Port budgets).
-
-Port budgets
-------------
-
-The block was signed off with the budgets below. Each delay counts from the mean arrival of the port's clock at the block's registers, not from the clock port. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. A weaker driver or a larger load than these must be timed again with the views.
-
-.. list-table::
-   :header-rows: 1
-
-   * - mode
-     - ports
-     - clock
-     - input delay, min to max (ns)
-     - output delay, min to max (ns)
-   * - ``func``
-     - ``s_axis_*``, ``coef_*``, ``side_*``, ``rst_n``, ``scan_en``, ``scan_in[0]`` to ``scan_in[14]``, ``scan_out[0]`` to ``scan_out[14]``
-     - ``clk``
-     - 0 to 0.470
-     - 0 to 0.530
-   * - ``func``
-     - ``s_axil_*``, ``axil_rst_n``, ``scan_in[15]``, ``scan_out[15]``
-     - ``axil_clk``
-     - 0 to 1.18
-     - 0 to 1.18
-   * - ``scan_shift``
-     - every port but the clocks, on the clock of the same port in ``func``
-     - ``clk`` or ``axil_clk``, 10 ns each
-     - 0 to 4.0
-     - 0 to 4.0
-
-On ``clk`` a maximum input delay of 470 ps leaves 1,176 - 470 - 35 = 671 ps for the path inside the block, and an output delay of 530 ps leaves 611 ps from the clock to the port. A minimum delay of 0 means that an input must hold and an output holds until the mean arrival. In ``func``, ``scan_en`` is held at 0 by case analysis, and the chip must tie it low or drive it low outside test. Thirteen AXI4-Lite input bits are read by no logic (``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``, ``s_axil_wdata[31:24]`` and ``s_axil_wstrb[3]``), because the registers are words at word addresses with no bit above 23.
-
-Scan
-----
-
-The block has 16 scan chains with a common ``scan_en``. Chains 0 to 14 hold the flip-flops of ``clk``, balanced to within one flip-flop, and chain 15 those of ``axil_clk``. The kit's scan flip-flop has only an inverted output, so the data is inverted at every flip-flop of a chain. A bit that enters ``scan_in`` leaves ``scan_out`` inverted when the chain's length is odd.
-
-.. list-table:: Scan chains of the base, run 08
-   :header-rows: 1
-
-   * - chains
-     - clock
-     - flip-flops each
-     - ``scan_out`` against ``scan_in``
-   * - 0 to 3, 5 to 8, 10 to 13
-     - ``clk``
-     - 1,995
-     - inverted
-   * - 4, 9, 14
-     - ``clk``
-     - 1,996
-     - true
-   * - 15
-     - ``axil_clk``
-     - 148
-     - true
-
-The tester drives both clock ports at 100 MHz during shift with ``scan_en`` high, and must keep them within 50 ps of each other. A full load takes 1,996 shift cycles, or 20 us. Capture pulses one clock at a time, a ``clk`` edge with ``axil_clk`` held and then an ``axil_clk`` edge with ``clk`` held, so that tester skew between the ports cannot corrupt a capture between the domains (specification, Test). The chain order changes with every layout, so the lengths and the order are read from each revision's netlist.
-
-Power and drop
---------------
-
-The figures are from the sign-off command's ``power`` and ``ir`` checks on run 08, at TT with the activity of the workload test.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - run 08
-     - limit
-   * - power at the workload
-     - 141.1 mW, of which 108.5 mW for the SRAMs
-     -
-   * - static drop on ``VDD``
-     - 11.0 mV (1.57%), at ``u_bits.u_ctx_0``
-     - 3%
-   * - static drop on ``VSS``
-     - 13.3 mV (1.91%), at ``u_bits.u_ctx_2``
-     - 3%
-
-The worst rail leaves 3 - 1.91 = 1.09 points, or 7.6 mV at 0.7 V, to the block's limit. The chip's grid takes its own share of the chip's budget on top of that.
+147 of the ``axil_clk`` registers are on ports. The ``axil_clk`` root has delay stages that match its mean arrival to that of ``clk`` at SS (Physical design, Clock trees). At FF these stages are faster than the deeper ``clk`` tree, so ``axil_clk`` reaches its registers 20.4 ps before ``clk`` reaches its own. Sign-off timed the crossings with this difference, and it is inside the block. The SRAMs reach their clock pins about 33 ps before the registers' mean at SS and 16 ps at FF, since their leaf buffers hang one level higher than the tree builder put them (Physical design, SRAM clock pins one level higher). The chip's tree balances the ports to the figure of each clock. Release 1.1's base had its registers at a mean of 326.2 ps at SS and 195.0 ps at FF (run 08).
 
 Spare cells
 -----------
@@ -442,28 +359,34 @@ The base ``dvina_imd`` and the final ``dvina_imd_final`` differ in their logic a
      - reserved
      - ``AQ_CTRL``, ``AQ_MAP0`` to ``AQ_MAP5``, ``TH1_UP``, ``TH1_DOWN``, ``TH2_UP``, ``TH2_DOWN`` and ``AQ_LOADS``
    * - ``clk`` insertion at the registers, mean (spread), SS and FF
-     - 326.2 ps (37.3) and 195.0 ps (32.8), run 08
-     - 313.3 ps (44.4) and 184.4 ps (40.0), run 09
+     - 321.0 ps (54.8) and 190.4 ps (41.7), run 13
+     - 322.7 ps (39.4) and 194.3 ps (35.7), run 13
    * - ``axil_clk`` insertion, mean (spread), SS and FF
-     - 324.0 ps (1.5) and 172.2 ps (1.5), run 08
-     - 316.2 ps (2.1) and 168.3 ps (2.5), run 09
+     - 320.6 ps (2.5) and 170.0 ps (2.9), run 13
+     - 345.3 ps (2.4) and 183.8 ps (2.1), run 13
+   * - SRAM clock pins, mean, SS and FF
+     - 287.9 ps and 174.7 ps, run 13
+     - 289.2 ps and 179.0 ps, run 13
+   * - spare groups
+     - 128, 256 spare registers (4 on ``axil_clk``)
+     - the same, placed by the same grid
    * - scan chains
      - 1,995 to 1,996 flops on ``clk``, 148 on ``axil_clk``
      - 2,033 to 2,034 flops on ``clk``, 315 on ``axil_clk``
-   * - power at the workload (TT), static drop of the worst rail
-     - 141.1 mW, 1.91%; after the ECO 141.1 mW, 1.91% (run 11)
-     - 141.6 mW, 1.90% (run 09); after the ECO 141.6 mW, 1.90% (run 11)
-   * - hold ECO of release 1.1 (run 11)
-     - 2,188 cells added and 483 resized, 4,569 nets rerouted
-     - 2,299 cells added and 488 resized, 4,875 nets rerouted
-   * - worst slack after the ECO, SS, TT, FF, both modes (run 11)
-     - hold +41.7, +27.0, +16.5 ps; setup +39.6, +289.1, +373.1 ps
-     - hold +25.7, +19.4, +13.0 ps; setup +51.6, +318.4, +395.9 ps
+   * - power at the workload (TT), static drop of the worst rail, after the ECO
+     - 142.2 mW, 1.91% (run 13)
+     - 142.0 mW, 1.90% (run 13)
+   * - hold ECO of release 1.2 (run 13)
+     - 2,052 cells added and 455 resized, 4,599 nets rerouted
+     - 1,813 cells added and 404 resized, 4,094 nets rerouted
+   * - worst slack after the ECO, SS, TT, FF, both modes (run 13)
+     - hold +39.3, +24.8, +16.8 ps; setup +65.6, +280.5, +371.8 ps
+     - hold +32.7, +24.2, +16.2 ps; setup +37.8, +326.6, +401.1 ps
    * - views
      - ``make views``
      - ``make REVISION=final views``
 
-The chip's floorplan, supply and bus routing therefore need no change between the revisions. The views, the insertion delays and the chain lengths differ and must be taken from each revision's own build. The final's insertion figures come from ``make REVISION=final clock-insertion`` on run 09 with its sign-off parasitics. Run 09's base layout is the same as run 08's, so the base figures stand for both. The hold ECO of release 1.1 added cells on data nets only, so the clock trees, insertion delays, scan chains, pins and grid of runs 08 and 09 stand for the ECO'd layouts too. The chip must take the timing views of the ECO'd layouts, in which every hold path inside the block keeps at least 10 ps at every corner.
+The chip's floorplan, supply and bus routing therefore need no change between the revisions. The views, the insertion delays and the chain lengths differ and must be taken from each revision's own build. The insertion figures come from ``make clock-insertion`` and ``make REVISION=final clock-insertion`` on the ECO'd layouts of run 13 with their sign-off parasitics. The hold ECO adds cells on data nets only, so the clock trees, scan chains, spares, pins and grid of the routed layouts stand for the ECO'd ones. The chip must take the timing views of the ECO'd layouts, in which every hold path inside the block keeps at least 10 ps at every corner.
 
 Views
 -----
@@ -607,7 +530,7 @@ Outputs may read slower by a further 10% of the view's latest clock tree path. T
 Results
 ~~~~~~~
 
-Both revisions passed on release 1.1's views (run 11). Each read took 22 to 32 s on four threads, with the failing copy below. The largest differences are the same in both modes, since they come from the clock tree and the ports' paths, which the modes share.
+On release 1.2's views (run 13, ``make signoff``) the base passed with its largest difference at +20.4 ps (macroblock input, setup at SS), and the final failed at one port: its view gives ``s_axis_tvalid`` 187.4 ps of setup slack at SS at the chip against 158.3 ps in the block, +29.1 ps, in both modes, while its other ports stay within +17.5 ps. The cause was not found before release, the check stands, and ``signoff/pending`` lists the port. A chip timing the final's views should keep 30 ps of its own margin at ``s_axis_tvalid`` until it is found. Both revisions passed on release 1.1's views (run 11). Each read took 22 to 32 s on four threads, with the failing copy below. The largest differences are the same in both modes, since they come from the clock tree and the ports' paths, which the modes share.
 
 .. list-table:: Largest difference of chip from block slack, setup / hold (ps), release 1.1's base views (run 11)
    :header-rows: 1

@@ -309,7 +309,7 @@ After the hold ECO both revisions must meet release 1.1's ECO goals, hold of at 
 
 The flow's hold repair works on estimated wires, which read the SRAM inputs 3 to 5 ps kinder at FF than sign-off's extraction (run 12). After the constraints are read again, the hook therefore gives the SRAM clock pins a hold uncertainty of 20 ps, 10 ps above the constraints, so that the flow's repair after the tree and after global routing leaves that much more at the SRAM inputs. The figure stays in the flow's own constraints (``4_cts.sdc`` and after), and sign-off, the ECO and the views read the project's constraints with their 10 ps.
 
-In run 12 the move alone raised the worst SRAM input hold at the fast corner from -16.1 to +10.8 ps in the base and from -16.7 to -6.1 ps in the final, with placement parasitics and before any repair (``runs/12_sram_clock_tree.rst``). The SRAMs now reach their clock pins about 35 ps before the registers' mean at SS. The move removes one stage from the SRAM's side, but the launching registers and the SRAM still part near the root, so most of the derate on the separate branches stays. Hanging each SRAM leaf on the branch of its launching registers (for the line buffers, the net ahead of ``u_linebuf.u_write_gate``) would share more of the path, but it depends on each SRAM's logic and is not done.
+In run 12 the move alone raised the worst SRAM input hold at the fast corner from -16.1 to +10.8 ps in the base and from -16.7 to -6.1 ps in the final, with placement parasitics and before any repair (``runs/12_sram_clock_tree.rst``). The SRAMs now reach their clock pins about 35 ps before the registers' mean at SS. The move removes one stage from the SRAM's side, but the launching registers and the SRAM still part near the root, so most of the derate on the separate branches stays. In run 13 the worst SRAM input before the ECO held +21.1 ps at FF in the final, and +9.5 ps in the base (``u_linebuf.u_row_2_2.u_macro/wd_in[21]``), where the flow's repair had left it at +20.3 ps or more on its estimated wires. That 0.5 ps under the target stays open in ``signoff/pending`` after the three attempts of run 12 and 13, and the ECO takes it to +17.3 ps. Hanging each SRAM leaf on the branch of its launching registers (for the line buffers, the net ahead of ``u_linebuf.u_write_gate``) would share more of the path, but it depends on each SRAM's logic and is not done.
 
 Routing
 -------
@@ -339,6 +339,8 @@ The margin of 15 ps is 10 ps, the ECO's target, with 5 ps for what the final ext
 ``signoff/dvina_imd_eco.toml`` and ``signoff/dvina_imd_final_eco.toml`` include the same limits as release 1.0. Their ``[frozen]`` table compares the ECO'd layout with the routed one before the ECO and keeps the logic (sizes and buffers may change), the placement of every cell of the routed layout, the clock trees, the pins, the pin order and the outline, with nothing excepted. Their goals are the ECO's targets, hold slack of at least 10 ps and setup slack of at least 30 ps at every mode and corner. The final's ECO'd DEF is also held to the base's routed DEF in every macro, signal pin and grid shape by ``scripts/check_floorplan.py --frozen``.
 
 In run 11 the ECO added 2,188 cells to the base and 2,299 to the final, resized 483 and 488, moved none and routed 4,569 and 4,875 nets again. Hold at FF rose from +4.1 to +16.5 ps and from +1.2 to +13.0 ps in both modes, setup at SS stayed at +39.6 and +51.6 ps, and standard-cell area grew by 0.5% (``runs/11_release.rst``).
+
+In run 13, on the tapeout layouts of release 1.2, the ECO added 2,052 cells to the base and 1,813 to the final and resized 455 and 404, of which one in the final for setup. Only 26 and 1 of the added cells serve SRAM inputs, against 251 and 234 in run 11, and the rest serve scan inputs (1,477 and 1,425) and register data (503 and 367), whose short paths between leaves of the tree the derates make thin (``runs/13_release.rst``).
 
 Spare cells
 -----------

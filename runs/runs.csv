@@ -17,3 +17,5 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,std_area_um2,utilization,
 11 final,d88bc03 + eco,eco/6_final,51.6,0,13.0,,0,157581,24455,0.519,8.0,11_release.rst
 12 build 3,d88bc03,6_final,35.7,0,6.4,,,153442,24110,0.515,8.5,12_spare_cells.rst
 12 build 3 final,d88bc03 + eco,6_final,32.7,0,7.7,,,156235,24580,0.520,7.8,12_spare_cells.rst
+13,d88bc03,eco/6_final,65.6,0,16.8,,0,155570,24252,0.516,7.1,13_release.rst
+13 final,d88bc03 + eco,eco/6_final,37.8,0,16.2,,0,158029,24703,0.522,7.0,13_release.rst

@@ -1,27 +1,32 @@
 Whole sign-off runs
 ===================
 
-The sign-off command (``signoff``, version 1.6d) judged both revisions of release 1.1 in run 11, the release run: ``make signoff SIGNOFF_JOBS=6`` on a clean clone of commit 1f5efef, which built each revision to its routed layout, ran the hold ECO on it and then ``signoff run signoff/NAME_eco.toml -j 6 --record`` on the ECO'd layout, the base first. ``runs/signoff.csv`` holds the recorded figures of both ECO configurations beside release 1.0's, and ``runs/11_release.rst`` the run, the own scripts and the report lines.
+The sign-off command (``signoff``, version 1.6d) judged both revisions of release 1.2 in run 13, the release run: ``make signoff SIGNOFF_JOBS=6`` on a clean clone of commit 8b2c1c5, which built each revision to its routed layout with the spare groups and the SRAM leaf buffers one level higher, ran the ECO stage on it and then ``signoff run signoff/NAME_eco.toml -j 6 --record`` on the ECO'd layout, the base first. ``runs/signoff.csv`` holds the recorded figures of both ECO configurations beside the routed layouts' configurations, and ``runs/13_release.rst`` the run, the own scripts and the report lines.
 
 Verdicts
 --------
 
 ::
 
-    SIGNOFF PASS dvina_imd_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS dvina_imd_final_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
-
-``lock`` was not applicable because the clone stood outside the project's folder, and passed from the project's checkout with ``--only lock`` (``runs/11_release.rst``).
+    SIGNOFF PASS dvina_imd_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dvina_imd_final_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Checks and slack
 ----------------
 
-.. include:: 11_signoff_tables.rst
+.. include:: 13_signoff_tables.rst
 
-Slack is in ps, extracted, with clocks propagated, 5% derates and 10% on the SRAMs, which have a typical view only. Every hold figure of ``scan_shift`` equals that of ``func`` because the worst hold endpoints are the same in both modes.
+Slack is in ps, extracted, with clocks propagated, 5% derates and 10% on the SRAMs, which have a typical view only.
 
 Earlier runs
 ------------
+
+Release 1.1 was signed off in run 11, ``make signoff SIGNOFF_JOBS=6`` on a clean clone of commit 1f5efef in ``/tmp``, in 3 h 26 min::
+
+    SIGNOFF PASS dvina_imd_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dvina_imd_final_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+``lock`` was not applicable there because the clone stood outside the project's folder, and passed from the project's checkout with ``--only lock``. Its checks and slack are in ``runs/11_signoff_tables.rst`` and its record in ``runs/11_release.rst``.
 
 Release 1.0 was signed off in run 09, ``make signoff SIGNOFF_JOBS=6`` on a clean clone of commit 07db62c with the configurations of the routed layouts (``signoff/NAME.toml``), in 2 h 55 min::
 

@@ -2,60 +2,65 @@
 
 Dvina-IMD is the intra mode-decision engine of one 4K60 channel of an H.264 High 4:4:4 encoder. It takes 10-bit macroblocks coded as separate colour planes, chooses block size and prediction modes, reconstructs the transform-coded option through an eight-lane loop, costs it against lossless transform bypass as distortion plus estimated CAVLC or CABAC bits, and streams the chosen coefficients and side information to the entropy coder. It is one flat block in ASAP7 at 850 MHz with 20 SRAM macros, in two revisions in one outline: the base `dvina_imd` and the final RTL drop `dvina_imd_final`, which adds per-macroblock adaptive quantization.
 
-![floorplan](runs/11_floorplan.png)
+![floorplan](runs/13_floorplan.png)
 
-The picture shows the base as handed over in run 11, after the hold ECO: the density of the placed cells, the SRAMs named by function, the M7 bands kept for the chip's buses (cyan) and the pin edges. `runs/11_routed.png` shows its signal wires.
+The picture shows the base as handed over in run 13, after the hold ECO: the density of the placed cells, the SRAMs named by function, the M7 bands kept for the chip's buses (cyan) and the pin edges. `runs/13_routed.png` shows its signal wires and `runs/13_spares.png` its spare groups.
 
-Release 1.1: both revisions are signed off after a hold ECO on their routed layouts. Run 11, one `make signoff` from a clean clone of commit 1f5efef, built each revision to its routed layout, ran the ECO stage on it, and ended SIGNOFF PASS for `dvina_imd_eco` (28 checks passed) and for `dvina_imd_final_eco` (28 checks passed), each against its ECO configuration with the `[frozen]` check against the routed layout before the ECO, and every own script passed. `signoff/pending` is empty. The base RTL is frozen at commit d88bc03, and the final drop is that RTL with the patches of `eco/`.
+Release 1.2: both revisions are re-implemented for tapeout with 128 spare-cell groups each and the SRAM leaf buffers one level higher in the clock tree, and signed off after the hold ECO. Run 13, one `make signoff` from a clean clone of commit 8b2c1c5, built each revision, ran the ECO stage on its routed layout, and ended SIGNOFF PASS for `dvina_imd_eco` (29 checks passed) and for `dvina_imd_final_eco` (29 checks passed), each against its ECO configuration with the `[frozen]` check against the routed layout before the ECO. Every own script passed on both ECO'd layouts and every failing copy failed, except the final's chip-level read, which found its view of `s_axis_tvalid` 29.1 ps optimistic in setup at SS against a tolerance of 25 ps, so `make signoff` exited with an error; that miss is listed in `signoff/pending`. The base RTL is frozen at commit d88bc03, and the final drop is that RTL with the patches of `eco/`. Release 1.1 is rebuilt by `git checkout 1f5efef && make signoff`.
 
 ## Targets and results
 
-All figures come from run 11, the release run (`runs/11_release.rst`, `runs/signoff.rst`, `runs/signoff.csv`), on the ECO'd layouts. Figures before the ECO are those of release 1.0 (run 09), whose routed layouts run 11 rebuilt unchanged before its ECO.
+All figures come from run 13, the release run (`runs/13_release.rst`, `runs/signoff.rst`, `runs/signoff.csv`), on the ECO'd layouts of commit 8b2c1c5, unless a run is named.
 
 | target | specification | base `dvina_imd` | final `dvina_imd_final` | source |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | `signoff run signoff/NAME_eco.toml` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | `signoff run signoff/NAME_eco.toml` |
 | throughput, worst-case workload | at most 400 cycles a macroblock | 384 | 385 | testbench, figure `cycles_per_mb` |
 | picture boundary | under 1,000 cycles | 371 | 366 | testbench, figure `boundary_cycles` |
-| setup, `func`, 1.176 ns | not negative at SS, TT, FF; the ECO's goal +30 ps | +39.6 / +289.1 / +373.1 ps | +51.6 / +318.4 / +395.9 ps | sign-off `slack`, extracted |
-| hold, `func` and `scan_shift` | not negative at SS, TT, FF; the ECO's goal +10 ps | +41.7 / +27.0 / +16.5 ps (1.0: +24.2 / +15.6 / +4.1) | +25.7 / +19.4 / +13.0 ps (1.0: +22.2 / +14.8 / +1.2) | sign-off `slack` |
-| `scan_shift` setup, 10 ns | not negative | +5.36 ns at SS | +5.28 ns at SS | sign-off `slack` |
-| hold ECO | cells of the routed layout neither moved nor removed; clock trees, pins and outline kept | 2,188 cells added, 483 resized, 0 moved, 4,569 nets rerouted | 2,299 cells added, 488 resized, 0 moved, 4,875 nets rerouted | sign-off `frozen` |
-| clock skew at port registers | within 5% of the period or 30 ps of the mean | `clk` 314.5 to 331.3 ps (mean of all registers 325.4 ps) at SS | `clk` 299.2 to 335.8 ps (mean of all registers 313.2 ps) at SS | `make clock-report`, sign-off `clocks` |
-| size | at most 150,000 synthesized cells | 135,919 synthesized, 153,840 placed | 138,045 synthesized, 157,581 placed | synthesis, sign-off `placement` |
-| SLVT share | at most 32% of cells | 8.8% | 8.0% | `scripts/count_vt.py` |
-| utilization | 54% at the final drop, base near 50% | 51.3% (23,924 um2 of cells) | 51.9% (24,455 um2) | `scripts/check_floorplan.py` |
+| setup, `func`, 1.176 ns | not negative at SS, TT, FF; the ECO's goal +30 ps | +65.6 / +280.5 / +371.8 ps | +37.8 / +326.6 / +401.1 ps | sign-off `slack`, extracted |
+| hold, `func` and `scan_shift` | not negative at SS, TT, FF; the ECO's goal +10 ps | +39.3 / +24.8 / +16.8 ps | +32.7 / +24.2 / +16.2 ps | sign-off `slack` |
+| SRAM input hold at FF before the ECO | the plan's +10 ps | +9.5 ps (release 1.1: +4.1), listed in `signoff/pending` | +21.1 ps (release 1.1: +1.2) | `scripts/sram_slack.py` on sign-off's extraction |
+| hold ECO | cells of the routed layout neither moved nor removed; clock trees, pins and outline kept | 2,052 cells added (1.1: 2,188), 455 resized, 26 of them on SRAM inputs (1.1: 251) | 1,813 added (1.1: 2,299), 404 resized, 1 on an SRAM input (1.1: 234) | sign-off `frozen`, `make eco-endpoints` |
+| spare cells | every site within 30 um of a complete group, about 1% of the area | 128 groups, 2,688 cells, 1.55%, farthest site 26.03 um | 128 groups, 2,688 cells, 1.53%, farthest site 26.08 um | `make check-spares` |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | `clk` 309.6 to 336.6 ps (mean of all registers 319.8 ps) at SS | `clk` 313.3 to 334.1 ps (mean of all registers 323.4 ps) at SS | `make clock-report`, sign-off `clocks` |
+| size | at most 150,000 synthesized cells | 135,899 synthesized, 155,570 placed | 138,025 synthesized, 158,029 placed | synthesis, sign-off `placement` |
+| SLVT share | at most 32% of cells | 7.1% | 7.0% | `scripts/count_vt.py` |
+| utilization | 54% at the final drop, base near 50% | 51.6% (24,252 um2 of cells, spares included) | 52.2% (24,703 um2) | `scripts/check_floorplan.py` |
 | outline | 2:1, frozen, die at most 86,445 um2 | core 412.56 x 206.28 um, die 414.72 x 208.44 um | the base's, with its macros, pins and grid | `scripts/check_floorplan.py --frozen`, sign-off `frozen` |
-| M7 bands | a third of the tracks free of every shape | 14 bands, nothing in them, and a 128-net trial bus crosses on M7 in its own bands with no router violation | the same | `scripts/check_floorplan.py`, `make band-route` on run 11's views |
+| M7 bands | a third of the tracks free of every shape | 14 bands, nothing in them, and a 128-net chip bus crosses on M7 in its own bands with no router violation | the same | `scripts/check_floorplan.py`, `make band-route` |
+| chip-level read | the views' port timing within the integration notes' tolerance of 25 ps | largest difference +20.4 ps (macroblock input, setup at SS) | fails: `s_axis_tvalid` setup at SS +29.1 ps; every other port within +17.5 ps (listed in `signoff/pending`) | `make chip-read` |
 | routing | M2 to M7, no router violation | 0 violations | 0 violations | sign-off `routing` |
-| scan | 16 chains, 0 to 14 within one flop | 1,995 to 1,996 flops, chain 15 148; every chain shifts | 2,033 to 2,034, chain 15 315; every chain shifts | `make scan-shift` |
-| power, workload at TT | | 141.1 mW (1.0: 141.1) | 141.6 mW (1.0: 141.6) | sign-off `power` (estimate: typical-only SRAM views) |
+| scan | 16 chains, 0 to 14 within one flop | 1,995 to 1,996 flops, chain 15 148; every chain shifts; 256 spare registers outside the chains | 2,033 to 2,034, chain 15 315; every chain shifts; 256 spare registers outside | `make scan-shift` |
+| power, workload at TT | | 142.2 mW (1.1: 141.1) | 142.0 mW (1.1: 141.6) | sign-off `power` (estimate: typical-only SRAM views) |
 | static IR drop | at most 3% per rail | 1.91% worst rail | 1.90% worst rail | sign-off `ir` |
 | coverage | 90% of lines and branches | 99.2% / 99.1% | 99.2% / 99.0% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
 | equivalence | netlist equal to the RTL | equal, unit by unit and flat | equal, unit by unit and flat | `make equivalence-rtl`, sign-off `equiv` and `rtl` |
 
-## What changed since release 1.0
+## What changed since release 1.1
 
-- A scripted hold ECO (`make eco`, `flow/eco_hold.tcl`) runs on each revision's routed database after routing and before the final report. It times both modes at SS, TT and FF against the sign-off command's extraction of the routed layout, adds and resizes delay cells in free sites with every other cell locked, and routes only the changed nets again. No RTL, test, clock tree, pin or macro changed.
-- `make signoff` signs off the ECO'd layouts with `signoff/dvina_imd_eco.toml` and `signoff/dvina_imd_final_eco.toml`, which include the same limits, freeze the logic, placement, clock trees, pins, pin order and outline against the routed layout, and state the ECO's targets as goals. Release 1.0's configurations run from `make signoff-routed`.
-- The cause of the thin hold is recorded (Physical design, SRAM clock arrival; `runs/10_sram_hold.rst`): the SRAM clock pins arrive within 3 to 6 ps of their launching registers at FF, but the two clock paths part after the second of seven levels, so sign-off's 5% early and late derates make the SRAM clock read 21 to 25 ps late against a data path of about 80 ps and a hold time of 50 ps.
-- The hand-off views add a `scan_shift` timing view at SS and FF, and the views are built from the ECO'd databases. The four-state reset check also runs on each ECO'd netlist.
+- Spare-cell groups: 128 groups of 21 cells (18 LVT gates with two full adders and two selects, two RVT scan registers, a tie cell) on a 16 by 8 grid over the core, moved off the macros and packed over several rows in the channels between SRAMs, placed by `flow/spares.tcl` after global placement, held FIRM after legalization, tied low, with their registers on the clock trees and outside the scan chains (Physical design, Spare cells; `runs/12_spare_cells.rst`). `make check-spares` checks them.
+- The SRAM leaf buffers hang one level higher in the clock tree, moved by the hook after the tree, and the flow's hold repair aims 10 ps higher at the SRAM clock pins (Physical design, SRAM clock pins one level higher; `runs/12_sram_clock_tree.rst`).
+- The ECO stage repairs setup to 35 ps at SS by sizing before it repairs hold, and counts its cells by the endpoint they serve (`make eco-endpoints`).
+- The views are read at chip level: `make chip-read` times them in a chip of one instance against the block's own port timing, and `make band-route` routes a 128-net chip bus through the M7 bands of the abstract, each with a failing copy. `make signoff` runs both, the views and the spare check on each handed-over layout.
+- The plan of the spares and the SRAM change was reviewed before the layouts were built, and its 14 findings are rows 27 to 40 of `doc/design_review.rst`.
 
 ## What is closed and what is open
 
-Closed: the specification with its design reviews (rows 1 to 26 of `doc/design_review.rst`, each with its test or run); the reference model of both revisions and its cases; the base RTL, frozen at d88bc03, and the final drop as patches in `eco/` with their unit benches; the self-checking testbenches of both revisions; coverage, mutants, equivalence, the four-state reset check on the RTL and the netlist, and the scan shift check on both; constraints for `func` and `scan_shift`; synthesis, the floorplan in the frozen outline, scan, clock trees with the scan chains reordered by leaf, routing to M7 with the bands free, the hold ECO, fill and GDS for both revisions, the final in the base's floorplan with every macro, pin and grid shape unchanged; timing at every corner in both modes with the ECO's margins, the clock targets, the electrical limits, static drop and the decks; the hand-off views (`make views`), their chip-level read against the block's own port timing, which passed for both revisions on release 1.1's views (run 11), and the integration notes (`doc/integration.rst`).
+Closed: the specification with its design reviews (rows 1 to 40 of `doc/design_review.rst`, each with its test or run); the reference model of both revisions and its cases; the base RTL, frozen at d88bc03, and the final drop as patches in `eco/` with their unit benches; the self-checking testbenches of both revisions; coverage, mutants, equivalence, the four-state reset check on the RTL and the netlist, and the scan shift check on both; constraints for `func` and `scan_shift`; synthesis, the floorplan in the frozen outline, scan, spare groups, clock trees with the scan chains reordered by leaf and the SRAM leaves one level higher, routing to M7 with the bands free, the hold ECO, fill and GDS for both revisions, the final in the base's floorplan with every macro, pin and grid shape unchanged; timing at every corner in both modes with the ECO's margins, the clock targets, the electrical limits, static drop and the decks; the hand-off views (`make views`), their band route on both revisions and their chip-level read on the base, and the integration notes (`doc/integration.rst`).
 
 Open:
 
-- SRAM timing, power and drop rest on the SRAMs' typical-only views and 3 mW each, so they are estimates. The thinnest hold margin of the base is still an SRAM input (+16.5 ps at FF), and in the final the SRAM inputs come next after two port paths (+13.0 and +15.0 ps), from +15.5 ps, so those margins carry the estimate too.
-- The SRAM clock pins could hang one level higher in the tree, which would give their inputs about 30 ps more hold at FF and remove their hold cells (Physical design, SRAM clock arrival). It changes the clock trees, so it waits for the next re-implementation.
-- In run 11 the `lock` check was not applicable, because the clean clone stood in `/tmp`, where the command finds no lock beside the checkout. `signoff run signoff/NAME_eco.toml --only lock` from the project's checkout, with the same limits as commit 1f5efef, passed for both configurations, and CI runs it on every landing.
-- The size is 2.6 times the planned 50,000 cells (135,919 and 138,045 synthesized), under the ceiling of 150,000.
-- The final drop added 1.6% of cells instead of the planned 8%, so it sits at 51.9% utilization, below the 54% that the outline was sized for.
+- The base's worst SRAM input holds +9.5 ps at FF before the ECO, 0.5 ps under the plan's +10 ps, after three attempts (`signoff/pending`, `runs/13_release.rst`). The ECO takes it to +17.3 ps.
+- The final's chip-level read fails at one port: its view gives `s_axis_tvalid` 29.1 ps more setup slack at SS than the block's own timing, against the tolerance of 25 ps of the integration notes, while every other port of both revisions stays within it (largest +20.4 ps in the base, +17.5 ps in the final). The cause was not found before release; the check stays in and the port is listed in `signoff/pending`. A chip must time `s_axis_tvalid` of the final with 30 ps of its own margin until then.
+- SRAM timing, power and drop rest on the SRAMs' typical-only views and 3 mW each, so they are estimates.
+- No metal fix has been laid out on the spares, so the reach and timing of a real fix are estimates. A fix that takes a spare register must stitch it into a chain on metal or list its faults as untested.
+- The tree's spread at the registers grew to 55.3 ps at SS in the base (38.4 ps in release 1.1), the spare registers included, and scan inputs take most of the ECO's cells.
+- The size is 2.6 times the planned 50,000 cells (135,899 and 138,025 synthesized), under the ceiling of 150,000.
+- The final sits at 52.2% utilization, below the 54% that the outline was sized for.
 - Two mutants survive in both revisions and are shown to change no output at the ports (`doc/verification.rst`).
 - The final's rate estimate keeps three known limits of `mb_qp_delta` costing (specification, Final RTL drop, Known limits).
-- The views were read at chip level by the layout tool only: its timer read the LEF and Liberty views at SS and FF (`make chip-read`; TT was not read), and its router took a bus through the M7 bands of the abstract (integration notes, Chip-level read and Bus route through the bands). No other chip-level tool has read them, and the bus route leaves crosstalk, the bus's timing and buses on M8 and M9 untried.
+- The views were read at chip level by the layout tool only, at SS and FF (TT was not read), and the bus route leaves crosstalk, the bus's timing and buses on M8 and M9 untried.
 
 ## Use
 
@@ -67,14 +72,15 @@ The documents are in `doc/` (reStructuredText): `specification.rst` (the plan wi
 | `make finish` | the base from synthesis through routing to the merged GDS, `build/flow/results/asap7/dvina_imd/base/6_final.*` |
 | `make REVISION=final finish` | the final drop: the patches of `eco/` applied to a copy of the sources (`build/final/src`), laid out in the base's floorplan under `build/final/` |
 | `make eco`, `make REVISION=final eco` | the sign-off command's extraction of the routed layout and the hold ECO on it, `build/.../eco/6_final.*` |
-| `make signoff` | both revisions to GDS and through the hold ECO, the whole sign-off run of each ECO'd layout recorded in `runs/signoff.csv`, then the project's own checks on it: floorplan, M7 bands and (final) the base's floorplan, SLVT share, clock figures, scan shift and its failing copy, the four-state reset check on the RTL and the netlist, path tables, SRAM hold paths before and after the ECO, and pictures |
-| `make signoff-routed` | release 1.0's configurations on the routed layouts before the ECO |
+| `make signoff` | both revisions to GDS and through the hold ECO, the whole sign-off run of each ECO'd layout recorded in `runs/signoff.csv`, then the project's own checks on it: floorplan, M7 bands and (final) the base's floorplan, SLVT share, clock figures, scan shift and its failing copy, the four-state reset check on the RTL and the netlist, path tables, SRAM hold paths before and after the ECO, pictures, the spare check, the views with their chip-level read and band route, and the ECO's cells by endpoint |
+| `make check-spares`, `make eco-endpoints` | the spare check of a layout (`CHECKED`), and the ECO's added cells by the class of endpoint that they serve |
+| `make signoff-routed` | the routed layouts' configurations on the layouts before the ECO |
 | `make views`, `make REVISION=final views` | the hand-off views of the ECO'd layout: database, GDS, LEF, Liberty for `func` at SS, TT and FF and for `scan_shift` at SS and FF, netlist, SPEF and an SDC for each mode (`doc/integration.rst`) |
 | `make band-route`, `make band-route-bad`, `make band-tracks` | a trial top from the views' LEF abstract with a 128-net bus routed through the M7 bands and checked, the same with one band obstructed (which must fail), and a wire drawn on every band track (`doc/integration.rst`) |
 | `make chip-read`, `make REVISION=final chip-read` | the views in a chip of one instance against `constraints/chip_func.sdc` and `constraints/chip_scan_shift.sdc`, setup and hold slack at every port at SS and FF in both modes beside the block's own, tabulated by port class; fails beyond the tolerance of `doc/integration.rst` (Chip-level read), and ends with a copy of a view without one port's arcs, which must fail |
 | `python3 -m model run tests/cases/NAME` | the reference model on one case, compared with its expected streams |
 
-The test command is `make ci`, which `.ci/run` calls after installing `requirements-test.txt`. `make signoff` runs outside CI and took 3 h 26 min on this machine for both revisions in run 11 (15 cores, 47 GB, six sign-off jobs); release 1.0's took 2 h 55 min here and 3 h 33 min on another machine of the same kind, so the time varies between machines. Run one at a time, since each whole run needs up to about 30 GB.
+The test command is `make ci`, which `.ci/run` calls after installing `requirements-test.txt`. `make signoff` runs outside CI and took 3 h 26 min on this machine for both revisions in run 13 (15 cores, 47 GB, six sign-off jobs); release 1.1's took 3 h 26 min and release 1.0's 2 h 55 min here and 3 h 33 min on another machine of the same kind, so the time varies between machines. Run one at a time, since each whole run needs up to about 30 GB.
 
 ## Tools
 
