@@ -293,8 +293,8 @@ sram-clock-paths: flow/report_clock_paths.tcl | $(CLOCK_PATHS_OF).odb
 	  > $(CLOCK_PATHS_DIR)/sram_hold_$$corner.rst || exit 1; done
 	grep "^sram_clock" $(CLOCK_PATHS_DIR)/sram_hold_FF.txt | head -n 3
 
-# hand-off views of the routed layout: copies of the database, GDS and netlist, a LEF abstract, and SPEF
-# and Liberty at each corner, then an SDC of each mode with every value resolved
+# hand-off views of the routed layout: copies of the database, GDS and netlist, a LEF abstract, and SPEF,
+# Liberty and the mean clock arrival at each corner, then an SDC of each mode with every value resolved
 VIEWS = $(BUILD_REVISION)/views
 VIEW_LOGS = $(BUILD_REVISION)/views_work
 VIEW_CORNERS = SS TT FF
@@ -302,7 +302,7 @@ VIEW_MODES = func scan_shift
 VIEW_SPEFS = $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.spef)
 VIEW_SCAN_CORNERS = SS FF
 VIEW_FILES = $(addprefix $(VIEWS)/$(TOP),.odb .gds .v .lef $(VIEW_CORNERS:%=_%.lib) $(VIEW_SCAN_CORNERS:%=_scan_shift_%.lib) \
-  $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc))
+  $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc) $(VIEW_CORNERS:%=_%_clocks.txt))
 VIEW_LIBS_SS = $(FLOW_SLOW_LIBS) $(SRAM_LIBS)
 VIEW_LIBS_TT = $(call corner_libs,TT,$(FLOW_VT)) $(SRAM_LIBS)
 VIEW_LIBS_FF = $(FLOW_FAST_LIBS) $(SRAM_LIBS)
@@ -337,6 +337,11 @@ $(VIEWS)/$(TOP)_scan_shift_%.lib: $(VIEWS)/$(TOP)_%.spef flow/write_timing_view.
 	$(call run_layout_script,flow/write_timing_view.tcl,ODB=$(HANDOFF).odb SPEF=$< SDC="$(VIEW_SDC_scan_shift)" \
 	  LIB_FILES="$(VIEW_LIBS_$*)" LIB=$@ LIBRARY=$(TOP)_scan_shift_$* TOP=$(TOP) WORK=$(VIEW_LOGS)) \
 	  > $(VIEW_LOGS)/timing_scan_shift_$*.log
+
+# the mean clock arrival at the registers, from which the port budgets count, a corner a session
+$(VIEWS)/$(TOP)_%_clocks.txt: $(VIEWS)/$(TOP).odb $(VIEWS)/$(TOP)_%.spef flow/write_clock_arrival.tcl $(FUNC_SDC) | $(VIEW_LOGS)
+	$(call run_layout_script,flow/write_clock_arrival.tcl,ODB=$(VIEWS)/$(TOP).odb SPEF=$(VIEWS)/$(TOP)_$*.spef \
+	  SDC="$(FUNC_SDC)" LIB_FILES="$(VIEW_LIBS_$*)" OUT=$@ TOP=$(TOP) CORNER=$*) > $(VIEW_LOGS)/clocks_arrival_$*.log
 
 $(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP)_SS.spef flow/write_constraints.tcl $(FUNC_SDC) $(VIEW_SDC_scan_shift)
 	$(call run_layout_script,flow/write_constraints.tcl,ODB=$(HANDOFF).odb SPEF=$< SDC="$(VIEW_SDC_$*)" \
@@ -404,7 +409,8 @@ clock-insertion: flow/report_clocks.tcl | $(HANDOFF).odb $(VIEW_LOGS)
 	grep -A 6 "^clock " $(VIEW_LOGS)/clocks_SS.log $(VIEW_LOGS)/clocks_FF.log
 
 # chip-level read of the hand-off views: a chip of one instance of the block, written from the abstract's pins and
-# timed from the abstract and the Liberty view of each mode at SS and FF against constraints/chip_MODE.sdc, beside
+# timed from the abstract, the Liberty view of each mode at SS and FF and the mean clock arrival of the corner, to
+# which the chip's facing registers are clocked, against constraints/chip_MODE.sdc, beside
 # the block's own timing of the same ports from its database with the views' parasitics and its own constraints;
 # one corner a session. The views are read as they were handed over and are never made here
 CHIP_READ_PARASITICS ?= views
@@ -434,7 +440,8 @@ CHIP_READ_CHECK = python3 scripts/chip_read.py $(CHIP_UNTIMED) $(CHIP_READ_LIMIT
 # the chip's session of mode $(1) at corner $(2), with the Liberty views named $(3)CORNER.lib, into folder $(4)
 define chip_session
 	$(call run_layout_script,flow/chip_read.tcl,TECH_LEF=$(CHIP_TECH_LEF) LEF=$(VIEWS)/$(TOP).lef \
-	  LIB_FILES="$(3)$(2).lib $(CHIP_LIBS_$(2))" NETLIST=$(CHIP_READ)/chip.v TOP=$(TOP)_chip SDC=constraints/chip_$(1).sdc) \
+	  LIB_FILES="$(3)$(2).lib $(CHIP_LIBS_$(2))" NETLIST=$(CHIP_READ)/chip.v TOP=$(TOP)_chip SDC=constraints/chip_$(1).sdc \
+	  CLOCKS=$(VIEWS)/$(TOP)_$(2)_clocks.txt) \
 	  > $(4)/chip_$(1)_$(2).txt 2>&1 || (tail -n 5 $(4)/chip_$(1)_$(2).txt; exit 1)
 
 endef
@@ -668,6 +675,8 @@ test-checks:
 	  > $(BUILD)/tests/views_bad/bad.lef
 	for view in SS:339 TT:250 FF:339; do printf 'pin("clk") {\n timing_type : max_clock_tree_path;\n cell_rise(t) {\n values("%s");\n' \
 	  $${view#*:} > $(BUILD)/tests/views_bad/bad_$${view%:*}.lib; done
+	printf 'clock clk mean 320.0\nclock axil_clk at 300\n' > $(BUILD)/tests/views_bad/bad_SS_clocks.txt
+	printf 'clock clk mean 400.0\nclock axil_clk mean 380.0\n' > $(BUILD)/tests/views_bad/bad_TT_clocks.txt
 	! python3 scripts/check_views.py --views $(BUILD)/tests/views_bad --top bad > $(BUILD)/tests/views_bad.txt
 	grep -q "bad.gds is missing" $(BUILD)/tests/views_bad.txt
 	grep -q "bad_scan_shift_FF.lib is missing" $(BUILD)/tests/views_bad.txt
@@ -675,6 +684,11 @@ test-checks:
 	grep -q "bad_func.sdc line 3 reads another file" $(BUILD)/tests/views_bad.txt
 	grep -q "bad.lef blocks the M7 band at x 10.24" $(BUILD)/tests/views_bad.txt
 	grep -q "do not fall from SS to TT to FF" $(BUILD)/tests/views_bad.txt
+	grep -q "bad_FF_clocks.txt is missing" $(BUILD)/tests/views_bad.txt
+	grep -q "bad_SS_clocks.txt line 2 is not 'clock CLOCK mean PS'" $(BUILD)/tests/views_bad.txt
+	grep -q "bad_SS_clocks.txt gives no mean arrival of axil_clk" $(BUILD)/tests/views_bad.txt
+	grep -q "bad_TT_clocks.txt puts clk at 400.0 ps, outside the view's clock tree" $(BUILD)/tests/views_bad.txt
+	grep -q "the mean arrivals of clk do not fall from SS to TT" $(BUILD)/tests/views_bad.txt
 	rm -rf $(BUILD)/tests/band_stand_in $(BUILD)/tests/band_bad && mkdir -p $(BUILD)/tests/band_stand_in $(BUILD)/tests/band_bad
 	$(call band_trial,$(BUILD)/tests/band_stand_in,$(BAND_STAND_IN),--nets 12,0)
 	$(call band_check,$(BUILD)/tests/band_stand_in,$(BAND_STAND_IN))

@@ -8,8 +8,20 @@ proc block_clock_tree {clock} {
   list $early $late
 }
 
-# the block's insertion delay, midway between the two
+# the block's insertion delay: the mean clock arrival at its registers, from which its port budgets count, as
+# the views' clock arrival file of the corner gives it (::block_clock_file); the midpoint of the earliest and
+# latest clock tree path is no stand-in, since the SRAM clock pins lie early and the spare registers late
 proc block_insertion {clock} {
-  lassign [block_clock_tree $clock] early late
-  expr {($early + $late) / 2}
+  if {![info exists ::block_clock_file]} {
+    error "block_insertion: no clock arrival file is named in ::block_clock_file"
+  }
+  set in [open $::block_clock_file]
+  set lines [split [read $in] \n]
+  close $in
+  foreach line $lines {
+    if {[regexp {^clock (\S+) mean (-?[0-9.]+)$} [string trim $line] -> name mean] && $name eq $clock} {
+      return $mean
+    }
+  }
+  error "block_insertion: $::block_clock_file gives no mean arrival of $clock"
 }

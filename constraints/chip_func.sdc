@@ -8,7 +8,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # the chip's registers that face the block are clocked together with the block's own registers, so their
-# tree ends at the block's insertion delay, with the same 5% variation early and late
+# tree ends at the block's insertion delay, the mean clock arrival at its registers that the views give for the
+# corner, with the same 5% variation early and late
 source constraints/block_insertion.tcl
 set insertion [block_insertion clk]
 create_clock -name clk_io -period 1176

@@ -16,6 +16,8 @@ foreach port [get_ports *] {
   }
 }
 
+# the views' clock arrival file of the corner, which block_insertion reads
+set ::block_clock_file $::env(CLOCKS)
 read_sdc $::env(SDC)
 
 # the chip's constraints bring block_clock_tree and block_insertion
