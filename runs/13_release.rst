@@ -225,7 +225,7 @@ Both revisions meet the ECO's goals of +10 ps of hold at every corner in both mo
 Own scripts
 -----------
 
-about 6 min_TEXT
+From the run's log: on both ECO'd layouts the floorplan check met all targets, scan shift passed on every chain and its copy with two chains' inputs swapped failed, the four-state reset check passed on the RTL and on the ECO'd netlist and its one-cycle copies failed, the spare check found every group complete, tied and clocked and every site within reach, the views' check passed, the band route passed with no violation and its copy with band 7 obstructed failed on 9 shorts. The chip-level read passed on the base, whose failing copy without the arcs of ``s_axis_tvalid`` failed there, and failed on the final at ``s_axis_tvalid`` (+29.1 ps in setup at SS, in both modes), which made ``make signoff`` exit with an error; the final's failing copy therefore did not run. The own scripts took 5.2 min on the base and about 6 min on the final.
 
 Not checked
 -----------
