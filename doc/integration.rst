@@ -386,7 +386,7 @@ The base ``dvina_imd`` and the final ``dvina_imd_final`` differ in their logic a
      - ``make views``
      - ``make REVISION=final views``
 
-The chip's floorplan, supply and bus routing therefore need no change between the revisions. The views, the insertion delays and the chain lengths differ and must be taken from each revision's own build. The insertion figures come from ``make clock-insertion`` and ``make REVISION=final clock-insertion`` on the ECO'd layouts of run 13 with their sign-off parasitics. The hold ECO adds cells on data nets only, so the clock trees, scan chains, spares, pins and grid of the routed layouts stand for the ECO'd ones. The chip must take the timing views of the ECO'd layouts, in which every hold path inside the block keeps at least 10 ps at every corner.
+The chip's floorplan, supply and bus routing therefore need no change between the revisions. The views, the insertion delays and the chain lengths differ and must be taken from each revision's own build. The insertion figures come from ``make clock-insertion`` and ``make REVISION=final clock-insertion`` on the ECO'd layouts of run 13 with their sign-off parasitics. The hold ECO adds cells on data nets only, so the clock trees, scan chains, spares, pins and grid of the routed layouts stand for the ECO'd ones. The chip must take the timing views of the ECO'd layouts, in which every hold path inside the block keeps at least 10 ps at every corner. Run 14, the release run of release 1.2, rebuilt run 13's layouts with the same DEF, Liberty views and sign-off figures (``runs/14_release.rst``), so the figures of run 13 here and in Clocks stand for the layouts handed over.
 
 Views
 -----
@@ -423,6 +423,9 @@ Views
    * - ``dvina_imd_func.sdc``, ``dvina_imd_scan_shift.sdc``
      - the constraints of each mode with every value resolved
      - 0.25 each
+   * - ``dvina_imd_SS_clocks.txt``, ``dvina_imd_TT_clocks.txt``, ``dvina_imd_FF_clocks.txt``
+     - the mean clock arrival of ``clk`` and ``axil_clk`` at the block's registers at each corner, from which the port budgets count (added in run 14)
+     - under 0.001 each
 
 The final's views carry the name ``dvina_imd_final``.
 
@@ -432,14 +435,16 @@ The parasitics come from one extraction in the layout tool with the kit's RC rul
 
 The constraints source a procedure of the sign-off command that finds the register nearest the mean clock arrival. A hand-off SDC must read no file outside the project, so each mode's SDC is written from a session that read the constraints on the routed design with propagated clocks. Each port budget then stands as a ``-reference_pin`` to that register. The file sources nothing and names no library, so it reads at every corner.
 
-The target ends with ``scripts/check_views.py``. It fails when a view is missing or empty, when an SDC sources or reads another file, when the abstract has an M7 obstruction in a band, or when the views' clock tree delays do not fall from SS to TT to FF (from SS to FF in ``scan_shift``). ``make test-checks`` shows it failing on a bad set.
+The port budgets count from the mean clock arrival at the block's registers (Port budgets), and the chip's registers that face the block must be clocked at that arrival. A Liberty view gives the clock tree only as its minimum and maximum clock tree path, and their midpoint is no stand-in for the mean. In release 1.2 the SRAM clock pins, one level higher in the tree, are its earliest sinks (254.7 ps at SS in the final's views of run 13, with the 5% derate), and a spare register is its latest (359.8 ps), so on run 13's views the midpoint lay 10.2 ps (final) and 12.3 ps (base) below the mean at SS. Each corner's ``TOP_CORNER_clocks.txt`` therefore gives the mean as one line for each clock, ``clock clk mean 315.728`` in ps. ``flow/write_clock_arrival.tcl`` writes it in a session of its own from the views' database and parasitics of the corner and the block's constraints of ``func``, with the sign-off command's own procedure for the mean, the one that places the budgets. ``scan_shift`` has the same tree, and the block's own timing of both modes gave the same mean on run 13's views.
+
+The target ends with ``scripts/check_views.py``. It fails when a view is missing or empty, when an SDC sources or reads another file, when the abstract has an M7 obstruction in a band, when the views' clock tree delays do not fall from SS to TT to FF (from SS to FF in ``scan_shift``), or when a clock arrival file lacks a clock, holds a line it cannot read, puts ``clk`` outside the minimum and maximum clock tree path of its corner's view, or does not fall from SS to TT to FF. ``make test-checks`` shows it failing on a bad set.
 
 Chip-level read
 ---------------
 
 ``make chip-read`` times the hand-off views in a chip and sets the result beside the block's own timing at the same ports, in both modes at SS and FF. ``make REVISION=final chip-read`` does the same for the final. Results go to ``build/chip_read/`` and ``build/final/chip_read/``. The target reads the views as they were handed over and never builds them, so it does not depend on the view targets.
 
-The chip is a top with one instance ``u_block`` of the block and a port on each signal pin, written by ``scripts/chip_top.py`` from the pins of the LEF abstract. It is read with the abstract, the Liberty view of the mode and corner (``TOP_SS.lib`` and ``TOP_FF.lib`` in ``func``, ``TOP_scan_shift_SS.lib`` and ``TOP_scan_shift_FF.lib`` in ``scan_shift``) and the kit's RVT buffer library, which holds the driver of the inputs. Each mode and corner is timed in a session of its own. The constraints are ``constraints/chip_func.sdc`` and ``constraints/chip_scan_shift.sdc``:
+The chip is a top with one instance ``u_block`` of the block and a port on each signal pin, written by ``scripts/chip_top.py`` from the pins of the LEF abstract. It is read with the abstract, the Liberty view of the mode and corner (``TOP_SS.lib`` and ``TOP_FF.lib`` in ``func``, ``TOP_scan_shift_SS.lib`` and ``TOP_scan_shift_FF.lib`` in ``scan_shift``), the clock arrival file of the corner (``TOP_SS_clocks.txt`` or ``TOP_FF_clocks.txt``) and the kit's RVT buffer library, which holds the driver of the inputs. Each mode and corner is timed in a session of its own. The constraints are ``constraints/chip_func.sdc`` and ``constraints/chip_scan_shift.sdc``:
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +466,9 @@ The chip is a top with one instance ``u_block`` of the block and a port on each 
    * - case analysis
      - ``scan_en`` at 0 in ``func``
 
-The insertion delay is read from the view itself. ``constraints/block_insertion.tcl`` takes the earliest and latest arrival that the view's minimum and maximum clock tree paths give at the slew of the chip's clock pin, and the facing registers are clocked at their midpoint. They stand where the block's budgets count from, the mean clock arrival at its registers, as closely as the view can tell it.
+The insertion delay is the mean clock arrival at the block's registers that the views' clock arrival file of the corner gives (Views). ``constraints/block_insertion.tcl`` reads it from the file that ``flow/chip_read.tcl`` names, and fails if the file or the clock's line is missing. The facing registers then stand where the block's budgets count from. Each session also reports the earliest and latest arrival that the view's minimum and maximum clock tree paths give at the slew of the chip's clock pin.
+
+Up to run 13 the chip clocked its facing registers at the midpoint of that earliest and latest arrival, since the view holds nothing closer to the mean. On release 1.1's views the midpoint lay within 4.0 ps of the mean. On release 1.2's it lay 12.3 ps (base) and 10.2 ps (final) below it at SS, and the final failed the check at ``s_axis_tvalid`` (+29.1 ps at SS in run 13). Of that difference 17.6 ps came from the facing register's late arrival, 320.7 ps at the chip against 338.3 ps at the register of the budgets in the block, and 11.2 ps from the view's setup arc, 147.5 ps against the block's 158.7 ps from its port through its late data path and early capture clock; the latter is the boundary term of the tolerance table below.
 
 The view's delays through the block are nominal, without the block's 5% derate, while its setup and hold checks include it. The chip's own 5% therefore falls on the block's delays and not on its checks. At ``coef_data[0]`` of the base at SS the view gives 519.8 ps from ``clk`` to the pin, which the chip's derate makes 545.7 ps, and the block's own late path takes 545.3 ps without its clock port's driver.
 
@@ -499,17 +506,17 @@ The difference is the chip's slack less the block's slack at the same port, so a
 
 Clock ports carry no setup or hold figure. Their row in the tables gives the chip's insertion delay less the block's mean arrival, which shifts every port of the clock alike.
 
-The tolerance of 25 ps covers what the view cannot hold exactly. The sizes below were measured on release 1.1's views (run 11).
+The tolerance of 25 ps covers what the views cannot hold exactly. The sizes below were measured on release 1.1's views (run 11), except where a row names another run.
 
 .. list-table::
    :header-rows: 1
 
    * - source
      - effect at the chip
-     - size, release 1.1
+     - size
    * - reference arrival
-     - The budgets count from the register nearest the mean arrival, but the view gives only the earliest and latest clock tree path, whose midpoint stands in for the mean.
-     - +0.2 to +4.0 ps (clock rows)
+     - The budgets count from the register nearest the mean arrival, and the chip takes the mean from the views' clock arrival file. Up to run 13 the midpoint of the view's earliest and latest clock tree path stood in for the mean.
+     - 0 with the clock arrival file (clock rows); with the midpoint +0.2 to +4.0 ps on release 1.1's views, -12.3 and -10.2 ps on release 1.2's of run 13
    * - early and late arrival of that register
      - The chip puts exactly 5% either side of the midpoint. The block's derates also act on slews, so its early arrival lies a little earlier and its late arrival a little later.
      - up to 7 ps, in hold at SS (input medians +9.0 and +10.9 ps)
@@ -523,14 +530,14 @@ The tolerance of 25 ps covers what the view cannot hold exactly. The sizes below
      - none, as both sides read the same parasitics
      - 0
 
-Summed at their worst these reach about 24 ps, and the tolerance is 25 ps. The largest input difference of run 11's views is +17.7 ps (``scan_in[2]`` hold at SS, final). Known faults of a timing view fall outside it. A view written with several corners loaded gives the slow corner's clock-to-output at FF, which here would add over 200 ps of hold slack at the outputs. One that counts the clock port's driver into every arc reads about 23 ps more hold slack at every input, on top of hold medians of +4 to +11 ps.
+Summed at their worst, with the 4.0 ps that the midpoint cost on release 1.1's views, these reach about 24 ps, and the tolerance is 25 ps. With the clock arrival file they reach about 20 ps, and the tolerance is left at 25 ps. The largest input difference of run 11's views is +17.7 ps (``scan_in[2]`` hold at SS, final). Known faults of a timing view fall outside it. A view written with several corners loaded gives the slow corner's clock-to-output at FF, which here would add over 200 ps of hold slack at the outputs. One that counts the clock port's driver into every arc reads about 23 ps more hold slack at every input, on top of hold medians of +4 to +11 ps.
 
 Outputs may read slower by a further 10% of the view's latest clock tree path. The block credits the pessimism on the clock path that an output's register shares with the register of the budget (clock reconvergence), which is at most the 10% between the late and early derates of the whole tree. The view gives clock-to-output from the clock pin and cannot hold that path. The limit is -59.7 ps at SS and -45.3 ps at FF for the base. The largest output differences are -37.0 ps (``scan_out[15]``) and -31.8 ps (AXI4-Lite), both on ``axil_clk``, whose registers share the delay stages of its root.
 
 Results
 ~~~~~~~
 
-On release 1.2's views (run 13, ``make signoff``) the base passed with its largest difference at +20.4 ps (macroblock input, setup at SS), and the final failed at one port: its view gives ``s_axis_tvalid`` 187.4 ps of setup slack at SS at the chip against 158.3 ps in the block, +29.1 ps, in both modes, while its other ports stay within +17.5 ps. The cause was not found before release, the check stands, and ``signoff/pending`` lists the port. A chip timing the final's views should keep 30 ps of its own margin at ``s_axis_tvalid`` until it is found. Both revisions passed on release 1.1's views (run 11). Each read took 22 to 32 s on four threads, with the failing copy below. The largest differences are the same in both modes, since they come from the clock tree and the ports' paths, which the modes share.
+On release 1.2's views of run 14 (``make signoff``, ``runs/14_release.rst``), with the clock arrival files, both revisions passed in both modes. The largest input difference is +18.4 ps (``s_axis_tvalid`` setup at SS, final), whose boundary term is 11.2 ps, and +13.8 ps in the base (``side_ready`` hold at SS). The largest output differences are -39.5 ps (final) and -37.1 ps (base), both on AXI4-Lite at SS, against the limit of -60.0 ps. The clock rows read 0.0 ps, since the chip now takes the mean that the block's budgets count from. On run 13's views, with the midpoint, the base passed at +20.4 ps and the final failed at ``s_axis_tvalid`` (+29.1 ps); run 14 rebuilt the same layouts and the same Liberty views, so the change of the chip's reference alone moved those figures. Both revisions passed on release 1.1's views (run 11), with the midpoint. Each read took 22 to 32 s on four threads, with the failing copy below. The largest differences are the same in both modes, since they come from the clock tree and the ports' paths, which the modes share.
 
 .. list-table:: Largest difference of chip from block slack, setup / hold (ps), release 1.1's base views (run 11)
    :header-rows: 1

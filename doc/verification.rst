@@ -130,6 +130,9 @@ The sign-off command covers the testbench on RTL and netlists, coverage, mutants
    * - no scan register outside a chain but the spares, and no spare in a chain
      - ``make check-floorplan``, ``make scan-shift``
      - ``tests/cases/floorplan_bad`` and ``tests/cases/scan_spares`` (an unchained register, a spare stitched into chain 3)
+   * - the hand-off views complete, each SDC standing alone, the abstract's M7 bands open, the clock tree and the mean clock arrival falling from SS to TT to FF, and ``clk``'s mean arrival within its view's clock tree
+     - ``make views`` (``scripts/check_views.py``)
+     - a stand-in set in ``make test-checks`` (views missing or empty, an SDC that sources a file, an M7 obstruction in a band, clock tree delays out of order, a clock arrival file missing, one with an unreadable line and a missing clock, and one above its view's tree and out of order)
    * - the hand-off views in a chip of one instance against the block's own port timing
      - ``make chip-read``
      - a copy of the ``func`` view at SS without the arcs of ``s_axis_tvalid`` (``make chip-read-bad``), and cut reports (``tests/cases/chip_read_cut``)
@@ -137,7 +140,7 @@ The sign-off command covers the testbench on RTL and netlists, coverage, mutants
      - ``make band-route``
      - the abstract with band 7 obstructed (``make band-route-bad``), and a stand-in abstract with band 2 obstructed (``tests/cases/band_stand_in``)
 
-In run 11 every check of this table passed on both revisions' ECO'd layouts, and each one shown to fail did so again there: the scan shift copy with swapped inputs on chains 3 and 7, and the one-cycle reset on the RTL and on each ECO'd netlist (``runs/11_release.rst``).
+In run 14, the release run of release 1.2, every check of this table passed on both revisions' ECO'd layouts, and each one shown to fail there did so again: the scan shift copy with swapped inputs on chains 3 and 7, the one-cycle reset on the RTL and on each ECO'd netlist, the chip-level read without the arcs of ``s_axis_tvalid`` and the band route with band 7 obstructed (``runs/14_release.rst``). In run 13 the final's chip-level read failed at ``s_axis_tvalid`` before the views carried the clock arrival files.
 
 Surviving mutants
 -----------------

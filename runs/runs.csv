@@ -19,3 +19,5 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,std_area_um2,utilization,
 12 build 3 final,d88bc03 + eco,6_final,32.7,0,7.7,,,156235,24580,0.520,7.8,12_spare_cells.rst
 13,d88bc03,eco/6_final,65.6,0,16.8,,0,155570,24252,0.516,7.1,13_release.rst
 13 final,d88bc03 + eco,eco/6_final,37.8,0,16.2,,0,158029,24703,0.522,7.0,13_release.rst
+14,d88bc03,eco/6_final,65.6,0,16.8,,0,155570,24252,0.516,7.1,14_release.rst
+14 final,d88bc03 + eco,eco/6_final,37.8,0,16.2,,0,158029,24703,0.522,7.0,14_release.rst

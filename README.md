@@ -4,13 +4,13 @@ Dvina-IMD is the intra mode-decision engine of one 4K60 channel of an H.264 High
 
 ![floorplan](runs/13_floorplan.png)
 
-The picture shows the base as handed over in run 13, after the hold ECO: the density of the placed cells, the SRAMs named by function, the M7 bands kept for the chip's buses (cyan) and the pin edges. `runs/13_routed.png` shows its signal wires and `runs/13_spares.png` its spare groups.
+The picture shows the base as handed over in release 1.2, after the hold ECO, drawn in run 13 (run 14 drew it again byte for byte): the density of the placed cells, the SRAMs named by function, the M7 bands kept for the chip's buses (cyan) and the pin edges. `runs/13_routed.png` shows its signal wires and `runs/13_spares.png` its spare groups.
 
-Release 1.2: both revisions are re-implemented for tapeout with 128 spare-cell groups each and the SRAM leaf buffers one level higher in the clock tree, and signed off after the hold ECO. Run 13, one `make signoff` from a clean clone of commit 8b2c1c5, built each revision, ran the ECO stage on its routed layout, and ended SIGNOFF PASS for `dvina_imd_eco` (29 checks passed) and for `dvina_imd_final_eco` (29 checks passed), each against its ECO configuration with the `[frozen]` check against the routed layout before the ECO. Every own script passed on both ECO'd layouts and every failing copy failed, except the final's chip-level read, which found its view of `s_axis_tvalid` 29.1 ps optimistic in setup at SS against a tolerance of 25 ps, so `make signoff` exited with an error; that miss is listed in `signoff/pending`. The base RTL is frozen at commit d88bc03, and the final drop is that RTL with the patches of `eco/`. Release 1.1 is rebuilt by `git checkout 1f5efef && make signoff`.
+Release 1.2: both revisions are re-implemented for tapeout with 128 spare-cell groups each and the SRAM leaf buffers one level higher in the clock tree, and signed off after the hold ECO. Run 14, one `make signoff` from a clean clone of commit a21c327, built each revision, ran the ECO stage on its routed layout, and ended SIGNOFF PASS for `dvina_imd_eco` (29 checks passed) and for `dvina_imd_final_eco` (29 checks passed), each against its ECO configuration with the `[frozen]` check against the routed layout before the ECO. Every own script passed on both ECO'd layouts, the chip-level read of the views included, every failing copy failed, and `make signoff` exited 0. Run 13 (commit 8b2c1c5) had built the same layouts with the same figures, but its chip-level read of the final failed at `s_axis_tvalid`; the views now carry the mean clock arrival at the registers, to which the chip clocks its facing registers. The base RTL is frozen at commit d88bc03, and the final drop is that RTL with the patches of `eco/`. Release 1.1 is rebuilt by `git checkout 1f5efef && make signoff`.
 
 ## Targets and results
 
-All figures come from run 13, the release run (`runs/13_release.rst`, `runs/signoff.rst`, `runs/signoff.csv`), on the ECO'd layouts of commit 8b2c1c5, unless a run is named.
+All figures come from run 14, the release run, on the ECO'd layouts of commit a21c327 (`runs/14_release.rst`, `runs/signoff.rst`, `runs/signoff.csv`), unless a run is named. Run 14 rebuilt run 13's layouts with the same DEF and the same sign-off figures, so the figures that `runs/13_release.rst` gives in detail are run 14's too.
 
 | target | specification | base `dvina_imd` | final `dvina_imd_final` | source |
 |---|---|---|---|---|
@@ -28,7 +28,7 @@ All figures come from run 13, the release run (`runs/13_release.rst`, `runs/sign
 | utilization | 54% at the final drop, base near 50% | 51.6% (24,252 um2 of cells, spares included) | 52.2% (24,703 um2) | `scripts/check_floorplan.py` |
 | outline | 2:1, frozen, die at most 86,445 um2 | core 412.56 x 206.28 um, die 414.72 x 208.44 um | the base's, with its macros, pins and grid | `scripts/check_floorplan.py --frozen`, sign-off `frozen` |
 | M7 bands | a third of the tracks free of every shape | 14 bands, nothing in them, and a 128-net chip bus crosses on M7 in its own bands with no router violation | the same | `scripts/check_floorplan.py`, `make band-route` |
-| chip-level read | the views' port timing within the integration notes' tolerance of 25 ps | largest difference +20.4 ps (macroblock input, setup at SS) | fails: `s_axis_tvalid` setup at SS +29.1 ps; every other port within +17.5 ps (listed in `signoff/pending`) | `make chip-read` |
+| chip-level read | the views' port timing within the integration notes' tolerance of 25 ps | passes; largest input difference +13.8 ps (side information, hold at SS), outputs down to -37.1 ps against a limit of -60.0 ps | passes; largest input difference +18.4 ps (`s_axis_tvalid`, setup at SS), outputs down to -39.5 ps | `make chip-read` |
 | routing | M2 to M7, no router violation | 0 violations | 0 violations | sign-off `routing` |
 | scan | 16 chains, 0 to 14 within one flop | 1,995 to 1,996 flops, chain 15 148; every chain shifts; 256 spare registers outside the chains | 2,033 to 2,034, chain 15 315; every chain shifts; 256 spare registers outside | `make scan-shift` |
 | power, workload at TT | | 142.2 mW (1.1: 141.1) | 142.0 mW (1.1: 141.6) | sign-off `power` (estimate: typical-only SRAM views) |
@@ -43,16 +43,16 @@ All figures come from run 13, the release run (`runs/13_release.rst`, `runs/sign
 - The SRAM leaf buffers hang one level higher in the clock tree, moved by the hook after the tree, and the flow's hold repair aims 10 ps higher at the SRAM clock pins (Physical design, SRAM clock pins one level higher; `runs/12_sram_clock_tree.rst`).
 - The ECO stage repairs setup to 35 ps at SS by sizing before it repairs hold, and counts its cells by the endpoint they serve (`make eco-endpoints`).
 - The views are read at chip level: `make chip-read` times them in a chip of one instance against the block's own port timing, and `make band-route` routes a 128-net chip bus through the M7 bands of the abstract, each with a failing copy. `make signoff` runs both, the views and the spare check on each handed-over layout.
+- The views carry the mean clock arrival at the block's registers at each corner (`TOP_CORNER_clocks.txt`), from which the port budgets count, and the chip-level read clocks the chip's facing registers at it. The midpoint of the Liberty view's earliest and latest clock tree path, used before, lay 10 to 12 ps below the mean at SS, since the SRAM clock pins are now the tree's earliest sinks (Integration, Views).
 - The plan of the spares and the SRAM change was reviewed before the layouts were built, and its 14 findings are rows 27 to 40 of `doc/design_review.rst`.
 
 ## What is closed and what is open
 
-Closed: the specification with its design reviews (rows 1 to 40 of `doc/design_review.rst`, each with its test or run); the reference model of both revisions and its cases; the base RTL, frozen at d88bc03, and the final drop as patches in `eco/` with their unit benches; the self-checking testbenches of both revisions; coverage, mutants, equivalence, the four-state reset check on the RTL and the netlist, and the scan shift check on both; constraints for `func` and `scan_shift`; synthesis, the floorplan in the frozen outline, scan, spare groups, clock trees with the scan chains reordered by leaf and the SRAM leaves one level higher, routing to M7 with the bands free, the hold ECO, fill and GDS for both revisions, the final in the base's floorplan with every macro, pin and grid shape unchanged; timing at every corner in both modes with the ECO's margins, the clock targets, the electrical limits, static drop and the decks; the hand-off views (`make views`), their band route on both revisions and their chip-level read on the base, and the integration notes (`doc/integration.rst`).
+Closed: the specification with its design reviews (rows 1 to 40 of `doc/design_review.rst`, each with its test or run); the reference model of both revisions and its cases; the base RTL, frozen at d88bc03, and the final drop as patches in `eco/` with their unit benches; the self-checking testbenches of both revisions; coverage, mutants, equivalence, the four-state reset check on the RTL and the netlist, and the scan shift check on both; constraints for `func` and `scan_shift`; synthesis, the floorplan in the frozen outline, scan, spare groups, clock trees with the scan chains reordered by leaf and the SRAM leaves one level higher, routing to M7 with the bands free, the hold ECO, fill and GDS for both revisions, the final in the base's floorplan with every macro, pin and grid shape unchanged; timing at every corner in both modes with the ECO's margins, the clock targets, the electrical limits, static drop and the decks; the hand-off views (`make views`) with their clock arrival files, their band route and their chip-level read on both revisions, and the integration notes (`doc/integration.rst`).
 
 Open:
 
-- The base's worst SRAM input holds +9.5 ps at FF before the ECO, 0.5 ps under the plan's +10 ps, after three attempts (`signoff/pending`, `runs/13_release.rst`). The ECO takes it to +17.3 ps.
-- The final's chip-level read fails at one port: its view gives `s_axis_tvalid` 29.1 ps more setup slack at SS than the block's own timing, against the tolerance of 25 ps of the integration notes, while every other port of both revisions stays within it (largest +20.4 ps in the base, +17.5 ps in the final). The cause was not found before release; the check stays in and the port is listed in `signoff/pending`. A chip must time `s_axis_tvalid` of the final with 30 ps of its own margin until then.
+- The base's worst SRAM input holds +9.5 ps at FF before the ECO, 0.5 ps under the plan's +10 ps, after three attempts (`signoff/pending`, `runs/13_release.rst`; run 14 gave the same). The ECO takes it to +17.3 ps.
 - SRAM timing, power and drop rest on the SRAMs' typical-only views and 3 mW each, so they are estimates.
 - No metal fix has been laid out on the spares, so the reach and timing of a real fix are estimates. A fix that takes a spare register must stitch it into a chain on metal or list its faults as untested.
 - The tree's spread at the registers grew to 55.3 ps at SS in the base (38.4 ps in release 1.1), the spare registers included, and scan inputs take most of the ECO's cells.
@@ -75,12 +75,12 @@ The documents are in `doc/` (reStructuredText): `specification.rst` (the plan wi
 | `make signoff` | both revisions to GDS and through the hold ECO, the whole sign-off run of each ECO'd layout recorded in `runs/signoff.csv`, then the project's own checks on it: floorplan, M7 bands and (final) the base's floorplan, SLVT share, clock figures, scan shift and its failing copy, the four-state reset check on the RTL and the netlist, path tables, SRAM hold paths before and after the ECO, pictures, the spare check, the views with their chip-level read and band route, and the ECO's cells by endpoint |
 | `make check-spares`, `make eco-endpoints` | the spare check of a layout (`CHECKED`), and the ECO's added cells by the class of endpoint that they serve |
 | `make signoff-routed` | the routed layouts' configurations on the layouts before the ECO |
-| `make views`, `make REVISION=final views` | the hand-off views of the ECO'd layout: database, GDS, LEF, Liberty for `func` at SS, TT and FF and for `scan_shift` at SS and FF, netlist, SPEF and an SDC for each mode (`doc/integration.rst`) |
+| `make views`, `make REVISION=final views` | the hand-off views of the ECO'd layout: database, GDS, LEF, Liberty for `func` at SS, TT and FF and for `scan_shift` at SS and FF, netlist, SPEF, the mean clock arrival at the registers at each corner and an SDC for each mode (`doc/integration.rst`) |
 | `make band-route`, `make band-route-bad`, `make band-tracks` | a trial top from the views' LEF abstract with a 128-net bus routed through the M7 bands and checked, the same with one band obstructed (which must fail), and a wire drawn on every band track (`doc/integration.rst`) |
 | `make chip-read`, `make REVISION=final chip-read` | the views in a chip of one instance against `constraints/chip_func.sdc` and `constraints/chip_scan_shift.sdc`, setup and hold slack at every port at SS and FF in both modes beside the block's own, tabulated by port class; fails beyond the tolerance of `doc/integration.rst` (Chip-level read), and ends with a copy of a view without one port's arcs, which must fail |
 | `python3 -m model run tests/cases/NAME` | the reference model on one case, compared with its expected streams |
 
-The test command is `make ci`, which `.ci/run` calls after installing `requirements-test.txt`. `make signoff` runs outside CI and took 3 h 26 min on this machine for both revisions in run 13 (15 cores, 47 GB, six sign-off jobs); release 1.1's took 3 h 26 min and release 1.0's 2 h 55 min here and 3 h 33 min on another machine of the same kind, so the time varies between machines. Run one at a time, since each whole run needs up to about 30 GB.
+The test command is `make ci`, which `.ci/run` calls after installing `requirements-test.txt`. `make signoff` runs outside CI and took 3 h 39 min on this machine for both revisions in run 14 and 3 h 26 min in run 13 (15 cores, 47 GB, six sign-off jobs); release 1.1's took 3 h 26 min and release 1.0's 2 h 55 min here and 3 h 33 min on another machine of the same kind, so the time varies between machines. Run one at a time, since each whole run needs up to about 30 GB.
 
 ## Tools
 
