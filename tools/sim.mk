@@ -50,3 +50,9 @@ scan-shift-swapped:
 	cat $(SCAN_SHIFT_DIR)_swapped/report.txt
 	grep -q "^chain 3: scan_out\[3\] is" $(SCAN_SHIFT_DIR)_swapped/report.txt
 	grep -q "^chain 7: scan_out\[7\] is" $(SCAN_SHIFT_DIR)_swapped/report.txt
+
+# one run of a testbench from a file list, with its plusargs
+BENCH_FILES ?=
+BENCH_ARGS ?=
+bench-run:
+	$(SIM) $(SIM_FLAGS) -f $(BENCH_FILES) --top dvina_imd_tb $(BENCH_ARGS)

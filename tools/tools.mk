@@ -59,3 +59,9 @@ define run_equivalence_layout
 	$(call drop_scan_out,$(1)/placed_full.v,$(1)/in/placed.v)
 	$(call equiv_job,tools/eqcheck_layout.yaml,$(1))
 endef
+
+# a patch function $(1) of the metal-only ECO synthesized into $(2) with spare cells $(3) alone, from libraries $(4)
+define run_patch_map
+	MAP_OUT=$(2) MAP_LIBS="$(4)" MAP_CELLS="$(3)" MAP_SOURCE=$(1) $(SYNTH_TOOL) tools/meco_map.tcl > $(2).log 2>&1 \
+	  || (tail -n 5 $(2).log; exit 1)
+endef
