@@ -342,6 +342,46 @@ In run 11 the ECO added 2,188 cells to the base and 2,299 to the final, resized 
 
 In run 13, on the tapeout layouts of release 1.2, the ECO added 2,052 cells to the base and 1,813 to the final and resized 455 and 404, of which one in the final for setup. Only 26 and 1 of the added cells serve SRAM inputs, against 251 and 234 in run 11, and the rest serve scan inputs (1,477 and 1,425) and register data (503 and 367), whose short paths between leaves of the tree the derates make thin (``runs/13_release.rst``).
 
+Metal-only ECO
+--------------
+
+Release 1.3 lays out a functional fix on each revision's hold-ECO'd layout of release 1.2 with metal and vias alone (specification, Metal-only fix of release 1.3). No cell is added, removed, moved or resized and the fill stays, so the gates of the fix are spare cells that the layout already holds, connected by new wires. The stage runs from ``make`` in four steps, each a script, and stops at the first that fails.
+
+Patch
+~~~~~
+
+No tool computes a functional patch, so ``scripts/meco_patch.py`` derives it from two netlists: the old layout netlist (the hold-ECO'd ``6_final.v``) and the netlist of the patched RTL. Both keep the RTL's register names, so the register states, the inputs and the macro outputs are the common variables of both.
+
+#. It simulates both netlists on the same random values of those variables, bit-parallel with the cells' Liberty functions, ``scan_en`` held at 0, and lists the endpoints whose next value differs: register data, outputs and macro inputs. The scan outputs, which only the layout drives, are left out.
+#. In the old netlist it takes the fan-in cone of those endpoints back to registers, inputs and macros, and groups the registers that the cone reads by name. For each group of up to eight bits, narrowest first, it tabulates every value ``v`` against every value ``u``: ``u`` matches ``v`` when the old cone with the group at ``u`` gives the new cone's endpoints at ``v`` on every random sample. The first group in which every ``v`` has a match carries the change, and the fix is a function from the group's bits into the old cone.
+#. The function takes ``v`` itself wherever ``v`` matches, else the match nearest in Hamming distance, and is synthesized as a table of at most 256 rows onto the spare kinds alone, the LVT gates of ``flow/spare_group.txt``.
+#. The cut is every input pin of the old cone that reads a bit that the function changes, through the buffer and inverter tree of its register. Where every load of a buffer is cut, the cut moves up to that buffer's input. All of them are cut at once and simulated, and a cut gate whose fan-out reaches an endpoint outside the changed ones that then differs is cloned into the patch: the clone takes the mapped bits and the gate's other inputs, its loads in the cone take the clone's output, and its other loads stay on the old gate. This repeats until no other endpoint differs. The patch reads the group's registers at their own output nets and feeds each cut pin in the polarity that it read.
+#. The old netlist with the patch in place is simulated against the new netlist at every endpoint that the group reaches in either, with every value of the group on random surroundings, and any difference stops the stage. Old gates that lose every load are listed and stay in place with their inputs as they are.
+
+The simulation takes 8 words of 64 random patterns in each of 4 rounds from a fixed seed, so the derivation repeats exactly. ``make test-checks`` runs it on a small case in ``tests/cases/meco_patch``, where it must find the group and the cut, refuse a wrong mapping and stop on a change that no group carries.
+
+For this fix both revisions give the shadow's ``QP'`` (``u_ctrl.settings``, bits 80 to 85 of its 104) as the group. The function maps ``QP'`` above 32 onto a value with the same leading one as ``64 - QP'`` (for example 40 onto 24 and 63 onto 1), and leaves bit 0 as it is. In the final the changed endpoints are bits 1 to 3 of ``delta_bits[1]`` and of ``delta_bypass[1]``, whose cone holds 22 gates. The cut is 17 pins on 4 gates and the patch 22 gates. In the base they are bits of ``rate_lossless`` and of the header sum of ``imd_bits_cost``, whose cone holds 658 gates, since the base does not register the bit counts. There the first cut also changed the CABAC context initialization (``u_bits.init_product``), which reads the same QP' bits through shared gates, so those gates are cloned. The release run's record gives the figures of both.
+
+Spares
+~~~~~~
+
+Each patch gate takes the free spare of its cell nearest the point that its connections give: the registers and pins of the old nets that it reads or feeds and the spares already taken for its neighbours in the patch, found by query of the layout and refined once. A spare is free while every input is on its group's tie net and its output is open. The reach is two group pitches, 51.6 um (Manhattan) from that point, which the plan of the groups allows a large fix. The stage stops with the gate, its cell and the distance of the nearest free spare when no spare of the cell lies within reach. Where a patch wire would be long, only spare buffers and inverters are added to it. ``make test-checks`` shows the stop on a patch that asks for more spares of one cell than a small layout holds within reach.
+
+Wiring
+~~~~~~
+
+The ECO session moves each taken spare's inputs from its tie net onto the patch nets, connects its output, and moves each cut pin onto its patch net. Only the touched nets lose their wires: the new nets, the register nets that the patch reads, the old nets that lose cut pins and the tie nets that lose spare pins. Because the router rips up and moves neighbouring wires, clock trunks included, every other net near the touched ones is held as fixed shapes in a scratch session from the DEF, the touched nets are routed there on M2 to M5, and their wiring is spliced into the patched layout. The target is no shape changed on M6, M7 and their vias, so that the chip's M7 bands and those masks stay as released. A script compares the shapes of every metal and via layer with the start and lists the layers that changed, the nets routed again and the wire added. The sign-off configuration's ``[frozen] layers`` lists exactly those layers.
+
+Timing
+~~~~~~
+
+The fix reads the shadow's ``QP'``, which changes only between pictures, but its paths are timed as single-cycle paths like every other, with no exception. The targets are release 1.2's: +10 ps of hold at SS, TT and FF in ``func`` and ``scan_shift`` and +30 ps of setup at SS. In the final the patch feeds ``delta_bits[1]`` and ``delta_bypass[1]``, which have no enable and load in every cycle, and in the base it feeds the header sum and the lossless rate of ``imd_bits_cost``. The worst setup and hold slack through the cut pins is reported on release 1.2's layout with its sign-off extraction before the fix, and through the patch after it. If setup falls short, the attempts are, in order: spares chosen nearer the cut for the gates on the worst path, spare buffers on long patch wires, and a spare register on ``clk`` beside the cut that holds the patch's output, which the shadow's QP' allows because it changes only between pictures (stitched into a chain on metal, or with its faults listed as untested). The worst setup and hold slack through the patch is reported at SS and FF from the sign-off extraction of the ECO'd layout. If a target is still missed, the best figure and its cause go into ``signoff/pending``, and no change of the base layers is made in this release.
+
+Sign-off
+~~~~~~~~
+
+``signoff/dvina_imd_meco.toml`` and ``signoff/dvina_imd_final_meco.toml`` include the same locked limits. Their ``[frozen]`` table starts from the hold-ECO'd layout of release 1.2 and keeps the base layers, placement, clock trees, pins, pin order and outline, with ``layers`` as above. Logic and netlist are not kept, because the function changes on purpose. The goals are release 1.2's hold and setup goals and 0 cells added, removed, resized and moved. ``files.synth`` is the patched RTL's netlist, the design's sources are the patched RTL, and the bench is the patched one. The project's own checks run on both ECO'd layouts as for release 1.2, and the spare check, which fails on a group that a fix has taken from, reports on an ECO'd layout the spares used by kind and group, the spares left by kind and the greatest distance from any site to a free spare of each kind instead of failing on it. The views are written again from the ECO'd layouts, and the chip-level read and the band route run on them.
+
 Spare cells
 -----------
 

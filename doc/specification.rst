@@ -640,6 +640,37 @@ Hold ECO
 
 Release 1.1 hands over both revisions after a hold ECO on their routed databases, a script run by ``make`` after routing (Physical design, Hold ECO). It changes no RTL, test, clock tree, pin or cell place. Its sign-off configurations (``signoff/dvina_imd_eco.toml``, ``signoff/dvina_imd_final_eco.toml``) include the same limits, freeze logic, placement, clock trees, pins, pin order and outline against the routed layout, and have the ECO's own targets of at least +10 ps of hold and +30 ps of setup at every mode and corner. In run 11 hold at FF rose from +4.1 to +16.5 ps in the base and from +1.2 to +13.0 ps in the final, with setup at SS at +39.6 and +51.6 ps (``runs/11_release.rst``).
 
+Metal-only fix of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 corrects the lossless option's ``mb_qp_delta`` in both revisions. Up to release 1.2 it was costed as ``-QP'``, which lies outside H.264's range of -32 to 31 for 10-bit video when the register's QP' is above 32. H.264 derives QP'Y modulo 64 (semantics of ``mb_qp_delta``, clause 7.4.5), so the coder sends ``64 - QP'`` there, and the estimate overcharged the lossless option by up to 10 bits in CAVLC (13 bits against 3 at QP' 63). At high QP' the block then chose transform coding where lossless bypass cost less. From release 1.3 the lossless option's delta is ``-QP'`` taken into -32 to 31 modulo 64, costed in CAVLC as se(v) and in CABAC by the existing estimate of its mapped value (algorithm chapter, Bit estimate). The transform option's delta, the final's CABAC unary-bin limit and every other rule stay as they are.
+
+The base layers of both release 1.2 layouts are released, so the fix is made on metal and vias only, with gates taken from the spare cells. Release 1.2 stays buildable from its commit, and ``make`` still builds its hold-ECO'd layouts, because they are the fix's starting point.
+
+.. list-table:: What changes
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+   * - RTL
+     - ``qp_delta_bits`` and ``qp_delta_bypass`` of ``imd_bits_pkg`` take the magnitude of the wrapped delta, ``64 - QP'`` above QP' 32 (``eco/meco_rtl.patch``, both revisions). The base reads them from the shadow's QP' into the header sum and the rate of the lossless option. The final reads them into ``delta_bits[1]`` and ``delta_bypass[1]``, its registers of B1.
+   * - model, cases and testbench
+     - ``eco/meco_model.patch``, ``eco/meco_cases.patch`` and ``eco/meco_tb.patch`` (``eco/meco_tb_final.patch`` for the final's bench) hold the model, its tests, the generator and the expected streams that change, and a bench that reads the cases from the patched copy and runs the new case ``meco_wrap``
+   * - sources
+     - ``make REVISION=base meco-sources`` and ``make REVISION=final meco-sources`` apply the patches to a copy in ``build/meco/src`` and ``build/final/meco/src``, the final's after the final drop's own patches
+   * - netlist
+     - the patched RTL synthesized as before (``make meco-synth``), ``files.synth`` of the release 1.3 configurations
+   * - layout
+     - a metal-only ECO of each revision's hold-ECO'd layout (Physical design, Metal-only ECO), variant ``meco``
+   * - sign-off
+     - ``signoff/dvina_imd_meco.toml`` and ``signoff/dvina_imd_final_meco.toml``
+   * - targets
+     - release 1.2's hold and setup goals (+10 ps of hold at SS, TT and FF in ``func`` and ``scan_shift``, +30 ps of setup at SS), and no cell added, removed, resized or moved
+
+The patched RTL must pass each revision's testbench with coverage and mutants at least at release 1.2's figures, and the throughput stays within 400 cycles a macroblock. The model tests check the lossless option's bit count at QP' 0 (the register's 0, used as 1), 1, 31, 32, 33, 40 and 63 in both revisions and both entropy modes against counts worked from the Exp-Golomb code, and ``meco_wrap`` holds plane-macroblocks whose decision turns from transform coding to lossless bypass with the fix.
+
+Synthesis of the whole patched RTL moves cells all over the netlist, since the flat netlist is timed and mapped anew, so its difference from release 1.2's netlist says little about the fix. The changed logic is sized instead by the fan-in cones of the registers whose next value changes, in the old layout netlist and in the new netlist, and by the patch mapped onto the spare kinds (Physical design, Metal-only ECO). Each patch gate must find a free spare of its kind within the reach that the spare plan allows (Physical design, Metal-only ECO).
+
 Known limits
 ~~~~~~~~~~~~
 
@@ -649,4 +680,20 @@ Known limits
 * The map is indexed by the plane-macroblock's own activity only, with no average over the picture, so a map that suits one kind of content may shift the mean QP' of another.
 * ``mb_qp_delta`` is costed at every size, as in the base, although H.264 sends it only for 16x16 or a nonzero ``coded_block_pattern``. This keeps the neutral state equal to the base bit for bit. A 4x4 or 8x8 plane-macroblock without a nonzero level is overcharged by the code of ``d``, at most 13 bits in CAVLC at ``d`` = -32 (1 bit at ``d`` = 0, as in the base).
 * The CABAC estimate of ``mb_qp_delta`` counts bin 0 in context 170 and ``2 floor(log2(m + 1)) + 1`` bypass bins. H.264 codes the mapped value ``m`` in unary, ``m + 1`` bins, all of them context coded. At ``d`` = +1, -6 and -32 the estimate counts 1 + 3, 1 + 7 and 1 + 13 bins against 2, 13 and 65.
-* The lossless option's ``mb_qp_delta`` of ``-QP'``, inherited from the base, lies outside H.264's range of -32 to 31 for 10-bit video when the register's QP' is above 32. H.264 derives QP'Y modulo 64 (semantics of ``mb_qp_delta``, clause 7.4.5), so the coder sends ``64 - QP'`` instead. The CAVLC estimate then costs 13 bits where the coder sends 11 at QP' 40 (+24) and 3 at QP' 63 (+1).
+
+Change record
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - change
+   * - 1.0
+     - the base and the final RTL drop, each laid out and signed off in the same outline
+   * - 1.1
+     - a hold ECO on both routed layouts, with +10 ps of hold and +30 ps of setup at every mode and corner
+   * - 1.2
+     - both revisions laid out again for tapeout with 128 spare-cell groups and the SRAM clock pins one level higher in the tree, then the hold ECO; the views carry the mean clock arrival at the registers
+   * - 1.3
+     - the lossless option's ``mb_qp_delta`` taken into -32 to 31 modulo 64 in both revisions, as a metal-only fix on the spare cells of release 1.2's layouts (Metal-only fix of release 1.3); the known limit that described the old rule is removed

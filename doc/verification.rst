@@ -76,6 +76,29 @@ Test cases
    * - ``qp_zero``
      - 4 x 2, 3 pictures
      - the QP register written as 0, with both options chosen, then the first picture again at QP 1, which must give the same streams
+   * - ``meco_wrap`` (release 1.3, ``eco/meco_cases.patch``)
+     - 3 x 1, 10 pictures
+     - knife-edge targets at QP' 33, 40 and 63, at every size and in both entropy modes, that take the lossless option by -1 only because its ``mb_qp_delta`` is taken into -32 to 31 modulo 64 (``64 - QP'``), two at QP' 63 that keep the transform option on a tie, and two at QP' 32 decided as in release 1.2; its ``README`` lists the 18 plane-macroblocks whose choice turns from the transform option to the lossless one against release 1.2's ``-QP'``
+
+Release 1.3 costs the lossless option's ``mb_qp_delta`` as ``-QP'`` taken into -32 to 31 modulo 64 (algorithm chapter, Bit estimate). Its cases are in ``eco/meco_cases.patch``, made by the generator and model of ``eco/meco_model.patch``, and ``make REVISION=base meco-sources`` and ``make REVISION=final meco-sources`` apply both to the copies in ``build/meco/src`` and ``build/final/meco/src``, while ``tests/cases`` keeps release 1.2's for its benches. Besides the new ``meco_wrap``, the patch holds the five cases whose streams the wrapped delta changes, each generated again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - in release 1.3
+   * - ``knife_edge``
+     - the 18 targets at QP' 36 to 51 searched again, the two at QP' 28 unchanged; 33 plane-macroblocks of release 1.2's inputs would turn to the lossless option, the nine targets above QP' 32 decided by 0 among them
+   * - ``mpm16``
+     - all 20 targets, at QP' 40, searched again; 39 plane-macroblocks would turn, the ten targets decided by 0 among them
+   * - ``knife_window``
+     - its four targets at QP' 51 and 40 searched again; 6 plane-macroblocks would turn
+   * - ``knife_reset``
+     - its target at QP' 44 searched again, the same picture as the third of ``knife_edge``; 3 plane-macroblocks would turn
+   * - ``final_rate_knife``
+     - its four targets at QP' 36 and 44, with their transform option's ``mb_qp_delta`` of +3 and -2, searched again; 6 plane-macroblocks would turn
+
+Their targets sit at exact cost margins, and above QP' 32 the lossless option's rate is now 2 to 10 bits lower, so the inputs of release 1.2 would reverse every target decided by 0 and move those decided by -1 off their margin. The generator searched each target's dither and ``LAMBDA`` again from the same layouts and seeds, and every target has its margin of 0 or -1 again in all three planes (the cases' ``README``). Every other case gives release 1.2's streams under the patched model, and the patched generator reproduces it unchanged.
 
 Testbench
 ---------
