@@ -75,7 +75,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   WORK_HOME=$(FLOW_DIR) NETLIST=$(NETLIST) OUTLINE=$(OUTLINE) NUM_CORES=$(THREADS) \
   ASAP7_USE_VT="$(FLOW_VT:%=%VT)" DONT_USE_CELLS="$(FLOW_DONT_USE)" DESIGN_TOP=$(TOP) $(PNR_SETTINGS) $(REVISION_SETTINGS)
 
-.PHONY: check-spares eco sram-clock-paths signoff-routed signoff-revision final-sources synth floorplan global-place place cts global-route route finish signoff signoff-scripts clock-report image-final report early check-floorplan scan-shift path-report floorplan-tables equivalence equivalence-rtl equivalence-layout images ci ci-layout test-checks
+.PHONY: check-spares eco sram-clock-paths signoff-eco signoff-routed signoff-revision final-sources synth floorplan global-place place cts global-route route finish signoff signoff-scripts clock-report image-final report early check-floorplan scan-shift path-report floorplan-tables equivalence equivalence-rtl equivalence-layout images ci ci-layout test-checks
 
 # synthesis
 synth: $(NETLIST)
@@ -202,6 +202,186 @@ eco-endpoints: flow/report_eco_endpoints.tcl flow/eco_endpoints.tcl | $(ECO).odb
 $(ECO).gds: $(ECO_RESULTS)/6_1_fill.odb flow/final_setup.tcl
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
+# release 1.3: the lossless option's mb_qp_delta taken modulo 64, as patches of eco/ applied to a copy of the
+# revision's sources (after the final drop's for the final), with the model and the cases beside them
+MECO_DIR = $(BUILD_REVISION)/meco
+MECO_SRC = $(MECO_DIR)/src
+MECO_FROM_base = .
+MECO_FROM_final = $(FINAL_SRC)
+MECO_PATCHES_base = eco/meco_rtl.patch eco/meco_model.patch eco/meco_cases.patch eco/meco_tb.patch
+MECO_PATCHES_final = eco/meco_rtl.patch eco/meco_model.patch eco/meco_cases.patch eco/meco_tb_final.patch
+MECO_PATCHES = $(MECO_PATCHES_$(REVISION))
+MECO_DESIGN = eco/$(TOP)_meco.json
+MECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(MECO_DESIGN)"))["files"] if not f.startswith("sram/")))' 2>/dev/null)
+MECO_NETLIST = $(MECO_DIR)/synth/$(TOP).v
+
+.PHONY: meco-sources meco-synth
+meco-sources: $(MECO_SRC)/applied
+
+$(MECO_SRC)/applied: $(MECO_PATCHES) $(shell find rtl tb sram tests/unit tests/xreset tests/cases model -type f -not -name '*.pyc') \
+  | $(if $(filter final,$(REVISION)),$(FINAL_SRC)/applied)
+	rm -rf $(MECO_SRC).new && mkdir -p $(MECO_SRC).new/tests $(MECO_SRC)
+	cp -r $(MECO_FROM_$(REVISION))/rtl $(MECO_FROM_$(REVISION))/tb $(MECO_FROM_$(REVISION))/sram $(MECO_SRC).new/
+	cp -r $(MECO_FROM_$(REVISION))/tests/unit $(MECO_FROM_$(REVISION))/tests/xreset tests/cases $(MECO_SRC).new/tests/
+	rsync -r --exclude __pycache__ model $(MECO_SRC).new/
+	for patch in $(MECO_PATCHES); do patch -p1 -s -d $(MECO_SRC).new < $$patch || exit 1; done
+	rsync -r -l -c --delete --exclude applied $(MECO_SRC).new/ $(MECO_SRC)/
+	rm -rf $(MECO_SRC).new
+	touch $@
+
+$(filter $(MECO_SRC)/%,$(MECO_RTL_FILES)): | $(MECO_SRC)/applied
+	test -f $@
+
+# a short run of the patched testbench on the patched RTL, the new case among its tests
+MECO_BENCH = $(MECO_DIR)/bench
+MECO_BENCH_TESTS_base = meco_wrap
+MECO_BENCH_TESTS_final = qp_zero,meco_wrap
+MECO_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: meco-bench
+meco-bench: | $(MECO_SRC)/applied
+	mkdir -p $(MECO_BENCH)
+	python3 -c 'import json; d = json.load(open("$(MECO_DESIGN)")); \
+	  print("\n".join(d["files"] + ["sram/%s.sv" % m for m in d["macros"]] + d["bench"]["files"]))' > $(MECO_BENCH)/files.f
+	echo "-v $(MECO_CELL_MODELS)" >> $(MECO_BENCH)/files.f
+	$(MAKE) -f tools/sim.mk bench-run BENCH_FILES=$(MECO_BENCH)/files.f \
+	  BENCH_ARGS="+test=$(MECO_BENCH_TESTS_$(REVISION)) +cases=$(MECO_SRC)/tests/cases/" > $(MECO_BENCH)/run.log 2>&1; \
+	  status=$$?; tail -n 3 $(MECO_BENCH)/run.log; test $$status -eq 0 && grep -q "^BENCH PASS" $(MECO_BENCH)/run.log
+
+# the patched RTL's netlist, which the metal-only ECO follows and sign-off compares the layout with
+meco-synth: $(MECO_NETLIST)
+
+$(MECO_NETLIST): RTL_FILES = $(MECO_RTL_FILES)
+$(MECO_NETLIST): $(MECO_RTL_FILES) $(SDC) tools/synth.tcl $(SETTINGS) | $(MECO_SRC)/applied
+	$(call run_synthesis,$(MECO_DIR)/synth)
+
+# the patch from the hold-ECO'd layout netlist to the patched RTL's netlist: the changed endpoints, the register group
+# that carries the change and the cut pins, then each mapping rule synthesized onto the spare kinds, the smallest
+# taken and checked against the new netlist by simulation
+MECO_PATCH = $(MECO_DIR)/patch
+MECO_RULES = nearest
+MECO_SPARE_CELLS = $(sort $(shell awk '!/^\#/ && NF == 2 && $$2 !~ /^(SDFH|TIE)/ {print $$2}' $(SPARE_GROUP)))
+MECO_MAP_LIBS = $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib.gz))
+
+.PHONY: meco-patch
+meco-patch: $(MECO_PATCH)/patch.json
+
+# the hold-ECO'd layout that make rebuilds must be release 1.2's as released, DEF and netlist byte for byte
+RELEASE_DIGESTS = eco/release_1.2.sha256
+release_digest = grep -F ' $(1).' $(2) | sha256sum -c --strict -
+
+$(MECO_PATCH)/derived.json: $(MECO_NETLIST) scripts/meco_patch.py $(RELEASE_DIGESTS) | $(ECO).gds
+	$(call release_digest,$(ECO),$(RELEASE_DIGESTS))
+	rm -rf $(MECO_PATCH) && mkdir -p $(MECO_PATCH)
+	python3 scripts/meco_patch.py derive --old $(ECO).v --new $(MECO_NETLIST) --liberty $(FLOW_SLOW_LIBS) \
+	  --out $(MECO_PATCH) > $(MECO_PATCH)/derive.log 2>&1 || (tail -n 5 $(MECO_PATCH)/derive.log; exit 1)
+	grep "^changed endpoint\|^cone\|^group .*found\|^cut:" $(MECO_PATCH)/derive.log
+
+$(MECO_PATCH)/mapped_%.v: $(MECO_PATCH)/derived.json tools/meco_map.tcl $(SPARE_GROUP)
+	$(call run_patch_map,$(MECO_PATCH)/function_$*.v,$@,$(MECO_SPARE_CELLS),$(MECO_MAP_LIBS))
+
+$(MECO_PATCH)/patch.json: $(MECO_PATCH)/derived.json $(MECO_RULES:%=$(MECO_PATCH)/mapped_%.v)
+	python3 scripts/meco_patch.py finish --old $(ECO).v --new $(MECO_NETLIST) --liberty $(FLOW_SLOW_LIBS) \
+	  --derived $< --mapped $(MECO_RULES:%=$(MECO_PATCH)/mapped_%.v) --spares $(SPARE_GROUP) --out $@.new \
+	  > $(MECO_PATCH)/finish.log 2>&1 || (tail -n 12 $(MECO_PATCH)/finish.log; exit 1)
+	grep "^chosen\|^check\|^patch\|^dead" $(MECO_PATCH)/finish.log
+	mv $@.new $@
+
+# the changed logic's size: cells by kind in the cones of the changed endpoints, release 1.2's netlist against the
+# patched RTL's
+.PHONY: meco-size
+meco-size: $(MECO_PATCH)/patch.json
+	python3 scripts/meco_patch.py size --old $(NETLIST) --new $(MECO_NETLIST) --liberty $(FLOW_SLOW_LIBS) \
+	  --derived $(MECO_PATCH)/derived.json --out $(MECO_PATCH)/size.txt | tee $(MECO_PATCH)/size.txt
+
+# the metal-only ECO on the hold-ECO'd layout: each patch gate takes the free spare of its kind nearest its pins,
+# the layout session reconnects them and lists the touched nets, the kept wires lose their branches to cut pins,
+# a scratch design routes the touched nets on M2 to M5 with every nearby wire held as it is, and its wires are
+# spliced into the patched DEF, which is read back as the variant meco; the final report and GDS follow
+MECO_RESULTS = $(FLOW_DIR)/results/asap7/$(TOP)/meco
+MECO_LOGS = $(FLOW_DIR)/logs/asap7/$(TOP)/meco
+MECO = $(MECO_RESULTS)/6_final
+MECO_WORK = $(MECO_DIR)/layout
+MECO_HELD_LAYERS = M6 M7
+MECO_MIN_LAYER = M2
+MECO_MAX_LAYER = M5
+MECO_HOLD_MARGIN = 10
+MECO_TRIM = --keep-stubs
+MECO_REACH = 51.57
+MECO_BUFFER = buf0
+MECO_TECH_LEF = $(firstword $(LEFS))
+MECO_CONFIG = signoff/$(TOP)_meco.toml
+MECO_LAYERS = $(shell python3 -c 'import tomllib; print(" ".join(tomllib.load(open("$(MECO_CONFIG)", "rb"))["frozen"]["layers"]))')
+MECO_LAYOUT_SCRIPTS = scripts/meco_pick.py flow/meco.tcl scripts/meco_splice.py flow/meco_route.tcl
+
+.PHONY: meco meco-pick meco-shapes meco-report
+meco: $(MECO).gds
+meco-pick: $(MECO_WORK)/pick.txt
+
+$(MECO_WORK)/pick.txt: $(MECO_PATCH)/patch.json scripts/meco_pick.py $(SPARE_GROUP) | $(ECO).gds
+	mkdir -p $(MECO_WORK)
+	python3 scripts/meco_pick.py --def $(ECO).def $(LEFS:%=--lef %) --group $(SPARE_GROUP) --patch $< --reach $(MECO_REACH) \
+	  --buffer $(MECO_BUFFER) \
+	  --edits $(MECO_WORK)/edits.txt --report $@.new > $(MECO_WORK)/pick.log 2>&1 || (tail -n 12 $(MECO_WORK)/pick.log; exit 1)
+	grep "^gates by cell\|^groups taken\|^distance\|^long wire" $@.new
+	mv $@.new $@
+
+$(MECO_RESULTS)/6_1_fill.odb: $(MECO_WORK)/pick.txt $(MECO_LAYOUT_SCRIPTS)
+	rm -rf $(MECO_RESULTS) $(MECO_LOGS) && mkdir -p $(MECO_RESULTS) $(MECO_LOGS)
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc $(MECO_RESULTS)/
+	$(call run_layout_script,flow/meco.tcl,ODB=$(ECO).odb EDITS=$(MECO_WORK)/edits.txt KEEP_FILE=$(MECO_WORK)/keep.txt \
+	  NETS_FILE=$(MECO_WORK)/nets.txt PATCHED_DEF=$(MECO_WORK)/patched.def HELD_LAYERS="$(MECO_HELD_LAYERS)") \
+	  > $(MECO_LOGS)/6_0_meco_edit.log 2>&1 || (tail -n 12 $(MECO_LOGS)/6_0_meco_edit.log; exit 1)
+	grep "^meco:" $(MECO_LOGS)/6_0_meco_edit.log
+	python3 scripts/meco_splice.py trim --patched $(MECO_WORK)/patched.def --nets $(MECO_WORK)/nets.txt $(LEFS:%=--lef %) \
+	  --held $(MECO_HELD_LAYERS) $(MECO_TRIM) --out $(MECO_WORK)/trimmed.def > $(MECO_LOGS)/6_0_meco_trim.log 2>&1 \
+	  || (tail -n 12 $(MECO_LOGS)/6_0_meco_trim.log; exit 1)
+	tail -n 2 $(MECO_LOGS)/6_0_meco_trim.log
+	$(call run_layout_script,flow/meco_route.tcl,LEFS="$(LEFS)" PATCHED_DEF=$(MECO_WORK)/trimmed.def NETS_FILE=$(MECO_WORK)/nets.txt \
+	  HOLD_MARGIN=$(MECO_HOLD_MARGIN) HELD_DEF=$(MECO_WORK)/held.def ROUTED_DEF=$(MECO_WORK)/routed.def \
+	  DRC_REPORT=$(MECO_LOGS)/meco_route_drc.rpt MIN_ROUTING_LAYER=$(MECO_MIN_LAYER) MAX_ROUTING_LAYER=$(MECO_MAX_LAYER)) \
+	  > $(MECO_LOGS)/6_0_meco_route.log 2>&1 || (tail -n 12 $(MECO_LOGS)/6_0_meco_route.log; exit 1)
+	grep "^meco_route:" $(MECO_LOGS)/6_0_meco_route.log
+	python3 scripts/meco_splice.py splice --patched $(MECO_WORK)/trimmed.def --nets $(MECO_WORK)/nets.txt \
+	  --scratch $(MECO_WORK)/held.def --routed $(MECO_WORK)/routed.def --out $(MECO_WORK)/spliced.def \
+	  > $(MECO_LOGS)/6_0_meco_splice.log 2>&1 || (tail -n 12 $(MECO_LOGS)/6_0_meco_splice.log; exit 1)
+	tail -n 2 $(MECO_LOGS)/6_0_meco_splice.log
+	$(call run_layout_script,flow/meco.tcl,LEFS="$(LEFS)" SPLICED_DEF=$(MECO_WORK)/spliced.def KEEP_FILE=$(MECO_WORK)/keep.txt \
+	  OUT_ODB=$@.new) > $(MECO_LOGS)/6_0_meco_read.log 2>&1 || (tail -n 12 $(MECO_LOGS)/6_0_meco_read.log; exit 1)
+	mv $@.new $@
+
+$(MECO).gds: $(MECO_RESULTS)/6_1_fill.odb flow/final_setup.tcl
+	$(ORFS) FLOW_VARIANT=meco do-6_final.sdc do-6_report do-gds
+	$(MAKE) meco-shapes
+
+# the shapes changed per layer against the start: only the touched nets, and only on the layers that the
+# configuration lists
+meco-shapes: scripts/meco_shapes.py | $(MECO).gds
+	python3 scripts/meco_shapes.py --before $(ECO).def --after $(MECO).def --lef $(MECO_TECH_LEF) --allow $(MECO_LAYERS) \
+	  --nets $(MECO_WORK)/nets.txt --report $(MECO_WORK)/shapes.txt > $(MECO_WORK)/shapes.log 2>&1; \
+	  status=$$?; cat $(MECO_WORK)/shapes.log; exit $$status
+
+# the fix's record: the spares taken, the shapes per layer, and the worst slack through the new logic at SS and FF,
+# before the ECO (its cut pins on the hold-ECO'd layout, in one cycle) and after it with the two-cycle paths, with
+# the final report's extraction of each layout and with sign-off's extraction of the metal-ECO'd one, and once more
+# in one cycle to show what the exception covers
+MECO_PATHS = $(call run_layout_script,flow/report_meco_paths.tcl,$(ECO_SETTINGS) EDITS=$(MECO_WORK)/edits.txt $(1))
+meco-report: flow/report_meco_paths.tcl flow/eco_scenes.tcl $(MECO_SDC) | $(MECO).gds
+	test -s $(ECO).spef -a -s $(MECO).spef -a -s $(SIGNOFF_OUT)/parasitics/SS.spef -a -s $(SIGNOFF_OUT)/parasitics/FF.spef
+	rm -rf $(MECO_WORK)/spef_before $(MECO_WORK)/spef_after && mkdir -p $(MECO_WORK)/spef_before $(MECO_WORK)/spef_after
+	for corner in SS TT FF; do ln -s $(abspath $(ECO).spef) $(MECO_WORK)/spef_before/$$corner.spef && \
+	  ln -s $(abspath $(MECO).spef) $(MECO_WORK)/spef_after/$$corner.spef || exit 1; done
+	$(call MECO_PATHS,ODB=$(ECO).odb SPEF_DIR=$(MECO_WORK)/spef_before) > $(MECO_WORK)/paths_before.txt 2>&1
+	$(call MECO_PATHS,ODB=$(MECO).odb SPEF_DIR=$(MECO_WORK)/spef_after FUNC_SDC="$(FUNC_SDC) $(MECO_SDC)") \
+	  > $(MECO_WORK)/paths_after.txt 2>&1
+	$(call MECO_PATHS,ODB=$(MECO).odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics FUNC_SDC="$(FUNC_SDC) $(MECO_SDC)") \
+	  > $(MECO_WORK)/paths_signoff.txt 2>&1
+	$(call MECO_PATHS,ODB=$(MECO).odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics) > $(MECO_WORK)/paths_signoff_one_cycle.txt 2>&1
+	for name in before after signoff signoff_one_cycle; do echo "slack through the new logic, $$name:"; \
+	  grep -A 3 "^paths through the new logic" $(MECO_WORK)/paths_$$name.txt | grep -v WARNING || exit 1; done
+	grep "^gates by cell\|^groups taken\|^distance" $(MECO_WORK)/pick.txt
+	grep "^nets rerouted\|^wire length\|^frozen layers\|^meco_shapes" $(MECO_WORK)/shapes.txt
+
 # every stage's database also as DEF, for other readers
 $(RESULTS)/%.def: $(RESULTS)/%.odb flow/write_def.tcl
 	$(call run_layout_script,flow/write_def.tcl,ODB=$< DEF=$@)
@@ -225,9 +405,18 @@ $(REPORTS)/placed_route.txt: $(PLACED).odb flow/route_trial.tcl
 	$(call run_layout_script,flow/route_trial.tcl,ODB=$< REPORT=$(REPORTS)/placed_congestion.rpt \
 	  PLATFORM_DIR=$(PLATFORM_DIR) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4) > $@
 
-# what is handed over and signed off: the ECO'd layout, or the routed layout of release 1.0 (HANDOFF_VARIANT=base)
-HANDOFF_VARIANT ?= eco
+# what is handed over and signed off: the metal-ECO'd layout of release 1.3, the hold-ECO'd layout of release 1.2
+# (HANDOFF_VARIANT=eco) or the routed layout of release 1.0 (HANDOFF_VARIANT=base); the own checks of a metal-ECO'd
+# layout write under the revision's meco folder, so that release 1.2's results stay
+HANDOFF_VARIANT ?= meco
+OUT_REVISION = $(BUILD_REVISION)$(if $(filter meco,$(HANDOFF_VARIANT)),/meco)
+ifeq ($(HANDOFF_VARIANT),meco)
+XRESET_FILES := $(MECO_SRC)/tests/xreset/files.f
+endif
 HANDOFF = $(FLOW_DIR)/results/asap7/$(TOP)/$(HANDOFF_VARIANT)/6_final
+# the metal-ECO'd layout adds the two-cycle paths from the shadow QP' through the fix's gates
+MECO_SDC = constraints/func_meco.sdc
+HANDOFF_FUNC_SDC = $(FUNC_SDC) $(if $(filter meco,$(HANDOFF_VARIANT)),$(MECO_SDC))
 HANDOFF_REPORTS = $(FLOW_DIR)/reports/asap7/$(TOP)/$(HANDOFF_VARIANT)
 
 # pictures of the placed layout and of its wire demand, drawn by OpenROAD from the DEF
@@ -265,13 +454,13 @@ $(HANDOFF_REPORTS)/clocks_$(notdir $(CLOCKED)).txt: flow/report_clocks.tcl | $(C
 # worst hold endpoints at the fast corner and worst setup endpoints at the slow one in func, with the
 # parasitics of a sign-off run in SIGNOFF_OUT
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(notdir $(basename $(SIGNOFF_CONFIG)))
-PATHS_DIR = $(BUILD_REVISION)/paths
+PATHS_DIR = $(OUT_REVISION)/paths
 PATHS_RUN ?= the final layout
 path-report: flow/report_paths.tcl scripts/path_table.py | $(HANDOFF).odb
 	mkdir -p $(PATHS_DIR)
-	$(call run_layout_script,flow/report_paths.tcl,ODB=$(HANDOFF).odb SDC="$(FUNC_SDC)" LIB_FILES="$(FLOW_FAST_LIBS) $(SRAM_LIBS)" \
+	$(call run_layout_script,flow/report_paths.tcl,ODB=$(HANDOFF).odb SDC="$(HANDOFF_FUNC_SDC)" LIB_FILES="$(FLOW_FAST_LIBS) $(SRAM_LIBS)" \
 	  SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef PATH_DELAY=min COUNT=50) > $(PATHS_DIR)/hold_FF.txt
-	$(call run_layout_script,flow/report_paths.tcl,ODB=$(HANDOFF).odb SDC="$(FUNC_SDC)" LIB_FILES="$(FLOW_SLOW_LIBS) $(SRAM_LIBS)" \
+	$(call run_layout_script,flow/report_paths.tcl,ODB=$(HANDOFF).odb SDC="$(HANDOFF_FUNC_SDC)" LIB_FILES="$(FLOW_SLOW_LIBS) $(SRAM_LIBS)" \
 	  SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef PATH_DELAY=max COUNT=10) > $(PATHS_DIR)/setup_SS.txt
 	python3 scripts/path_table.py $(PATHS_DIR)/hold_FF.txt --check hold --count 50 --run "$(PATHS_RUN)" > $(PATHS_DIR)/hold_FF.rst
 	python3 scripts/path_table.py $(PATHS_DIR)/setup_SS.txt --check setup --count 10 --run "$(PATHS_RUN)" > $(PATHS_DIR)/setup_SS.rst
@@ -281,12 +470,12 @@ path-report: flow/report_paths.tcl scripts/path_table.py | $(HANDOFF).odb
 # in func at SS and FF, on layout CLOCK_PATHS_OF with the parasitics that sign-off extracted from it in CLOCK_PATHS_SPEF
 CLOCK_PATHS_OF ?= $(HANDOFF)
 CLOCK_PATHS_SPEF ?= $(SIGNOFF_OUT)/parasitics
-CLOCK_PATHS_DIR ?= $(BUILD_REVISION)/paths/$(notdir $(patsubst %/,%,$(dir $(CLOCK_PATHS_OF))))
+CLOCK_PATHS_DIR ?= $(OUT_REVISION)/paths/$(notdir $(patsubst %/,%,$(dir $(CLOCK_PATHS_OF))))
 sram-clock-paths: flow/report_clock_paths.tcl | $(CLOCK_PATHS_OF).odb
 	mkdir -p $(CLOCK_PATHS_DIR)
-	$(call run_layout_script,flow/report_clock_paths.tcl,ODB=$(CLOCK_PATHS_OF).odb SDC="$(FUNC_SDC)" \
+	$(call run_layout_script,flow/report_clock_paths.tcl,ODB=$(CLOCK_PATHS_OF).odb SDC="$(HANDOFF_FUNC_SDC)" \
 	  LIB_FILES="$(FLOW_FAST_LIBS) $(SRAM_LIBS)" SPEF=$(CLOCK_PATHS_SPEF)/FF.spef COUNT=10) > $(CLOCK_PATHS_DIR)/sram_hold_FF.txt
-	$(call run_layout_script,flow/report_clock_paths.tcl,ODB=$(CLOCK_PATHS_OF).odb SDC="$(FUNC_SDC)" \
+	$(call run_layout_script,flow/report_clock_paths.tcl,ODB=$(CLOCK_PATHS_OF).odb SDC="$(HANDOFF_FUNC_SDC)" \
 	  LIB_FILES="$(FLOW_SLOW_LIBS) $(SRAM_LIBS)" SPEF=$(CLOCK_PATHS_SPEF)/SS.spef COUNT=10) > $(CLOCK_PATHS_DIR)/sram_hold_SS.txt
 	for corner in FF SS; do python3 scripts/clock_path_table.py $(CLOCK_PATHS_DIR)/sram_hold_$$corner.txt --count 10 \
 	  --run "$(PATHS_RUN), $$corner, $(notdir $(patsubst %/,%,$(dir $(CLOCK_PATHS_OF)))) layout" \
@@ -295,8 +484,8 @@ sram-clock-paths: flow/report_clock_paths.tcl | $(CLOCK_PATHS_OF).odb
 
 # hand-off views of the routed layout: copies of the database, GDS and netlist, a LEF abstract, and SPEF,
 # Liberty and the mean clock arrival at each corner, then an SDC of each mode with every value resolved
-VIEWS = $(BUILD_REVISION)/views
-VIEW_LOGS = $(BUILD_REVISION)/views_work
+VIEWS = $(OUT_REVISION)/views
+VIEW_LOGS = $(OUT_REVISION)/views_work
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func scan_shift
 VIEW_SPEFS = $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.spef)
@@ -306,7 +495,7 @@ VIEW_FILES = $(addprefix $(VIEWS)/$(TOP),.odb .gds .v .lef $(VIEW_CORNERS:%=_%.l
 VIEW_LIBS_SS = $(FLOW_SLOW_LIBS) $(SRAM_LIBS)
 VIEW_LIBS_TT = $(call corner_libs,TT,$(FLOW_VT)) $(SRAM_LIBS)
 VIEW_LIBS_FF = $(FLOW_FAST_LIBS) $(SRAM_LIBS)
-VIEW_SDC_func = $(FUNC_SDC)
+VIEW_SDC_func = $(HANDOFF_FUNC_SDC)
 VIEW_SDC_scan_shift = constraints/scan_shift.sdc
 
 .PHONY: views
@@ -328,8 +517,8 @@ $(VIEW_SPEFS) &: $(HANDOFF).odb flow/write_parasitics.tcl | $(VIEWS) $(VIEW_LOGS
 	  > $(VIEW_LOGS)/parasitics.log
 
 # each corner in a session of its own, since a session with several gives every view the slow clock-to-output
-$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef flow/write_timing_view.tcl $(FUNC_SDC)
-	$(call run_layout_script,flow/write_timing_view.tcl,ODB=$(HANDOFF).odb SPEF=$< SDC="$(FUNC_SDC)" \
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef flow/write_timing_view.tcl $(HANDOFF_FUNC_SDC)
+	$(call run_layout_script,flow/write_timing_view.tcl,ODB=$(HANDOFF).odb SPEF=$< SDC="$(HANDOFF_FUNC_SDC)" \
 	  LIB_FILES="$(VIEW_LIBS_$*)" LIB=$@ LIBRARY=$(TOP)_$* TOP=$(TOP) WORK=$(VIEW_LOGS)) > $(VIEW_LOGS)/timing_$*.log
 
 # scan shift, which the chip times at the block's ports too, at SS and FF
@@ -339,11 +528,11 @@ $(VIEWS)/$(TOP)_scan_shift_%.lib: $(VIEWS)/$(TOP)_%.spef flow/write_timing_view.
 	  > $(VIEW_LOGS)/timing_scan_shift_$*.log
 
 # the mean clock arrival at the registers, from which the port budgets count, a corner a session
-$(VIEWS)/$(TOP)_%_clocks.txt: $(VIEWS)/$(TOP).odb $(VIEWS)/$(TOP)_%.spef flow/write_clock_arrival.tcl $(FUNC_SDC) | $(VIEW_LOGS)
+$(VIEWS)/$(TOP)_%_clocks.txt: $(VIEWS)/$(TOP).odb $(VIEWS)/$(TOP)_%.spef flow/write_clock_arrival.tcl $(HANDOFF_FUNC_SDC) | $(VIEW_LOGS)
 	$(call run_layout_script,flow/write_clock_arrival.tcl,ODB=$(VIEWS)/$(TOP).odb SPEF=$(VIEWS)/$(TOP)_$*.spef \
-	  SDC="$(FUNC_SDC)" LIB_FILES="$(VIEW_LIBS_$*)" OUT=$@ TOP=$(TOP) CORNER=$*) > $(VIEW_LOGS)/clocks_arrival_$*.log
+	  SDC="$(HANDOFF_FUNC_SDC)" LIB_FILES="$(VIEW_LIBS_$*)" OUT=$@ TOP=$(TOP) CORNER=$*) > $(VIEW_LOGS)/clocks_arrival_$*.log
 
-$(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP)_SS.spef flow/write_constraints.tcl $(FUNC_SDC) $(VIEW_SDC_scan_shift)
+$(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP)_SS.spef flow/write_constraints.tcl $(HANDOFF_FUNC_SDC) $(VIEW_SDC_scan_shift)
 	$(call run_layout_script,flow/write_constraints.tcl,ODB=$(HANDOFF).odb SPEF=$< SDC="$(VIEW_SDC_$*)" \
 	  LIB_FILES="$(VIEW_LIBS_SS)" OUT=$@) > $(VIEW_LOGS)/constraints_$*.log
 
@@ -352,7 +541,7 @@ $(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP)_SS.spef flow/write_constraints.tcl $(FUNC
 # It reads the abstract that make views wrote as it stands and never remakes it, so that a release's views are
 # tried as handed over
 .PHONY: band-route band-route-bad band-tracks
-BAND_ROUTE = $(BUILD_REVISION)/band_route
+BAND_ROUTE = $(OUT_REVISION)/band_route
 BAND_ABSTRACT = $(VIEWS)/$(TOP).lef
 BAND_NETS = 128
 BAND_BLOCKED = 7
@@ -414,7 +603,7 @@ clock-insertion: flow/report_clocks.tcl | $(HANDOFF).odb $(VIEW_LOGS)
 # the block's own timing of the same ports from its database with the views' parasitics and its own constraints;
 # one corner a session. The views are read as they were handed over and are never made here
 CHIP_READ_PARASITICS ?= views
-CHIP_READ = $(BUILD_REVISION)/chip_read$(if $(filter signoff,$(CHIP_READ_PARASITICS)),_signoff)
+CHIP_READ = $(OUT_REVISION)/chip_read$(if $(filter signoff,$(CHIP_READ_PARASITICS)),_signoff)
 CHIP_READ_RUN ?= the views in $(VIEWS)
 CHIP_SPEF_views = $(VIEWS)/$(TOP)_$(1).spef
 CHIP_SPEF_signoff = $(SIGNOFF_OUT)/parasitics/$(1).spef
@@ -502,15 +691,19 @@ flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 SPARE_HALO = --halo-x $(call flow_setting,MACRO_ROWS_HALO_X) --halo-y $(call flow_setting,MACRO_ROWS_HALO_Y)
 check-spares: $(CHECKED).def $(SPARE_GROUP) scripts/check_spares.py scripts/check_floorplan.py
 	python3 scripts/check_spares.py --def $(CHECKED).def $(LEFS:%=--lef %) --group $(SPARE_GROUP) $(SPARE_HALO) \
-	  --picture $(CHECKED)_spares.png
+	  --picture $(CHECKED)_spares.png $(if $(findstring /meco/,$(CHECKED)),--eco)
 
 # the whole sign-off run of what is handed over, recorded in runs/signoff.csv, then the project's own checks on
 # the same layout: each revision built to its routed layout, its hold ECO, and the run of the ECO'd layout with
 # the ECO's configuration. signoff-routed runs release 1.0's configurations on the routed layouts, on request
 SIGNOFF_JOBS ?= 4
-ifeq ($(HANDOFF_VARIANT),eco)
-SIGNOFF_CONFIG = signoff/$(TOP)_eco.toml
+ifeq ($(HANDOFF_VARIANT),meco)
+SIGNOFF_CONFIG = signoff/$(TOP)_meco.toml
 SIGNOFF_RECORD = --record
+SIGNOFF_BEFORE = $(MAKE) meco-report || status=1;
+else ifeq ($(HANDOFF_VARIANT),eco)
+SIGNOFF_CONFIG = signoff/$(TOP)_eco.toml
+SIGNOFF_RECORD =
 SIGNOFF_BEFORE = $(MAKE) sram-clock-paths CLOCK_PATHS_OF=$(FINAL) CLOCK_PATHS_SPEF=$(PRE_ECO)/parasitics || status=1; \
   $(MAKE) eco-endpoints || status=1;
 else
@@ -524,6 +717,13 @@ signoff:
 	status=0; \
 	$(MAKE) REVISION=base signoff-revision || status=1; \
 	$(MAKE) REVISION=final signoff-revision || status=1; \
+	exit $$status
+
+# release 1.2's configurations on its hold-ECO'd layouts, which the metal-only ECO starts from
+signoff-eco:
+	status=0; \
+	$(MAKE) REVISION=base HANDOFF_VARIANT=eco signoff-revision || status=1; \
+	$(MAKE) REVISION=final HANDOFF_VARIANT=eco signoff-revision || status=1; \
 	exit $$status
 
 signoff-routed:
@@ -542,10 +742,10 @@ signoff-scripts: $(HANDOFF).gds
 	$(MAKE) CHECKED=$(HANDOFF) FROZEN=$(FROZEN_FLOORPLAN) check-floorplan || status=1; \
 	$(MAKE) CLOCKED=$(HANDOFF) clock-report || status=1; \
 	$(MAKE) scan-shift || status=1; \
-	$(MAKE) -f tools/sim.mk scan-shift-swapped NETLIST=$(HANDOFF).v SCAN_SHIFT_DIR=$(BUILD_REVISION)/scan_shift || status=1; \
+	$(MAKE) -f tools/sim.mk scan-shift-swapped NETLIST=$(HANDOFF).v SCAN_SHIFT_DIR=$(OUT_REVISION)/scan_shift || status=1; \
 	$(MAKE) -f tools/sim.mk xreset XRESET_FILES=$(XRESET_FILES) || status=1; \
-	$(MAKE) -f tools/sim.mk xreset-netlist NETLIST=$(HANDOFF).v SCAN_SHIFT_DIR=$(BUILD_REVISION)/scan_shift \
-	  XRESET_TB=$(dir $(XRESET_FILES))dvina_imd_xreset_tb.sv XRESET_DIR=$(BUILD_REVISION)/xreset_netlist || status=1; \
+	$(MAKE) -f tools/sim.mk xreset-netlist NETLIST=$(HANDOFF).v SCAN_SHIFT_DIR=$(OUT_REVISION)/scan_shift \
+	  XRESET_TB=$(dir $(XRESET_FILES))dvina_imd_xreset_tb.sv XRESET_DIR=$(OUT_REVISION)/xreset_netlist || status=1; \
 	$(MAKE) path-report sram-clock-paths image-final || status=1; \
 	$(MAKE) CHECKED=$(HANDOFF) check-spares || status=1; \
 	$(MAKE) views || status=1; \
@@ -561,7 +761,7 @@ early: $(CHECKED).def
 # scan shift through every chain of a layout netlist in the simulator, the final netlist unless NETLIST names another
 scan-shift: NETLIST = $(HANDOFF).v
 scan-shift:
-	$(MAKE) -f tools/sim.mk scan-shift NETLIST=$(NETLIST) SCAN_SHIFT_DIR=$(BUILD_REVISION)/scan_shift
+	$(MAKE) -f tools/sim.mk scan-shift NETLIST=$(NETLIST) SCAN_SHIFT_DIR=$(OUT_REVISION)/scan_shift
 
 # the synthesized netlist against the RTL, and the placed one against the synthesized
 EQUIV_DIR = $(BUILD_REVISION)/equivalence
@@ -579,7 +779,7 @@ $(EQUIV_DIR)/layout/passed: $(NETLIST) $(CHECKED).odb $(EQUIV_LAYOUT_INPUTS) flo
 
 # what CI runs, each check held to signoff/pending by scripts/ci_step.py; -k runs every check even after a failure
 CI_STEP = python3 scripts/ci_step.py --log-dir $(BUILD)/ci
-CI_CHECKS = ci-model ci-checks ci-xreset ci-function ci-function-final ci-layout
+CI_CHECKS = ci-model ci-checks ci-xreset ci-function ci-function-final ci-meco ci-layout
 CI_FUNCTION_JOBS = 8
 
 .PHONY: $(CI_CHECKS) ci-placed ci-equivalence-layout ci-equivalence-rtl ci-floorplan ci-early
@@ -603,6 +803,12 @@ ci-function:
 ci-function-final:
 	$(CI_STEP) function_final -- sh -c '$(MAKE) REVISION=final final-sources && \
 	  signoff run signoff/dvina_imd_final.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_final'
+
+# release 1.3's patches of both revisions: the patched model's tests and a short run of each patched testbench
+ci-meco:
+	$(CI_STEP) meco -- sh -c '$(MAKE) REVISION=base meco-sources meco-bench && \
+	  $(MAKE) REVISION=final final-sources meco-sources meco-bench && \
+	  cd $(BUILD)/meco/src && python3 -m pytest -q model/tests'
 
 # the RTL proof needs only the netlist, so it runs beside placement and the checks of the placed design
 ci-layout:
@@ -629,6 +835,10 @@ ci-early:
 BAD_FLOORPLAN = tests/cases/floorplan_bad
 BAD_SPARES = tests/cases/spares_bad
 BAND_STAND_IN = tests/cases/band_stand_in/abstract.lef
+MECO_CASE = tests/cases/meco_patch
+MECO_NEAR = tests/cases/meco_near
+MECO_FAR = tests/cases/meco_far
+MECO_CASE_LIBS = $(call corner_libs,SS,L R)
 test-checks:
 	mkdir -p $(BUILD)/tests
 	! python3 scripts/check_floorplan.py --def $(BAD_FLOORPLAN)/layout.def $(LEFS:%=--lef %) \
@@ -660,7 +870,54 @@ test-checks:
 	grep -q "spare_001_nand1 pin B is on net n_open, not on its group's tie net spare_001_lo" $(BUILD)/tests/spares_untied.txt
 	grep -q "spare_002_flop0 CLK is unconnected" $(BUILD)/tests/spares_untied.txt
 	grep -q "spare_002_flop1 CLK is on the tie net spare_002_lo" $(BUILD)/tests/spares_untied.txt
+	! python3 scripts/check_spares.py --eco --def $(BAD_SPARES)/untied.def $(LEFS:%=--lef %) --group tests/cases/spares_group.txt \
+	  $(SPARE_HALO) > $(BUILD)/tests/spares_untied_eco.txt
+	grep -q "^  NAND2x1_ASAP7_75t_R  *1  001.nand1$$" $(BUILD)/tests/spares_untied_eco.txt
+	grep -q "spare_002_flop0 CLK is unconnected" $(BUILD)/tests/spares_untied_eco.txt
+	! grep -q "spare_001_nand1 pin B" $(BUILD)/tests/spares_untied_eco.txt
+	grep -q "spare_001_nand1 is taken but its output drives no net" $(BUILD)/tests/spares_untied_eco.txt
 	grep -q "is 39.879 um from the nearest complete group, over 30 um" $(BUILD)/tests/spares_distance.txt
+	rm -rf $(BUILD)/tests/digest && mkdir -p $(BUILD)/tests/digest
+	echo layout > $(BUILD)/tests/digest/6_final.def && sha256sum $(BUILD)/tests/digest/6_final.def > $(BUILD)/tests/digest/good.sha256
+	$(call release_digest,$(BUILD)/tests/digest/6_final,$(BUILD)/tests/digest/good.sha256)
+	echo moved >> $(BUILD)/tests/digest/6_final.def
+	! $(call release_digest,$(BUILD)/tests/digest/6_final,$(BUILD)/tests/digest/good.sha256)
+	! $(call release_digest,$(BUILD)/tests/digest/other,$(BUILD)/tests/digest/good.sha256)
+	rm -rf $(BUILD)/tests/meco_patch $(BUILD)/tests/meco_uncut && mkdir -p $(BUILD)/tests/meco_patch
+	python3 scripts/meco_patch.py derive --old $(MECO_CASE)/old.v --new $(MECO_CASE)/new.v --liberty $(MECO_CASE_LIBS) --hold \
+	  --out $(BUILD)/tests/meco_patch > $(BUILD)/tests/meco_patch/derive.log
+	grep -q "^group u.r bits \[0, 1, 2\]: remap found" $(BUILD)/tests/meco_patch/derive.log
+	$(call run_patch_map,$(BUILD)/tests/meco_patch/function_nearest.v,$(BUILD)/tests/meco_patch/mapped_nearest.v,$(MECO_SPARE_CELLS),$(MECO_MAP_LIBS))
+	python3 scripts/meco_patch.py finish --old $(MECO_CASE)/old.v --new $(MECO_CASE)/new.v --liberty $(MECO_CASE_LIBS) --hold \
+	  --derived $(BUILD)/tests/meco_patch/derived.json --mapped $(BUILD)/tests/meco_patch/mapped_nearest.v \
+	  --out $(BUILD)/tests/meco_patch/patch.json > $(BUILD)/tests/meco_patch/finish.log
+	grep -q "^check: the patched netlist equals the new one" $(BUILD)/tests/meco_patch/finish.log
+	! python3 scripts/meco_patch.py finish --old $(MECO_CASE)/old.v --new $(MECO_CASE)/new.v --liberty $(MECO_CASE_LIBS) --hold \
+	  --derived $(BUILD)/tests/meco_patch/derived.json --mapped $(MECO_CASE)/mapped_wrong.v \
+	  --out $(BUILD)/tests/meco_patch/wrong.json > $(BUILD)/tests/meco_patch/wrong.log 2>&1
+	grep -q "the patched netlist differs from the new one" $(BUILD)/tests/meco_patch/wrong.log
+	rm -rf $(BUILD)/tests/meco_shared && mkdir -p $(BUILD)/tests/meco_shared
+	python3 scripts/meco_patch.py derive --old $(MECO_CASE)/old_shared.v --new $(MECO_CASE)/new_shared.v --liberty $(MECO_CASE_LIBS) \
+	  --hold --out $(BUILD)/tests/meco_shared > $(BUILD)/tests/meco_shared/derive.log
+	grep -q "^clone .*: g7 (AND2x2_ASAP7_75t_R) reaches 1 other endpoints" $(BUILD)/tests/meco_shared/derive.log
+	$(call run_patch_map,$(BUILD)/tests/meco_shared/function_nearest.v,$(BUILD)/tests/meco_shared/mapped_nearest.v,$(MECO_SPARE_CELLS),$(MECO_MAP_LIBS))
+	python3 scripts/meco_patch.py finish --old $(MECO_CASE)/old_shared.v --new $(MECO_CASE)/new_shared.v --liberty $(MECO_CASE_LIBS) \
+	  --hold --derived $(BUILD)/tests/meco_shared/derived.json --mapped $(BUILD)/tests/meco_shared/mapped_nearest.v \
+	  --out $(BUILD)/tests/meco_shared/patch.json > $(BUILD)/tests/meco_shared/finish.log
+	grep -q "^check: the patched netlist equals the new one" $(BUILD)/tests/meco_shared/finish.log
+	! python3 scripts/meco_patch.py derive --old $(MECO_CASE)/old.v --new $(MECO_CASE)/new_uncut.v --liberty $(MECO_CASE_LIBS) \
+	  --hold --out $(BUILD)/tests/meco_uncut > $(BUILD)/tests/meco_uncut.txt 2>&1
+	grep -q "no register group of the cone's support" $(BUILD)/tests/meco_uncut.txt
+	python3 scripts/meco_pick.py --def $(MECO_NEAR)/layout.def $(LEFS:%=--lef %) --group $(MECO_NEAR)/group.txt \
+	  --patch $(MECO_NEAR)/patch.json --reach $(MECO_REACH) > $(BUILD)/tests/meco_near.txt
+	grep -q "^meco_pick: 2 gates on free spares within reach" $(BUILD)/tests/meco_near.txt
+	! python3 scripts/meco_pick.py --def $(MECO_FAR)/layout.def $(LEFS:%=--lef %) --group $(MECO_NEAR)/group.txt \
+	  --patch $(MECO_FAR)/patch.json --reach $(MECO_REACH) > $(BUILD)/tests/meco_far.txt
+	grep -q "meco_0 (XOR2x1_ASAP7_75t_R, xor0) has no free spare within 51.570 um" $(BUILD)/tests/meco_far.txt
+	! python3 scripts/meco_shapes.py --before $(MECO_NEAR)/layout.def --after $(MECO_FAR)/routed.def --lef $(MECO_TECH_LEF) \
+	  --allow M1 V1 M2 V2 M3 V3 M4 V4 M5 --nets $(MECO_FAR)/nets.txt > $(BUILD)/tests/meco_shapes_bad.txt
+	grep -q "^FAIL 1 nets changed that the patch does not touch, such as _000900_" $(BUILD)/tests/meco_shapes_bad.txt
+	grep -q "^FAIL shapes changed on V5, M6, outside the allowed layers" $(BUILD)/tests/meco_shapes_bad.txt
 	! python3 scripts/path_table.py tests/cases/path_report_cut.txt --check hold --count 1 > $(BUILD)/tests/path_report_cut.txt 2>&1
 	grep -q "a path without its slack" $(BUILD)/tests/path_report_cut.txt
 	! python3 scripts/clock_path_table.py tests/cases/clock_paths_cut.txt --count 1 > $(BUILD)/tests/clock_paths_cut.txt 2>&1

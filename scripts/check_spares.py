@@ -77,7 +77,7 @@ def pairs(words, at, found):
 
 def read_layout(path, cells):
     """Rows, components, ports and, for the nets, each net's driver and the nets of the pins that the checks follow."""
-    layout = {"dbu": None, "rows": [], "components": {}, "ports": {}, "driver": {}, "net_of": {}}
+    layout = {"dbu": None, "rows": [], "components": {}, "ports": {}, "driver": {}, "net_of": {}, "loads": {}}
     components = layout["components"]
     section = None
     skipped = None
@@ -104,6 +104,8 @@ def read_layout(path, cells):
                 raise LayoutError(f"net {net} names pin {pin}, which {components[inst]['master']} lacks")
             if direction == "OUTPUT":
                 layout["driver"][net] = (inst, pin)
+            elif direction == "INPUT":
+                layout["loads"][net] = layout["loads"].get(net, 0) + 1
             if keep(inst):
                 layout["net_of"][(inst, pin)] = net
 
@@ -257,7 +259,44 @@ def clock_root(layout, net):
     return None, f"net {net} is on a loop"
 
 
-def check_connections(layout, cells, groups, clocks):
+def group_tie_net(layout, cells, present):
+    tie = present.get("tie")
+    if tie is None:
+        return None
+    pins = [p for p, d in cells[layout["components"][tie]["master"]]["pins"].items() if d == "OUTPUT"]
+    return layout["net_of"].get((tie, pins[0])) if pins else None
+
+
+def spare_use(layout, cells, groups):
+    """Spares that a fix has taken, with an input off the group's tie net or a connected output, and the rest."""
+    net_of = layout["net_of"]
+    used, free = {}, {}
+    for group, present in sorted(groups.items()):
+        tie_net = group_tie_net(layout, cells, present)
+        for member, name in sorted(present.items()):
+            if member == "tie":
+                continue
+            pins = cells[layout["components"][name]["master"]]["pins"]
+            moved = [pin for pin, direction in pins.items() if direction == "INPUT" and pin != "CLK"
+                     and net_of.get((name, pin)) != tie_net]
+            driving = [pin for pin, direction in pins.items() if direction == "OUTPUT" and net_of.get((name, pin))]
+            (used if moved or driving else free)[name] = (group, member, layout["components"][name]["master"])
+            if not (moved or driving):
+                continue
+
+            # a taken spare must be connected whole
+            for pin, direction in sorted(pins.items()):
+                if direction == "INPUT" and net_of.get((name, pin)) is None:
+                    fault("taken", f"{name} is taken but its input {pin} is unconnected")
+            for pin in driving:
+                if not layout["loads"].get(net_of[(name, pin)]):
+                    fault("taken", f"{name} is taken but its output {pin} drives no input")
+            if [pin for pin, direction in pins.items() if direction == "OUTPUT"] and not driving:
+                fault("taken", f"{name} is taken but its output drives no net")
+    return used, free
+
+
+def check_connections(layout, cells, groups, clocks, used=()):
     net_of = layout["net_of"]
     tie_nets = {net for net, (inst, _) in layout["driver"].items()
                 if inst != "PIN" and TIE.match(layout["components"][inst]["master"])}
@@ -290,6 +329,8 @@ def check_connections(layout, cells, groups, clocks):
                                   f"{stop or f'it reaches port {root}'}")
                         else:
                             clocked[root] = clocked.get(root, 0) + 1
+                    continue
+                if name in used:
                     continue
                 if net is None or net != tie_net:
                     where = "unconnected" if net is None else f"on net {net}"
@@ -399,6 +440,28 @@ def standard_area(layout, cells):
     return total
 
 
+def report_use(layout, cells, sites, used, free, halo_x, halo_y):
+    """Spares taken by kind and group, spares left by kind, and the farthest site from a free spare of each kind."""
+    taken = {}
+    for name, (group, member, master) in sorted(used.items()):
+        taken.setdefault(master, []).append(f"{group}.{member}")
+    print(f"spares taken: {len(used)}")
+    for master, names in sorted(taken.items()):
+        print(f"  {master:28} {len(names):4d}  {' '.join(names)}")
+    left = {}
+    for name, (group, member, master) in free.items():
+        left.setdefault(master, {})[name] = layout["components"][name]
+    print(f"spares left: {len(free)}")
+    for master in sorted(left):
+        width, height = cells[master]["size"]
+        centres = {}
+        for name, component in left[master].items():
+            low_x, low_y, high_x, high_y = box(component, cells[master], layout["dbu"])
+            centres[name] = ((low_x + high_x) / 2, (low_y + high_y) / 2)
+        (distance, x, y, row, nearest), _, _, _ = worst_site(layout, cells, sites, centres, halo_x, halo_y)
+        print(f"  {master:28} {len(centres):4d}  farthest site ({x:.3f}, {y:.3f}) um is {distance:.3f} um from {nearest}")
+
+
 def draw(path, layout, cells, centres, farthest):
     from PIL import Image, ImageDraw
 
@@ -433,6 +496,8 @@ def main():
     parser.add_argument("--halo-y", type=float, default=HALO)
     parser.add_argument("--clock", nargs="+", default=CLOCKS, help="ports whose trees may clock the spare flops")
     parser.add_argument("--picture", help="PNG of the macros (grey), the groups' centres (red) and the farthest site (cross)")
+    parser.add_argument("--eco", action="store_true",
+                        help="a layout after a fix: report the spares taken and the reach of the free ones, not fail on them")
     args = parser.parse_args()
 
     started = time.monotonic()
@@ -464,8 +529,15 @@ def main():
               f"spares counted): spares {share:.2f}%")
         print(f"groups: {len(complete)} complete of {len(groups)}, {len(members)} members each in {args.group}")
 
-        check_connections(layout, cells, groups, args.clock)
+        used, free = spare_use(layout, cells, groups) if args.eco else ({}, {})
+        check_connections(layout, cells, groups, args.clock, used)
+        if args.eco:
+            report_use(layout, cells, sites, used, free, args.halo_x, args.halo_y)
 
+        if args.eco:
+            # a taken spare leaves its group incomplete for a fix, so the groups' reach is only reported
+            complete = {group: centre for group, centre in complete.items()
+                        if not any(name in used for name in groups[group].values())}
         if not layout["rows"]:
             fault("distance", "the layout has no rows")
         elif complete:
@@ -480,7 +552,10 @@ def main():
                       f"to the centre of group {group}; limit {args.distance:g} um")
                 if args.picture:
                     draw(args.picture, layout, cells, complete, (x, y))
-                if distance > args.distance + 1e-9:
+                if distance > args.distance + 1e-9 and args.eco:
+                    print(f"distance: over {args.distance:g} um to a group without a taken spare, reported only "
+                          f"on a layout after a fix")
+                elif distance > args.distance + 1e-9:
                     fault("distance", f"the site at ({x:.3f}, {y:.3f}) um in row {row} is {distance:.3f} um from the "
                                       f"nearest complete group, over {args.distance:g} um")
         else:
@@ -496,7 +571,11 @@ def main():
     if faults:
         print(f"check_spares: {sum(len(t) for t in faults.values())} faults")
         sys.exit(1)
-    print("check_spares: every group complete, tied and clocked, every site within reach")
+    if args.eco:
+        print("check_spares: every group complete, every free spare tied and every taken one connected, every spare "
+              "register clocked; the distances are reported, not judged, after a fix")
+    else:
+        print("check_spares: every group complete, tied and clocked, every site within reach")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,23 @@
+module top (clk, d, y, z, w);
+  input clk;
+  input [2:0] d;
+  output y;
+  output z;
+  output w;
+  wire qn0, qn1, qn2, q0, q1, q2, both, hit, yn, zn, wn, parity;
+  DFFHQNx1_ASAP7_75t_R \u.r[0]$_DFF_P_  (.CLK(clk), .D(d[0]), .QN(qn0));
+  DFFHQNx1_ASAP7_75t_R \u.r[1]$_DFF_P_  (.CLK(clk), .D(d[1]), .QN(qn1));
+  DFFHQNx1_ASAP7_75t_R \u.r[2]$_DFF_P_  (.CLK(clk), .D(d[2]), .QN(qn2));
+  INVx1_ASAP7_75t_R n0 (.A(qn0), .Y(q0));
+  INVx1_ASAP7_75t_R n1 (.A(qn1), .Y(q1));
+  INVx1_ASAP7_75t_R n2 (.A(qn2), .Y(q2));
+  AND3x1_ASAP7_75t_R n3 (.A(qn2), .B(q1), .C(qn0), .Y(hit));
+  DFFHQNx1_ASAP7_75t_R \u.o$_DFF_P_  (.CLK(clk), .D(hit), .QN(yn));
+  AND2x2_ASAP7_75t_R n7 (.A(q2), .B(q0), .Y(both));
+  DFFHQNx1_ASAP7_75t_R \u.s$_DFF_P_  (.CLK(clk), .D(both), .QN(wn));
+  XOR2xp5_ASAP7_75t_R n4 (.A(qn0), .B(qn1), .Y(parity));
+  DFFHQNx1_ASAP7_75t_R \u.p$_DFF_P_  (.CLK(clk), .D(parity), .QN(zn));
+  INVx1_ASAP7_75t_R n5 (.A(yn), .Y(y));
+  INVx1_ASAP7_75t_R n6 (.A(zn), .Y(z));
+  INVx1_ASAP7_75t_R n8 (.A(wn), .Y(w));
+endmodule

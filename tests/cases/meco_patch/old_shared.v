@@ -1,0 +1,22 @@
+module top (clk, d, y, z, w);
+  input clk;
+  input [2:0] d;
+  output y;
+  output z;
+  output w;
+  wire qn0, qn1, qn2, q0, q2, both, hit, yn, zn, wn, parity;
+  DFFHQNx1_ASAP7_75t_R \u.r[0]$_DFF_P_  (.CLK(clk), .D(d[0]), .QN(qn0));
+  DFFHQNx1_ASAP7_75t_R \u.r[1]$_DFF_P_  (.CLK(clk), .D(d[1]), .QN(qn1));
+  DFFHQNx1_ASAP7_75t_R \u.r[2]$_DFF_P_  (.CLK(clk), .D(d[2]), .QN(qn2));
+  INVx1_ASAP7_75t_R g0 (.A(qn0), .Y(q0));
+  INVx1_ASAP7_75t_R g2 (.A(qn2), .Y(q2));
+  AND2x2_ASAP7_75t_R g7 (.A(q2), .B(q0), .Y(both));
+  AND2x2_ASAP7_75t_R g3 (.A(both), .B(qn1), .Y(hit));
+  DFFHQNx1_ASAP7_75t_R \u.o$_DFF_P_  (.CLK(clk), .D(hit), .QN(yn));
+  DFFHQNx1_ASAP7_75t_R \u.s$_DFF_P_  (.CLK(clk), .D(both), .QN(wn));
+  XOR2xp5_ASAP7_75t_R g4 (.A(qn0), .B(qn1), .Y(parity));
+  DFFHQNx1_ASAP7_75t_R \u.p$_DFF_P_  (.CLK(clk), .D(parity), .QN(zn));
+  INVx1_ASAP7_75t_R g5 (.A(yn), .Y(y));
+  INVx1_ASAP7_75t_R g6 (.A(zn), .Y(z));
+  INVx1_ASAP7_75t_R g8 (.A(wn), .Y(w));
+endmodule
