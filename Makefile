@@ -248,6 +248,8 @@ meco-bench: | $(MECO_SRC)/applied
 	  BENCH_ARGS="+test=$(MECO_BENCH_TESTS_$(REVISION)) +cases=$(MECO_SRC)/tests/cases/" > $(MECO_BENCH)/run.log 2>&1; \
 	  status=$$?; tail -n 3 $(MECO_BENCH)/run.log; test $$status -eq 0 && grep -q "^BENCH PASS" $(MECO_BENCH)/run.log
 
+include tests/meco_mcp/meco_mcp.mk
+
 # the patched RTL's netlist, which the metal-only ECO follows and sign-off compares the layout with
 meco-synth: $(MECO_NETLIST)
 
@@ -700,7 +702,8 @@ SIGNOFF_JOBS ?= 4
 ifeq ($(HANDOFF_VARIANT),meco)
 SIGNOFF_CONFIG = signoff/$(TOP)_meco.toml
 SIGNOFF_RECORD = --record
-SIGNOFF_BEFORE = $(MAKE) meco-report || status=1;
+SIGNOFF_BEFORE = $(MAKE) meco-report || status=1; $(MAKE) -j 4 REVISION=$(REVISION) meco-mcp-revision || status=1; \
+  $(MAKE) REVISION=$(REVISION) meco-mcp-bad || status=1;
 else ifeq ($(HANDOFF_VARIANT),eco)
 SIGNOFF_CONFIG = signoff/$(TOP)_eco.toml
 SIGNOFF_RECORD =
@@ -809,6 +812,7 @@ ci-meco:
 	$(CI_STEP) meco -- sh -c '$(MAKE) REVISION=base meco-sources meco-bench && \
 	  $(MAKE) REVISION=final final-sources meco-sources meco-bench && \
 	  cd $(BUILD)/meco/src && python3 -m pytest -q model/tests'
+	$(CI_STEP) meco-mcp -- sh -c '$(MAKE) -j 4 meco-mcp && $(MAKE) REVISION=base meco-mcp-bad'
 
 # the RTL proof needs only the netlist, so it runs beside placement and the checks of the placed design
 ci-layout:

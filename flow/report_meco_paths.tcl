@@ -66,3 +66,17 @@ foreach pin $pins name $names {
   }
   puts $line
 }
+
+# registers reached through the new logic, which the two-cycle paths' monitor must cover
+set reached [dict create]
+foreach path [find_timing_paths -through $pins -path_delay max -scenes func_SS -group_path_count 100000 \
+  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set name [get_full_name [get_property $path endpoint]]
+  regsub {\[[0-9]+\]\$_[A-Z_]+/[A-Z]+$} $name {} register
+  dict incr reached $register
+}
+puts ""
+puts "endpoints through the new logic: [dict size $reached] registers"
+dict for {register count} $reached {
+  puts [format "  %-40s %3d bits" $register $count]
+}

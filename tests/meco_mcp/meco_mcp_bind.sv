@@ -1,0 +1,1 @@
+bind dvina_imd_tb meco_mcp_monitor u_meco_mcp ();
