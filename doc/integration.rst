@@ -336,7 +336,7 @@ Both revisions carry 128 groups of spare cells for metal-only fixes (Physical de
 
 Every spare is named ``spare_<group>_<member>`` at the top of the netlist, with the members of ``flow/spare_group.txt``. Every gate input and each register's ``D``, ``SI`` and ``SE`` is on the group's tie net ``spare_<group>_low``, and every output is open. The registers' ``CLK`` is on the clock tree, ``axil_clk`` for ``flop1`` of the four groups nearest the AXI4-Lite registers and ``clk`` for the rest, so a register that a fix takes is already balanced. The spares are in no scan chain. The spares are placed FIRM, and the gates, tie cells and tie nets are marked don't-touch, so a chip-level flow that reads the block's database must keep those marks.
 
-A fix disconnects a spare's inputs from its tie net on M1 or M2 beside the cell, connects the new drivers and loads, and leaves the base layers as they are. ``make check-spares`` then no longer passes on the changed group, which the fix's own record lists. The fix must also stitch a spare register it takes into a chain of its clock, or list its logic's faults as untested.
+A fix disconnects a spare's inputs from its tie net on M1 or M2 beside the cell, connects the new drivers and loads, and leaves the base layers as they are. On a layout after a fix, ``make check-spares`` reports the spares taken by kind and group, the spares left by kind and the farthest site from a free spare of each kind instead of failing on the taken groups. A fix that takes a spare register must stitch it into a chain of its clock, or list its logic's faults as untested.
 
 Revisions
 ---------
@@ -387,6 +387,17 @@ The base ``dvina_imd`` and the final ``dvina_imd_final`` differ in their logic a
      - ``make REVISION=final views``
 
 The chip's floorplan, supply and bus routing therefore need no change between the revisions. The views, the insertion delays and the chain lengths differ and must be taken from each revision's own build. The insertion figures come from ``make clock-insertion`` and ``make REVISION=final clock-insertion`` on the ECO'd layouts of run 13 with their sign-off parasitics. The hold ECO adds cells on data nets only, so the clock trees, scan chains, spares, pins and grid of the routed layouts stand for the ECO'd ones. The chip must take the timing views of the ECO'd layouts, in which every hold path inside the block keeps at least 10 ps at every corner. Run 14, the release run of release 1.2, rebuilt run 13's layouts with the same DEF, Liberty views and sign-off figures (``runs/14_release.rst``), so the figures of run 13 here and in Clocks stand for the layouts handed over.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 corrects the lossless option's ``mb_qp_delta`` in both revisions by a metal-only fix on release 1.2's layouts (specification, Metal-only fix of release 1.3). For the chip nothing changes but the block's lower metal:
+
+* No port, pin, pin shape, macro, grid shape, cell place or clock tree changes, and the outline, bands and port budgets stay as above. The ``ID`` register is unchanged, so software cannot tell release 1.3 from release 1.2 by it.
+* The GDS changes on M1 to M5 and V1 to V4 only. M6, M7, M8, M9 and the vias between them are those of release 1.2, so the chip's M7 bands and those masks stay as released. The layers that changed are those of the sign-off configurations' ``[frozen] layers`` and of ``make meco-shapes``.
+* The fix takes 29 spare gates in the base and 28 in the final, six of them ``BUFx4``, and no spare register. The spare check reports them by group.
+* The constraints of ``func`` add two-cycle paths from the shadow's QP' through the fix's gates (``constraints/func_meco.sdc``). They lie inside the block, and the views' ``func`` SDC carries them.
+* Every view is delivered again, built from the metal-ECO'd layouts into ``build/meco/views/`` and ``build/final/meco/views/``, and the chip-level read and the band route run on them. The chip must take these views, since the extraction of the lower metal changed.
 
 Views
 -----

@@ -365,17 +365,23 @@ For this fix both revisions give the shadow's ``QP'`` (``u_ctrl.settings``, bits
 Spares
 ~~~~~~
 
-Each patch gate takes the free spare of its cell nearest the point that its connections give: the registers and pins of the old nets that it reads or feeds and the spares already taken for its neighbours in the patch, found by query of the layout and refined once. A spare is free while every input is on its group's tie net and its output is open. The reach is two group pitches, 51.6 um (Manhattan) from that point, which the plan of the groups allows a large fix. The stage stops with the gate, its cell and the distance of the nearest free spare when no spare of the cell lies within reach. Where a patch wire would be long, only spare buffers and inverters are added to it. ``make test-checks`` shows the stop on a patch that asks for more spares of one cell than a small layout holds within reach.
+Each patch gate takes the free spare of its cell nearest the point that its connections give: the registers and pins of the old nets that it reads or feeds and the spares already taken for its neighbours in the patch, found by query of the layout (``scripts/meco_pick.py``) and refined over three rounds. A spare is free while every input is on its group's tie net and its output is open. The reach is two group pitches, 51.57 um (Manhattan) from that point, which the plan of the groups allows a large fix. The stage stops with the gate, its cell and the distance of the nearest free spare when no spare of the cell lies within reach, and ``make test-checks`` shows the stop on a small layout whose only free spare of a kind is 68.8 um away (``tests/cases/meco_far``).
+
+Each register net that the patch reads gets a spare buffer (``buf0``) of its own, placed at the point of the net's old wire nearest the gates that it feeds, and the patch gates read the buffer's output. The shadow's ``QP'`` registers drive the CABAC context initialization and the analysis through single-cycle paths, and the patch's long wires on their output nets cost those paths up to 150 ps at SS. With the buffer each register sees one added pin, and the long wires hang on the buffer. The pick reports every patch wire that spans more than the reach. Only spare buffers and inverters may be added to such a wire, and none is, because the paths through the patch have two cycles (Timing below).
 
 Wiring
 ~~~~~~
 
-The ECO session moves each taken spare's inputs from its tie net onto the patch nets, connects its output, and moves each cut pin onto its patch net. Only the touched nets lose their wires: the new nets, the register nets that the patch reads, the old nets that lose cut pins and the tie nets that lose spare pins. Because the router rips up and moves neighbouring wires, clock trunks included, every other net near the touched ones is held as fixed shapes in a scratch session from the DEF, the touched nets are routed there on M2 to M5, and their wiring is spliced into the patched layout. The target is no shape changed on M6, M7 and their vias, so that the chip's M7 bands and those masks stay as released. A script compares the shapes of every metal and via layer with the start and lists the layers that changed, the nets routed again and the wire added. The sign-off configuration's ``[frozen] layers`` lists exactly those layers.
+The ECO session (``flow/meco.tcl``) moves each taken spare's inputs from its tie net onto the patch nets, connects its output, and moves each cut pin onto its patch net. Only the touched nets lose their wires: the new nets, the register nets that the patch reads, the old nets that lose cut pins and the tie nets that lose spare pins. A touched net with wires on M6 or M7 keeps them. It loses only the branches that lead to its cut pins, trimmed back from each pin to the first junction (``scripts/meco_splice.py trim``), and the part of such a branch on or beside M6 stays in place as a stub of the net, so that no M6 shape changes. Because the router rips up and moves neighbouring wires, clock trunks included, every other net near the touched ones is held as special shapes in a scratch session from the DEF (``flow/meco_route.tcl``), the touched nets are routed there on M2 to M5 within 10 um of their pins, and their wiring is spliced into the patched layout, which is read back as the variant ``meco``. The splice stops if the router changed a held shape. ``scripts/meco_shapes.py`` compares the shapes of every metal and via layer with the start, fails on a changed net that the patch did not touch, on a cell added, removed, moved or resized and on a layer that the configuration does not list, and gives the layers that changed, the nets routed again and the wire added. The sign-off configuration's ``[frozen] layers`` lists exactly those layers. ``make test-checks`` shows it failing on a layout whose new net climbs to M6 and which moved a wire of another net (``tests/cases/meco_far/routed.def``).
 
 Timing
 ~~~~~~
 
-The fix reads the shadow's ``QP'``, which changes only between pictures, but its paths are timed as single-cycle paths like every other, with no exception. The targets are release 1.2's: +10 ps of hold at SS, TT and FF in ``func`` and ``scan_shift`` and +30 ps of setup at SS. In the final the patch feeds ``delta_bits[1]`` and ``delta_bypass[1]``, which have no enable and load in every cycle, and in the base it feeds the header sum and the lossless rate of ``imd_bits_cost``. The worst setup and hold slack through the cut pins is reported on release 1.2's layout with its sign-off extraction before the fix, and through the patch after it. If setup falls short, the attempts are, in order: spares chosen nearer the cut for the gates on the worst path, spare buffers on long patch wires, and a spare register on ``clk`` beside the cut that holds the patch's output, which the shadow's QP' allows because it changes only between pictures (stitched into a chain on metal, or with its faults listed as untested). The worst setup and hold slack through the patch is reported at SS and FF from the sign-off extraction of the ECO'd layout. If a target is still missed, the best figure and its cause go into ``signoff/pending``, and no change of the base layers is made in this release.
+The targets are release 1.2's: +10 ps of hold at SS, TT and FF in ``func`` and ``scan_shift`` and +30 ps of setup at SS. The patch is a table of the shadow's ``QP'`` of eight levels of x1 spare gates, whose output enters the old cone at the cut, and the old cone's rest takes most of the cycle. As a single-cycle path the worst setup through the patch at SS was -310.3 ps in the base and -161.6 ps in the final, with the final report's extraction, against +163.5 and +207.2 ps through the cut pins before the fix. No choice of spares can recover that, since the path from the register to the cut pins must then fit in about 160 ps.
+
+The shadow's ``QP'`` loads only at a picture start, when no macroblock is in flight and the previous picture has been committed, and the costing that reads the patch starts many cycles later, after the CABAC context initialization. Paths from the six shadow bits through the patch's nets (``meco_*``) therefore get two cycles, with hold checked as on a one-cycle path (``constraints/func_meco.sdc``, in ``func`` only). A monitor in the testbench (``tests/meco_mcp``) asserts in every test of both revisions that no macroblock is in flight and the costing does not run in the two cycles after a change of the shadow's ``QP'``, and fails when it sees no change. A spare register holding the patch's output would serve the same argument, but sign-off proves the layout netlist equal to the patched RTL's netlist register by register, so the RTL would have to carry that register too.
+
+With the two-cycle paths and the input buffers, the worst setup slack at SS on each revision is release 1.2's own path (``u_qrl`` in the base, the plane predictor in the final), the paths from the shadow's ``QP'`` that the fix does not cross keep at least +100.1 ps (base) and +44.5 ps (final), and the worst slack through the patch is +928.7 and +986.7 ps of setup at SS and +119.8 and +95.5 ps of hold at FF, all with the final report's extraction. ``make meco-report`` gives the slack through the new logic at SS and FF before the fix, after it with the final report's extraction and with sign-off's, and with sign-off's as a single-cycle path. If a target is still missed, the best figure and its cause go into ``signoff/pending``, and no change of the base layers is made in this release.
 
 Sign-off
 ~~~~~~~~

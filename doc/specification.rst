@@ -662,6 +662,8 @@ The base layers of both release 1.2 layouts are released, so the fix is made on 
      - the patched RTL synthesized as before (``make meco-synth``), ``files.synth`` of the release 1.3 configurations
    * - layout
      - a metal-only ECO of each revision's hold-ECO'd layout (Physical design, Metal-only ECO), variant ``meco``
+   * - constraints
+     - paths from the shadow's QP' through the fix's gates get two cycles in ``func`` (``constraints/func_meco.sdc``), because the shadow loads only at a picture start with no macroblock in flight and nothing reads the fix until a macroblock is costed (Physical design, Metal-only ECO, Timing)
    * - sign-off
      - ``signoff/dvina_imd_meco.toml`` and ``signoff/dvina_imd_final_meco.toml``
    * - targets

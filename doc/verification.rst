@@ -162,6 +162,24 @@ The sign-off command covers the testbench on RTL and netlists, coverage, mutants
    * - a 128-net chip bus routed through the M7 bands of the abstract
      - ``make band-route``
      - the abstract with band 7 obstructed (``make band-route-bad``), and a stand-in abstract with band 2 obstructed (``tests/cases/band_stand_in``)
+   * - the release layout that a metal-only fix starts from, byte for byte release 1.2's DEF and netlist
+     - the patch step of ``make meco`` (``eco/release_1.2.sha256``)
+     - a file changed after its digest was taken, and a file without a digest (``make test-checks``)
+   * - the patch derived from the old layout netlist and the patched RTL's netlist, equal to the new netlist by random simulation at every endpoint that the register group reaches
+     - ``make meco-patch`` (``scripts/meco_patch.py``)
+     - a wrong mapping and a change that no register group carries (``tests/cases/meco_patch``)
+   * - a free spare of each patch gate's kind within 51.57 um
+     - ``make meco-pick`` (``scripts/meco_pick.py``)
+     - a layout whose only free ``xor0`` is 68.8 um away (``tests/cases/meco_far``)
+   * - shapes changed only on the touched nets and on the configuration's ``[frozen] layers``, no cell added, removed, moved or resized
+     - ``make meco-shapes`` (``scripts/meco_shapes.py``)
+     - a layout whose new net climbs to M6 and which moved a wire of an untouched net (``tests/cases/meco_far/routed.def``)
+   * - spares taken connected and the rest tied on a layout after a fix, with the spares taken and left by kind and the farthest site from a free spare of each kind
+     - ``make check-spares`` (``--eco`` on a metal-ECO'd layout)
+     - ``tests/cases/spares_bad/untied.def`` with ``--eco``, whose taken spare drives nothing
+   * - no macroblock in flight and the costing and commit engines idle in the cycle of a change of the shadow QP' and the two after it, the condition of the two-cycle paths of ``constraints/func_meco.sdc``
+     - ``make meco-mcp`` (``tests/meco_mcp``, every run of the patched testbench on the patched RTL of both revisions)
+     - a copy of the patched RTL whose shadows load with macroblocks in flight (``make meco-mcp-bad``, ``tests/cases/meco_mcp_bad``)
 
 In run 14, the release run of release 1.2, every check of this table passed on both revisions' ECO'd layouts, and each one shown to fail there did so again: the scan shift copy with swapped inputs on chains 3 and 7, the one-cycle reset on the RTL and on each ECO'd netlist, the chip-level read without the arcs of ``s_axis_tvalid`` and the band route with band 7 obstructed (``runs/14_release.rst``). In run 13 the final's chip-level read failed at ``s_axis_tvalid`` before the views carried the clock arrival files.
 
