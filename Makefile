@@ -313,7 +313,9 @@ MECO_REACH = 51.57
 MECO_BUFFER = buf0
 MECO_TECH_LEF = $(firstword $(LEFS))
 MECO_CONFIG = signoff/$(TOP)_meco.toml
-MECO_LAYERS = $(shell python3 -c 'import tomllib; print(" ".join(tomllib.load(open("$(MECO_CONFIG)", "rb"))["frozen"]["layers"]))')
+MECO_FROZEN_LAYERS = $(shell python3 -c 'import tomllib; print(" ".join(tomllib.load(open("$(MECO_CONFIG)", "rb"))["frozen"]["layers"]))')
+MECO_ALL_LAYERS = M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
+MECO_LAYERS = $(filter-out $(MECO_FROZEN_LAYERS),$(MECO_ALL_LAYERS))
 MECO_LAYOUT_SCRIPTS = scripts/meco_pick.py flow/meco.tcl scripts/meco_splice.py flow/meco_route.tcl
 
 .PHONY: meco meco-pick meco-shapes meco-report
@@ -356,8 +358,8 @@ $(MECO).gds: $(MECO_RESULTS)/6_1_fill.odb flow/final_setup.tcl
 	$(ORFS) FLOW_VARIANT=meco do-6_final.sdc do-6_report do-gds
 	$(MAKE) meco-shapes
 
-# the shapes changed per layer against the start: only the touched nets, and only on the layers that the
-# configuration lists
+# the shapes changed per layer against the start: only the touched nets, and none on the layers that the
+# configuration's [frozen] layers holds
 meco-shapes: scripts/meco_shapes.py | $(MECO).gds
 	python3 scripts/meco_shapes.py --before $(ECO).def --after $(MECO).def --lef $(MECO_TECH_LEF) --allow $(MECO_LAYERS) \
 	  --nets $(MECO_WORK)/nets.txt --report $(MECO_WORK)/shapes.txt > $(MECO_WORK)/shapes.log 2>&1; \
@@ -382,7 +384,7 @@ meco-report: flow/report_meco_paths.tcl flow/eco_scenes.tcl $(MECO_SDC) | $(MECO
 	for name in before after signoff signoff_one_cycle; do echo "slack through the new logic, $$name:"; \
 	  grep -A 3 "^paths through the new logic" $(MECO_WORK)/paths_$$name.txt | grep -v WARNING || exit 1; done
 	grep "^gates by cell\|^groups taken\|^distance" $(MECO_WORK)/pick.txt
-	grep "^nets rerouted\|^wire length\|^frozen layers\|^meco_shapes" $(MECO_WORK)/shapes.txt
+	grep "^nets rerouted\|^wire length\|^changed layers\|^unchanged layers\|^meco_shapes" $(MECO_WORK)/shapes.txt
 
 # every stage's database also as DEF, for other readers
 $(RESULTS)/%.def: $(RESULTS)/%.odb flow/write_def.tcl

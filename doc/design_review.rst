@@ -295,12 +295,12 @@ The plan of release 1.3's fix (specification, Metal-only fix of release 1.3, and
    * - 42
      - ``[frozen] layers`` is written from the layers that changed, so a stray via on V5 or a jog on M6 would be listed and pass.
      - serious
-     - The layers allowed to change are fixed before the run (M1 to M5 and their vias) and the shapes report fails on any other layer. ``layers`` then lists exactly the allowed layers that changed. Connections that the patch did not plan are caught by the equivalence of the layout with the patched netlist.
+     - The layers allowed to change are fixed before the run (M1 to M5 and their vias) and the shapes report fails on any other layer. Sign-off's ``[frozen] layers`` names the layers that must stay as at the start, so the configurations name V5 to M9, and sign-off holds M6, M7 and their vias as well. Connections that the patch did not plan are caught by the equivalence of the layout with the patched netlist.
      - PENDING: the shapes report on both metal-ECO'd layouts, and sign-off ``frozen`` and ``equiv``.
    * - 43
      - The nets that the patch reads or cuts are routed again whole, among them the shadow's QP' nets, which also feed the loop, the context initialization and scan shift paths closed by the hold ECO.
      - serious
-     - Only the touched nets are routed again, on M2 to M5, with every other net held as fixed shapes. A touched net that had shapes on M6 or M7 shows as a change there and fails the shapes report. The timing of every path through a touched net is signed off at every mode and corner with the hold and setup goals, and scan shift runs through every chain of the metal-ECO'd netlist.
+     - Only the touched nets are routed again, on M2 to M5, with every other net held as fixed shapes. A touched net that had shapes on M6 or M7 keeps its wires and loses only the branches to its cut pins, and the part of such a branch on or beside M6 stays as a stub, so no M6 shape changes. The timing of every path through a touched net is signed off at every mode and corner with the hold and setup goals, and scan shift runs through every chain of the metal-ECO'd netlist.
      - PENDING: sign-off ``slack`` and ``make scan-shift`` on both metal-ECO'd layouts.
    * - 44
      - The base's patch feeds the header sum and the lossless rate, and the plan gave no slack budget from the QP' shadow and no attempts in advance.

@@ -394,7 +394,7 @@ Release 1.3
 Release 1.3 corrects the lossless option's ``mb_qp_delta`` in both revisions by a metal-only fix on release 1.2's layouts (specification, Metal-only fix of release 1.3). For the chip nothing changes but the block's lower metal:
 
 * No port, pin, pin shape, macro, grid shape, cell place or clock tree changes, and the outline, bands and port budgets stay as above. The ``ID`` register is unchanged, so software cannot tell release 1.3 from release 1.2 by it.
-* The GDS changes on M1 to M5 and V1 to V4 only. M6, M7, M8, M9 and the vias between them are those of release 1.2, so the chip's M7 bands and those masks stay as released. The layers that changed are those of the sign-off configurations' ``[frozen] layers`` and of ``make meco-shapes``.
+* The GDS changes on M1 to M5 and V1 to V4 only. M6 to M9 and the vias V5 to V8 are those of release 1.2, so the chip's M7 bands and those masks stay as released. Sign-off holds V5 to M9 unchanged against release 1.2 (the configurations' ``[frozen] layers``), and ``make meco-shapes`` gives the shapes changed on each layer.
 * The fix takes 29 spare gates in the base and 28 in the final, six of them ``BUFx4``, and no spare register. The spare check reports them by group.
 * The constraints of ``func`` add two-cycle paths from the shadow's QP' through the fix's gates (``constraints/func_meco.sdc``). They lie inside the block, and the views' ``func`` SDC carries them.
 * Every view is delivered again, built from the metal-ECO'd layouts into ``build/meco/views/`` and ``build/final/meco/views/``, and the chip-level read and the band route run on them. The chip must take these views, since the extraction of the lower metal changed.

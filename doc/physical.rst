@@ -372,7 +372,7 @@ Each register net that the patch reads gets a spare buffer (``buf0``) of its own
 Wiring
 ~~~~~~
 
-The ECO session (``flow/meco.tcl``) moves each taken spare's inputs from its tie net onto the patch nets, connects its output, and moves each cut pin onto its patch net. Only the touched nets lose their wires: the new nets, the register nets that the patch reads, the old nets that lose cut pins and the tie nets that lose spare pins. A touched net with wires on M6 or M7 keeps them. It loses only the branches that lead to its cut pins, trimmed back from each pin to the first junction (``scripts/meco_splice.py trim``), and the part of such a branch on or beside M6 stays in place as a stub of the net, so that no M6 shape changes. Because the router rips up and moves neighbouring wires, clock trunks included, every other net near the touched ones is held as special shapes in a scratch session from the DEF (``flow/meco_route.tcl``), the touched nets are routed there on M2 to M5 within 10 um of their pins, and their wiring is spliced into the patched layout, which is read back as the variant ``meco``. The splice stops if the router changed a held shape. ``scripts/meco_shapes.py`` compares the shapes of every metal and via layer with the start, fails on a changed net that the patch did not touch, on a cell added, removed, moved or resized and on a layer that the configuration does not list, and gives the layers that changed, the nets routed again and the wire added. The sign-off configuration's ``[frozen] layers`` lists exactly those layers. ``make test-checks`` shows it failing on a layout whose new net climbs to M6 and which moved a wire of another net (``tests/cases/meco_far/routed.def``).
+The ECO session (``flow/meco.tcl``) moves each taken spare's inputs from its tie net onto the patch nets, connects its output, and moves each cut pin onto its patch net. Only the touched nets lose their wires: the new nets, the register nets that the patch reads, the old nets that lose cut pins and the tie nets that lose spare pins. A touched net with wires on M6 or M7 keeps them. It loses only the branches that lead to its cut pins, trimmed back from each pin to the first junction (``scripts/meco_splice.py trim``), and the part of such a branch on or beside M6 stays in place as a stub of the net, so that no M6 shape changes. Because the router rips up and moves neighbouring wires, clock trunks included, every other net near the touched ones is held as special shapes in a scratch session from the DEF (``flow/meco_route.tcl``), the touched nets are routed there on M2 to M5 within 10 um of their pins, and their wiring is spliced into the patched layout, which is read back as the variant ``meco``. The splice stops if the router changed a held shape. ``scripts/meco_shapes.py`` compares the shapes of every metal and via layer with the start, fails on a changed net that the patch did not touch, on a cell added, removed, moved or resized and on a change on a layer that the configuration holds, and gives the layers that changed, the nets routed again and the wire added. Sign-off's ``[frozen] layers`` names the layers whose wires, vias and fill must stay as at the start, so the configurations list the layers that the fix must leave alone, V5 to M9, and sign-off then holds M6, M7 and their vias too. The layers that changed (M1 to M5 and V1 to V4 on both revisions) are the complement, as the shapes report gives them. ``make test-checks`` shows it failing on a layout whose new net climbs to M6 and which moved a wire of another net (``tests/cases/meco_far/routed.def``).
 
 Timing
 ~~~~~~
@@ -386,7 +386,7 @@ With the two-cycle paths and the input buffers, the worst setup slack at SS on e
 Sign-off
 ~~~~~~~~
 
-``signoff/dvina_imd_meco.toml`` and ``signoff/dvina_imd_final_meco.toml`` include the same locked limits. Their ``[frozen]`` table starts from the hold-ECO'd layout of release 1.2 and keeps the base layers, placement, clock trees, pins, pin order and outline, with ``layers`` as above. Logic and netlist are not kept, because the function changes on purpose. The goals are release 1.2's hold and setup goals and 0 cells added, removed, resized and moved. ``files.synth`` is the patched RTL's netlist, the design's sources are the patched RTL, and the bench is the patched one. The project's own checks run on both ECO'd layouts as for release 1.2, and the spare check, which fails on a group that a fix has taken from, reports on an ECO'd layout the spares used by kind and group, the spares left by kind and the greatest distance from any site to a free spare of each kind instead of failing on it. The views are written again from the ECO'd layouts, and the chip-level read and the band route run on them.
+``signoff/dvina_imd_meco.toml`` and ``signoff/dvina_imd_final_meco.toml`` include the same locked limits. Their ``[frozen]`` table starts from the hold-ECO'd layout of release 1.2 and keeps the base layers, placement, clock trees, pins, pin order and outline, and ``layers`` holds V5 to M9 as above. Logic and netlist are not kept, because the function changes on purpose. The goals are release 1.2's hold and setup goals and 0 cells added, removed, resized and moved. ``files.synth`` is the patched RTL's netlist, the design's sources are the patched RTL, and the bench is the patched one. The project's own checks run on both ECO'd layouts as for release 1.2, and the spare check, which fails on a group that a fix has taken from, reports on an ECO'd layout the spares used by kind and group, the spares left by kind and the greatest distance from any site to a free spare of each kind instead of failing on it. The views are written again from the ECO'd layouts, and the chip-level read and the band route run on them.
 
 Spare cells
 -----------

@@ -278,7 +278,10 @@ def main():
     if before["pins"] != after["pins"]:
         faults.append("the ports differ")
 
-    lines.append("frozen layers: layers = [" + ", ".join(f'"{name}"' for name in touched) + "]")
+    lines.append("changed layers: " + (" ".join(touched) or "none"))
+    unchanged = [name for name in sorted({f"M{number}" for number in range(1, 10)} | {f"V{number}" for number in range(1, 9)},
+                                         key=layer_order) if name not in touched]
+    lines.append("unchanged layers: " + " ".join(unchanged))
     for text in faults:
         lines.append(f"FAIL {text}")
     lines.append(f"meco_shapes: {'FAIL' if faults else 'pass'}, read and compared in {time.monotonic() - started:.1f} s")

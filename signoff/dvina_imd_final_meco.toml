@@ -10,13 +10,14 @@ synth = "build/final/meco/synth/dvina_imd_final.v"
 def = "build/final/flow/results/asap7/dvina_imd_final/meco/6_final.def"
 gds = "build/final/flow/results/asap7/dvina_imd_final/meco/6_final.gds"
 
-# the fix reconnects spare cells and routes only the touched nets again on the lower layers; the base layers,
-# every cell's place, the clock trees, pins and outline stay as the hold-ECO'd layout of release 1.2 had them
+# the fix reconnects spare cells and routes only the touched nets again on M1 to M5; the base layers, every
+# cell's place, the clock trees, pins, outline and every shape from V5 up stay as the hold-ECO'd layout of
+# release 1.2 had them
 [frozen]
 start = "build/final/flow/results/asap7/dvina_imd_final/eco/6_final.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5"]
-reason = "release 1.3 corrects the lossless option's mb_qp_delta on metal and vias only, with gates from the spare cells, so the logic and the netlist change on purpose and are not kept; the layers listed are those on which the fix changed shapes"
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.3 corrects the lossless option's mb_qp_delta on metal and vias only, with gates from the spare cells, so the logic and the netlist change on purpose and are not kept; the layers listed are those that the fix leaves unchanged, which keeps the chip's M7 bands and those masks as released"
 
 # release 1.2's targets: hold and setup margins at every mode and corner, beyond the limits' zero
 [[goal]]
