@@ -382,7 +382,7 @@ meco-report: flow/report_meco_paths.tcl flow/eco_scenes.tcl $(MECO_SDC) | $(MECO
 	  > $(MECO_WORK)/paths_signoff.txt 2>&1
 	$(call MECO_PATHS,ODB=$(MECO).odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics) > $(MECO_WORK)/paths_signoff_one_cycle.txt 2>&1
 	for name in before after signoff signoff_one_cycle; do echo "slack through the new logic, $$name:"; \
-	  grep -A 3 "^paths through the new logic" $(MECO_WORK)/paths_$$name.txt | grep -v WARNING || exit 1; done
+	  grep -A 4 "^paths through the new logic" $(MECO_WORK)/paths_$$name.txt | grep -v WARNING || exit 1; done
 	grep "^gates by cell\|^groups taken\|^distance" $(MECO_WORK)/pick.txt
 	grep "^nets rerouted\|^wire length\|^changed layers\|^unchanged layers\|^meco_shapes" $(MECO_WORK)/shapes.txt
 
