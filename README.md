@@ -8,6 +8,8 @@ The picture shows the base as handed over in release 1.2, after the hold ECO, dr
 
 Release 1.2: both revisions are re-implemented for tapeout with 128 spare-cell groups each and the SRAM leaf buffers one level higher in the clock tree, and signed off after the hold ECO. Run 14, one `make signoff` from a clean clone of commit a21c327, built each revision, ran the ECO stage on its routed layout, and ended SIGNOFF PASS for `dvina_imd_eco` (29 checks passed) and for `dvina_imd_final_eco` (29 checks passed), each against its ECO configuration with the `[frozen]` check against the routed layout before the ECO. Every own script passed on both ECO'd layouts, the chip-level read of the views included, every failing copy failed, and `make signoff` exited 0. Run 13 (commit 8b2c1c5) had built the same layouts with the same figures, but its chip-level read of the final failed at `s_axis_tvalid`; the views now carry the mean clock arrival at the registers, to which the chip clocks its facing registers. The base RTL is frozen at commit d88bc03, and the final drop is that RTL with the patches of `eco/`. Release 1.1 is rebuilt by `git checkout 1f5efef && make signoff`.
 
+Release 1.3 is under way: the lossless option's `mb_qp_delta` taken into -32 to 31 modulo 64 in both revisions, as a metal-only fix on the spare cells of release 1.2's layouts (specification, Metal-only fix of release 1.3). `make signoff` now builds release 1.2's hold-ECO'd layouts, checks them against release 1.2's digests, lays the fix out on each with metal and vias alone, and signs off the metal-ECO'd layouts with `signoff/dvina_imd_meco.toml` and `signoff/dvina_imd_final_meco.toml`. Run 15 laid the fix out on both revisions and signed it off in a trial (`runs/15_meco.rst`). Its release run, one `make signoff` from a clean clone with `--record`, has not been made yet, so the table below still gives release 1.2.
+
 ## Targets and results
 
 All figures come from run 14, the release run, on the ECO'd layouts of commit a21c327 (`runs/14_release.rst`, `runs/signoff.rst`, `runs/signoff.csv`), unless a run is named. Run 14 rebuilt run 13's layouts with the same DEF and the same sign-off figures, so the figures that `runs/13_release.rst` gives in detail are run 14's too.
@@ -37,6 +39,14 @@ All figures come from run 14, the release run, on the ECO'd layouts of commit a2
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
 | equivalence | netlist equal to the RTL | equal, unit by unit and flat | equal, unit by unit and flat | `make equivalence-rtl`, sign-off `equiv` and `rtl` |
 
+## What changes in release 1.3
+
+- The patch set `eco/meco_rtl.patch`, `eco/meco_model.patch`, `eco/meco_cases.patch`, `eco/meco_tb.patch` and `eco/meco_tb_final.patch`, applied to copies by `make meco-sources`, with the new case `meco_wrap`, the model's sweep of QP' 0 to 63 and five cases generated again (`doc/verification.rst`).
+- The metal-only ECO stage, `make meco` on each revision (Physical design, Metal-only ECO): the patch derived by script from release 1.2's layout netlist and the patched RTL's netlist (`make meco-patch`), each gate placed on the nearest free spare of its kind with a spare buffer on each register net that it reads (`make meco-pick`), the touched nets routed again on M2 to M5 with every nearby wire held, and a shape check per layer (`make meco-shapes`). In run 15 the fix took 29 spares in the base and 28 in the final, rerouted 54 and 50 nets, and changed no shape from V5 to M9.
+- Two-cycle paths from the shadow QP' through the fix's gates (`constraints/func_meco.sdc`), with a monitor in the testbench that asserts their condition in every run of both revisions (`make meco-mcp`, `tests/meco_mcp`).
+- `make meco-report` gives the spares taken, the shapes per layer and the slack through the new logic before and after the fix, and the spare check reports the spares taken and left on a metal-ECO'd layout.
+- `make signoff-eco` runs release 1.2's configurations on its hold-ECO'd layouts.
+
 ## What changed since release 1.1
 
 - Spare-cell groups: 128 groups of 21 cells (18 LVT gates with two full adders and two selects, two RVT scan registers, a tie cell) on a 16 by 8 grid over the core, moved off the macros and packed over several rows in the channels between SRAMs, placed by `flow/spares.tcl` after global placement, held FIRM after legalization, tied low, with their registers on the clock trees and outside the scan chains (Physical design, Spare cells; `runs/12_spare_cells.rst`). `make check-spares` checks them.
@@ -52,6 +62,9 @@ Closed: the specification with its design reviews (rows 1 to 40 of `doc/design_r
 
 Open:
 
+- Release 1.3's release run: one `make signoff` from a clean clone with `--record`, which also writes the metal-ECO'd configurations' rows of `runs/signoff.csv`. Run 15's trial signed off the base's metal-ECO'd layout with every check passing but `frozen`, whose layer list was corrected and then passed alone, and `record`, which only the release run can satisfy; the final's trial is in `runs/15_meco.rst`.
+- The fix's paths from the shadow QP' need two cycles (as one-cycle paths they miss setup at SS by 216.5 ps in the base), which the testbench monitor asserts in simulation only, with no formal proof.
+- The fix's input buffers stand up to 51.0 um from their nets, near the reach, because each group has one `BUFx4`, and nine patch wires longer than the reach carry no repeater.
 - The base's worst SRAM input holds +9.5 ps at FF before the ECO, 0.5 ps under the plan's +10 ps, after three attempts (`signoff/pending`, `runs/13_release.rst`; run 14 gave the same). The ECO takes it to +17.3 ps.
 - SRAM timing, power and drop rest on the SRAMs' typical-only views and 3 mW each, so they are estimates.
 - No metal fix has been laid out on the spares, so the reach and timing of a real fix are estimates. A fix that takes a spare register must stitch it into a chain on metal or list its faults as untested.
@@ -68,19 +81,22 @@ The documents are in `doc/` (reStructuredText): `specification.rst` (the plan wi
 
 | command | result |
 |---|---|
-| `make ci` | the landing checks of both revisions: model tests, function checks of the sign-off command, synthesis through global placement, equivalence, the early sign-off run and the floorplan check |
+| `make ci` | the landing checks of both revisions: model tests, function checks of the sign-off command, synthesis through global placement, equivalence, the early sign-off run and the floorplan check, and for release 1.3 the patched model's tests, a short run of both patched testbenches and the monitor of the two-cycle paths with its failing copy |
 | `make finish` | the base from synthesis through routing to the merged GDS, `build/flow/results/asap7/dvina_imd/base/6_final.*` |
 | `make REVISION=final finish` | the final drop: the patches of `eco/` applied to a copy of the sources (`build/final/src`), laid out in the base's floorplan under `build/final/` |
 | `make eco`, `make REVISION=final eco` | the sign-off command's extraction of the routed layout and the hold ECO on it, `build/.../eco/6_final.*` |
-| `make signoff` | both revisions to GDS and through the hold ECO, the whole sign-off run of each ECO'd layout recorded in `runs/signoff.csv`, then the project's own checks on it: floorplan, M7 bands and (final) the base's floorplan, SLVT share, clock figures, scan shift and its failing copy, the four-state reset check on the RTL and the netlist, path tables, SRAM hold paths before and after the ECO, pictures, the spare check, the views with their chip-level read and band route, and the ECO's cells by endpoint |
+| `make signoff` | both revisions to GDS, through the hold ECO and the metal-only ECO of release 1.3, the whole sign-off run of each metal-ECO'd layout recorded in `runs/signoff.csv`, then the project's own checks on it: floorplan, M7 bands and (final) the base's floorplan, SLVT share, clock figures, scan shift and its failing copy, the four-state reset check on the patched RTL and the netlist, path tables, SRAM hold paths, pictures, the spare check, the views with their chip-level read and band route, the fix's report and the monitor of its two-cycle paths with its failing copy |
+| `make meco`, `make REVISION=final meco` | the metal-only ECO of release 1.3 on the hold-ECO'd layout, `build/.../meco/6_final.*`, after `make meco-sources`, `meco-synth`, `meco-patch` and `meco-pick`; `make meco-shapes`, `make meco-size` and `make meco-report` give its figures |
+| `make meco-mcp`, `make meco-mcp-bad` | every run of the patched testbench of both revisions with the monitor of the two-cycle paths, and its failing copy |
+| `make signoff-eco` | release 1.2's configurations on its hold-ECO'd layouts |
 | `make check-spares`, `make eco-endpoints` | the spare check of a layout (`CHECKED`), and the ECO's added cells by the class of endpoint that they serve |
 | `make signoff-routed` | the routed layouts' configurations on the layouts before the ECO |
-| `make views`, `make REVISION=final views` | the hand-off views of the ECO'd layout: database, GDS, LEF, Liberty for `func` at SS, TT and FF and for `scan_shift` at SS and FF, netlist, SPEF, the mean clock arrival at the registers at each corner and an SDC for each mode (`doc/integration.rst`) |
+| `make views`, `make REVISION=final views` | the hand-off views of the metal-ECO'd layout (`HANDOFF_VARIANT=eco` for release 1.2's): database, GDS, LEF, Liberty for `func` at SS, TT and FF and for `scan_shift` at SS and FF, netlist, SPEF, the mean clock arrival at the registers at each corner and an SDC for each mode (`doc/integration.rst`) |
 | `make band-route`, `make band-route-bad`, `make band-tracks` | a trial top from the views' LEF abstract with a 128-net bus routed through the M7 bands and checked, the same with one band obstructed (which must fail), and a wire drawn on every band track (`doc/integration.rst`) |
 | `make chip-read`, `make REVISION=final chip-read` | the views in a chip of one instance against `constraints/chip_func.sdc` and `constraints/chip_scan_shift.sdc`, setup and hold slack at every port at SS and FF in both modes beside the block's own, tabulated by port class; fails beyond the tolerance of `doc/integration.rst` (Chip-level read), and ends with a copy of a view without one port's arcs, which must fail |
 | `python3 -m model run tests/cases/NAME` | the reference model on one case, compared with its expected streams |
 
-The test command is `make ci`, which `.ci/run` calls after installing `requirements-test.txt`. `make signoff` runs outside CI and took 3 h 39 min on this machine for both revisions in run 14 and 3 h 26 min in run 13 (15 cores, 47 GB, six sign-off jobs); release 1.1's took 3 h 26 min and release 1.0's 2 h 55 min here and 3 h 33 min on another machine of the same kind, so the time varies between machines. Run one at a time, since each whole run needs up to about 30 GB.
+The test command is `make ci`, which `.ci/run` calls after installing `requirements-test.txt`. A clean clone of commit 3d4000e passed it with an empty `HOME` in 14 min 22 s while a sign-off run shared the machine. `make signoff` runs outside CI and took 3 h 39 min on this machine for both revisions in run 14 and 3 h 26 min in run 13 (15 cores, 47 GB, six sign-off jobs); release 1.1's took 3 h 26 min and release 1.0's 2 h 55 min here and 3 h 33 min on another machine of the same kind, so the time varies between machines. Run one at a time, since each whole run needs up to about 30 GB.
 
 ## Tools
 
