@@ -365,12 +365,20 @@ meco-shapes: scripts/meco_shapes.py | $(MECO).gds
 	  --nets $(MECO_WORK)/nets.txt --report $(MECO_WORK)/shapes.txt > $(MECO_WORK)/shapes.log 2>&1; \
 	  status=$$?; cat $(MECO_WORK)/shapes.log; exit $$status
 
+# a picture of the touched nets' wires by layer, the spares taken and the cells whose pins were cut
+.PHONY: meco-picture
+meco-picture: $(MECO_WORK)/fix.png
+
+$(MECO_WORK)/fix.png: scripts/meco_picture.py | $(MECO).gds
+	python3 scripts/meco_picture.py --def $(MECO).def --nets $(MECO_WORK)/nets.txt --edits $(MECO_WORK)/edits.txt \
+	  --title "$(TOP): nets touched by the metal-only fix" --out $@
+
 # the fix's record: the spares taken, the shapes per layer, and the worst slack through the new logic at SS and FF,
 # before the ECO (its cut pins on the hold-ECO'd layout, in one cycle) and after it with the two-cycle paths, with
 # the final report's extraction of each layout and with sign-off's extraction of the metal-ECO'd one, and once more
 # in one cycle to show what the exception covers
 MECO_PATHS = $(call run_layout_script,flow/report_meco_paths.tcl,$(ECO_SETTINGS) EDITS=$(MECO_WORK)/edits.txt $(1))
-meco-report: flow/report_meco_paths.tcl flow/eco_scenes.tcl $(MECO_SDC) | $(MECO).gds
+meco-report: flow/report_meco_paths.tcl flow/eco_scenes.tcl $(MECO_SDC) $(MECO_WORK)/fix.png | $(MECO).gds
 	test -s $(ECO).spef -a -s $(MECO).spef -a -s $(SIGNOFF_OUT)/parasitics/SS.spef -a -s $(SIGNOFF_OUT)/parasitics/FF.spef
 	rm -rf $(MECO_WORK)/spef_before $(MECO_WORK)/spef_after && mkdir -p $(MECO_WORK)/spef_before $(MECO_WORK)/spef_after
 	for corner in SS TT FF; do ln -s $(abspath $(ECO).spef) $(MECO_WORK)/spef_before/$$corner.spef && \

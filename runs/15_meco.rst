@@ -71,6 +71,10 @@ Wiring
 
 The ECO session connected the spares and moved the cut pins, the touched nets lost their wires, and the scratch session routed them on M2 to M5 with 26,932 (base) and 26,634 (final) nearby nets held as special shapes. The router left no violation and changed no held shape. Eight nets of the base and five of the final had wires on M6 or M7 and kept them, losing only their branches to cut pins. In the base two of those branches ran through M6, and a first trim that removed them changed 6 shapes on M6 and 4 on V5. The trim now leaves the part of such a branch on or beside M6 as a stub of its net, and sign-off's ``routing`` and ``drc`` pass with the stubs.
 
+.. image:: 15_fix_base.png
+
+The picture (``make meco-picture``, ``scripts/meco_picture.py``) shows the base's touched nets by layer, with the spares taken in white and the cells whose pins were cut in red. The long M6 and M7 wires at the upper right belong to a kept net and are release 1.2's.
+
 ``make meco-shapes``, shapes removed and added per layer against release 1.2:
 
 .. list-table::
