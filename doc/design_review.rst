@@ -291,52 +291,52 @@ The plan of release 1.3's fix (specification, Metal-only fix of release 1.3, and
      - The fix starts from the layout that ``make`` rebuilds, and the ``[frozen]`` check compares the result with the same rebuild, so a rebuild that differed from the released layout would go unseen.
      - serious
      - ``eco/release_1.2.sha256`` holds the SHA-256 of the hold-ECO'd DEF and netlist of both revisions as released in run 14, and the patch step stops unless the rebuilt files match them byte for byte. Run 14 had rebuilt run 13's DEF byte for byte.
-     - ``make test-checks`` shows the digest check passing on a file and failing on the same file changed and on a missing entry. PENDING: the release run's patch step.
+     - ``make test-checks`` shows the digest check passing on a file and failing on the same file changed and on a missing entry. In run 15 both rebuilt layouts matched the digests. PENDING: the release run's patch step.
    * - 42
      - ``[frozen] layers`` is written from the layers that changed, so a stray via on V5 or a jog on M6 would be listed and pass.
      - serious
      - The layers allowed to change are fixed before the run (M1 to M5 and their vias) and the shapes report fails on any other layer. Sign-off's ``[frozen] layers`` names the layers that must stay as at the start, so the configurations name V5 to M9, and sign-off holds M6, M7 and their vias as well. Connections that the patch did not plan are caught by the equivalence of the layout with the patched netlist.
-     - PENDING: the shapes report on both metal-ECO'd layouts, and sign-off ``frozen`` and ``equiv``.
+     - Run 15: the shapes report passed on both revisions with M1 to M5 and V1 to V4 changed, and sign-off ``frozen`` (14 of 14, with V5 to M9 held) and ``equiv`` passed on both. The first trial listed the changed layers under ``layers`` and failed ``frozen``, which is how the meaning of the key was found. PENDING: the release run.
    * - 43
      - The nets that the patch reads or cuts are routed again whole, among them the shadow's QP' nets, which also feed the loop, the context initialization and scan shift paths closed by the hold ECO.
      - serious
      - Only the touched nets are routed again, on M2 to M5, with every other net held as fixed shapes. A touched net that had shapes on M6 or M7 keeps its wires and loses only the branches to its cut pins, and the part of such a branch on or beside M6 stays as a stub, so no M6 shape changes. The timing of every path through a touched net is signed off at every mode and corner with the hold and setup goals, and scan shift runs through every chain of the metal-ECO'd netlist.
-     - PENDING: sign-off ``slack`` and ``make scan-shift`` on both metal-ECO'd layouts.
+     - Run 15: sign-off ``slack`` passed 36 of 36 on both metal-ECO'd layouts with release 1.2's worst figures, and ``make scan-shift`` shifted every chain. PENDING: the release run.
    * - 44
      - The base's patch feeds the header sum and the lossless rate, and the plan gave no slack budget from the QP' shadow and no attempts in advance.
      - serious
-     - The worst setup and hold slack through the cut pins is reported on release 1.2's layout with its sign-off extraction before the fix, and through the patch after it. The attempts, in order: spares chosen nearer the cut for the gates on the worst path, spare buffers on long patch wires, and a spare register on ``clk`` beside the cut that holds the patch's output, since the shadow's QP' changes only between pictures (stitched into a chain on metal or with its faults listed).
-     - PENDING: the slack report of both revisions.
+     - The worst setup and hold slack through the cut pins is reported on release 1.2's layout before the fix, and through the patch after it (``make meco-report``). Planned attempts were spares nearer the cut, spare buffers on long patch wires and a spare register holding the patch's output. As one-cycle paths the patch missed setup at SS by 310.3 ps (base) and 161.6 ps (final), which no choice of spares recovers. A spare register needs the RTL to carry it for sign-off's register-by-register proofs, so the paths from the shadow QP' through the patch got two cycles instead, for the same reason that the register would have been allowed (``constraints/func_meco.sdc``, asserted by ``make meco-mcp``), and a spare buffer on each shadow QP' net restored the registers' own paths (Physical design, Metal-only ECO, Timing).
+     - Run 15 (``runs/15_meco.rst``): through the patch +959.5 ps of setup at SS and +115.7 ps of hold at FF in the base with sign-off's extraction, +1,023.0 ps and +92.0 ps in the final, and -216.5 ps and -153.0 ps of setup at SS as one-cycle paths; each revision's worst slack is release 1.2's.
    * - 45
      - A cut pin can sit on a gate that unchanged endpoints share, such as the base's inverter of QP' bit 4, which also feeds the CABAC context initialization (``init_product``).
      - serious
      - The derivation cuts every pin that reads a changed bit of the group at once, simulates, and clones each cut gate whose fan-out reaches an endpoint outside the changed ones that then differs. The clone takes the mapped bits and the gate's other inputs, its loads in the cone take the clone's output, and the rest stay on the old gate. This repeats until no other endpoint differs.
-     - The base's first cut broke ``u_bits.init_product`` at QP' 49, and the derivation now clones the shared gates. PENDING: the base's patch check passing.
+     - The base's first cut broke ``u_bits.init_product`` at QP' 49, and the derivation now clones the shared gates. In run 15 the base's patch check passed at 97 endpoints with four gates cloned.
    * - 46
      - The derivation rests on random simulation, names registers by stem, and does not state its samples or show that it finds nothing where nothing changed.
      - minor
      - The seed, the 8 words of 64 patterns and the 4 rounds are fixed in the script. Groups are the register bits of one name that the changed cone reads (6 of the 104 bits of ``u_ctrl.settings``). Registers of the new netlist that the layout removed as unloaded are counted and take random values, so any load they had would show as a change. The changed endpoints and the patch are proved by the sign-off command's equivalence checks.
-     - ``make test-checks`` runs the derivation on a small case (``tests/cases/meco_patch``), where it finds the group and the cut, refuses a wrong mapping and stops on a change that no group carries. PENDING: the derivation on release 1.2's own netlist against its layout, which must find no changed endpoint.
+     - ``make test-checks`` runs the derivation on a small case (``tests/cases/meco_patch``), where it finds the group and the cut, refuses a wrong mapping and stops on a change that no group carries. On release 1.2's own netlist against its layout the derivation found no changed endpoint on either revision (run 15).
    * - 47
      - No formal equivalence of the metal-ECO'd layout with the patched netlist and RTL was named.
      - minor
      - The sign-off configurations take the patched netlist as ``files.synth`` and the patched RTL as the design, so their ``equiv`` and ``rtl`` checks prove the metal-ECO'd layout against both.
-     - PENDING: sign-off ``equiv`` and ``rtl`` on both metal-ECO'd layouts.
+     - Run 15: sign-off ``equiv`` and ``rtl`` passed on both metal-ECO'd layouts.
    * - 48
      - Gate-level checks of the metal-ECO'd netlist were not named, and a floating spare input could pass a two-state check.
      - minor
      - The sign-off command's gate-level simulation runs every bench run on the metal-ECO'd netlist from random and all-ones starts, and the own checks run the four-state reset check and scan shift through every chain on it. No fault list is made for the patch gates.
-     - PENDING: sign-off ``gatesim``, ``make scan-shift`` and the four-state reset check on both netlists.
+     - Run 15: sign-off ``gatesim`` and the own scan shift and four-state reset checks passed on both metal-ECO'd netlists.
    * - 49
      - The listed QP' values reach only two of the five bit-count classes above QP' 32 (11, 9, 7, 5 and 3 bits), so 49 to 62 went unchecked.
      - minor
      - The model tests sweep every QP' from 0 to 63 in both revisions and entropy modes against counts worked from the Exp-Golomb code, and the equivalence proofs cover every QP' on the netlist and the layout.
-     - PENDING: the model sweep in ``eco/meco_model.patch``.
+     - The sweep is in ``eco/meco_model.patch`` and passes in CI (``make ci``, step ``meco``).
    * - 50
      - Spares are picked one gate at a time and could run out of a kind within reach, and a long wire had no figure.
      - minor
      - The stage counts the free spares of each kind within reach, picks by query and stops with the gate, its kind and the nearest free spare's distance when none is within reach. The spare check reports the spares taken and left by kind.
-     - PENDING: the spare report of both revisions, and the stop shown by ``make test-checks``.
+     - ``make test-checks`` shows the stop on ``tests/cases/meco_far``. Run 15's spare report: 29 spares taken in the base and 28 in the final, none farther than 51.0 um from its target.
    * - 51
      - The router's antenna repair would add diodes, which the goal of no added cell forbids.
      - minor
@@ -346,7 +346,7 @@ The plan of release 1.3's fix (specification, Metal-only fix of release 1.3, and
      - "ECO'd layout" named both the hold-ECO'd layout of release 1.2 and the layout after the fix, and the hand-off targets read the former.
      - minor
      - The layout after the fix is the metal-ECO'd layout, variant ``meco``, and it is the hand-off default of every target. Release 1.2's layouts are reached with ``HANDOFF_VARIANT=eco``.
-     - PENDING: the views of the release run.
+     - Run 15 built the views of both metal-ECO'd layouts and passed the chip-level read and the band route on them. PENDING: the views of the release run.
    * - 53
      - On a layout after a fix the spare check only reported, so a half-connected spare would pass.
      - minor

@@ -178,60 +178,73 @@ Sign-off
 ::
 
     SIGNOFF FAIL dvina_imd_meco (not signed off): 28 passed; failed: frozen, record; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL dvina_imd_final_meco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
-``frozen`` failed because the configuration then listed the layers that changed (M1 to V4 and M5) under ``[frozen] layers``, which sign-off holds unchanged. The configurations now list V5 to M9, and ``signoff run signoff/dvina_imd_meco.toml --only frozen`` then passed 14 of 14 items: base layers, placement, clock tree, pins, pin order, outline and the eight layers. ``record`` failed because ``runs/signoff.csv`` has no row for the new configuration before a run with ``--record``, which the release run makes. Every other check passed, ``equiv``, ``rtl``, ``gatesim``, ``routing``, ``drc``, ``lvs``, ``slack``, ``exceptions`` and ``goals`` (0 cells added, removed, resized and moved) among them.
+The base ran first. Its ``frozen`` failed because the configuration then listed the layers that changed (M1 to V4 and M5) under ``[frozen] layers``, which sign-off holds unchanged. The configurations now list V5 to M9, and ``signoff run signoff/dvina_imd_meco.toml --only frozen`` then passed 14 of 14 items: base layers, placement, clock tree, pins, pin order, outline and the eight layers. The final ran with the corrected list and passed ``frozen`` in the whole run. ``record`` failed on both because ``runs/signoff.csv`` has no row for the new configurations before a run with ``--record``, which the release run makes. Every other check passed on both, ``equiv``, ``rtl``, ``gatesim``, ``routing``, ``drc``, ``lvs``, ``slack``, ``exceptions`` and ``goals`` (0 cells added, removed, resized and moved) among them. The whole sign-off run took about 116 min for the base, beside a CI run for part of it, and about 130 min for the final.
 
-.. list-table:: Worst slack of the base's metal-ECO'd layout from sign-off's extraction, ps (release 1.2 in brackets)
+.. list-table:: Worst slack of the metal-ECO'd layouts from sign-off's extraction, ps (release 1.2 in brackets)
    :header-rows: 1
 
-   * - mode
+   * - revision
      - check
      - SS
      - TT
      - FF
-   * - ``func``
-     - setup
+   * - base
+     - setup, ``func``
      - +65.6 (+65.6)
      - +281.6 (+280.5)
      - +371.6 (+371.8)
-   * - ``func`` and ``scan_shift``
-     - hold
+   * - base
+     - hold, ``func`` and ``scan_shift``
      - +39.3 (+39.3)
      - +24.8 (+24.8)
      - +16.8 (+16.8)
+   * - final
+     - setup, ``func``
+     - +37.8 (+37.8)
+     - +325.5 (+326.6)
+     - +402.3 (+401.1)
+   * - final
+     - hold, ``func`` and ``scan_shift``
+     - +32.3 (+32.7)
+     - +23.1 (+24.2)
+     - +15.1 (+16.2)
 
-.. list-table:: Worst slack through the new logic in ``func``, ps (``make meco-report``)
+.. list-table:: Worst slack through the new logic in ``func``, ps (``make meco-report``), setup and hold at SS, then at FF
    :header-rows: 1
 
    * - layout and extraction
-     - base SS setup
-     - base SS hold
-     - base FF setup
-     - base FF hold
+     - base SS
+     - base FF
+     - final SS
+     - final FF
    * - release 1.2, through the cut pins, final report's extraction
-     - +163.5
-     - +229.0
-     - +626.4
-     - +101.4
+     - +163.5 / +229.0
+     - +626.4 / +101.4
+     - +207.2 / +173.3
+     - +659.8 / +79.3
    * - metal-ECO'd, final report's extraction
-     - +928.7
-     - +252.0
-     - +1,595.9
-     - +119.8
+     - +928.7 / +252.0
+     - +1,595.9 / +119.8
+     - +986.7 / +207.1
+     - +1,655.7 / +95.5
    * - metal-ECO'd, sign-off's extraction
-     - +959.5
-     - +243.8
-     - +1,610.5
-     - +115.7
+     - +959.5 / +243.8
+     - +1,610.5 / +115.7
+     - +1,023.0 / +198.9
+     - +1,672.0 / +92.0
    * - the same as one-cycle paths
-     - -216.5
-     - +243.8
-     - +434.5
-     - +115.7
+     - -216.5 / +243.8
+     - +434.5 / +115.7
+     - -153.0 / +198.9
+     - +496.0 / +92.0
 
-The base's own scripts all passed on the metal-ECO'd layout: floorplan and chains, clock report, scan shift through all 16 chains and its failing copy, the four-state reset check on the patched RTL and the metal-ECO'd netlist with their failing copies, path tables, SRAM hold paths, pictures, the spare check, the views, the chip-level read (largest output difference -37.1 ps at SS, as in release 1.2, against a limit of -60.0 ps) with its failing copy, and the band route (128 nets, 0 violations) with its failing copy. The spare check reported 29 spares taken and the farthest site from a free ``BUFx4`` 64.7 um away, since the fix took six of the 128.
+The base's own scripts all passed on the metal-ECO'd layout: floorplan and chains, clock report, scan shift through all 16 chains and its failing copy, the four-state reset check on the patched RTL and the metal-ECO'd netlist with their failing copies, path tables, SRAM hold paths, pictures, the spare check, the views, the chip-level read (largest output difference -37.1 ps at SS, as in release 1.2, against a limit of -60.0 ps) with its failing copy, and the band route (128 nets, 0 violations) with its failing copy. The spare check reported 29 spares taken and the farthest site from a free ``BUFx4`` 64.7 um away, since the fix took six of the 128. The final's own scripts passed alike: the views, the chip-level read (largest difference -32.7 ps at SS against the limit of -60.0 ps) and the band route with their failing copies, scan shift, the four-state reset checks and the spare check (28 taken, the farthest site 77.5 um from a free ``BUFx4``).
+
+.. image:: 15_fix_final.png
 
 Not yet run
 -----------
 
-The final's trial is recorded below when it has run. The release run, one ``make signoff`` from a clean clone with ``--record``, has not been made, so ``runs/signoff.csv`` has no row for the metal-ECO'd configurations.
+The release run, one ``make signoff`` from a clean clone with ``--record``, has not been made, so ``runs/signoff.csv`` has no row for the metal-ECO'd configurations and no figure here is a release figure. ``make signoff-eco``, which runs release 1.2's configurations on its layouts, was not run.

@@ -8,7 +8,7 @@ The picture shows the base as handed over in release 1.2, after the hold ECO, dr
 
 Release 1.2: both revisions are re-implemented for tapeout with 128 spare-cell groups each and the SRAM leaf buffers one level higher in the clock tree, and signed off after the hold ECO. Run 14, one `make signoff` from a clean clone of commit a21c327, built each revision, ran the ECO stage on its routed layout, and ended SIGNOFF PASS for `dvina_imd_eco` (29 checks passed) and for `dvina_imd_final_eco` (29 checks passed), each against its ECO configuration with the `[frozen]` check against the routed layout before the ECO. Every own script passed on both ECO'd layouts, the chip-level read of the views included, every failing copy failed, and `make signoff` exited 0. Run 13 (commit 8b2c1c5) had built the same layouts with the same figures, but its chip-level read of the final failed at `s_axis_tvalid`; the views now carry the mean clock arrival at the registers, to which the chip clocks its facing registers. The base RTL is frozen at commit d88bc03, and the final drop is that RTL with the patches of `eco/`. Release 1.1 is rebuilt by `git checkout 1f5efef && make signoff`.
 
-Release 1.3 is under way: the lossless option's `mb_qp_delta` taken into -32 to 31 modulo 64 in both revisions, as a metal-only fix on the spare cells of release 1.2's layouts (specification, Metal-only fix of release 1.3). `make signoff` now builds release 1.2's hold-ECO'd layouts, checks them against release 1.2's digests, lays the fix out on each with metal and vias alone, and signs off the metal-ECO'd layouts with `signoff/dvina_imd_meco.toml` and `signoff/dvina_imd_final_meco.toml`. Run 15 laid the fix out on both revisions and signed it off in a trial (`runs/15_meco.rst`). Its release run, one `make signoff` from a clean clone with `--record`, has not been made yet, so the table below still gives release 1.2.
+Release 1.3 is under way: the lossless option's `mb_qp_delta` taken into -32 to 31 modulo 64 in both revisions, as a metal-only fix on the spare cells of release 1.2's layouts (specification, Metal-only fix of release 1.3). `make signoff` now builds release 1.2's hold-ECO'd layouts, checks them against release 1.2's digests, lays the fix out on each with metal and vias alone, and signs off the metal-ECO'd layouts with `signoff/dvina_imd_meco.toml` and `signoff/dvina_imd_final_meco.toml`. Run 15 rebuilt release 1.2's layouts byte for byte, laid the fix out on both revisions and signed it off in a trial (`runs/15_meco.rst`, commit 3d4000e; later commits change only the fix's report and picture, the tools' notes and documents): every check passed on both metal-ECO'd layouts but `record`, which only a run with `--record` can satisfy, and the base's first `frozen`, whose layer list was then corrected and passed. Worst slack with sign-off's extraction stayed at release 1.2's figures: setup at SS +65.6 ps (base) and +37.8 ps (final), hold at SS, TT and FF +39.3, +24.8, +16.8 ps (base) and +32.3, +23.1, +15.1 ps (final) in both modes. Its release run, one `make signoff` from a clean clone with `--record`, has not been made yet, so the table below still gives release 1.2.
 
 ## Targets and results
 
@@ -62,7 +62,7 @@ Closed: the specification with its design reviews (rows 1 to 40 of `doc/design_r
 
 Open:
 
-- Release 1.3's release run: one `make signoff` from a clean clone with `--record`, which also writes the metal-ECO'd configurations' rows of `runs/signoff.csv`. Run 15's trial signed off the base's metal-ECO'd layout with every check passing but `frozen`, whose layer list was corrected and then passed alone, and `record`, which only the release run can satisfy; the final's trial is in `runs/15_meco.rst`.
+- Release 1.3's release run: one `make signoff` from a clean clone with `--record`, which also writes the metal-ECO'd configurations' rows of `runs/signoff.csv`. Until it has run, release 1.3 is not signed off.
 - The fix's paths from the shadow QP' need two cycles (as one-cycle paths they miss setup at SS by 216.5 ps in the base), which the testbench monitor asserts in simulation only, with no formal proof.
 - The fix's input buffers stand up to 51.0 um from their nets, near the reach, because each group has one `BUFx4`, and nine patch wires longer than the reach carry no repeater.
 - The base's worst SRAM input holds +9.5 ps at FF before the ECO, 0.5 ps under the plan's +10 ps, after three attempts (`signoff/pending`, `runs/13_release.rst`; run 14 gave the same). The ECO takes it to +17.3 ps.
