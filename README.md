@@ -96,7 +96,7 @@ The documents are in `doc/` (reStructuredText): `specification.rst` (the plan wi
 | `make chip-read`, `make REVISION=final chip-read` | the views in a chip of one instance against `constraints/chip_func.sdc` and `constraints/chip_scan_shift.sdc`, setup and hold slack at every port at SS and FF in both modes beside the block's own, tabulated by port class; fails beyond the tolerance of `doc/integration.rst` (Chip-level read), and ends with a copy of a view without one port's arcs, which must fail |
 | `python3 -m model run tests/cases/NAME` | the reference model on one case, compared with its expected streams |
 
-The test command is `make ci`, which `.ci/run` calls after installing `requirements-test.txt`. A clean clone of commit 3d4000e passed it with an empty `HOME` in 14 min 22 s while a sign-off run shared the machine. `make signoff` runs outside CI and took 3 h 39 min on this machine for both revisions in run 14 and 3 h 26 min in run 13 (15 cores, 47 GB, six sign-off jobs); release 1.1's took 3 h 26 min and release 1.0's 2 h 55 min here and 3 h 33 min on another machine of the same kind, so the time varies between machines. Run one at a time, since each whole run needs up to about 30 GB.
+The test command is `make ci`, which `.ci/run` calls after installing `requirements-test.txt`. A clean clone of commit 2fa6db5 passed it with an empty `HOME` in 13 min 40 s, and one of 3d4000e in 14 min 22 s while a sign-off run shared the machine. `make signoff` runs outside CI and took 3 h 39 min on this machine for both revisions in run 14 and 3 h 26 min in run 13 (15 cores, 47 GB, six sign-off jobs); release 1.1's took 3 h 26 min and release 1.0's 2 h 55 min here and 3 h 33 min on another machine of the same kind, so the time varies between machines. Run one at a time, since each whole run needs up to about 30 GB.
 
 ## Tools
 
