@@ -420,7 +420,7 @@ $(REPORTS)/placed_route.txt: $(PLACED).odb flow/route_trial.tcl
 # what is handed over and signed off: the metal-ECO'd layout of release 1.3, the hold-ECO'd layout of release 1.2
 # (HANDOFF_VARIANT=eco) or the routed layout of release 1.0 (HANDOFF_VARIANT=base); the own checks of a metal-ECO'd
 # layout write under the revision's meco folder, so that release 1.2's results stay
-HANDOFF_VARIANT ?= meco
+HANDOFF_VARIANT ?= eco
 OUT_REVISION = $(BUILD_REVISION)$(if $(filter meco,$(HANDOFF_VARIANT)),/meco)
 ifeq ($(HANDOFF_VARIANT),meco)
 XRESET_FILES := $(MECO_SRC)/tests/xreset/files.f
@@ -792,7 +792,7 @@ $(EQUIV_DIR)/layout/passed: $(NETLIST) $(CHECKED).odb $(EQUIV_LAYOUT_INPUTS) flo
 
 # what CI runs, each check held to signoff/pending by scripts/ci_step.py; -k runs every check even after a failure
 CI_STEP = python3 scripts/ci_step.py --log-dir $(BUILD)/ci
-CI_CHECKS = ci-model ci-checks ci-xreset ci-function ci-function-final ci-meco ci-layout
+CI_CHECKS = ci-model ci-checks ci-xreset ci-function ci-function-final ci-layout
 CI_FUNCTION_JOBS = 8
 
 .PHONY: $(CI_CHECKS) ci-placed ci-equivalence-layout ci-equivalence-rtl ci-floorplan ci-early
@@ -891,47 +891,6 @@ test-checks:
 	! grep -q "spare_001_nand1 pin B" $(BUILD)/tests/spares_untied_eco.txt
 	grep -q "spare_001_nand1 is taken but its output drives no net" $(BUILD)/tests/spares_untied_eco.txt
 	grep -q "is 39.879 um from the nearest complete group, over 30 um" $(BUILD)/tests/spares_distance.txt
-	rm -rf $(BUILD)/tests/digest && mkdir -p $(BUILD)/tests/digest
-	echo layout > $(BUILD)/tests/digest/6_final.def && sha256sum $(BUILD)/tests/digest/6_final.def > $(BUILD)/tests/digest/good.sha256
-	$(call release_digest,$(BUILD)/tests/digest/6_final,$(BUILD)/tests/digest/good.sha256)
-	echo moved >> $(BUILD)/tests/digest/6_final.def
-	! $(call release_digest,$(BUILD)/tests/digest/6_final,$(BUILD)/tests/digest/good.sha256)
-	! $(call release_digest,$(BUILD)/tests/digest/other,$(BUILD)/tests/digest/good.sha256)
-	rm -rf $(BUILD)/tests/meco_patch $(BUILD)/tests/meco_uncut && mkdir -p $(BUILD)/tests/meco_patch
-	python3 scripts/meco_patch.py derive --old $(MECO_CASE)/old.v --new $(MECO_CASE)/new.v --liberty $(MECO_CASE_LIBS) --hold \
-	  --out $(BUILD)/tests/meco_patch > $(BUILD)/tests/meco_patch/derive.log
-	grep -q "^group u.r bits \[0, 1, 2\]: remap found" $(BUILD)/tests/meco_patch/derive.log
-	$(call run_patch_map,$(BUILD)/tests/meco_patch/function_nearest.v,$(BUILD)/tests/meco_patch/mapped_nearest.v,$(MECO_SPARE_CELLS),$(MECO_MAP_LIBS))
-	python3 scripts/meco_patch.py finish --old $(MECO_CASE)/old.v --new $(MECO_CASE)/new.v --liberty $(MECO_CASE_LIBS) --hold \
-	  --derived $(BUILD)/tests/meco_patch/derived.json --mapped $(BUILD)/tests/meco_patch/mapped_nearest.v \
-	  --out $(BUILD)/tests/meco_patch/patch.json > $(BUILD)/tests/meco_patch/finish.log
-	grep -q "^check: the patched netlist equals the new one" $(BUILD)/tests/meco_patch/finish.log
-	! python3 scripts/meco_patch.py finish --old $(MECO_CASE)/old.v --new $(MECO_CASE)/new.v --liberty $(MECO_CASE_LIBS) --hold \
-	  --derived $(BUILD)/tests/meco_patch/derived.json --mapped $(MECO_CASE)/mapped_wrong.v \
-	  --out $(BUILD)/tests/meco_patch/wrong.json > $(BUILD)/tests/meco_patch/wrong.log 2>&1
-	grep -q "the patched netlist differs from the new one" $(BUILD)/tests/meco_patch/wrong.log
-	rm -rf $(BUILD)/tests/meco_shared && mkdir -p $(BUILD)/tests/meco_shared
-	python3 scripts/meco_patch.py derive --old $(MECO_CASE)/old_shared.v --new $(MECO_CASE)/new_shared.v --liberty $(MECO_CASE_LIBS) \
-	  --hold --out $(BUILD)/tests/meco_shared > $(BUILD)/tests/meco_shared/derive.log
-	grep -q "^clone .*: g7 (AND2x2_ASAP7_75t_R) reaches 1 other endpoints" $(BUILD)/tests/meco_shared/derive.log
-	$(call run_patch_map,$(BUILD)/tests/meco_shared/function_nearest.v,$(BUILD)/tests/meco_shared/mapped_nearest.v,$(MECO_SPARE_CELLS),$(MECO_MAP_LIBS))
-	python3 scripts/meco_patch.py finish --old $(MECO_CASE)/old_shared.v --new $(MECO_CASE)/new_shared.v --liberty $(MECO_CASE_LIBS) \
-	  --hold --derived $(BUILD)/tests/meco_shared/derived.json --mapped $(BUILD)/tests/meco_shared/mapped_nearest.v \
-	  --out $(BUILD)/tests/meco_shared/patch.json > $(BUILD)/tests/meco_shared/finish.log
-	grep -q "^check: the patched netlist equals the new one" $(BUILD)/tests/meco_shared/finish.log
-	! python3 scripts/meco_patch.py derive --old $(MECO_CASE)/old.v --new $(MECO_CASE)/new_uncut.v --liberty $(MECO_CASE_LIBS) \
-	  --hold --out $(BUILD)/tests/meco_uncut > $(BUILD)/tests/meco_uncut.txt 2>&1
-	grep -q "no register group of the cone's support" $(BUILD)/tests/meco_uncut.txt
-	python3 scripts/meco_pick.py --def $(MECO_NEAR)/layout.def $(LEFS:%=--lef %) --group $(MECO_NEAR)/group.txt \
-	  --patch $(MECO_NEAR)/patch.json --reach $(MECO_REACH) > $(BUILD)/tests/meco_near.txt
-	grep -q "^meco_pick: 2 gates on free spares within reach" $(BUILD)/tests/meco_near.txt
-	! python3 scripts/meco_pick.py --def $(MECO_FAR)/layout.def $(LEFS:%=--lef %) --group $(MECO_NEAR)/group.txt \
-	  --patch $(MECO_FAR)/patch.json --reach $(MECO_REACH) > $(BUILD)/tests/meco_far.txt
-	grep -q "meco_0 (XOR2x1_ASAP7_75t_R, xor0) has no free spare within 51.570 um" $(BUILD)/tests/meco_far.txt
-	! python3 scripts/meco_shapes.py --before $(MECO_NEAR)/layout.def --after $(MECO_FAR)/routed.def --lef $(MECO_TECH_LEF) \
-	  --allow M1 V1 M2 V2 M3 V3 M4 V4 M5 --nets $(MECO_FAR)/nets.txt > $(BUILD)/tests/meco_shapes_bad.txt
-	grep -q "^FAIL 1 nets changed that the patch does not touch, such as _000900_" $(BUILD)/tests/meco_shapes_bad.txt
-	grep -q "^FAIL shapes changed on V5, M6, outside the allowed layers" $(BUILD)/tests/meco_shapes_bad.txt
 	! python3 scripts/path_table.py tests/cases/path_report_cut.txt --check hold --count 1 > $(BUILD)/tests/path_report_cut.txt 2>&1
 	grep -q "a path without its slack" $(BUILD)/tests/path_report_cut.txt
 	! python3 scripts/clock_path_table.py tests/cases/clock_paths_cut.txt --count 1 > $(BUILD)/tests/clock_paths_cut.txt 2>&1
@@ -975,3 +934,48 @@ test-checks:
 	! python3 scripts/ci_step.py --pending tests/cases/ci_step_pending --log-dir $(BUILD)/tests unlisted -- false
 	python3 scripts/ci_step.py --pending tests/cases/ci_step_pending --log-dir $(BUILD)/tests listed -- false
 	! python3 scripts/ci_step.py --pending tests/cases/ci_step_pending --log-dir $(BUILD)/tests listed -- true
+
+# the checks of the metal-only ECO's scripts, which the retired flow of release 1.3 ran; outside CI
+test-checks-meco:
+	mkdir -p $(BUILD)/tests
+	rm -rf $(BUILD)/tests/digest && mkdir -p $(BUILD)/tests/digest
+	echo layout > $(BUILD)/tests/digest/6_final.def && sha256sum $(BUILD)/tests/digest/6_final.def > $(BUILD)/tests/digest/good.sha256
+	$(call release_digest,$(BUILD)/tests/digest/6_final,$(BUILD)/tests/digest/good.sha256)
+	echo moved >> $(BUILD)/tests/digest/6_final.def
+	! $(call release_digest,$(BUILD)/tests/digest/6_final,$(BUILD)/tests/digest/good.sha256)
+	! $(call release_digest,$(BUILD)/tests/digest/other,$(BUILD)/tests/digest/good.sha256)
+	rm -rf $(BUILD)/tests/meco_patch $(BUILD)/tests/meco_uncut && mkdir -p $(BUILD)/tests/meco_patch
+	python3 scripts/meco_patch.py derive --old $(MECO_CASE)/old.v --new $(MECO_CASE)/new.v --liberty $(MECO_CASE_LIBS) --hold \
+	  --out $(BUILD)/tests/meco_patch > $(BUILD)/tests/meco_patch/derive.log
+	grep -q "^group u.r bits \[0, 1, 2\]: remap found" $(BUILD)/tests/meco_patch/derive.log
+	$(call run_patch_map,$(BUILD)/tests/meco_patch/function_nearest.v,$(BUILD)/tests/meco_patch/mapped_nearest.v,$(MECO_SPARE_CELLS),$(MECO_MAP_LIBS))
+	python3 scripts/meco_patch.py finish --old $(MECO_CASE)/old.v --new $(MECO_CASE)/new.v --liberty $(MECO_CASE_LIBS) --hold \
+	  --derived $(BUILD)/tests/meco_patch/derived.json --mapped $(BUILD)/tests/meco_patch/mapped_nearest.v \
+	  --out $(BUILD)/tests/meco_patch/patch.json > $(BUILD)/tests/meco_patch/finish.log
+	grep -q "^check: the patched netlist equals the new one" $(BUILD)/tests/meco_patch/finish.log
+	! python3 scripts/meco_patch.py finish --old $(MECO_CASE)/old.v --new $(MECO_CASE)/new.v --liberty $(MECO_CASE_LIBS) --hold \
+	  --derived $(BUILD)/tests/meco_patch/derived.json --mapped $(MECO_CASE)/mapped_wrong.v \
+	  --out $(BUILD)/tests/meco_patch/wrong.json > $(BUILD)/tests/meco_patch/wrong.log 2>&1
+	grep -q "the patched netlist differs from the new one" $(BUILD)/tests/meco_patch/wrong.log
+	rm -rf $(BUILD)/tests/meco_shared && mkdir -p $(BUILD)/tests/meco_shared
+	python3 scripts/meco_patch.py derive --old $(MECO_CASE)/old_shared.v --new $(MECO_CASE)/new_shared.v --liberty $(MECO_CASE_LIBS) \
+	  --hold --out $(BUILD)/tests/meco_shared > $(BUILD)/tests/meco_shared/derive.log
+	grep -q "^clone .*: g7 (AND2x2_ASAP7_75t_R) reaches 1 other endpoints" $(BUILD)/tests/meco_shared/derive.log
+	$(call run_patch_map,$(BUILD)/tests/meco_shared/function_nearest.v,$(BUILD)/tests/meco_shared/mapped_nearest.v,$(MECO_SPARE_CELLS),$(MECO_MAP_LIBS))
+	python3 scripts/meco_patch.py finish --old $(MECO_CASE)/old_shared.v --new $(MECO_CASE)/new_shared.v --liberty $(MECO_CASE_LIBS) \
+	  --hold --derived $(BUILD)/tests/meco_shared/derived.json --mapped $(BUILD)/tests/meco_shared/mapped_nearest.v \
+	  --out $(BUILD)/tests/meco_shared/patch.json > $(BUILD)/tests/meco_shared/finish.log
+	grep -q "^check: the patched netlist equals the new one" $(BUILD)/tests/meco_shared/finish.log
+	! python3 scripts/meco_patch.py derive --old $(MECO_CASE)/old.v --new $(MECO_CASE)/new_uncut.v --liberty $(MECO_CASE_LIBS) \
+	  --hold --out $(BUILD)/tests/meco_uncut > $(BUILD)/tests/meco_uncut.txt 2>&1
+	grep -q "no register group of the cone's support" $(BUILD)/tests/meco_uncut.txt
+	python3 scripts/meco_pick.py --def $(MECO_NEAR)/layout.def $(LEFS:%=--lef %) --group $(MECO_NEAR)/group.txt \
+	  --patch $(MECO_NEAR)/patch.json --reach $(MECO_REACH) > $(BUILD)/tests/meco_near.txt
+	grep -q "^meco_pick: 2 gates on free spares within reach" $(BUILD)/tests/meco_near.txt
+	! python3 scripts/meco_pick.py --def $(MECO_FAR)/layout.def $(LEFS:%=--lef %) --group $(MECO_NEAR)/group.txt \
+	  --patch $(MECO_FAR)/patch.json --reach $(MECO_REACH) > $(BUILD)/tests/meco_far.txt
+	grep -q "meco_0 (XOR2x1_ASAP7_75t_R, xor0) has no free spare within 51.570 um" $(BUILD)/tests/meco_far.txt
+	! python3 scripts/meco_shapes.py --before $(MECO_NEAR)/layout.def --after $(MECO_FAR)/routed.def --lef $(MECO_TECH_LEF) \
+	  --allow M1 V1 M2 V2 M3 V3 M4 V4 M5 --nets $(MECO_FAR)/nets.txt > $(BUILD)/tests/meco_shapes_bad.txt
+	grep -q "^FAIL 1 nets changed that the patch does not touch, such as _000900_" $(BUILD)/tests/meco_shapes_bad.txt
+	grep -q "^FAIL shapes changed on V5, M6, outside the allowed layers" $(BUILD)/tests/meco_shapes_bad.txt

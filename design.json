@@ -48,7 +48,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=boundary", "+test=regs", "+test=backpressure", "+test=gaps", "+test=resets", "+test=alternating", "+test=rows", "+test=fullwidth", "+test=stalls", "+test=qp_zero"]
+    "plusargs": ["+test=workload", "+test=boundary", "+test=regs", "+test=backpressure", "+test=gaps", "+test=resets", "+test=alternating", "+test=rows", "+test=fullwidth", "+test=stalls", "+test=qp_zero", "+test=meco_wrap"]
   },
   "spec": "doc/specification.rst",
   "model": "model/engine.py",

@@ -78,7 +78,7 @@
       "+test=alternating",
       "+test=rows,fullwidth",
       "+test=stalls",
-      "+test=qp_zero",
+      "+test=qp_zero,meco_wrap",
       "+test=final_cases",
       "+test=final_regs",
       "+test=final_resets"

@@ -23,6 +23,8 @@ AQ_OFFSET_MIN = -32
 AQ_OFFSET_MAX = 31
 QP_MIN_TRANSFORM = 1
 QP_MAX = 63
+# QP'Y is derived modulo 64 for 10-bit video, so mb_qp_delta lies in -32 to 31
+QP_DELTA_WRAP = 64
 THRESHOLD_MAX = (1 << 24) - 1
 STEP_MAX = (1 << 16) - 1
 
@@ -151,6 +153,13 @@ def aq_index(cls, base):
 def adapted_qp(qp, offset):
     """QP' of the transform option: at least 1, since QP' 0 marks transform bypass, and at most 63."""
     return min(QP_MAX, max(QP_MIN_TRANSFORM, qp + offset))
+
+
+def lossless_qp_delta(qp):
+    """mb_qp_delta of the lossless option, whose QP'Y is 0: -QP' of the register taken into -32 to 31 modulo 64,
+    since H.264 derives QP'Y modulo 64 (clause 7.4.5) and its range for 10-bit video is -32 to 31. QP' up to 32
+    gives -QP', and QP' above 32 gives 64 - QP' (release 1.3; releases up to 1.2 cost -QP')."""
+    return -qp if qp <= QP_DELTA_WRAP // 2 else QP_DELTA_WRAP - qp
 
 
 def adapted_threshold(threshold, delta, up, down):
@@ -583,4 +592,5 @@ class PictureEncoder:
                     beats[k] = residual[r, c].reshape(16)
         mode16 = modes[0] if size == t.SIZE_16X16 else 0
         block_modes = [] if size == t.SIZE_16X16 else modes
-        return Option(size, block_modes, mode16, beats, original.copy(), 0, -self.settings.qp, 0), sads
+        delta = lossless_qp_delta(self.settings.qp)
+        return Option(size, block_modes, mode16, beats, original.copy(), 0, delta, 0), sads

@@ -1,6 +1,7 @@
 """Generate every test case into tests/cases/NAME (python3 -m model.make_cases)."""
 
 import argparse
+import contextlib
 import copy
 import dataclasses
 import json
@@ -407,36 +408,36 @@ CASES = [
          note="Pictures of 3 x 1 and 3 x 2 macroblocks, each with a target plane-macroblock whose two options differ "
               "in cost by the least margin that LAMBDA allows, at every block size and in both entropy modes.",
          pictures=[
-             knife(ROW_4X4, 100, (2, 0), 0, 179, entropy=0, lossless_en=1, qp=36, th1=0, th2=0, rate_weight=220),
-             knife(ROW_4X4, 101, (2, 0), -1, 26, entropy=0, lossless_en=1, qp=36, th1=0, th2=0, rate_weight=220),
-             knife(ROW_4X4, 102, (2, 0), 0, 110, entropy=1, lossless_en=1, qp=44, th1=0, th2=0, rate_weight=280),
-             knife(ROW_4X4, 103, (2, 0), -1, 1208, entropy=1, lossless_en=1, qp=44, th1=0, th2=0, rate_weight=290),
-             knife(ROW_8X8, 104, (2, 0), 0, 1004, entropy=0, lossless_en=1,
+             knife(ROW_4X4, 100, (2, 0), 0, 185, entropy=0, lossless_en=1, qp=36, th1=0, th2=0, rate_weight=220),
+             knife(ROW_4X4, 101, (2, 0), -1, 71, entropy=0, lossless_en=1, qp=36, th1=0, th2=0, rate_weight=220),
+             knife(ROW_4X4, 102, (2, 0), 0, 650, entropy=1, lossless_en=1, qp=44, th1=0, th2=0, rate_weight=280),
+             knife(ROW_4X4, 103, (2, 0), -1, 3305, entropy=1, lossless_en=1, qp=44, th1=0, th2=0, rate_weight=290),
+             knife(ROW_8X8, 104, (2, 0), 0, 1414, entropy=0, lossless_en=1,
                    qp=40, th1=THRESHOLD_MAX, th2=0, rate_weight=620),
-             knife(ROW_8X8, 105, (2, 0), -1, 186, entropy=0, lossless_en=1,
+             knife(ROW_8X8, 105, (2, 0), -1, 196, entropy=0, lossless_en=1,
                    qp=40, th1=THRESHOLD_MAX, th2=0, rate_weight=620),
-             knife(ROW_8X8, 166, (2, 0), 0, 429, entropy=1, lossless_en=1,
+             knife(ROW_8X8, 166, (2, 0), 0, 828, entropy=1, lossless_en=1,
                    qp=44, th1=THRESHOLD_MAX, th2=0, rate_weight=340),
-             knife(ROW_8X8, 107, (2, 0), -1, 1019, entropy=1, lossless_en=1,
+             knife(ROW_8X8, 107, (2, 0), -1, 1092, entropy=1, lossless_en=1,
                    qp=44, th1=THRESHOLD_MAX, th2=0, rate_weight=400),
-             knife(ROW_16X16, 108, (2, 0), 0, 32, entropy=0, lossless_en=1,
+             knife(ROW_16X16, 108, (2, 0), 0, 202, entropy=0, lossless_en=1,
                    qp=51, th1=THRESHOLD_MAX, th2=THRESHOLD_MAX, rate_weight=1950),
-             knife(ROW_16X16, 109, (2, 0), -1, 170, entropy=0, lossless_en=1,
+             knife(ROW_16X16, 109, (2, 0), -1, 492, entropy=0, lossless_en=1,
                    qp=51, th1=THRESHOLD_MAX, th2=THRESHOLD_MAX, rate_weight=1950),
-             knife(ROW_16X16, 110, (2, 0), 0, 14, entropy=1, lossless_en=1,
+             knife(ROW_16X16, 110, (2, 0), 0, 1497, entropy=1, lossless_en=1,
                    qp=51, th1=THRESHOLD_MAX, th2=THRESHOLD_MAX, rate_weight=650),
-             knife(ROW_16X16, 111, (2, 0), -1, 910, entropy=1, lossless_en=1,
+             knife(ROW_16X16, 111, (2, 0), -1, 1015, entropy=1, lossless_en=1,
                    qp=51, th1=THRESHOLD_MAX, th2=THRESHOLD_MAX, rate_weight=650),
-             knife(ROW_DIAGONAL, 112, (2, 0), 0, 57, entropy=1, lossless_en=1, qp=36, th1=0, th2=0, rate_weight=800),
-             knife(ROW_DIAGONAL, 113, (2, 0), -1, 169, entropy=1, lossless_en=1,
+             knife(ROW_DIAGONAL, 112, (2, 0), 0, 88, entropy=1, lossless_en=1, qp=36, th1=0, th2=0, rate_weight=800),
+             knife(ROW_DIAGONAL, 113, (2, 0), -1, 245, entropy=1, lossless_en=1,
                    qp=36, th1=0, th2=0, rate_weight=800),
-             knife(ROW_DIAGONAL, 114, (2, 0), 0, 0, entropy=0, lossless_en=1,
+             knife(ROW_DIAGONAL, 114, (2, 0), 0, 28, entropy=0, lossless_en=1,
                    qp=36, th1=THRESHOLD_MAX, th2=0, rate_weight=3000),
-             knife(ROW_DIAGONAL, 115, (2, 0), -1, 7, entropy=0, lossless_en=1,
+             knife(ROW_DIAGONAL, 115, (2, 0), -1, 15, entropy=0, lossless_en=1,
                    qp=36, th1=THRESHOLD_MAX, th2=0, rate_weight=3000),
-             knife(MIXED, 116, (2, 1), 0, 281, entropy=1, lossless_en=1,
+             knife(MIXED, 116, (2, 1), 0, 929, entropy=1, lossless_en=1,
                    qp=40, th1=0x8000, th2=0x800, rate_weight=150),
-             knife(MIXED, 117, (2, 1), -1, 367, entropy=1, lossless_en=1,
+             knife(MIXED, 117, (2, 1), -1, 3700, entropy=1, lossless_en=1,
                    qp=40, th1=0x8000, th2=0x800, rate_weight=150),
              knife(DENSE_LEFT, 118, (2, 0), 0, 104, entropy=1, lossless_en=1, qp=28, th1=0, th2=0, rate_weight=300),
              knife(DENSE_LEFT, 119, (2, 0), -1, 28, entropy=1, lossless_en=1, qp=28, th1=0, th2=0, rate_weight=300)]),
@@ -445,45 +446,45 @@ CASES = [
               "left, in both entropy modes. The CABAC targets at (1, 1) and (3, 1) are costed from the commit of a "
               "plane-macroblock that has a 16x16 neighbour.",
          pictures=[
-             knife(FLAT_4X4, 120, (2, 0), 0, 496, entropy=0, lossless_en=1,
+             knife(FLAT_4X4, 120, (2, 0), 0, 747, entropy=0, lossless_en=1,
                    qp=40, th1=0x4000, th2=THRESHOLD_MAX, rate_weight=360),
-             knife(FLAT_4X4, 121, (2, 0), -1, 6, entropy=0, lossless_en=1,
+             knife(FLAT_4X4, 121, (2, 0), -1, 503, entropy=0, lossless_en=1,
                    qp=40, th1=0x4000, th2=THRESHOLD_MAX, rate_weight=360),
-             knife(FLAT_8X8, 130, (2, 0), 0, 788, entropy=0, lossless_en=1,
+             knife(FLAT_8X8, 130, (2, 0), 0, 980, entropy=0, lossless_en=1,
                    qp=40, th1=THRESHOLD_MAX, th2=0x800, rate_weight=650),
-             knife(FLAT_8X8, 131, (2, 0), -1, 74, entropy=0, lossless_en=1,
+             knife(FLAT_8X8, 131, (2, 0), -1, 100, entropy=0, lossless_en=1,
                    qp=40, th1=THRESHOLD_MAX, th2=0x800, rate_weight=650),
-             knife(FLAT_4X4, 122, (1, 1), 0, 133, entropy=0, lossless_en=1,
+             knife(FLAT_4X4, 122, (1, 1), 0, 204, entropy=0, lossless_en=1,
                    qp=40, th1=0x4000, th2=THRESHOLD_MAX, rate_weight=360),
-             knife(FLAT_4X4, 123, (1, 1), -1, 281, entropy=0, lossless_en=1,
+             knife(FLAT_4X4, 123, (1, 1), -1, 415, entropy=0, lossless_en=1,
                    qp=40, th1=0x4000, th2=THRESHOLD_MAX, rate_weight=360),
-             knife(FLAT_8X8, 132, (1, 1), 0, 449, entropy=0, lossless_en=1,
+             knife(FLAT_8X8, 132, (1, 1), 0, 697, entropy=0, lossless_en=1,
                    qp=40, th1=THRESHOLD_MAX, th2=0x800, rate_weight=650),
-             knife(FLAT_8X8, 133, (1, 1), -1, 208, entropy=0, lossless_en=1,
+             knife(FLAT_8X8, 133, (1, 1), -1, 684, entropy=0, lossless_en=1,
                    qp=40, th1=THRESHOLD_MAX, th2=0x800, rate_weight=650),
-             knife(FLAT_4X4, 124, (2, 0), 0, 1292, entropy=1, lossless_en=1,
+             knife(FLAT_4X4, 124, (2, 0), 0, 1854, entropy=1, lossless_en=1,
                    qp=40, th1=0x4000, th2=THRESHOLD_MAX, rate_weight=140),
-             knife(FLAT_4X4, 125, (2, 0), -1, 399, entropy=1, lossless_en=1,
+             knife(FLAT_4X4, 125, (2, 0), -1, 854, entropy=1, lossless_en=1,
                    qp=40, th1=0x4000, th2=THRESHOLD_MAX, rate_weight=140),
-             knife(FLAT_8X8, 134, (2, 0), 0, 56, entropy=1, lossless_en=1,
+             knife(FLAT_8X8, 134, (2, 0), 0, 77, entropy=1, lossless_en=1,
                    qp=40, th1=THRESHOLD_MAX, th2=0x800, rate_weight=250),
-             knife(FLAT_8X8, 135, (2, 0), -1, 501, entropy=1, lossless_en=1,
+             knife(FLAT_8X8, 135, (2, 0), -1, 885, entropy=1, lossless_en=1,
                    qp=40, th1=THRESHOLD_MAX, th2=0x800, rate_weight=250),
-             knife(FLAT_4X4, 126, (1, 1), 0, 31, entropy=1, lossless_en=1,
+             knife(FLAT_4X4, 126, (1, 1), 0, 1342, entropy=1, lossless_en=1,
                    qp=40, th1=0x4000, th2=THRESHOLD_MAX, rate_weight=140),
-             knife(FLAT_4X4, 127, (1, 1), -1, 319, entropy=1, lossless_en=1,
+             knife(FLAT_4X4, 127, (1, 1), -1, 1567, entropy=1, lossless_en=1,
                    qp=40, th1=0x4000, th2=THRESHOLD_MAX, rate_weight=140),
-             knife(FLAT_8X8, 136, (1, 1), 0, 128, entropy=1, lossless_en=1,
+             knife(FLAT_8X8, 136, (1, 1), 0, 300, entropy=1, lossless_en=1,
                    qp=40, th1=THRESHOLD_MAX, th2=0x800, rate_weight=250),
-             knife(FLAT_8X8, 139, (1, 1), -1, 743, entropy=1, lossless_en=1,
+             knife(FLAT_8X8, 139, (1, 1), -1, 1357, entropy=1, lossless_en=1,
                    qp=40, th1=THRESHOLD_MAX, th2=0x800, rate_weight=240),
-             knife(FLAT_4X4_LONG, 150, (3, 1), 0, 5, entropy=1, lossless_en=1,
+             knife(FLAT_4X4_LONG, 150, (3, 1), 0, 116, entropy=1, lossless_en=1,
                    qp=40, th1=0x4000, th2=THRESHOLD_MAX, rate_weight=300),
-             knife(FLAT_4X4_LONG, 151, (3, 1), -1, 126, entropy=1, lossless_en=1,
+             knife(FLAT_4X4_LONG, 151, (3, 1), -1, 162, entropy=1, lossless_en=1,
                    qp=40, th1=0x4000, th2=THRESHOLD_MAX, rate_weight=300),
-             knife(FLAT_8X8_LONG, 152, (3, 1), 0, 165, entropy=1, lossless_en=1,
+             knife(FLAT_8X8_LONG, 152, (3, 1), 0, 267, entropy=1, lossless_en=1,
                    qp=40, th1=THRESHOLD_MAX, th2=0x800, rate_weight=1000),
-             knife(FLAT_8X8_LONG, 153, (3, 1), -1, 113, entropy=1, lossless_en=1,
+             knife(FLAT_8X8_LONG, 153, (3, 1), -1, 118, entropy=1, lossless_en=1,
                    qp=40, th1=THRESHOLD_MAX, th2=0x800, rate_weight=1000)]),
     dict(name="wide_rows", width=20, height=2,
          note="Two rows of 20 macroblocks, so neighbour columns above 15 are stored. The upper row ends in vertical "
@@ -514,19 +515,44 @@ CASES = [
               "last committed word also holds the first contexts of the target's category, at 16x16 after 16x16 and at "
               "8x8 after 4x4.",
          pictures=[
-             knife(DENSE_16X16, 170, (2, 0), 0, 174, entropy=1, lossless_en=1,
+             knife(DENSE_16X16, 170, (2, 0), 0, 734, entropy=1, lossless_en=1,
                    qp=51, th1=THRESHOLD_MAX, th2=THRESHOLD_MAX, rate_weight=1900),
-             knife(DENSE_16X16, 171, (2, 0), -1, 286, entropy=1, lossless_en=1,
+             knife(DENSE_16X16, 171, (2, 0), -1, 345, entropy=1, lossless_en=1,
                    qp=51, th1=THRESHOLD_MAX, th2=THRESHOLD_MAX, rate_weight=1900),
-             knife(DENSE_8X8, 172, (2, 0), 0, 446, entropy=1, lossless_en=1,
+             knife(DENSE_8X8, 172, (2, 0), 0, 818, entropy=1, lossless_en=1,
                    qp=40, th1=0x4000, th2=0x800, rate_weight=300),
-             knife(DENSE_8X8, 173, (2, 0), -1, 239, entropy=1, lossless_en=1,
+             knife(DENSE_8X8, 173, (2, 0), -1, 594, entropy=1, lossless_en=1,
                    qp=40, th1=0x4000, th2=0x800, rate_weight=300)]),
     dict(name="knife_reset", width=3, height=1,
          note="One CABAC knife-edge picture whose target is costed from the contexts committed by the first "
               "plane-macroblock, for core resets at many points of a picture.",
-         pictures=[knife(ROW_4X4, 102, (2, 0), 0, 110, entropy=1, lossless_en=1, qp=44, th1=0, th2=0,
+         pictures=[knife(ROW_4X4, 102, (2, 0), 0, 650, entropy=1, lossless_en=1, qp=44, th1=0, th2=0,
                          rate_weight=280)]),
+    dict(name="meco_wrap", width=3, height=1, wrap_turns=True,
+         note="Release 1.3: knife-edge targets at QP' above 32, where the lossless option's mb_qp_delta is -QP' "
+              "taken into -32 to 31 modulo 64, 64 - QP' (+31 at QP' 33, +24 at 40, +1 at 63), and releases up to "
+              "1.2 cost -QP'. The targets at QP' 33, 40 and 63 take the lossless option by the least margin (-1) "
+              "at each block size and in both entropy modes, so each would keep the transform option under the "
+              "old cost; two more at QP' 63 keep the transform option on a tie (0), so a delta costed too low "
+              "reverses them. The last two pictures, at QP' 32, where both rules give -32, are decided by 0 and -1 "
+              "as before.",
+         pictures=[
+             knife(ROW_4X4, 300, (2, 0), -1, 139, entropy=0, lossless_en=1, qp=33, th1=0, th2=0, rate_weight=120),
+             knife(ROW_8X8, 301, (2, 0), -1, 525, entropy=1, lossless_en=1,
+                   qp=33, th1=THRESHOLD_MAX, th2=0, rate_weight=140),
+             knife(ROW_8X8, 302, (2, 0), -1, 186, entropy=0, lossless_en=1,
+                   qp=40, th1=THRESHOLD_MAX, th2=0, rate_weight=590),
+             knife(ROW_4X4, 303, (2, 0), -1, 3456, entropy=1, lossless_en=1, qp=40, th1=0, th2=0, rate_weight=130),
+             knife(ROW_16X16, 304, (2, 0), -1, 78, entropy=0, lossless_en=1,
+                   qp=63, th1=THRESHOLD_MAX, th2=THRESHOLD_MAX, rate_weight=2330),
+             knife(ROW_16X16, 305, (2, 0), -1, 718, entropy=1, lossless_en=1,
+                   qp=63, th1=THRESHOLD_MAX, th2=THRESHOLD_MAX, rate_weight=633),
+             knife(ROW_4X4, 306, (2, 0), 0, 10, entropy=0, lossless_en=1, qp=63, th1=0, th2=0, rate_weight=11100),
+             knife(ROW_8X8, 307, (2, 0), 0, 2222, entropy=1, lossless_en=1,
+                   qp=63, th1=THRESHOLD_MAX, th2=0, rate_weight=6600),
+             knife(ROW_8X8, 308, (2, 0), 0, 28, entropy=0, lossless_en=1,
+                   qp=32, th1=THRESHOLD_MAX, th2=0, rate_weight=130),
+             knife(ROW_4X4, 309, (2, 0), -1, 85, entropy=1, lossless_en=1, qp=32, th1=0, th2=0, rate_weight=75)]),
 ]
 
 
@@ -632,13 +658,13 @@ FINAL_CASES = [
          note="Knife-edge targets as in knife_edge, at 4x4 with every plane-macroblock at an adapted QP', so the "
               "transform option's mb_qp_delta is not 0: d = +3 in the CAVLC pictures and -2 in the CABAC ones. A rate "
               "that costs the difference as 0, or against another QP', reverses the choice.",
-         pictures=[knife(ROW_4X4, 201, (2, 0), 0, 22, entropy=0, lossless_en=1, qp=36, th1=0, th2=0, rate_weight=220,
+         pictures=[knife(ROW_4X4, 201, (2, 0), 0, 59, entropy=0, lossless_en=1, qp=36, th1=0, th2=0, rate_weight=220,
                          aq_base=20, aq_map=RATE_UP),
-                   knife(ROW_4X4, 201, (2, 0), -1, 256, entropy=0, lossless_en=1, qp=36, th1=0, th2=0,
+                   knife(ROW_4X4, 201, (2, 0), -1, 361, entropy=0, lossless_en=1, qp=36, th1=0, th2=0,
                          rate_weight=220, aq_base=20, aq_map=RATE_UP),
-                   knife(ROW_4X4, 103, (2, 0), 0, 322, entropy=1, lossless_en=1, qp=44, th1=0, th2=0,
+                   knife(ROW_4X4, 103, (2, 0), 0, 1643, entropy=1, lossless_en=1, qp=44, th1=0, th2=0,
                          rate_weight=290, aq_base=20, aq_map=RATE_DOWN),
-                   knife(ROW_4X4, 103, (2, 0), -1, 438, entropy=1, lossless_en=1, qp=44, th1=0, th2=0,
+                   knife(ROW_4X4, 103, (2, 0), -1, 1105, entropy=1, lossless_en=1, qp=44, th1=0, th2=0,
                          rate_weight=290, aq_base=20, aq_map=RATE_DOWN)]),
     dict(name="final_workload", width=12, height=2, revision="final",
          note="The workload's content with offsets that give QP' 1, 6 and 12 by activity class, so neighbouring "
@@ -823,6 +849,12 @@ def write_case(case, folder):
         text += ["", "Final revision only: the adaptive quantization registers are written %s, and a base design, "
                  "which ignores them, gives other streams." % written, ""]
         text += ["- " + line for line in adaptation_summary(out)]
+    if case.get("wrap_turns"):
+        with release_1_2_rule():
+            before = streams.simulate(beats, writes, keep_trace=True)
+        text += ["", "Choices that differ between release 1.2's cost of the lossless option's mb_qp_delta (-QP') and "
+                 "release 1.3's (-QP' taken into -32 to 31 modulo 64), on the same inputs and registers:", ""]
+        text += ["- " + line for line in wrap_turns(out, before)]
     margins = knife_margins(case, out)
     if margins:
         text += ["", "Knife edges (margin J_L - J_T of the target in each plane, and the smallest rate errors in "
@@ -877,6 +909,46 @@ def knife_margins(case, out):
                          trace["distortion"], trace["rate_transform"], trace["rate_lossless"], trace["j_transform"],
                          trace["j_lossless"], "/".join(str(t["j_lossless"] - t["j_transform"]) for t in traces),
                          steps[0], steps[1]))
+    return lines
+
+
+@contextlib.contextmanager
+def release_1_2_rule():
+    """The engine with the lossless option's mb_qp_delta as releases up to 1.2 cost it, -QP' of the register
+    without the wrap, for the READMEs of cases that show what the wrap changes."""
+    wrapped = engine.lossless_qp_delta
+    engine.lossless_qp_delta = lambda qp: -qp
+    try:
+        yield
+    finally:
+        engine.lossless_qp_delta = wrapped
+
+
+def wrap_turns(out, before):
+    """Plane-macroblocks whose choice differs between the two rules, with both lossless costs, and the pictures in
+    which none differs."""
+    lines = []
+    for number, record in enumerate(out.pictures):
+        s = record.settings
+        turned = []
+        for now, then in zip([t for t in out.traces if t["picture"] == number],
+                             [t for t in before.traces if t["picture"] == number]):
+            if now["lossless"] == then["lossless"]:
+                continue
+            turned.append("p%d.%d (%d, %d) %s %s QP' %d LAMBDA %d: J_T %d; release 1.2: R_L %d, J_L %d, %s; "
+                          "release 1.3: R_L %d, J_L %d, %s" % (
+                              number, now["plane"], now["mb_x"], now["mb_y"], SIZE_NAMES[now["size"]],
+                              "CABAC" if s.entropy else "CAVLC", s.qp, s.rate_weight, now["j_transform"],
+                              then["rate_lossless"], then["j_lossless"],
+                              "lossless" if then["lossless"] else "transform", now["rate_lossless"],
+                              now["j_lossless"], "lossless" if now["lossless"] else "transform"))
+        if turned:
+            lines += turned
+        else:
+            same = all(a.side == b.side and a.coef == b.coef
+                       for a, b in zip(before.pictures[number].results, record.results))
+            lines.append("p%d %s QP' %d: no decision turned%s" % (
+                number, "CABAC" if s.entropy else "CAVLC", s.qp, ", the same streams" if same else ""))
     return lines
 
 

@@ -137,6 +137,8 @@ module dvina_imd_tb;
 
   // run state
   string test_name = "workload";
+  // folder of the cases, "tests/cases/" from the project's root unless +cases= gives another
+  string cases_folder = "tests/cases/";
   int errors = 0;
   longint cycle = 0;
   longint axil_cycle = 0;
@@ -195,7 +197,7 @@ module dvina_imd_tb;
 
   task automatic load_case(input string name);
     string folder;
-    folder = {"tests/cases/", name, "/"};
+    folder = {cases_folder, name, "/"};
     case_name = name;
 
     // $readmemh only warns about a missing or short file
@@ -1028,6 +1030,40 @@ module dvina_imd_tb;
     end
   endtask
 
+  // release 1.3: the lossless option's mb_qp_delta is -QP' taken into -32 to 31 modulo 64, so above QP' 32 it costs
+  // less than the -QP' of release 1.2, and the targets of meco_wrap at QP' 33, 40 and 63 take the lossless option by
+  // the least margin, which the old cost reverses; its pictures at QP' 32 are decided as before
+  task automatic test_meco_wrap();
+    int wrapped [2];
+    int kept;
+    load_case("meco_wrap");
+    wrapped[0] = 0;
+    wrapped[1] = 0;
+    kept = 0;
+    for (int p = 0; p < picture_count; p++) begin
+      int qp, last;
+      qp = -1;
+      for (int i = 0; i < write_count; i++) begin
+        if (int'(reg_writes[i][63:48]) == p && reg_writes[i][43:32] == REG_QP) qp = int'(reg_writes[i][5:0]);
+      end
+      last = p + 1 < picture_count ? picture_first_mb[p + 1] : case_mbs;
+      for (int k = 6 * picture_first_mb[p]; k < 6 * last; k += 2) begin
+        if (qp > 32 && side_expected[k][6]) wrapped[side_expected[k][28]]++;
+        if (qp >= 0 && qp <= 32) kept++;
+      end
+    end
+    $display("meco_wrap: %0d CAVLC and %0d CABAC lossless plane-macroblocks above QP' 32, %0d plane-macroblocks at QP' 32 or less",
+             wrapped[0], wrapped[1], kept);
+    if (wrapped[0] == 0 || wrapped[1] == 0 || kept == 0) begin
+      fail("meco_wrap lacks lossless plane-macroblocks above QP' 32 in an entropy mode, or pictures at QP' 32 or less");
+    end
+    coef_mode = READY_RANDOM;
+    side_mode = READY_RANDOM;
+    run_case();
+    coef_mode = READY_HIGH;
+    side_mode = READY_HIGH;
+  endtask
+
   task automatic test_backpressure();
     int earlier;
     load_case("edges");
@@ -1507,7 +1543,12 @@ module dvina_imd_tb;
 
   // sequence
   initial begin
+    string cases_given;
     void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("cases=%s", cases_given) && cases_given.len() > 0) begin
+      cases_folder = cases_given.getc(cases_given.len() - 1) == "/" ? cases_given : {cases_given, "/"};
+    end
+    $display("cases from %s", cases_folder);
     void'($value$plusargs("seed=%d", random_state));
     if (random_state == 0) random_state = 32'h1;
 
@@ -1531,6 +1572,7 @@ module dvina_imd_tb;
       "workload": watchdog_cycles = 150_000;
       "backpressure": watchdog_cycles = 60_000;
       "stalls": watchdog_cycles = 600_000;
+      "meco_wrap": watchdog_cycles = 80_000;
       default: watchdog_cycles = 40_000;
     endcase
 
@@ -1546,6 +1588,7 @@ module dvina_imd_tb;
       "regs": test_regs();
       "stalls": test_stalls();
       "qp_zero": test_qp_zero();
+      "meco_wrap": test_meco_wrap();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -134,8 +134,8 @@ def test_streams_carry_the_clamped_qp(qp, offset, expected, entropy_mode):
 
 def test_mb_qp_delta_is_costed_against_the_register():
     """One plane-macroblock at QP' 35, once from the register and once as 30 + 5: the same levels, and rates that
-    differ by the mb_qp_delta codes alone (CAVLC: d = +5 costs 7 bits against 1; the lossless option's d = -QP'
-    of the register costs 13 bits at 35 and 11 at 30)."""
+    differ by the mb_qp_delta codes alone (CAVLC: d = +5 costs 7 bits against 1; the lossless option's d, -QP' of
+    the register taken into -32 to 31, is +29 at 35 and -30 at 30, 11 bits each)."""
     planes = planes_of("noise", "texture", "edges", width=1, height=1, seed=32)
     plain = run(planes, 1, 1, final=False, qp=35, lossless_en=1)
     shifted = run(planes, 1, 1, qp=30, lossless_en=1, aq_map=(5,) * AQ_ENTRIES)
@@ -143,7 +143,7 @@ def test_mb_qp_delta_is_costed_against_the_register():
         assert (a["qp"], a["qp_delta"], b["qp"], b["qp_delta"]) == (35, 0, 35, 5)
         assert a["levels_transform"] == b["levels_transform"] and a["distortion"] == b["distortion"]
         assert b["rate_transform"] - a["rate_transform"] == 16 * (7 - 1)
-        assert a["rate_lossless"] - b["rate_lossless"] == 16 * (13 - 11)
+        assert a["rate_lossless"] - b["rate_lossless"] == 16 * (11 - 11)
 
 
 # thresholds
