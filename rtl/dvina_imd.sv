@@ -58,6 +58,7 @@ module dvina_imd
   logic reset_lossless;
   logic reset_bits;
   logic reset_out;
+  logic port_hold;
 
   // registers and status
   logic enable;
@@ -138,7 +139,7 @@ module dvina_imd
   logic commit_idle;
   logic final_valid;
   final_t final_result;
-  logic coef_release;
+  logic [2:0] coef_release;
   logic cabac_init;
   logic cabac_init_done;
 
@@ -189,6 +190,7 @@ module dvina_imd
   imd_in u_in (
     .clk(clk),
     .reset(reset_in),
+    .hold(port_hold),
     .scan_en(scan_en),
     .enable(enable),
     .s_axis_tdata(s_axis_tdata),
@@ -232,6 +234,7 @@ module dvina_imd
     .reset_lossless(reset_lossless),
     .reset_bits(reset_bits),
     .reset_out(reset_out),
+    .port_hold(port_hold),
     .live_settings(live_settings),
     .settings(settings),
     .in_busy(in_busy),
@@ -395,6 +398,7 @@ module dvina_imd
   imd_out u_out (
     .clk(clk),
     .reset(reset_out),
+    .hold(port_hold),
     .scan_en(scan_en),
     .settings(settings),
     .cost_valid(cost_valid),

@@ -286,21 +286,22 @@ module imd_bits_cost
     return bin_rate(snap_header[index - CTX_MB_TYPE], value);
   endfunction
 
-  // coefficient reads, option 0 then option 1, into a fifo of four beats
+  // coefficient reads, option 0 then option 1, into a fifo of eight beats, so that the four beats of the next 8x8
+  // group are read while the group before is costed
   logic [5:0] issued;
   logic [5:0] landed;
   logic [5:0] filled;
   logic [5:0] consumed;
   logic [2:0] in_flight;
-  logic [2:0] fifo_used;
+  logic [3:0] fifo_used;
   logic codes_valid;
   logic read_gap;
-  logic [3:0][15:0][3:0] fifo;
+  logic [7:0][15:0][3:0] fifo;
 
   // reads go at most every other cycle, as the value stage takes half a beat a cycle
-  assign fifo_used = 3'(filled - consumed);
+  assign fifo_used = 4'(filled - consumed);
   assign coef_req = (state == SNAPSHOT || state == BEATS) && !issued[5] && !read_gap &&
-                    in_flight + 3'(landed - consumed) < 3'd4;
+                    4'(in_flight) + 4'(landed - consumed) < 4'd8;
   assign coef_option = issued[4];
   assign coef_slot = job.coef_slot;
   assign coef_addr = {plane, issued[3:0]};
@@ -329,13 +330,13 @@ module imd_bits_cost
     end
   end
 
-  for (genvar slot = 0; slot < 4; slot++) begin : g_fifo
+  for (genvar slot = 0; slot < 8; slot++) begin : g_fifo
     logic gated_clk;
     logic [15:0][3:0] codes;
 
     imd_clock_gate u_gate (
       .clk(clk),
-      .enable(codes_valid && filled[1:0] == 2'(slot)),
+      .enable(codes_valid && filled[2:0] == 3'(slot)),
       .reset(reset),
       .scan_en(scan_en),
       .gated_clk(gated_clk)
@@ -519,7 +520,7 @@ module imd_bits_cost
   logic [15:0][3:0] head;
   logic dc_pass;
 
-  assign head = fifo[consumed[1:0]];
+  assign head = fifo[consumed[2:0]];
   assign chunk_final = group_active && chunk == 3'd0;
   assign dc_pass = state == DC_GROUPS;
 
@@ -529,7 +530,7 @@ module imd_bits_cost
     if (dc_pass) begin
       group_take = !dc_done[1];
     end else if (cabac && state == BEATS) begin
-      group_take = size == SIZE_8X8 ? fifo_used == 3'd4 : fifo_used != 3'd0;
+      group_take = size == SIZE_8X8 ? fifo_used >= 4'd4 : fifo_used != 4'd0;
     end else begin
       group_take = 1'b0;
     end
@@ -540,7 +541,7 @@ module imd_bits_cost
       raster = ZIGZAG_8X8[z];
       case (next_kind)
         KIND_8X8: begin
-          next_group[z] = fifo[raster[5:4]][raster[3:0]];
+          next_group[z] = fifo[{consumed[2], raster[5:4]}][raster[3:0]];
         end
         KIND_4X4: begin
           next_group[z] = z < 16 ? head[ZIGZAG_4X4[z % 16]] : 4'd0;

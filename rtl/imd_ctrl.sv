@@ -13,6 +13,7 @@ module imd_ctrl
   output logic reset_lossless,
   output logic reset_bits,
   output logic reset_out,
+  output logic port_hold,
 
   // settings
   input  settings_t live_settings,
@@ -60,7 +61,7 @@ module imd_ctrl
   // compare results
   input  logic final_valid,
   input  final_t final_result,
-  input  logic coef_release,
+  input  logic [2:0] coef_release,
   input  logic commit_idle,
 
   // context initialization
@@ -78,7 +79,8 @@ module imd_ctrl
   ) u_reset (
     .clk(clk),
     .reset_n(rst_n),
-    .reset(reset_copies)
+    .reset(reset_copies),
+    .hold(port_hold)
   );
 
   assign reset = reset_copies[0];
@@ -133,8 +135,8 @@ module imd_ctrl
   logic first_mb;
   logic [1:0] plane;
   logic [1:0] tile_slot;
-  logic [1:0] coef_used;
-  logic coef_take;
+  logic [2:0][1:0] coef_used;
+  logic [2:0] coef_take;
   logic [4:0] outstanding;
   logic final_seen;
   logic [7:0] final_x;
@@ -269,14 +271,16 @@ module imd_ctrl
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      coef_used <= 2'd0;
+      coef_used <= '0;
       outstanding <= 5'd0;
       final_seen <= 1'b0;
       final_x <= 8'd0;
       final_y <= 8'd0;
       tile_release <= 1'b0;
     end else begin
-      coef_used <= coef_used + 2'(coef_take) - 2'(coef_release);
+      for (int p = 0; p < 3; p++) begin
+        coef_used[p] <= coef_used[p] + 2'(coef_take[p]) - 2'(coef_release[p]);
+      end
       outstanding <= outstanding + 5'(issue) - 5'(final_valid);
       tile_release <= final_last_plane;
       if (load_shadow) begin
@@ -293,7 +297,7 @@ module imd_ctrl
     if (reset) begin
       busy <= 1'b0;
     end else begin
-      busy <= in_busy || bits_busy || out_busy || state != IDLE || outstanding != 5'd0 || coef_used != 2'd0;
+      busy <= in_busy || bits_busy || out_busy || state != IDLE || outstanding != 5'd0 || coef_used != '0;
     end
   end
 
@@ -468,8 +472,13 @@ module imd_ctrl
 
   assign dispatch = front_out_valid && dispatch_ok && loop_ready && lossless_ready;
 
-  // a coefficient slot is taken by plane 0 at dispatch, since only the loop and the lossless pass write it
-  assign coef_take = dispatch && waiting.plane == 2'd0;
+  // each plane takes its third of a coefficient slot at dispatch, since only the loop and the lossless pass write it,
+  // and gives it back once its own beats are sent and read by its commit
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      coef_take[p] = dispatch && waiting.plane == 2'(p);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -478,8 +487,8 @@ module imd_ctrl
       coef_current <= 1'b0;
     end else begin
       dispatch_ok <= front_out_valid && !dispatch && (!waiting.avail_left || left_final) &&
-                     (waiting.plane != 2'd0 || coef_used != 2'd2);
-      if (coef_take) begin
+                     coef_used[waiting.plane] != 2'd2;
+      if (coef_take[0]) begin
         coef_next <= ~coef_next;
         coef_current <= coef_next;
       end

@@ -1,6 +1,7 @@
 module imd_in (
   input  logic clk,
   input  logic reset,
+  input  logic hold,
   input  logic scan_en,
   input  logic enable,
 
@@ -56,8 +57,10 @@ module imd_in (
   logic [1:0] queue_count;
   logic starts_mb;
   logic takes_beat;
+  logic ready;
 
   assign fire = s_axis_tvalid & s_axis_tready;
+  assign s_axis_tready = ready & ~hold;
 
   // after a core reset beats are dropped up to one with tuser, which starts a macroblock
   assign takes_beat = fire & (~discard | s_axis_tuser);
@@ -407,9 +410,9 @@ module imd_in (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      s_axis_tready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      s_axis_tready <= ready_next;
+      ready <= ready_next;
     end
   end
 

@@ -3,6 +3,7 @@ module imd_out
 (
   input  logic clk,
   input  logic reset,
+  input  logic hold,
   input  logic scan_en,
   input  settings_t settings,
 
@@ -43,8 +44,8 @@ module imd_out
   output logic final_valid,
   output final_t final_result,
 
-  // coefficient slot sent and committed
-  output logic coef_release,
+  // a plane's part of a coefficient slot sent and committed
+  output logic [2:0] coef_release,
 
   // coefficient stream
   output logic [255:0] coef_data,
@@ -258,7 +259,7 @@ module imd_out
   end
 
   // the output register reloads only when empty, so the late ready input reaches the valid flag alone
-  assign side_take = side_out_valid && side_ready;
+  assign side_take = side_valid && side_ready;
   assign side_load = side_used != 3'd0 && !side_out_valid;
   assign side_head = side_buffer[side_read];
   assign side_next = side_half ? side_head.modes : {7'd0, side_head.count, side_head.beats, 3'd0, side_head.entropy,
@@ -314,7 +315,7 @@ module imd_out
     side_first <= !side_half;
   end
 
-  assign side_valid = side_out_valid;
+  assign side_valid = side_out_valid && !hold;
 
   // plane-macroblocks waiting to stream, option, slot and plane
   logic [3:0] job_queue [JOBS];
@@ -326,10 +327,12 @@ module imd_out
   logic stream_gnt;
   logic [1:0] stream_pending;
   logic [1:0] read_lane [2];
+  logic [1:0] read_plane [2];
   logic [1:0] stream_first;
   logic [1:0] stream_end;
   logic out_valid;
   logic out_slot;
+  logic [1:0] out_plane;
   logic out_clk;
   logic stream_take;
   logic [3:0][255:0] read_data;
@@ -344,7 +347,7 @@ module imd_out
   end
 
   // one beat in flight and none waiting, so a returning beat always finds the output register free
-  assign stream_take = out_valid && coef_ready;
+  assign stream_take = coef_valid && coef_ready;
   assign stream_req = jobs_used != 4'd0 && !out_valid && stream_pending == 2'b00;
 
   always_ff @(posedge clk) begin
@@ -402,9 +405,10 @@ module imd_out
     coef_first <= stream_first[1];
     coef_last <= stream_end[1];
     out_slot <= read_lane[1][0];
+    out_plane <= read_plane[1];
   end
 
-  assign coef_valid = out_valid;
+  assign coef_valid = out_valid && !hold;
 
   // coefficient buffers, writes first, then the estimator, then the stream
   logic [3:0] macro_write;
@@ -484,45 +488,48 @@ module imd_out
     end
     read_lane[0] <= bits_coef_req ? {bits_coef_option, bits_coef_slot} : head[3:2];
     read_lane[1] <= read_lane[0];
+    read_plane[0] <= head[1:0];
+    read_plane[1] <= read_plane[0];
   end
 
   assign bits_coef_rvalid = bits_pending[1];
   assign bits_coef_rdata = read_data[read_lane[1]];
 
-  // slot release once three planes are sent and their commit reads done
-  logic [1:0][1:0] sent;
-  logic [1:0][1:0] committed;
-  logic [1:0] slot_done;
-  logic release_slot;
+  // release of each plane's part of a slot once it is sent and its commit reads are done
+  logic [1:0][2:0] sent;
+  logic [1:0][2:0] committed;
+  logic [1:0][2:0] part_done;
+  logic [2:0] release_slot;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      slot_done[s] = sent[s] == 2'd3 && committed[s] == 2'd3;
+      part_done[s] = sent[s] & committed[s];
     end
-    release_slot = !slot_done[0];
+    for (int p = 0; p < 3; p++) begin
+      release_slot[p] = !part_done[0][p];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       sent <= '0;
       committed <= '0;
-      coef_release <= 1'b0;
+      coef_release <= 3'd0;
     end else begin
-      coef_release <= |slot_done;
-      for (int s = 0; s < 2; s++) begin
-        logic [1:0] reads;
-        reads = 2'd0;
-        for (int p = 0; p < 3; p++) begin
-          if (commit_read_done[p] && commit_read_slot[p] == s[0]) begin
-            reads = reads + 2'd1;
+      for (int p = 0; p < 3; p++) begin
+        coef_release[p] <= part_done[0][p] || part_done[1][p];
+        for (int s = 0; s < 2; s++) begin
+          if ((part_done[0][p] || part_done[1][p]) && release_slot[p] == s[0]) begin
+            sent[s][p] <= 1'b0;
+            committed[s][p] <= 1'b0;
+          end else begin
+            if (stream_take && coef_last && out_slot == s[0] && out_plane == 2'(p)) begin
+              sent[s][p] <= 1'b1;
+            end
+            if (commit_read_done[p] && commit_read_slot[p] == s[0]) begin
+              committed[s][p] <= 1'b1;
+            end
           end
-        end
-        if (|slot_done && release_slot == s[0]) begin
-          sent[s] <= 2'(stream_take && coef_last && out_slot == s[0]);
-          committed[s] <= reads;
-        end else begin
-          sent[s] <= sent[s] + 2'(stream_take && coef_last && out_slot == s[0]);
-          committed[s] <= committed[s] + reads;
         end
       end
     end

@@ -426,7 +426,10 @@ module imd_qrl
       want_edge[s] = is16[s] && !take[s] && p16[s] == P16_EDGE;
       want_dcp[s] = is16[s] && !take[s] && p16[s] == P16_DCP && dcp_next[s] < 5'd16;
       want_dcq[s] = is16[s] && !take[s] && p16[s] == P16_DCP && dcp_added[s] == 5'd16 && !dcq_sent[s];
-      want_block16[s] = is16[s] && !take[s] && p16[s] == P16_MAIN && next_block[s] < 5'd16;
+      // a younger 16x16 job's main-pass blocks wait for an older 8x8 job, since each books the shared transform units
+      // for a whole frame and would hold the 8x8 passes back
+      want_block16[s] = is16[s] && !take[s] && p16[s] == P16_MAIN && next_block[s] < 5'd16
+                        && !(1'(s) != older && is8[older]);
 
       want_start8[s] = is8[s] && !take[s] && p8[s] == P8_START && !blocks_full[s] && !p8_busy && !g1_busy;
       want_rep_start8[s] = is8[s] && !take[s] && p8[s] == P8_REP_WAIT && !p8_busy;

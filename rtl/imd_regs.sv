@@ -49,6 +49,11 @@ module imd_regs
   localparam logic [9:0] ADDR_MB_COUNT = 10'h009;
 
   logic reset;
+  logic hold;
+  logic awready;
+  logic bvalid;
+  logic arready;
+  logic rvalid;
 
   imd_reset #(
     .STAGES(0),
@@ -56,7 +61,8 @@ module imd_regs
   ) u_reset (
     .clk(axil_clk),
     .reset_n(axil_rst_n),
-    .reset(reset)
+    .reset(reset),
+    .hold(hold)
   );
 
   logic [2:0] ctrl_reg;
@@ -82,21 +88,24 @@ module imd_regs
   // ready rises one cycle after both valids are seen, so no input reaches an output without a flop
   always_ff @(posedge axil_clk) begin
     if (reset) begin
-      s_axil_awready <= 1'b0;
-      s_axil_bvalid <= 1'b0;
+      awready <= 1'b0;
+      bvalid <= 1'b0;
       s_axil_bresp <= RESP_OKAY;
     end else begin
-      s_axil_awready <= s_axil_awvalid & s_axil_wvalid & ~s_axil_awready & ~s_axil_bvalid;
+      awready <= s_axil_awvalid & s_axil_wvalid & ~awready & ~bvalid;
       if (write_fire) begin
-        s_axil_bvalid <= 1'b1;
+        bvalid <= 1'b1;
         s_axil_bresp <= write_decoded ? RESP_OKAY : RESP_SLVERR;
       end else if (s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
+        bvalid <= 1'b0;
       end
     end
   end
 
+  // held low while a reset shorter than its pipeline has not yet acted
+  assign s_axil_awready = awready & ~hold;
   assign s_axil_wready = s_axil_awready;
+  assign s_axil_bvalid = bvalid & ~hold;
 
   // register file
   function automatic logic [7:0] lane(logic [7:0] old_value, int index);
@@ -173,21 +182,24 @@ module imd_regs
 
   always_ff @(posedge axil_clk) begin
     if (reset) begin
-      s_axil_arready <= 1'b0;
-      s_axil_rvalid <= 1'b0;
+      arready <= 1'b0;
+      rvalid <= 1'b0;
       s_axil_rdata <= 32'd0;
       s_axil_rresp <= RESP_OKAY;
     end else begin
-      s_axil_arready <= s_axil_arvalid & ~s_axil_arready & ~s_axil_rvalid;
+      arready <= s_axil_arvalid & ~arready & ~rvalid;
       if (read_fire) begin
-        s_axil_rvalid <= 1'b1;
+        rvalid <= 1'b1;
         s_axil_rdata <= read_value;
         s_axil_rresp <= read_decoded ? RESP_OKAY : RESP_SLVERR;
       end else if (s_axil_rready) begin
-        s_axil_rvalid <= 1'b0;
+        rvalid <= 1'b0;
       end
     end
   end
+
+  assign s_axil_arready = arready & ~hold;
+  assign s_axil_rvalid = rvalid & ~hold;
 
   // settings as the core uses them
   assign enable = ctrl_reg[0];

@@ -4,7 +4,8 @@ module imd_reset #(
 ) (
   input  logic clk,
   input  logic reset_n,
-  output logic [COPIES-1:0] reset
+  output logic [COPIES-1:0] reset,
+  output logic hold
 );
 
   logic [STAGES:0] chain;
@@ -24,6 +25,12 @@ module imd_reset #(
   // one flop for every unit, each the root of that unit's own tree
   always_ff @(posedge clk) begin
     reset <= {COPIES{chain[STAGES]}};
+  end
+
+  // the port handshakes are held from the first cycle after the port is sampled low until the units' reset has
+  // acted, since a pulse shorter than the pipeline has ended at the port before it reaches them
+  always_ff @(posedge clk) begin
+    hold <= ~reset_n | (|chain);
   end
 
 endmodule
