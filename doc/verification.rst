@@ -48,10 +48,22 @@ Test cases
      - a picture at the full 4K width
    * - ``workload``
      - 12 x 2
-     - the sustained worst case: 4x4, five candidates, dense levels, lossless chosen, CABAC
+     - sustained load at 4x4: five candidates, dense levels, lossless chosen, CABAC
    * - ``dense_transform``
      - 12 x 2, twice
      - the workload's content at 4x4 and 8x8 with the transform option only
+   * - ``rate_8x8``, ``rate_8x8_cavlc``
+     - 8 x 3
+     - uniform noise from 0 to 1023 in every sample, every plane-macroblock at 8x8 with the transform option at QP' 1, in each entropy mode
+   * - ``rate_mixed``, ``rate_mixed_cavlc``
+     - 8 x 3
+     - full-range noise at 8x8 in planes 0 and 1 and faint noise at 16x16 in plane 2, transform option at QP' 6, in each entropy mode
+   * - ``rate_16x16_lossless``, ``rate_16x16_lossless_cavlc``
+     - 8 x 3
+     - uniform noise from 0 to 1023, every plane-macroblock at 16x16 with the lossless option chosen at QP' 1, in each entropy mode
+   * - ``reset_pulse``
+     - 1 x 1
+     - a one-macroblock CABAC picture for core resets of one to four cycles
    * - ``directions``
      - 4 x 2, 4 pictures
      - the stripes of ``edges`` with the block size forced to 4x4, 8x8 and 16x16 in turn
@@ -103,7 +115,7 @@ Their targets sit at exact cost margins, and above QP' 32 the lossless option's 
 Testbench
 ---------
 
-``tb/dvina_imd_tb.sv`` drives the block at its ports only and checks both streams against the expected files, with monitors for the stream and AXI4-Lite rules. Its runs are listed in ``tb/README.rst``. The workload run prints the sustained throughput as ``FIGURE cycles_per_mb`` and the boundary run the cost of a picture boundary as ``FIGURE boundary_cycles``. The sign-off command builds and runs it in Verilator, and it also runs in the simulator of the project.
+``tb/dvina_imd_tb.sv`` drives the block at its ports only and checks both streams against the expected files, with monitors for the stream and AXI4-Lite rules. Its runs are listed in ``tb/README.rst``. The workload run times seven cases of different content and prints the worst mean interval between macroblocks as ``FIGURE cycles_per_mb``, and it fails if any timed case is over 400 cycles a macroblock. The boundary run prints the cost of a picture boundary as ``FIGURE boundary_cycles``. The sign-off command builds and runs it in Verilator, and it also runs in the simulator of the project.
 
 Assertions in the RTL hold rules that the ports show only indirectly. The loop's fetch-to-fetch latency is held at 13 cycles. ``imd_bits`` numbers the costings and landed write-backs of each plane from the picture's initialization, and asserts that costing n reads the states of commit n-2 and that no commit writes before the next costing in its plane has read. ``imd_out`` counts beats at the ports from the core reset and asserts ``coef_first`` on beat 0, ``coef_last`` on beat 15 and ``side_first`` on each header only.
 

@@ -127,6 +127,32 @@ def workload(width_mb, height_mb, rng):
     return noise(width_mb, height_mb, rng, 512, 48)
 
 
+def uniform(width_mb, height_mb, rng):
+    shape = (16 * height_mb, 16 * width_mb)
+    return [rng.integers(0, 1024, shape) for _ in range(3)]
+
+
+# thresholds of the rate_mixed cases
+MIXED_TH1 = 30000
+MIXED_TH2 = 2000
+
+
+def under_th1(width_mb, height_mb, rng):
+    """Full-range noise in planes 0 and 1, each macroblock drawn again until its AC1 is a tenth below MIXED_TH1, so
+    analysis puts it at 8x8, and faint noise of plus or minus 8 in plane 2, which analysis puts at 16x16."""
+    planes = [np.zeros((16 * height_mb, 16 * width_mb), dtype=np.int64) for _ in range(2)]
+    for plane in planes:
+        for mb_y in range(height_mb):
+            for mb_x in range(width_mb):
+                while True:
+                    block = rng.integers(0, 1024, (16, 16))
+                    ac1, ac2 = analysis_sums(block)
+                    if ac1 < 0.9 * MIXED_TH1 and ac2 >= MIXED_TH2:
+                        break
+                plane[16 * mb_y:16 * mb_y + 16, 16 * mb_x:16 * mb_x + 16] = block
+    return planes + [noise(width_mb, height_mb, rng, 512, 8)[0]]
+
+
 # knife-edge pictures are built from 16x16 tiles, the same in all three planes
 TILE_ROWS, TILE_COLUMNS = np.mgrid[0:16, 0:16]
 
@@ -296,7 +322,7 @@ def apart(width_mb, height_mb, rng):
 
 
 CONTENT = {f.__name__: f for f in (flat, gradients, edges, noise, texture, dense, alternating, mixed, workload,
-                                   apart)}
+                                   apart, uniform, under_th1)}
 
 
 def picture(content, seed, **settings):
@@ -386,7 +412,7 @@ CASES = [
          pictures=[picture("mixed", 10, entropy=1, lossless_en=1, qp=30, th1=0x4000, th2=0x1000,
                            rate_weight=0x100, mode_weight=0x40)]),
     dict(name="workload", width=12, height=2,
-         note="Sustained worst case: 4x4 blocks, dense levels at QP' 12, lossless chosen, CABAC.",
+         note="Sustained load at 4x4: dense levels at QP' 12, lossless chosen, CABAC.",
          pictures=[picture("workload", 11, entropy=1, lossless_en=1, qp=12, th1=0, th2=0, rate_weight=1,
                            mode_weight=0x40)]),
     dict(name="dense_transform", width=12, height=2,
@@ -394,6 +420,27 @@ CASES = [
               "loop at full load reaches the outputs.",
          pictures=[picture("workload", 11, entropy=1, qp=12, th1=0, th2=0, rate_weight=1, mode_weight=0x40),
                    picture("workload", 12, qp=12, th1=THRESHOLD_MAX, th2=0, rate_weight=1, mode_weight=0x40)]),
+    dict(name="rate_8x8", width=8, height=3,
+         note="Independent uniform noise from 0 to 1023 in every sample, every plane-macroblock at 8x8 with the "
+              "transform option only, QP' 1, CABAC, LAMBDA and LAMBDA_MODE at their reset values.",
+         pictures=[picture("uniform", 70, entropy=1, qp=1, th1=THRESHOLD_MAX, th2=0)]),
+    dict(name="rate_8x8_cavlc", width=8, height=3,
+         note="The content and settings of rate_8x8 with CAVLC.",
+         pictures=[picture("uniform", 70, qp=1, th1=THRESHOLD_MAX, th2=0)]),
+    dict(name="rate_mixed", width=8, height=3,
+         note="Full-range noise at 8x8 in planes 0 and 1 (AC1 under TH1, AC2 at least TH2) and faint noise at 16x16 "
+              "in plane 2, with the transform option only, QP' 6, CABAC.",
+         pictures=[picture("under_th1", 72, entropy=1, qp=6, th1=MIXED_TH1, th2=MIXED_TH2)]),
+    dict(name="rate_mixed_cavlc", width=8, height=3,
+         note="The content and settings of rate_mixed with CAVLC.",
+         pictures=[picture("under_th1", 72, qp=6, th1=MIXED_TH1, th2=MIXED_TH2)]),
+    dict(name="rate_16x16_lossless", width=8, height=3,
+         note="Independent uniform noise from 0 to 1023 in every sample, every plane-macroblock at 16x16 with the "
+              "lossless option chosen at QP' 1, CABAC.",
+         pictures=[picture("uniform", 74, entropy=1, lossless_en=1, qp=1, th1=THRESHOLD_MAX, th2=THRESHOLD_MAX)]),
+    dict(name="rate_16x16_lossless_cavlc", width=8, height=3,
+         note="The content and settings of rate_16x16_lossless with CAVLC.",
+         pictures=[picture("uniform", 74, lossless_en=1, qp=1, th1=THRESHOLD_MAX, th2=THRESHOLD_MAX)]),
     dict(name="directions", width=4, height=2,
          note="Stripes along each of the eight directional modes at each block size in turn, so every mode is "
               "predicted and reconstructed at every block position.",
@@ -528,6 +575,10 @@ CASES = [
               "plane-macroblock, for core resets at many points of a picture.",
          pictures=[knife(ROW_4X4, 102, (2, 0), 0, 650, entropy=1, lossless_en=1, qp=44, th1=0, th2=0,
                          rate_weight=280)]),
+    dict(name="reset_pulse", width=1, height=1,
+         note="A picture of one macroblock of fine texture with levels in every plane, CABAC with the lossless option "
+              "enabled, for core resets of one to four cycles.",
+         pictures=[picture("texture", 76, entropy=1, lossless_en=1, qp=30, th1=0x4000, th2=0x1000)]),
     dict(name="meco_wrap", width=3, height=1, wrap_turns=True,
          note="Release 1.3: knife-edge targets at QP' above 32, where the lossless option's mb_qp_delta is -QP' "
               "taken into -32 to 31 modulo 64, 64 - QP' (+31 at QP' 33, +24 at 40, +1 at 63), and releases up to "

@@ -145,9 +145,11 @@ module dvina_imd_tb;
   longint progress_cycle = 0;
   longint watchdog_cycles = 400_000;
   logic [31:0] random_state = 32'h1;
+  real cycles_per_mb_worst = -1.0;
 
   task automatic finish_run();
     $display("run %s ended after %0d cycles", test_name, cycle);
+    if (cycles_per_mb_worst >= 0.0) $display("FIGURE cycles_per_mb %0.1f", cycles_per_mb_worst);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -475,7 +477,8 @@ module dvina_imd_tb;
         progress_cycle = cycle;
         take_coef();
       end
-      coef_stalled = coef_valid && !coef_ready;
+      // a reset may withdraw a beat from the first cycle after it is sampled low
+      coef_stalled = coef_valid && !coef_ready && rst_n;
       coef_held = {coef_first, coef_last, coef_data};
 
       // side stream
@@ -486,7 +489,7 @@ module dvina_imd_tb;
         progress_cycle = cycle;
         take_side();
       end
-      side_stalled = side_valid && !side_ready;
+      side_stalled = side_valid && !side_ready && rst_n;
       side_held = {side_first, side_data};
     end
 
@@ -546,11 +549,58 @@ module dvina_imd_tb;
         if (read_open) fail("read accepted while the previous read response is pending");
         read_open = 1'b1;
       end
-      b_stalled = s_axil_bvalid && !s_axil_bready;
+      b_stalled = s_axil_bvalid && !s_axil_bready && axil_rst_n;
       b_held = s_axil_bresp;
-      r_stalled = s_axil_rvalid && !s_axil_rready;
+      r_stalled = s_axil_rvalid && !s_axil_rready && axil_rst_n;
       r_held = {s_axil_rresp, s_axil_rdata};
     end
+  end
+
+  // short resets: the window runs from the cycle after the reset is first sampled low to the first cycle that
+  // samples it high, and no port may hand over a transfer in it; only the first window after arming is counted
+  logic core_window = 1'b0;
+  logic core_window_armed = 1'b0;
+  int core_window_ready = 0;
+  int core_window_valid = 0;
+  logic coef_open = 1'b0;
+  logic side_open = 1'b0;
+  int coef_stale = 0;
+  int side_stale = 0;
+
+  always @(posedge clk) begin
+    if (core_window && core_window_armed) begin
+      if (s_axis_tready) core_window_ready++;
+      if (coef_valid || side_valid) core_window_valid++;
+      if (rst_n) core_window_armed = 1'b0;
+    end
+
+    // beats taken after the fall, before the first beat of each stream
+    if (coef_open && coef_valid && coef_ready) begin
+      if (coef_first) coef_open = 1'b0;
+      else coef_stale++;
+    end
+    if (side_open && side_valid && side_ready) begin
+      if (side_first) side_open = 1'b0;
+      else side_stale++;
+    end
+
+    core_window = !rst_n;
+    if (!rst_n) begin
+      coef_open = 1'b1;
+      side_open = 1'b1;
+    end
+  end
+
+  logic axil_window = 1'b0;
+  logic axil_window_armed = 1'b0;
+  int axil_window_active = 0;
+
+  always @(posedge axil_clk) begin
+    if (axil_window && axil_window_armed) begin
+      if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid) axil_window_active++;
+      if (axil_rst_n) axil_window_armed = 1'b0;
+    end
+    axil_window = !axil_rst_n;
   end
 
   // AXI4-Lite master
@@ -805,23 +855,58 @@ module dvina_imd_tb;
   // tile slots and its timing shows the buffering rather than the engine
 
   // steady state runs from the third macroblock of the largest picture to its last, which leaves out the pipeline fill
+  // (the worst of the largest pictures where several have that size)
+  localparam int CYCLES_PER_MB_LIMIT = 400;
+  localparam int TWO_MB_LIMIT = 850;
+
+  function automatic int picture_end_mb(input int picture);
+    return picture + 1 < picture_count ? picture_first_mb[picture + 1] : case_mbs;
+  endfunction
+
+  // every timed case gives its own figures, and cycles_per_mb is the worst of them
   task automatic report_cycles_per_mb();
-    int best, first, last;
-    best = -1;
+    int largest;
+    longint interval, two_intervals;
+    real worst;
+    largest = 0;
+    interval = 0;
+    two_intervals = 0;
+    worst = -1.0;
     for (int p = 0; p < picture_count; p++) begin
-      int size;
-      size = (p + 1 < picture_count ? picture_first_mb[p + 1] : case_mbs) - picture_first_mb[p];
-      if (best < 0 || size > (best + 1 < picture_count ? picture_first_mb[best + 1] : case_mbs) - picture_first_mb[best]) begin
-        best = p;
-      end
+      if (picture_end_mb(p) - picture_first_mb[p] > largest) largest = picture_end_mb(p) - picture_first_mb[p];
     end
-    first = picture_first_mb[best] + 2;
-    last = (best + 1 < picture_count ? picture_first_mb[best + 1] : case_mbs) - 1;
-    if (last - first < 2) begin
-      fail("workload picture too small to time");
+    if (largest < 5) begin
+      fail($sformatf("%s: picture too small to time", case_name));
       return;
     end
-    $display("FIGURE cycles_per_mb %0d", int'(real'(mb_out_cycle[last] - mb_out_cycle[first]) / real'(last - first) + 0.5));
+    for (int p = 0; p < picture_count; p++) begin
+      int first, last;
+      real value;
+      if (picture_end_mb(p) - picture_first_mb[p] != largest) continue;
+      first = picture_first_mb[p] + 2;
+      last = picture_end_mb(p) - 1;
+      value = real'(mb_out_cycle[last] - mb_out_cycle[first]) / real'(last - first);
+      $display("%s picture %0d: %0.1f cycles a macroblock", case_name, p, value);
+      if (value > worst) worst = value;
+
+      // spans from the third macroblock, over the same macroblocks as the mean
+      for (int m = picture_first_mb[p] + 2; m + 1 < picture_end_mb(p); m++) begin
+        if (mb_out_cycle[m + 1] - mb_out_cycle[m] > interval) interval = mb_out_cycle[m + 1] - mb_out_cycle[m];
+        if (m + 2 < picture_end_mb(p) && mb_out_cycle[m + 2] - mb_out_cycle[m] > two_intervals) begin
+          two_intervals = mb_out_cycle[m + 2] - mb_out_cycle[m];
+        end
+      end
+    end
+    $display("%s: longest interval %0d cycles between two macroblocks, %0d cycles over two", case_name, interval, two_intervals);
+    $display("FIGURE cycles_per_mb_%s %0.1f", case_name, worst);
+    $display("FIGURE two_mb_cycles_%s %0d", case_name, two_intervals);
+    if (worst > CYCLES_PER_MB_LIMIT) begin
+      fail($sformatf("%s takes %0.1f cycles a macroblock, over %0d", case_name, worst, CYCLES_PER_MB_LIMIT));
+    end
+    if (two_intervals > TWO_MB_LIMIT) begin
+      fail($sformatf("%s takes %0d cycles over two macroblocks, over %0d", case_name, two_intervals, TWO_MB_LIMIT));
+    end
+    if (worst > cycles_per_mb_worst) cycles_per_mb_worst = worst;
   endtask
 
   // the boundary costs the interval from the last macroblock of picture 0 to the first of picture 1, less the mean
@@ -860,6 +945,9 @@ module dvina_imd_tb;
   endtask
 
   // tests
+  localparam string RATE_CASES [6] = '{"rate_8x8", "rate_8x8_cavlc", "rate_mixed", "rate_mixed_cavlc",
+                                       "rate_16x16_lossless", "rate_16x16_lossless_cavlc"};
+
   task automatic test_workload();
     load_case("workload");
     run_case();
@@ -869,6 +957,12 @@ module dvina_imd_tb;
     // the same load with the transform option chosen throughout
     load_case("dense_transform");
     run_case();
+
+    foreach (RATE_CASES[n]) begin
+      load_case(RATE_CASES[n]);
+      run_case();
+      report_cycles_per_mb();
+    end
   endtask
 
   task automatic test_boundary();
@@ -1277,6 +1371,227 @@ module dvina_imd_tb;
       wait_sender();
       wait_outputs();
     end
+
+    test_short_core_resets();
+    test_reset_at_beat_94();
+    test_short_register_resets();
+  endtask
+
+  // waits for the expected beats for at most limit cycles, and returns whether they all came
+  task automatic wait_outputs_within(input int limit, output logic complete);
+    for (int k = 0; k < limit && (coef_seen < coef_limit || side_seen < side_limit); k++) @(posedge clk);
+    complete = coef_seen >= coef_limit && side_seen >= side_limit;
+    if (complete) begin
+      wait_idle();
+    end else begin
+      $display("  only %0d of %0d coefficient and %0d of %0d side beats after %0d cycles", coef_seen, coef_limit,
+               side_seen, side_limit, limit);
+      stop_sender();
+      pulse_core_reset(12);
+      expect_nothing();
+      repeat (20) @(posedge clk);
+    end
+  endtask
+
+  // starts a reset of low_cycles at the next falling edge and returns at the falling edge of the release
+  task automatic core_pulse(input int low_cycles);
+    core_window_ready = 0;
+    core_window_valid = 0;
+    coef_stale = 0;
+    side_stale = 0;
+    core_window_armed = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (low_cycles) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  localparam int PULSE_WAIT = 3000;
+
+  // core resets shorter than the reset pipeline, on an idle engine and across output traffic
+  task automatic test_short_core_resets();
+    int misses;
+    logic complete;
+    load_case("reset_pulse");
+    hooks_on = 1'b0;
+    apply_picture(0);
+    wait_idle();
+
+    // input side: beat 0 on offer from the first or second cycle after the release
+    misses = 0;
+    for (int low = 1; low <= 4; low++) begin
+      for (int delay = 0; delay < 2; delay++) begin
+        expect_case();
+        core_pulse(low);
+        repeat (delay) @(negedge clk);
+        start_sender(0, input_count, 1'b1);
+        wait_outputs_within(PULSE_WAIT, complete);
+        $display("core reset of %0d cycles, beat 0 offered in cycle %0d after it: tready high in %0d cycles of the reset, picture %s",
+                 low, delay + 1, core_window_ready, complete ? "coded" : "lost");
+        if (core_window_ready > 0 || core_window_valid > 0 || !complete) misses++;
+      end
+    end
+    if (misses > 0) fail($sformatf("%0d of 8 short core resets on an idle engine took input too early or lost the picture", misses));
+
+    // output side: coefficient beat 5 and the mode beat of plane-macroblock 0 on offer with both readies low
+    misses = 0;
+    for (int low = 1; low <= 3; low++) begin
+      int high;
+      coef_mode = READY_COUNT;
+      side_mode = READY_COUNT;
+      coef_stop = 5;
+      side_stop = 1;
+      expect_case();
+      start_sender(0, input_count);
+      high = 0;
+      for (int k = 0; k < PULSE_WAIT && high < 20; k++) begin
+        @(posedge clk);
+        high = coef_valid && side_valid && coef_seen == coef_stop && side_seen == side_stop ? high + 1 : 0;
+      end
+      wait_sender();
+      if (high < 20) begin
+        fail($sformatf("beat %0d and side beat %0d not on offer for a core reset", coef_stop, side_stop));
+        break;
+      end
+      core_pulse(low);
+      coef_mode = READY_HIGH;
+      side_mode = READY_HIGH;
+      repeat (50) @(posedge clk);
+      $display("core reset of %0d cycles in plane-macroblock 0: coef_valid or side_valid high in %0d cycles of the reset, %0d coefficient and %0d side beats taken after it before a first beat",
+               low, core_window_valid, coef_stale, side_stale);
+      if (core_window_valid > 0 || coef_stale > 0 || side_stale > 0) misses++;
+
+      // the whole picture again
+      expect_case();
+      start_sender(0, input_count);
+      wait_outputs_within(PULSE_WAIT, complete);
+      if (!complete) misses++;
+    end
+    coef_mode = READY_HIGH;
+    side_mode = READY_HIGH;
+    if (misses > 0) fail($sformatf("%0d misses in 3 short core resets across output traffic", misses));
+    hooks_on = 1'b1;
+  endtask
+
+  // a one-cycle core reset as beat 94 is taken, then a clean beat: the cut macroblock must not reach beat 95
+  task automatic test_reset_at_beat_94();
+    logic taken;
+    load_case("reset_pulse");
+    hooks_on = 1'b0;
+    apply_picture(0);
+    write_reg(REG_STATUS, 32'h1);
+    read_format_error(1'b0, "before the reset at beat 94");
+    expect_nothing();
+    send_beats(0, 94);
+    s_axis_tdata = input_beats[94][127:0];
+    s_axis_tlast = input_beats[94][128];
+    s_axis_tuser = input_beats[94][129];
+    s_axis_tvalid = 1'b1;
+    rst_n = 1'b0;
+    @(posedge clk);
+    taken = s_axis_tready;
+    @(negedge clk);
+    rst_n = 1'b1;
+    s_axis_tvalid = 1'b0;
+    if (!taken) begin
+      fail("beat 94 not taken in the cycle of the core reset");
+    end else begin
+      send_beats(1, 2, 1'b1);
+      read_format_error(1'b0, "after a clean beat that followed a core reset in the cycle of beat 94");
+    end
+    write_reg(REG_STATUS, 32'h1);
+    pulse_core_reset(12);
+    repeat (20) @(posedge clk);
+    hooks_on = 1'b1;
+  endtask
+
+  // register resets of 1 to 4 cycles, with a write and a read offered in the first cycle after the release
+  task automatic test_short_register_resets();
+    int misses;
+    misses = 0;
+    for (int low = 1; low <= 4; low++) begin
+      logic [31:0] lambda, read_data;
+      logic [1:0] write_response, read_response;
+      int writes, reads, write_answers, read_answers;
+      write_reg(REG_QP, 32'h15);
+      write_reg(REG_LAMBDA, 32'h77);
+      lambda = 32'h120 + 32'(low);
+      writes = 0;
+      reads = 0;
+      write_answers = 0;
+      read_answers = 0;
+      read_data = '0;
+      axil_lock();
+      axil_window_active = 0;
+      axil_window_armed = 1'b1;
+      @(posedge axil_clk);
+      @(negedge clk);
+      axil_rst_n = 1'b0;
+      repeat (low) @(posedge axil_clk);
+      @(negedge clk);
+      axil_rst_n = 1'b1;
+      foreach (reg_model[r]) reg_model[r] = RW_DEFAULT[r];
+      s_axil_awaddr = REG_LAMBDA;
+      s_axil_wdata = lambda;
+      s_axil_wstrb = 4'hF;
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+      s_axil_araddr = REG_QP;
+      s_axil_arvalid = 1'b1;
+      s_axil_bready = 1'b1;
+      s_axil_rready = 1'b1;
+      for (int k = 0; k < 40; k++) begin
+        @(posedge axil_clk);
+        if (s_axil_awvalid && s_axil_awready) writes++;
+        if (s_axil_arvalid && s_axil_arready) reads++;
+        if (s_axil_bvalid) begin
+          write_answers++;
+          write_response = s_axil_bresp;
+        end
+        if (s_axil_rvalid) begin
+          read_answers++;
+          read_response = s_axil_rresp;
+          read_data = s_axil_rdata;
+        end
+        @(negedge clk);
+        if (writes > 0) begin
+          s_axil_awvalid = 1'b0;
+          s_axil_wvalid = 1'b0;
+        end
+        if (reads > 0) s_axil_arvalid = 1'b0;
+      end
+      @(negedge clk);
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      s_axil_arvalid = 1'b0;
+      s_axil_bready = 1'b0;
+      s_axil_rready = 1'b0;
+      axil_unlock();
+      $display("register reset of %0d cycles: port active in %0d cycles of it, write accepted %0d and answered %0d times, read accepted %0d and answered %0d times with %h",
+               low, axil_window_active, writes, write_answers, reads, read_answers, read_data);
+      if (axil_window_active > 0 || writes != 1 || reads != 1 || write_answers != 1 || read_answers != 1 ||
+          write_response != OKAY || read_response != OKAY || read_data != RW_DEFAULT[2]) begin
+        misses++;
+      end else begin
+        model_write(REG_LAMBDA, lambda, 4'hF);
+        check_model();
+      end
+
+      // a register reset long enough for every design, so the next pulse starts clean
+      axil_lock();
+      @(negedge clk);
+      axil_rst_n = 1'b0;
+      repeat (8) @(posedge axil_clk);
+      @(negedge clk);
+      axil_rst_n = 1'b1;
+      repeat (8) @(posedge axil_clk);
+      axil_unlock();
+      foreach (reg_model[r]) reg_model[r] = RW_DEFAULT[r];
+      check_model();
+    end
+    if (misses > 0) fail($sformatf("%0d of 4 short register resets took a request too early or lost or repeated its answer", misses));
+    restore_defaults();
   endtask
 
   task automatic test_register_map();
@@ -1569,7 +1884,7 @@ module dvina_imd_tb;
       "fullwidth", "alternating": watchdog_cycles = 500_000;
       "resets": watchdog_cycles = 200_000;
       "rows", "gaps": watchdog_cycles = 100_000;
-      "workload": watchdog_cycles = 150_000;
+      "workload": watchdog_cycles = 400_000;
       "backpressure": watchdog_cycles = 60_000;
       "stalls": watchdog_cycles = 600_000;
       "meco_wrap": watchdog_cycles = 80_000;
