@@ -75,7 +75,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   WORK_HOME=$(FLOW_DIR) NETLIST=$(NETLIST) OUTLINE=$(OUTLINE) NUM_CORES=$(THREADS) \
   ASAP7_USE_VT="$(FLOW_VT:%=%VT)" DONT_USE_CELLS="$(FLOW_DONT_USE)" DESIGN_TOP=$(TOP) $(PNR_SETTINGS) $(REVISION_SETTINGS)
 
-.PHONY: check-spares eco sram-clock-paths signoff-eco signoff-routed signoff-revision final-sources synth floorplan global-place place cts global-route route finish signoff signoff-scripts clock-report image-final report early check-floorplan scan-shift path-report floorplan-tables equivalence equivalence-rtl equivalence-layout images ci ci-layout test-checks
+.PHONY: check-spares eco sram-clock-paths signoff-routed signoff-revision final-sources synth floorplan global-place place cts global-route route finish signoff signoff-scripts clock-report image-final report early check-floorplan scan-shift path-report floorplan-tables equivalence equivalence-rtl equivalence-layout images ci ci-layout test-checks
 
 # synthesis
 synth: $(NETLIST)
@@ -417,9 +417,9 @@ $(REPORTS)/placed_route.txt: $(PLACED).odb flow/route_trial.tcl
 	$(call run_layout_script,flow/route_trial.tcl,ODB=$< REPORT=$(REPORTS)/placed_congestion.rpt \
 	  PLATFORM_DIR=$(PLATFORM_DIR) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4) > $@
 
-# what is handed over and signed off: the metal-ECO'd layout of release 1.3, the hold-ECO'd layout of release 1.2
-# (HANDOFF_VARIANT=eco) or the routed layout of release 1.0 (HANDOFF_VARIANT=base); the own checks of a metal-ECO'd
-# layout write under the revision's meco folder, so that release 1.2's results stay
+# what is handed over and signed off: the hold-ECO'd layout (HANDOFF_VARIANT=eco), or the routed layout before the
+# ECO (HANDOFF_VARIANT=base); the metal-only ECO of release 1.3 (HANDOFF_VARIANT=meco) runs at commit 10f5029 only,
+# since its patches are now in the sources
 HANDOFF_VARIANT ?= eco
 OUT_REVISION = $(BUILD_REVISION)$(if $(filter meco,$(HANDOFF_VARIANT)),/meco)
 ifeq ($(HANDOFF_VARIANT),meco)
@@ -716,7 +716,7 @@ SIGNOFF_BEFORE = $(MAKE) meco-report || status=1; $(MAKE) -j 4 REVISION=$(REVISI
   $(MAKE) REVISION=$(REVISION) meco-mcp-bad || status=1;
 else ifeq ($(HANDOFF_VARIANT),eco)
 SIGNOFF_CONFIG = signoff/$(TOP)_eco.toml
-SIGNOFF_RECORD =
+SIGNOFF_RECORD = --record
 SIGNOFF_BEFORE = $(MAKE) sram-clock-paths CLOCK_PATHS_OF=$(FINAL) CLOCK_PATHS_SPEF=$(PRE_ECO)/parasitics || status=1; \
   $(MAKE) eco-endpoints || status=1;
 else
@@ -730,13 +730,6 @@ signoff:
 	status=0; \
 	$(MAKE) REVISION=base signoff-revision || status=1; \
 	$(MAKE) REVISION=final signoff-revision || status=1; \
-	exit $$status
-
-# release 1.2's configurations on its hold-ECO'd layouts, which the metal-only ECO starts from
-signoff-eco:
-	status=0; \
-	$(MAKE) REVISION=base HANDOFF_VARIANT=eco signoff-revision || status=1; \
-	$(MAKE) REVISION=final HANDOFF_VARIANT=eco signoff-revision || status=1; \
 	exit $$status
 
 signoff-routed:
