@@ -110,11 +110,11 @@ index d47c8e8..f2202e4 100644
            errors++;
            $display("%t: job %0d (plane %0d, %0d, %0d, size %0d) rates %0d %0d, expected %0d %0d", $time, index,
 diff --git a/tests/unit/imd_ctrl/imd_ctrl_tb.sv b/tests/unit/imd_ctrl/imd_ctrl_tb.sv
-index 4ab76d6..96931a2 100644
+index f253a17..3b35698 100644
 --- a/tests/unit/imd_ctrl/imd_ctrl_tb.sv
 +++ b/tests/unit/imd_ctrl/imd_ctrl_tb.sv
-@@ -17,6 +17,10 @@ module imd_ctrl_tb;
-   logic reset_out;
+@@ -18,6 +18,10 @@ module imd_ctrl_tb;
+   logic port_hold;
    settings_t live_settings = '0;
    settings_t settings;
 +  logic live_hold = 1'b1;
@@ -124,7 +124,7 @@ index 4ab76d6..96931a2 100644
    logic busy;
    logic mb_valid = 1'b0;
    logic mb_ready;
-@@ -127,6 +131,10 @@ module imd_ctrl_tb;
+@@ -128,6 +132,10 @@ module imd_ctrl_tb;
      mb_picture_start = mbs_taken == 0;
    end
  
@@ -135,7 +135,7 @@ index 4ab76d6..96931a2 100644
    // settings for the next picture once the current one has loaded its shadows
    always @(posedge clk) begin
      if (cabac_init) begin
-@@ -138,6 +146,21 @@ module imd_ctrl_tb;
+@@ -139,6 +147,21 @@ module imd_ctrl_tb;
        if (issued != dispatched || dispatched != finals) begin
          fail("shadows loaded with jobs in flight");
        end
@@ -321,10 +321,10 @@ index fbc54b5..e2c618a 100644
      streams.write_hex(out / "levels.hex", levels, 64)
      streams.write_hex(out / "coef.hex", coef, 65)
 diff --git a/tests/unit/imd_out/imd_out_tb.sv b/tests/unit/imd_out/imd_out_tb.sv
-index 2e3131f..917bc05 100644
+index a942c72..7ce56f7 100644
 --- a/tests/unit/imd_out/imd_out_tb.sv
 +++ b/tests/unit/imd_out/imd_out_tb.sv
-@@ -100,7 +100,7 @@ module imd_out_tb;
+@@ -102,7 +102,7 @@ module imd_out_tb;
    // vectors
    logic [31:0] counts [4];
    logic [39:0] pictures [MAX_PICTURES];
@@ -333,7 +333,7 @@ index 2e3131f..917bc05 100644
    logic [159:0] samples [2 * MAX_JOBS];
    logic [255:0] levels [32 * MAX_JOBS];
    logic [259:0] coef_expected [16 * MAX_JOBS];
-@@ -182,6 +182,8 @@ module imd_out_tb;
+@@ -186,6 +186,8 @@ module imd_out_tb;
      record.transform.stage2.front.in.job = job_of(index);
      record.transform.stage2.front.in.above = jobs[index][170:153];
      record.transform.stage2.front.size = jobs[index][24:23];
@@ -342,7 +342,7 @@ index 2e3131f..917bc05 100644
      record.transform.stage2.front.tmodes = jobs[index][88:25];
      record.transform.stage2.left.info = jobs[index][188:171];
      record.transform.distortion = jobs[index][220:189];
-@@ -295,6 +297,7 @@ module imd_out_tb;
+@@ -297,6 +299,7 @@ module imd_out_tb;
        automatic int index = commits;
        automatic logic chosen = chosen_of(index);
        if (commit.job !== job_of(index) || commit.lossless !== chosen || commit.size !== jobs[index][24:23] ||
@@ -351,7 +351,7 @@ index 2e3131f..917bc05 100644
            commit.above !== jobs[index][170:153] || commit.left !== jobs[index][188:171]) begin
          fail($sformatf("commit %0d differs", index));
 diff --git a/tests/unit/imd_qrl/gen_vectors.py b/tests/unit/imd_qrl/gen_vectors.py
-index 57ecc7f..90d8164 100755
+index 58c5b36..90d8164 100755
 --- a/tests/unit/imd_qrl/gen_vectors.py
 +++ b/tests/unit/imd_qrl/gen_vectors.py
 @@ -16,10 +16,13 @@ from model import intra, streams  # noqa: E402
@@ -382,31 +382,11 @@ index 57ecc7f..90d8164 100755
      if front_has_lmodes():
          f.array([0] * 16, 4)
      # job_t
-@@ -98,7 +103,7 @@ def transform(qp, original, job, size, tmodes, mode16):
-         reference.grid[0, 0] = job["topleft"]
-     settings = Settings(qp=qp)
-     encoder = PictureEncoder([np.zeros((16, 16), dtype=np.int64)] * 3, settings)
--    return encoder.transform_option(original, reference, size, list(tmodes), mode16)
-+    return encoder.transform_option(original, reference, size, list(tmodes), mode16, qp)
- 
- 
- class Recorder(PictureEncoder):
-@@ -113,7 +118,7 @@ class Recorder(PictureEncoder):
-         self.position = (plane, mb_x, mb_y)
-         return super().encode(plane, mb_x, mb_y)
- 
--    def transform_option(self, original, reference, size, tmodes, mode16):
-+    def transform_option(self, original, reference, size, tmodes, mode16, qp):
-         grid = reference.grid
-         plane, mb_x, mb_y = self.position
-         job = dict(plane=plane, mb_x=mb_x, mb_y=mb_y, left_ok=reference.left_ok, top_ok=reference.top_ok,
-@@ -121,8 +126,8 @@ class Recorder(PictureEncoder):
-                    left=[int(v) for v in grid[1:, 0]], top=[int(v) for v in grid[0, 1:17]],
+@@ -122,7 +127,7 @@ class Recorder(PictureEncoder):
                     topright=[int(v) for v in grid[0, 17:25]], topleft=int(grid[0, 0]))
          modes = list(tmodes) + [0] * (16 - len(tmodes)) if size != t.SIZE_16X16 else [mode16] + [0] * 15
--        option = super().transform_option(original, reference, size, tmodes, mode16)
--        self.records.append(dict(qp=self.settings.qp, job=job, size=size, modes=modes,
-+        option = super().transform_option(original, reference, size, tmodes, mode16, qp)
+         option = super().transform_option(original, reference, size, tmodes, mode16, qp)
+-        self.records.append(dict(qp=qp, job=job, size=size, modes=modes,
 +        self.records.append(dict(qp=qp, picture_qp=self.settings.qp, job=job, size=size, modes=modes,
                                   original=original.copy(), option=option))
          return option

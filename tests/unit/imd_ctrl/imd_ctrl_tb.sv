@@ -15,6 +15,7 @@ module imd_ctrl_tb;
   logic reset_lossless;
   logic reset_bits;
   logic reset_out;
+  logic port_hold;
   settings_t live_settings = '0;
   settings_t settings;
   logic busy;
@@ -50,7 +51,7 @@ module imd_ctrl_tb;
   stage2_t stage2;
   logic final_valid = 1'b0;
   final_t final_result = '0;
-  logic coef_release = 1'b0;
+  logic [2:0] coef_release = '0;
   logic commit_idle = 1'b1;
   logic cabac_init;
   logic cabac_init_done = 1'b0;
@@ -104,7 +105,7 @@ module imd_ctrl_tb;
   int finals = 0;
   int mbs_taken = 0;
   int released_slots = 0;
-  int coef_released = 0;
+  int coef_released [3] = '{0, 0, 0};
   int picture = -1;
   logic [MAX_JOBS-1:0] final_done = '0;
 
@@ -268,8 +269,8 @@ module imd_ctrl_tb;
     end
   end
 
-  // compare: final results in order, coefficient slot released later
-  int release_queue [$];
+  // compare: final results in order, each plane's part of the coefficient slot released later
+  int release_queue [3][$];
 
   initial begin
     forever begin
@@ -287,36 +288,57 @@ module imd_ctrl_tb;
         @(posedge clk);
         final_valid <= 1'b0;
         finals <= finals + 1;
-        if (n % 3 == 2) begin
-          release_queue.push_back(n);
-        end
+        release_queue[job_of(n).plane].push_back(n);
         repeat ($urandom_range(5)) @(posedge clk);
         commit_idle <= 1'b1;
       end
     end
   end
 
-  initial begin
-    forever begin
-      @(posedge clk);
-      if (release_queue.size() > 0) begin
-        repeat ($urandom_range(60)) @(posedge clk);
-        void'(release_queue.pop_front());
-        coef_release <= 1'b1;
+  for (genvar p = 0; p < 3; p++) begin : g_release
+    initial begin
+      forever begin
         @(posedge clk);
-        coef_release <= 1'b0;
-        coef_released <= coef_released + 1;
+        if (release_queue[p].size() > 0) begin
+          repeat ($urandom_range(3) == 0 ? $urandom_range(160, 60) : $urandom_range(60)) @(posedge clk);
+          void'(release_queue[p].pop_front());
+          coef_release[p] <= 1'b1;
+          @(posedge clk);
+          coef_release[p] <= 1'b0;
+          coef_released[p] <= coef_released[p] + 1;
+        end
       end
     end
   end
 
-  // credits: two coefficient slots
+  // credits: two parts of a coefficient slot for each plane, dispatch of a plane held while both are in use
+  int parts_used [3];
+  int credit_stalls [3] = '{0, 0, 0};
+
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      parts_used[p] = (dispatched + 2 - p) / 3 - coef_released[p];
+    end
+  end
+
   always @(posedge clk) begin
-    if ((dispatched + 2) / 3 - coef_released > 2) begin
-      fail("more than two macroblocks hold coefficient slots");
+    for (int p = 0; p < 3; p++) begin
+      if (parts_used[p] > 2) begin
+        fail($sformatf("plane %0d holds %0d parts of coefficient slots", p, parts_used[p]));
+      end
+      if (front_out_valid && front_out.in.job.plane == 2'(p) && parts_used[p] == 2) begin
+        credit_stalls[p]++;
+      end
     end
     if (mbs_taken - released_slots > 4) begin
       fail("more than four tile slots in use");
+    end
+  end
+
+  // port hold: high while the reset copies are, low once they have acted
+  always @(posedge clk) begin
+    if (reset_in === 1'b1 && port_hold !== 1'b1 || reset_in === 1'b0 && port_hold !== 1'b0) begin
+      fail($sformatf("port_hold %b with reset %b", port_hold, reset_in));
     end
   end
 
@@ -324,7 +346,7 @@ module imd_ctrl_tb;
     live_settings = settings_t'(pictures[0]);
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
-    wait (finals == int'(counts[1]) && coef_released == total_mbs);
+    wait (finals == int'(counts[1]) && coef_released[0] + coef_released[1] + coef_released[2] == int'(counts[1]));
     repeat (20) @(posedge clk);
     checks++;
     if (busy) begin
@@ -336,7 +358,14 @@ module imd_ctrl_tb;
     if (picture + 1 != int'(counts[0])) begin
       fail($sformatf("%0d shadow loads for %0d pictures", picture + 1, counts[0]));
     end
-    $display("imd_ctrl_tb: %0d checks, %0d errors, %0d cycles", checks, errors, cycle);
+    for (int p = 0; p < 3; p++) begin
+      checks++;
+      if (credit_stalls[p] == 0) begin
+        fail($sformatf("plane %0d never waited for a part of a coefficient slot", p));
+      end
+    end
+    $display("imd_ctrl_tb: %0d checks, %0d errors, %0d cycles, %0d, %0d and %0d cycles held back by the parts in use",
+             checks, errors, cycle, credit_stalls[0], credit_stalls[1], credit_stalls[2]);
     if (errors == 0) begin
       $display("imd_ctrl_tb: 1 passed, 0 failed");
     end else begin

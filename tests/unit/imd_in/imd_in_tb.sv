@@ -8,6 +8,7 @@ module imd_in_tb;
   always #0.5 clk = ~clk;
 
   logic reset = 1'b1;
+  logic hold = 1'b0;
   logic enable = 1'b0;
   logic [127:0] s_axis_tdata = '0;
   logic s_axis_tvalid = 1'b0;
@@ -31,6 +32,7 @@ module imd_in_tb;
   imd_in dut (
     .clk(clk),
     .reset(reset),
+    .hold(hold),
     .scan_en(1'b0),
     .enable(enable),
     .s_axis_tdata(s_axis_tdata),
@@ -71,6 +73,7 @@ module imd_in_tb;
   int checks = 0;
   int cycle = 0;
   int full_stalls = 0;
+  int hold_stalls = 0;
 
   // vectors
   initial begin
@@ -123,9 +126,14 @@ module imd_in_tb;
       $error("imd_in_tb: busy after the last release");
       errors++;
     end
-    $display("imd_in_tb: %0d checks, %0d errors, %0d cycles, %0d cycles held back with four slots", checks, errors, cycle, full_stalls);
+    $display("imd_in_tb: %0d checks, %0d errors, %0d cycles, %0d cycles held back with four slots, %0d by hold", checks,
+             errors, cycle, full_stalls, hold_stalls);
     if (full_stalls == 0) begin
       $error("imd_in_tb: the slots never filled");
+      errors++;
+    end
+    if (hold_stalls == 0) begin
+      $error("imd_in_tb: hold never held back a beat");
       errors++;
     end
     if (errors == 0) begin
@@ -169,6 +177,13 @@ module imd_in_tb;
     if (s_axis_tready && (!enable_before || reset_before)) begin
       $error("imd_in_tb: tready high in cycle %0d without enable", cycle);
       errors++;
+    end
+    if (s_axis_tready !== 1'b0 && hold) begin
+      $error("imd_in_tb: tready %b in cycle %0d while hold is high", s_axis_tready, cycle);
+      errors++;
+    end
+    if (hold && s_axis_tvalid && dut.ready) begin
+      hold_stalls <= hold_stalls + 1;
     end
     if (!reset && !reset_before) begin
       checks++;
@@ -286,6 +301,18 @@ module imd_in_tb;
         sweep_next = sweep_next + 1;
       end else begin
         req[2] <= 1'b0;
+      end
+    end
+  end
+
+  // short hold pulses out of reset, during which no beat may be taken
+  initial begin
+    forever begin
+      repeat ($urandom_range(300, 50)) @(posedge clk);
+      if (!reset) begin
+        hold <= 1'b1;
+        repeat ($urandom_range(6, 1)) @(posedge clk);
+        hold <= 1'b0;
       end
     end
   end

@@ -10,6 +10,7 @@ module imd_out_tb;
   always #0.5 clk = ~clk;
 
   logic reset = 1'b1;
+  logic hold = 1'b0;
   settings_t settings = '0;
   logic cost_valid = 1'b0;
   logic cost_ready;
@@ -38,7 +39,7 @@ module imd_out_tb;
   logic commit_idle;
   logic final_valid;
   final_t final_result;
-  logic coef_release;
+  logic [2:0] coef_release;
   logic [255:0] coef_data;
   logic coef_valid;
   logic coef_ready = 1'b0;
@@ -54,6 +55,7 @@ module imd_out_tb;
   imd_out dut (
     .clk(clk),
     .reset(reset),
+    .hold(hold),
     .scan_en(1'b0),
     .settings(settings),
     .cost_valid(cost_valid),
@@ -164,13 +166,15 @@ module imd_out_tb;
   endtask
 
   // rates and records as the estimator gives them
-  int coef_used = 0;
+  int coef_used [3] = '{0, 0, 0};
   int finals = 0;
 
   always @(negedge clk) begin
     #0.1;
-    if (coef_release) begin
-      coef_used = coef_used - 1;
+    for (int p = 0; p < 3; p++) begin
+      if (coef_release[p]) begin
+        coef_used[p] = coef_used[p] - 1;
+      end
     end
   end
 
@@ -237,12 +241,10 @@ module imd_out_tb;
       settings.lambda = pictures[picture][23:8];
       @(negedge clk);
       for (int j = 0; j < int'(pictures[picture][39:24]); j++) begin
-        if (job_of(index).plane == 2'd0) begin
-          while (coef_used >= 2) begin
-            @(negedge clk);
-          end
-          coef_used = coef_used + 1;
+        while (coef_used[job_of(index).plane] >= 2) begin
+          @(negedge clk);
         end
+        coef_used[job_of(index).plane]++;
         write_job(index);
         offer(index);
         index++;
@@ -340,10 +342,71 @@ module imd_out_tb;
     end
   end
 
+  // cycle of each part's last beat and of its commit read, -1 until seen, and its release one cycle after both
+  int sent_at [3][2] = '{default: -1};
+  int read_at [3][2] = '{default: -1};
+  int releases = 0;
+  int release_checks = 0;
+
+  task automatic part_event(ref int at [3][2], input int plane, input int slot, input string what);
+    if (at[plane][slot] >= 0) begin
+      fail($sformatf("plane %0d of slot %0d %s again before its release", plane, slot, what));
+    end
+    at[plane][slot] = now + 1;
+  endtask
+
+  function automatic int part_done(int plane, int slot);
+    if (sent_at[plane][slot] < 0 || read_at[plane][slot] < 0) begin
+      return -1;
+    end
+    return sent_at[plane][slot] > read_at[plane][slot] ? sent_at[plane][slot] : read_at[plane][slot];
+  endfunction
+
+  always @(negedge clk) begin
+    #0.1;
+    for (int p = 0; p < 3; p++) begin
+      if (reset) begin
+        sent_at[p] = '{-1, -1};
+        read_at[p] = '{-1, -1};
+      end else begin
+        if (commit_read_done[p]) begin
+          part_event(read_at, p, commit_read_slot[p], "read");
+        end
+        if (coef_release[p]) begin
+          int slot;
+          releases++;
+          slot = -1;
+          for (int s = 0; s < 2; s++) begin
+            int done;
+            done = part_done(p, s);
+            if (done >= 0 && done < now && (slot < 0 || done < part_done(p, slot))) begin
+              slot = s;
+            end
+          end
+          if (slot < 0) begin
+            fail($sformatf("plane %0d released before its part was sent and read", p));
+          end else begin
+            sent_at[p][slot] = -1;
+            read_at[p][slot] = -1;
+            release_checks++;
+          end
+        end
+        // both slots of a plane done in one cycle are released one after the other
+        for (int s = 0; s < 2; s++) begin
+          if (part_done(p, s) >= 0 && now > part_done(p, s) + 2) begin
+            fail($sformatf("plane %0d of slot %0d not released two cycles after it was sent and read", p, s));
+            sent_at[p][s] = -1;
+            read_at[p][s] = -1;
+          end
+        end
+      end
+    end
+  end
+
   // output streams under random backpressure
   int coef_seen = 0;
   int side_seen = 0;
-  int releases = 0;
+  int hold_masked = 0;
 
   // the valids are registers cleared by the registered reset, so they are low from the first edge that sees it
   int coef_budget = 1 << 30;
@@ -365,23 +428,30 @@ module imd_out_tb;
     if (reset_seen && (coef_valid || side_valid)) begin
       fail("valid during reset");
     end
-    if (coef_release) begin
-      releases++;
+    if (hold && (coef_valid !== 1'b0 || side_valid !== 1'b0)) begin
+      fail($sformatf("coefficient valid %b and side valid %b while hold is high", coef_valid, side_valid));
     end
-    if (!reset && coef_waiting && {coef_valid, coef_first, coef_last, coef_data} !== {1'b1, coef_held}) begin
+    if (hold && (dut.out_valid || dut.side_out_valid)) begin
+      hold_masked++;
+    end
+    // a valid dropped by hold is cut by the reset that always follows it
+    if (!reset && !hold && coef_waiting && {coef_valid, coef_first, coef_last, coef_data} !== {1'b1, coef_held}) begin
       fail($sformatf("coefficient beat %0d changed before its transfer", coef_seen));
     end
-    if (!reset && side_waiting && {side_valid, side_first, side_data} !== {1'b1, side_held}) begin
+    if (!reset && !hold && side_waiting && {side_valid, side_first, side_data} !== {1'b1, side_held}) begin
       fail($sformatf("side beat %0d changed before its transfer", side_seen));
     end
-    coef_waiting = !reset && coef_valid && !coef_ready;
-    side_waiting = !reset && side_valid && !side_ready;
+    coef_waiting = !reset && !hold && coef_valid && !coef_ready;
+    side_waiting = !reset && !hold && side_valid && !side_ready;
     coef_held = {coef_first, coef_last, coef_data};
     side_held = {side_first, side_data};
     if (!reset && coef_valid && coef_ready) begin
       if ({3'd0, coef_last, coef_data} !== coef_expected[coef_seen] || coef_first !== (coef_seen % 16 == 0)) begin
         fail($sformatf("coefficient beat %0d: first %b, last %b, %h, expected %h", coef_seen, coef_first, coef_last,
                        coef_data, coef_expected[coef_seen]));
+      end
+      if (coef_last) begin
+        part_event(sent_at, job_of(coef_seen / 16).plane, job_of(coef_seen / 16).coef_slot, "sent");
       end
       coef_seen++;
       coef_budget--;
@@ -397,6 +467,8 @@ module imd_out_tb;
   end
 
   // the receiver is not reset, so both streams must start again on a first beat
+  // hold rises three cycles ahead of the reset, as the reset pipeline drives it, and both readies are let free so
+  // that a beat offered under hold would be taken
   task automatic cut(int coef_beats, int side_beats);
     coef_seen = 0;
     side_seen = 0;
@@ -407,9 +479,17 @@ module imd_out_tb;
     while (coef_seen != coef_beats || side_seen != side_beats || !coef_valid || !side_valid) begin
       @(negedge clk);
     end
+    hold = 1'b1;
+    coef_budget = 1 << 30;
+    side_budget = 1 << 30;
+    repeat (3) @(negedge clk);
+    if (coef_seen != coef_beats || side_seen != side_beats) begin
+      fail($sformatf("beats taken while hold is high after coefficient beat %0d", coef_beats));
+    end
     reset = 1'b1;
     repeat (4) @(negedge clk);
     reset = 1'b0;
+    hold = 1'b0;
     repeat (4) @(negedge clk);
     if (coef_valid || side_valid || busy) begin
       fail($sformatf("beats or work left after a reset at coefficient beat %0d", coef_beats));
@@ -432,7 +512,7 @@ module imd_out_tb;
 
   initial begin
     wait (job_count != 0);
-    wait (coef_seen == 16 * job_count && side_seen == 2 * job_count && releases == job_count / 3);
+    wait (coef_seen == 16 * job_count && side_seen == 2 * job_count && releases == job_count);
     repeat (20) @(negedge clk);
     if (mb_count != 32'(job_count)) begin
       fail($sformatf("MB_COUNT %0d, expected %0d", mb_count, job_count));
@@ -442,6 +522,9 @@ module imd_out_tb;
     end
     if (coef_valid || side_valid) begin
       fail("beats left over");
+    end
+    if (release_checks != job_count) begin
+      fail($sformatf("%0d of %0d releases matched a part sent and read", release_checks, job_count));
     end
 
     // the first plane-macroblock again, cut short by a reset, then sent in full
@@ -455,9 +538,14 @@ module imd_out_tb;
     cut(5, 0);
     cut(0, 1);
     cut(15, 1);
+    if (hold_masked == 0) begin
+      fail("hold never masked a waiting beat");
+    end
     if (errors != 0) begin
       $fatal(1, "imd_out: %0d errors", errors);
     end
+    $display("imd_out: %0d parts of coefficient slots released, %0d cycles of waiting beats masked by hold",
+             release_checks, hold_masked);
     $display("imd_out: PASS, %0d plane-macroblocks, %0d coefficient beats, %0d estimator reads checked", job_count,
              main_beats, read_checks);
     $finish;

@@ -98,7 +98,7 @@ def transform(qp, original, job, size, tmodes, mode16):
         reference.grid[0, 0] = job["topleft"]
     settings = Settings(qp=qp)
     encoder = PictureEncoder([np.zeros((16, 16), dtype=np.int64)] * 3, settings)
-    return encoder.transform_option(original, reference, size, list(tmodes), mode16)
+    return encoder.transform_option(original, reference, size, list(tmodes), mode16, qp)
 
 
 class Recorder(PictureEncoder):
@@ -113,7 +113,7 @@ class Recorder(PictureEncoder):
         self.position = (plane, mb_x, mb_y)
         return super().encode(plane, mb_x, mb_y)
 
-    def transform_option(self, original, reference, size, tmodes, mode16):
+    def transform_option(self, original, reference, size, tmodes, mode16, qp):
         grid = reference.grid
         plane, mb_x, mb_y = self.position
         job = dict(plane=plane, mb_x=mb_x, mb_y=mb_y, left_ok=reference.left_ok, top_ok=reference.top_ok,
@@ -121,8 +121,8 @@ class Recorder(PictureEncoder):
                    left=[int(v) for v in grid[1:, 0]], top=[int(v) for v in grid[0, 1:17]],
                    topright=[int(v) for v in grid[0, 17:25]], topleft=int(grid[0, 0]))
         modes = list(tmodes) + [0] * (16 - len(tmodes)) if size != t.SIZE_16X16 else [mode16] + [0] * 15
-        option = super().transform_option(original, reference, size, tmodes, mode16)
-        self.records.append(dict(qp=self.settings.qp, job=job, size=size, modes=modes,
+        option = super().transform_option(original, reference, size, tmodes, mode16, qp)
+        self.records.append(dict(qp=qp, job=job, size=size, modes=modes,
                                  original=original.copy(), option=option))
         return option
 
