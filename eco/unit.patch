@@ -110,11 +110,11 @@ index d47c8e8..f2202e4 100644
            errors++;
            $display("%t: job %0d (plane %0d, %0d, %0d, size %0d) rates %0d %0d, expected %0d %0d", $time, index,
 diff --git a/tests/unit/imd_ctrl/imd_ctrl_tb.sv b/tests/unit/imd_ctrl/imd_ctrl_tb.sv
-index f253a17..3b35698 100644
+index ec52223..5d294c5 100644
 --- a/tests/unit/imd_ctrl/imd_ctrl_tb.sv
 +++ b/tests/unit/imd_ctrl/imd_ctrl_tb.sv
-@@ -18,6 +18,10 @@ module imd_ctrl_tb;
-   logic port_hold;
+@@ -19,6 +19,10 @@ module imd_ctrl_tb;
+   logic hold_out;
    settings_t live_settings = '0;
    settings_t settings;
 +  logic live_hold = 1'b1;
@@ -124,7 +124,7 @@ index f253a17..3b35698 100644
    logic busy;
    logic mb_valid = 1'b0;
    logic mb_ready;
-@@ -128,6 +132,10 @@ module imd_ctrl_tb;
+@@ -129,6 +133,10 @@ module imd_ctrl_tb;
      mb_picture_start = mbs_taken == 0;
    end
  
@@ -135,7 +135,7 @@ index f253a17..3b35698 100644
    // settings for the next picture once the current one has loaded its shadows
    always @(posedge clk) begin
      if (cabac_init) begin
-@@ -139,6 +147,21 @@ module imd_ctrl_tb;
+@@ -140,6 +148,21 @@ module imd_ctrl_tb;
        if (issued != dispatched || dispatched != finals) begin
          fail("shadows loaded with jobs in flight");
        end

@@ -58,7 +58,8 @@ module dvina_imd
   logic reset_lossless;
   logic reset_bits;
   logic reset_out;
-  logic port_hold;
+  logic hold_in;
+  logic hold_out;
 
   // registers and status
   logic enable;
@@ -190,7 +191,7 @@ module dvina_imd
   imd_in u_in (
     .clk(clk),
     .reset(reset_in),
-    .hold(port_hold),
+    .hold(hold_in),
     .scan_en(scan_en),
     .enable(enable),
     .s_axis_tdata(s_axis_tdata),
@@ -234,7 +235,8 @@ module dvina_imd
     .reset_lossless(reset_lossless),
     .reset_bits(reset_bits),
     .reset_out(reset_out),
-    .port_hold(port_hold),
+    .hold_in(hold_in),
+    .hold_out(hold_out),
     .live_settings(live_settings),
     .settings(settings),
     .in_busy(in_busy),
@@ -398,7 +400,7 @@ module dvina_imd
   imd_out u_out (
     .clk(clk),
     .reset(reset_out),
-    .hold(port_hold),
+    .hold(hold_out),
     .scan_en(scan_en),
     .settings(settings),
     .cost_valid(cost_valid),

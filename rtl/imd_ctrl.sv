@@ -13,7 +13,8 @@ module imd_ctrl
   output logic reset_lossless,
   output logic reset_bits,
   output logic reset_out,
-  output logic port_hold,
+  output logic hold_in,
+  output logic hold_out,
 
   // settings
   input  settings_t live_settings,
@@ -75,12 +76,13 @@ module imd_ctrl
 
   imd_reset #(
     .STAGES(2),
-    .COPIES(8)
+    .COPIES(8),
+    .HOLDS(2)
   ) u_reset (
     .clk(clk),
     .reset_n(rst_n),
     .reset(reset_copies),
-    .hold(port_hold)
+    .hold({hold_out, hold_in})
   );
 
   assign reset = reset_copies[0];

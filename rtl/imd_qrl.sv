@@ -321,6 +321,9 @@ module imd_qrl
   logic [1:0] is4;
   logic [1:0] is8;
   logic [1:0] is16;
+  logic [1:0] phased16;
+  logic [1:0][4:0] next_block;
+  logic [1:0][2:0] p16;
   use_t booked;
   use_t frame_mask;
   use_t [1:0] slot_frame;
@@ -335,14 +338,17 @@ module imd_qrl
       is4[s] = busy[s] && size[s] == SIZE_4X4;
       is8[s] = busy[s] && size[s] == SIZE_8X8;
       is16[s] = busy[s] && size[s] == SIZE_16X16;
-      if (is4[s]) begin
+      // a 16x16 main pass beside an 8x8 job keeps to its slot's phase of the frame, as 4x4 blocks do, since blocks
+      // booked wherever they fit would hold the 8x8 passes back
+      phased16[s] = is16[s] && p16[s] == P16_MAIN && next_block[s] < 5'd16 && busy[1 - s] && size[1 - s] == SIZE_8X8;
+      if (is4[s] || phased16[s]) begin
         frame_mask = frame_mask | slot_frame[s];
       end
     end
   end
 
-  // blocks of the 4x4 size at the slot's phase, and of the 16x16 main pass wherever they fit
-  logic [1:0][4:0] next_block;
+  // blocks of the 4x4 size and of a phased 16x16 main pass at the slot's phase, and of other 16x16 main passes
+  // wherever they fit
   logic [1:0] block4;
 
   always_comb begin
@@ -350,12 +356,12 @@ module imd_qrl
       logic at_phase;
       at_phase = frame == ((s == 0) ? PHASE0 : PHASE1);
       block4[s] = is4[s] && !take[s] && at_phase && next_block[s] < 5'd16
-                  && (next_block[s] != 5'd0 || fits(USE_BLOCK, booked));
+                  && (next_block[s] != 5'd0 || fits(USE_BLOCK, booked))
+                  || phased16[s] && !take[s] && at_phase && fits(USE_BLOCK, booked);
     end
   end
 
   // 16x16: edges, DC pass, DC quantization, then the main pass
-  logic [1:0][2:0] p16;
   logic [1:0][4:0] dcp_next;
   logic [1:0][4:0] dcp_added;
   logic [1:0] dcq_sent;
@@ -426,10 +432,7 @@ module imd_qrl
       want_edge[s] = is16[s] && !take[s] && p16[s] == P16_EDGE;
       want_dcp[s] = is16[s] && !take[s] && p16[s] == P16_DCP && dcp_next[s] < 5'd16;
       want_dcq[s] = is16[s] && !take[s] && p16[s] == P16_DCP && dcp_added[s] == 5'd16 && !dcq_sent[s];
-      // a younger 16x16 job's main-pass blocks wait for an older 8x8 job, since each books the shared transform units
-      // for a whole frame and would hold the 8x8 passes back
-      want_block16[s] = is16[s] && !take[s] && p16[s] == P16_MAIN && next_block[s] < 5'd16
-                        && !(1'(s) != older && is8[older]);
+      want_block16[s] = is16[s] && !take[s] && p16[s] == P16_MAIN && next_block[s] < 5'd16 && !phased16[s];
 
       want_start8[s] = is8[s] && !take[s] && p8[s] == P8_START && !blocks_full[s] && !p8_busy && !g1_busy;
       want_rep_start8[s] = is8[s] && !take[s] && p8[s] == P8_REP_WAIT && !p8_busy;

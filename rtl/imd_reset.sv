@@ -1,11 +1,12 @@
 module imd_reset #(
   parameter int STAGES = 2,
-  parameter int COPIES = 8
+  parameter int COPIES = 8,
+  parameter int HOLDS = 1
 ) (
   input  logic clk,
   input  logic reset_n,
   output logic [COPIES-1:0] reset,
-  output logic hold
+  output logic [HOLDS-1:0] hold
 );
 
   logic [STAGES:0] chain;
@@ -28,9 +29,10 @@ module imd_reset #(
   end
 
   // the port handshakes are held from the first cycle after the port is sampled low until the units' reset has
-  // acted, since a pulse shorter than the pipeline has ended at the port before it reaches them
+  // acted, since a pulse shorter than the pipeline has ended at the port before it reaches them; one flop for every
+  // unit with ports
   always_ff @(posedge clk) begin
-    hold <= ~reset_n | (|chain);
+    hold <= {HOLDS{~reset_n | (|chain)}};
   end
 
 endmodule

@@ -15,7 +15,8 @@ module imd_ctrl_tb;
   logic reset_lossless;
   logic reset_bits;
   logic reset_out;
-  logic port_hold;
+  logic hold_in;
+  logic hold_out;
   settings_t live_settings = '0;
   settings_t settings;
   logic busy;
@@ -335,10 +336,10 @@ module imd_ctrl_tb;
     end
   end
 
-  // port hold: high while the reset copies are, low once they have acted
+  // port holds: high while the reset copies are, low once they have acted
   always @(posedge clk) begin
-    if (reset_in === 1'b1 && port_hold !== 1'b1 || reset_in === 1'b0 && port_hold !== 1'b0) begin
-      fail($sformatf("port_hold %b with reset %b", port_hold, reset_in));
+    if (reset_in === 1'b1 && {hold_in, hold_out} !== 2'b11 || reset_in === 1'b0 && {hold_in, hold_out} !== 2'b00) begin
+      fail($sformatf("holds %b %b with reset %b", hold_in, hold_out, reset_in));
     end
   end
 
