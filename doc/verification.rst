@@ -61,6 +61,9 @@ Test cases
    * - ``rate_16x16_lossless``, ``rate_16x16_lossless_cavlc``
      - 8 x 3
      - uniform noise from 0 to 1023, every plane-macroblock at 16x16 with the lossless option chosen at QP' 1, in each entropy mode
+   * - ``rate_narrow``
+     - 3 x 10
+     - uniform noise from 0 to 1023 at 8x8 with the transform option at QP' 1, CABAC, in the narrowest picture for which the rate holds
    * - ``reset_pulse``
      - 1 x 1
      - a one-macroblock CABAC picture for core resets of one to four cycles
@@ -115,7 +118,7 @@ Their targets sit at exact cost margins, and above QP' 32 the lossless option's 
 Testbench
 ---------
 
-``tb/dvina_imd_tb.sv`` drives the block at its ports only and checks both streams against the expected files, with monitors for the stream and AXI4-Lite rules. Its runs are listed in ``tb/README.rst``. The workload run times seven cases of different content and prints the worst mean interval between macroblocks as ``FIGURE cycles_per_mb``, and it fails if any timed case is over 400 cycles a macroblock. The boundary run prints the cost of a picture boundary as ``FIGURE boundary_cycles``. The sign-off command builds and runs it in Verilator, and it also runs in the simulator of the project.
+``tb/dvina_imd_tb.sv`` drives the block at its ports only and checks both streams against the expected files, with monitors for the stream and AXI4-Lite rules. Its runs are listed in ``tb/README.rst``. The workload run times eight cases of different content at the full input rate and prints the worst mean interval between macroblocks as ``FIGURE cycles_per_mb``. It fails if a timed case is over 400 cycles a macroblock on average or over 850 cycles across two macroblocks. In the same cases and in ``dense_transform`` it also times every macroblock from its first input beat to its last coefficient beat, and it fails if one takes over 2,000 cycles, or over 3,000 cycles for the first four macroblocks of a picture that follows another, which wait for the picture boundary. The resets run checks that short resets of either domain keep the ports quiet from the cycle after the reset is first sampled low until it has acted, also with AXI4-Lite responses pending and requests on offer when it falls. The boundary run prints the cost of a picture boundary as ``FIGURE boundary_cycles``. The sign-off command builds and runs it in Verilator, and it also runs in the simulator of the project.
 
 Assertions in the RTL hold rules that the ports show only indirectly. The loop's fetch-to-fetch latency is held at 13 cycles. ``imd_bits`` numbers the costings and landed write-backs of each plane from the picture's initialization, and asserts that costing n reads the states of commit n-2 and that no commit writes before the next costing in its plane has read. ``imd_out`` counts beats at the ports from the core reset and asserts ``coef_first`` on beat 0, ``coef_last`` on beat 15 and ``side_first`` on each header only.
 
@@ -224,6 +227,8 @@ The final revision is verified as the base is, on the sources that ``make REVISI
      - result on the final RTL
    * - testbench, 11 runs in Verilator
      - all pass, 26.9 s together; ``cycles_per_mb`` 385, ``boundary_cycles`` 366, ``loop_idle_steps`` 3.61
+   * - latency, workload run in the simulator
+     - within both limits, with 1,953 cycles at most outside picture boundaries (``rate_8x8``), and 2,379 cycles (``dense_transform``) and 2,255 cycles (``final_workload``) at a boundary
    * - coverage
      - 99.2% of lines and 99.0% of branches (sign-off ``coverage``)
    * - mutants

@@ -281,6 +281,8 @@ module dvina_imd_tb;
   int pictures_out = 0;
   longint mb_out_cycle [MB_DEPTH];
   longint mb_in_cycle [MB_DEPTH];
+  longint mb_taken_cycle [MB_DEPTH];
+  longint mb_done_cycle [MB_DEPTH];
   int beats_sent = 0;
   longint mb_start_cycle = 0;
   longint side_taken_cycle = 0;
@@ -312,6 +314,8 @@ module dvina_imd_tb;
     for (int m = 0; m < MB_DEPTH; m++) begin
       mb_out_cycle[m] = 0;
       mb_in_cycle[m] = 0;
+      mb_taken_cycle[m] = 0;
+      mb_done_cycle[m] = 0;
     end
   endtask
 
@@ -361,6 +365,7 @@ module dvina_imd_tb;
                        coef_expected[coef_seen][256], coef_expected[coef_seen][255:0]));
       end
       if (coef_seen % 48 == 0 && coef_seen / 48 < MB_DEPTH) mb_out_cycle[coef_seen / 48] = cycle;
+      if (coef_last && coef_seen % 48 == 47 && coef_seen / 48 < MB_DEPTH) mb_done_cycle[coef_seen / 48] = cycle;
     end
     coef_phase = (coef_phase + 1) % 16;
     coef_seen++;
@@ -553,12 +558,22 @@ module dvina_imd_tb;
       b_held = s_axil_bresp;
       r_stalled = s_axil_rvalid && !s_axil_rready && axil_rst_n;
       r_held = {s_axil_rresp, s_axil_rdata};
+
+      // a reset of any length drops the requests in flight, so a response to one of them is an error
+      if (!axil_rst_n) begin
+        write_open = 1'b0;
+        read_open = 1'b0;
+      end
     end
   end
 
-  // short resets: the window runs from the cycle after the reset is first sampled low to the first cycle that
-  // samples it high, and no port may hand over a transfer in it; only the first window after arming is counted
-  logic core_window = 1'b0;
+  // short resets: the window runs from the cycle after the reset is first sampled low until the reset has acted, at
+  // the fourth clk or second axil_clk edge after that sample, or to the first cycle that samples it high if that is
+  // later; no port may hand over a transfer in it, and only the first window after arming is counted
+  localparam int CORE_RESET_EDGES = 4;
+  localparam int AXIL_RESET_EDGES = 2;
+
+  int core_window_edges = 0;
   logic core_window_armed = 1'b0;
   int core_window_ready = 0;
   int core_window_valid = 0;
@@ -568,10 +583,10 @@ module dvina_imd_tb;
   int side_stale = 0;
 
   always @(posedge clk) begin
-    if (core_window && core_window_armed) begin
+    if (core_window_edges > 0 && core_window_armed) begin
       if (s_axis_tready) core_window_ready++;
       if (coef_valid || side_valid) core_window_valid++;
-      if (rst_n) core_window_armed = 1'b0;
+      if (rst_n && core_window_edges >= CORE_RESET_EDGES) core_window_armed = 1'b0;
     end
 
     // beats taken after the fall, before the first beat of each stream
@@ -584,23 +599,30 @@ module dvina_imd_tb;
       else side_stale++;
     end
 
-    core_window = !rst_n;
+    if (!core_window_armed) core_window_edges = 0;
+    else if (core_window_edges > 0 || !rst_n) core_window_edges++;
     if (!rst_n) begin
       coef_open = 1'b1;
       side_open = 1'b1;
     end
   end
 
-  logic axil_window = 1'b0;
+  int axil_window_edges = 0;
   logic axil_window_armed = 1'b0;
   int axil_window_active = 0;
+  int axil_window_transfers = 0;
 
   always @(posedge axil_clk) begin
-    if (axil_window && axil_window_armed) begin
+    if (axil_window_edges > 0 && axil_window_armed) begin
       if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid) axil_window_active++;
-      if (axil_rst_n) axil_window_armed = 1'b0;
+      if ((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready) || (s_axil_arvalid && s_axil_arready) ||
+          (s_axil_bvalid && s_axil_bready) || (s_axil_rvalid && s_axil_rready)) begin
+        axil_window_transfers++;
+      end
+      if (axil_rst_n && axil_window_edges >= AXIL_RESET_EDGES) axil_window_armed = 1'b0;
     end
-    axil_window = !axil_rst_n;
+    if (!axil_window_armed) axil_window_edges = 0;
+    else if (axil_window_edges > 0 || !axil_rst_n) axil_window_edges++;
   end
 
   // AXI4-Lite master
@@ -788,7 +810,10 @@ module dvina_imd_tb;
       do @(posedge clk); while (!s_axis_tready && !send_abort);
       if (s_axis_tready) begin
         beats_sent++;
-        if (i % 96 == 0) mb_start_cycle = cycle;
+        if (i % 96 == 0) begin
+          mb_start_cycle = cycle;
+          if (i / 96 < MB_DEPTH) mb_taken_cycle[i / 96] = cycle;
+        end
         if (i % 96 == 95 && i / 96 < MB_DEPTH) mb_in_cycle[i / 96] = cycle;
       end
     end
@@ -858,6 +883,9 @@ module dvina_imd_tb;
   // (the worst of the largest pictures where several have that size)
   localparam int CYCLES_PER_MB_LIMIT = 400;
   localparam int TWO_MB_LIMIT = 850;
+  localparam int LATENCY_LIMIT = 2000;
+  localparam int BOUNDARY_LATENCY_LIMIT = 3000;
+  localparam int BOUNDARY_MBS = 4;
 
   function automatic int picture_end_mb(input int picture);
     return picture + 1 < picture_count ? picture_first_mb[picture + 1] : case_mbs;
@@ -909,6 +937,57 @@ module dvina_imd_tb;
     if (worst > cycles_per_mb_worst) cycles_per_mb_worst = worst;
   endtask
 
+  // latency runs from the take of beat 0 of plane 0 to the take of the last coefficient beat of plane 2, over every
+  // macroblock of the case including the pipeline fill; the first macroblocks of every picture after the first can be
+  // taken while the picture before is still in the engine, so they wait for the boundary as well and have a limit of
+  // their own
+  function automatic logic at_boundary(input int mb);
+    for (int p = 1; p < picture_count; p++) begin
+      if (mb >= picture_first_mb[p] && mb < picture_first_mb[p] + BOUNDARY_MBS) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic report_latency();
+    longint longest [2];
+    int slowest [2];
+    int untimed;
+    longest = '{0, 0};
+    slowest = '{0, 0};
+    untimed = 0;
+    for (int m = 0; m < case_mbs; m++) begin
+      int group;
+      group = at_boundary(m) ? 1 : 0;
+      if (m >= MB_DEPTH || mb_taken_cycle[m] == 0 || mb_done_cycle[m] <= mb_taken_cycle[m]) begin
+        untimed++;
+      end else if (mb_done_cycle[m] - mb_taken_cycle[m] > longest[group]) begin
+        longest[group] = mb_done_cycle[m] - mb_taken_cycle[m];
+        slowest[group] = m;
+      end
+    end
+    if (untimed > 0) begin
+      fail($sformatf("%s: latency of %0d macroblocks not timed", case_name, untimed));
+      return;
+    end
+
+    $display("%s: longest latency %0d cycles, macroblock %0d", case_name, longest[0], slowest[0]);
+    $display("FIGURE latency_cycles_%s %0d", case_name, longest[0]);
+    if (longest[0] > LATENCY_LIMIT) begin
+      fail($sformatf("%s takes %0d cycles from the first beat of macroblock %0d to its last coefficient beat, over %0d",
+                     case_name, longest[0], slowest[0], LATENCY_LIMIT));
+    end
+
+    if (picture_count > 1) begin
+      $display("%s: longest latency %0d cycles at a picture boundary, macroblock %0d", case_name, longest[1],
+               slowest[1]);
+      $display("FIGURE boundary_latency_cycles_%s %0d", case_name, longest[1]);
+      if (longest[1] > BOUNDARY_LATENCY_LIMIT) begin
+        fail($sformatf("%s takes %0d cycles from the first beat of boundary macroblock %0d to its last coefficient beat, over %0d",
+                       case_name, longest[1], slowest[1], BOUNDARY_LATENCY_LIMIT));
+      end
+    end
+  endtask
+
   // the boundary costs the interval from the last macroblock of picture 0 to the first of picture 1, less the mean
   // interval between macroblocks inside the pictures
   task automatic report_boundary_cycles();
@@ -945,23 +1024,26 @@ module dvina_imd_tb;
   endtask
 
   // tests
-  localparam string RATE_CASES [6] = '{"rate_8x8", "rate_8x8_cavlc", "rate_mixed", "rate_mixed_cavlc",
-                                       "rate_16x16_lossless", "rate_16x16_lossless_cavlc"};
+  localparam string RATE_CASES [7] = '{"rate_8x8", "rate_8x8_cavlc", "rate_mixed", "rate_mixed_cavlc",
+                                       "rate_16x16_lossless", "rate_16x16_lossless_cavlc", "rate_narrow"};
 
   task automatic test_workload();
     load_case("workload");
     run_case();
     report_cycles_per_mb();
+    report_latency();
     check_mb_count();
 
     // the same load with the transform option chosen throughout
     load_case("dense_transform");
     run_case();
+    report_latency();
 
     foreach (RATE_CASES[n]) begin
       load_case(RATE_CASES[n]);
       run_case();
       report_cycles_per_mb();
+      report_latency();
     end
   endtask
 
@@ -1375,6 +1457,7 @@ module dvina_imd_tb;
     test_short_core_resets();
     test_reset_at_beat_94();
     test_short_register_resets();
+    test_pending_register_resets();
   endtask
 
   // waits for the expected beats for at most limit cycles, and returns whether they all came
@@ -1423,6 +1506,7 @@ module dvina_imd_tb;
     for (int low = 1; low <= 4; low++) begin
       for (int delay = 0; delay < 2; delay++) begin
         expect_case();
+        if (!s_axis_tready) fail($sformatf("s_axis_tready low before a core reset of %0d cycles on an idle engine", low));
         core_pulse(low);
         repeat (delay) @(negedge clk);
         start_sender(0, input_count, 1'b1);
@@ -1591,6 +1675,142 @@ module dvina_imd_tb;
       check_model();
     end
     if (misses > 0) fail($sformatf("%0d of 4 short register resets took a request too early or lost or repeated its answer", misses));
+    restore_defaults();
+  endtask
+
+  // register resets of 1 and 2 cycles that fall while a response is held by its ready, or together with a write and a
+  // read whose readies would rise at the edge that first samples the reset low
+  localparam string PENDING_CASES [3] = '{"a write response pending", "a read response pending",
+                                          "a write and a read on offer"};
+
+  task automatic test_pending_register_resets();
+    int misses;
+    misses = 0;
+    foreach (PENDING_CASES[kind]) begin
+      for (int low = 1; low <= 2; low++) begin
+        logic [31:0] lambda, read_data;
+        logic [1:0] write_response, read_response;
+        int writes, reads, write_answers, read_answers;
+        write_reg(REG_QP, 32'h15);
+        write_reg(REG_LAMBDA, 32'h77);
+        lambda = 32'h140 + 32'(4 * kind + low);
+        writes = 0;
+        reads = 0;
+        write_answers = 0;
+        read_answers = 0;
+        read_data = '0;
+        write_response = '1;
+        read_response = '1;
+        axil_lock();
+
+        // the response stays on offer for a few cycles before the reset
+        if (kind == 0) begin
+          @(negedge clk);
+          s_axil_awaddr = REG_LAMBDA;
+          s_axil_wdata = 32'h99;
+          s_axil_wstrb = 4'hF;
+          s_axil_awvalid = 1'b1;
+          s_axil_wvalid = 1'b1;
+          do @(posedge axil_clk); while (!(s_axil_awready && s_axil_wready));
+          @(negedge clk);
+          s_axil_awvalid = 1'b0;
+          s_axil_wvalid = 1'b0;
+          do @(posedge axil_clk); while (!s_axil_bvalid);
+          repeat (2) @(posedge axil_clk);
+        end else if (kind == 1) begin
+          @(negedge clk);
+          s_axil_araddr = REG_QP;
+          s_axil_arvalid = 1'b1;
+          do @(posedge axil_clk); while (!s_axil_arready);
+          @(negedge clk);
+          s_axil_arvalid = 1'b0;
+          do @(posedge axil_clk); while (!s_axil_rvalid);
+          repeat (2) @(posedge axil_clk);
+        end else begin
+          @(posedge axil_clk);
+        end
+
+        axil_window_active = 0;
+        axil_window_transfers = 0;
+        axil_window_armed = 1'b1;
+        @(negedge clk);
+        axil_rst_n = 1'b0;
+        if (kind == 2) begin
+          s_axil_awaddr = REG_LAMBDA;
+          s_axil_wdata = lambda;
+          s_axil_wstrb = 4'hF;
+          s_axil_awvalid = 1'b1;
+          s_axil_wvalid = 1'b1;
+          s_axil_araddr = REG_QP;
+          s_axil_arvalid = 1'b1;
+        end
+        repeat (low) @(posedge axil_clk);
+
+        // requests offered from the first cycle after the release, those on offer during the reset kept
+        @(negedge clk);
+        axil_rst_n = 1'b1;
+        foreach (reg_model[r]) reg_model[r] = RW_DEFAULT[r];
+        s_axil_awaddr = REG_LAMBDA;
+        s_axil_wdata = lambda;
+        s_axil_wstrb = 4'hF;
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid = 1'b1;
+        s_axil_araddr = REG_QP;
+        s_axil_arvalid = 1'b1;
+        s_axil_bready = 1'b1;
+        s_axil_rready = 1'b1;
+        for (int k = 0; k < 40; k++) begin
+          @(posedge axil_clk);
+          if (s_axil_awvalid && s_axil_awready) writes++;
+          if (s_axil_arvalid && s_axil_arready) reads++;
+          if (s_axil_bvalid) begin
+            write_answers++;
+            write_response = s_axil_bresp;
+          end
+          if (s_axil_rvalid) begin
+            read_answers++;
+            read_response = s_axil_rresp;
+            read_data = s_axil_rdata;
+          end
+          @(negedge clk);
+          if (writes > 0) begin
+            s_axil_awvalid = 1'b0;
+            s_axil_wvalid = 1'b0;
+          end
+          if (reads > 0) s_axil_arvalid = 1'b0;
+        end
+        @(negedge clk);
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        s_axil_arvalid = 1'b0;
+        s_axil_bready = 1'b0;
+        s_axil_rready = 1'b0;
+        axil_unlock();
+        $display("register reset of %0d cycles with %s: port active in %0d cycles and %0d transfers in the window, write accepted %0d and answered %0d times, read accepted %0d and answered %0d times with %h",
+                 low, PENDING_CASES[kind], axil_window_active, axil_window_transfers, writes, write_answers, reads,
+                 read_answers, read_data);
+        if (axil_window_active > 0 || axil_window_transfers > 0 || writes != 1 || reads != 1 || write_answers != 1 ||
+            read_answers != 1 || write_response != OKAY || read_response != OKAY || read_data != RW_DEFAULT[2]) begin
+          misses++;
+        end else begin
+          model_write(REG_LAMBDA, lambda, 4'hF);
+          check_model();
+        end
+
+        // a register reset long enough for every design, so the next pulse starts clean
+        axil_lock();
+        @(negedge clk);
+        axil_rst_n = 1'b0;
+        repeat (8) @(posedge axil_clk);
+        @(negedge clk);
+        axil_rst_n = 1'b1;
+        repeat (8) @(posedge axil_clk);
+        axil_unlock();
+        foreach (reg_model[r]) reg_model[r] = RW_DEFAULT[r];
+        check_model();
+      end
+    end
+    if (misses > 0) fail($sformatf("%0d of 6 short register resets with a request in flight let the port act too early or lost or repeated an answer", misses));
     restore_defaults();
   endtask
 
