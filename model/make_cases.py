@@ -132,7 +132,7 @@ def uniform(width_mb, height_mb, rng):
     return [rng.integers(0, 1024, shape) for _ in range(3)]
 
 
-# thresholds of the rate_mixed cases
+# thresholds of the rate_mixed and rate_alternate cases
 MIXED_TH1 = 30000
 MIXED_TH2 = 2000
 
@@ -151,6 +151,23 @@ def under_th1(width_mb, height_mb, rng):
                         break
                 plane[16 * mb_y:16 * mb_y + 16, 16 * mb_x:16 * mb_x + 16] = block
     return planes + [noise(width_mb, height_mb, rng, 512, 8)[0]]
+
+
+def alternate(width_mb, height_mb, rng):
+    """Noise of plus or minus 40, 4 and 40 in planes 0, 1 and 2 of the even macroblocks in raster order (8x8, 16x16
+    and 8x8 at MIXED_TH1 and MIXED_TH2), and of plus or minus 4, 40 and 4 in the odd ones, so each plane changes
+    size from one macroblock to the next."""
+    loud = noise(width_mb, height_mb, rng, 512, 40)
+    quiet = noise(width_mb, height_mb, rng, 512, 4)
+    planes = []
+    for p in range(3):
+        plane = np.zeros((16 * height_mb, 16 * width_mb), dtype=np.int64)
+        for mb_y in range(height_mb):
+            for mb_x in range(width_mb):
+                area = (slice(16 * mb_y, 16 * mb_y + 16), slice(16 * mb_x, 16 * mb_x + 16))
+                plane[area] = (loud if (mb_y * width_mb + mb_x + p) % 2 == 0 else quiet)[p][area]
+        planes.append(plane)
+    return planes
 
 
 # knife-edge pictures are built from 16x16 tiles, the same in all three planes
@@ -322,7 +339,7 @@ def apart(width_mb, height_mb, rng):
 
 
 CONTENT = {f.__name__: f for f in (flat, gradients, edges, noise, texture, dense, alternating, mixed, workload,
-                                   apart, uniform, under_th1)}
+                                   apart, uniform, under_th1, alternate)}
 
 
 def picture(content, seed, **settings):
@@ -434,6 +451,15 @@ CASES = [
     dict(name="rate_mixed_cavlc", width=8, height=3,
          note="The content and settings of rate_mixed with CAVLC.",
          pictures=[picture("under_th1", 72, qp=6, th1=MIXED_TH1, th2=MIXED_TH2)]),
+    dict(name="rate_alternate", width=8, height=3,
+         note="Noise of plus or minus 40, 4 and 40 around 512 in planes 0, 1 and 2 of the even macroblocks in raster "
+              "order and of plus or minus 4, 40 and 4 in the odd ones, so analysis puts each plane at 8x8 and 16x16 "
+              "in turn and the loop holds one job of each size, with the transform option only, QP' 6, TH1 30000, "
+              "TH2 2000, CABAC.",
+         pictures=[picture("alternate", 76, entropy=1, qp=6, th1=MIXED_TH1, th2=MIXED_TH2)]),
+    dict(name="rate_alternate_cavlc", width=8, height=3,
+         note="The content and settings of rate_alternate with CAVLC.",
+         pictures=[picture("alternate", 76, qp=6, th1=MIXED_TH1, th2=MIXED_TH2)]),
     dict(name="rate_16x16_lossless", width=8, height=3,
          note="Independent uniform noise from 0 to 1023 in every sample, every plane-macroblock at 16x16 with the "
               "lossless option chosen at QP' 1, CABAC.",
@@ -441,6 +467,11 @@ CASES = [
     dict(name="rate_16x16_lossless_cavlc", width=8, height=3,
          note="The content and settings of rate_16x16_lossless with CAVLC.",
          pictures=[picture("uniform", 74, lossless_en=1, qp=1, th1=THRESHOLD_MAX, th2=THRESHOLD_MAX)]),
+    dict(name="rate_narrow", width=3, height=10,
+         note="Independent uniform noise from 0 to 1023 in every sample of a picture 3 macroblocks wide and 10 high, "
+              "the narrowest for which the rate holds, every plane-macroblock at 8x8 with the transform option only, "
+              "QP' 1, CABAC, LAMBDA and LAMBDA_MODE at their reset values.",
+         pictures=[picture("uniform", 78, entropy=1, qp=1, th1=THRESHOLD_MAX, th2=0)]),
     dict(name="directions", width=4, height=2,
          note="Stripes along each of the eight directional modes at each block size in turn, so every mode is "
               "predicted and reconstructed at every block position.",

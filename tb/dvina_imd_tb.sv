@@ -1024,8 +1024,9 @@ module dvina_imd_tb;
   endtask
 
   // tests
-  localparam string RATE_CASES [7] = '{"rate_8x8", "rate_8x8_cavlc", "rate_mixed", "rate_mixed_cavlc",
-                                       "rate_16x16_lossless", "rate_16x16_lossless_cavlc", "rate_narrow"};
+  localparam string RATE_CASES [9] = '{"rate_8x8", "rate_8x8_cavlc", "rate_mixed", "rate_mixed_cavlc",
+                                       "rate_alternate", "rate_alternate_cavlc", "rate_16x16_lossless",
+                                       "rate_16x16_lossless_cavlc", "rate_narrow"};
 
   task automatic test_workload();
     load_case("workload");
@@ -1240,29 +1241,39 @@ module dvina_imd_tb;
     side_mode = READY_HIGH;
   endtask
 
-  task automatic test_backpressure();
+  // side_at must be odd, so the side stream stops between the two beats of a plane-macroblock
+  task automatic stall_each_stream(input int coef_at, input int side_at);
     int earlier;
-    load_case("edges");
-    expect_case();
-    start_sender(0, input_count);
 
     // coefficient stream stalled on its own
-    while (coef_seen < 5) @(posedge clk);
+    if (coef_seen > coef_at) fail($sformatf("%s: coefficient beat %0d already taken before its stall", case_name, coef_at));
+    while (coef_seen < coef_at) @(posedge clk);
     coef_mode = READY_LOW;
     earlier = side_seen;
     repeat (2000) @(posedge clk);
+    $display("%s: coef_ready low from coefficient beat %0d, side beats %0d to %0d taken meanwhile", case_name, coef_seen,
+             earlier, side_seen - 1);
     if (side_seen - earlier < 2 && side_limit - earlier >= 2) fail("side stream did not flow while coef_ready was low");
     if (sender_busy && tready_low_streak < 200) fail("input still taken after 2000 cycles of coef_ready low");
     coef_mode = READY_HIGH;
 
-    // side stream stalled on its own, between the two beats of a plane-macroblock
-    while (side_seen < 13) @(posedge clk);
+    // side stream stalled on its own
+    if (side_seen > side_at) fail($sformatf("%s: side beat %0d already taken before its stall", case_name, side_at));
+    while (side_seen < side_at) @(posedge clk);
     side_mode = READY_LOW;
     earlier = coef_seen;
     repeat (2000) @(posedge clk);
+    $display("%s: side_ready low from side beat %0d, coefficient beats %0d to %0d taken meanwhile", case_name, side_seen,
+             earlier, coef_seen - 1);
     if (coef_seen - earlier < 16 && coef_limit - earlier >= 16) fail("coefficient stream did not flow while side_ready was low");
     side_mode = READY_HIGH;
+  endtask
 
+  task automatic test_backpressure();
+    load_case("edges");
+    expect_case();
+    start_sender(0, input_count);
+    stall_each_stream(5, 13);
     coef_mode = READY_RANDOM;
     side_mode = READY_RANDOM;
     wait_sender();
@@ -1272,6 +1283,21 @@ module dvina_imd_tb;
     load_case("texture4x4");
     gap_percent = 20;
     run_case();
+
+    // two macroblocks can share a coefficient slot, whose parts are taken and given back per plane, so the stalls
+    // fall in mid-picture on a mix of 8x8 and 16x16 planes: beat 5 of plane-macroblock 25, then the header of 35
+    load_case("rate_mixed");
+    coef_mode = READY_HIGH;
+    side_mode = READY_HIGH;
+    gap_percent = 0;
+    expect_case();
+    start_sender(0, input_count);
+    stall_each_stream(16 * 25 + 5, 2 * 35 + 1);
+    coef_mode = READY_RANDOM;
+    side_mode = READY_RANDOM;
+    gap_percent = 20;
+    wait_sender();
+    wait_outputs();
     gap_percent = 0;
     coef_mode = READY_HIGH;
     side_mode = READY_HIGH;
