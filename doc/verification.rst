@@ -121,7 +121,7 @@ Their targets sit at exact cost margins, and above QP' 32 the lossless option's 
 Testbench
 ---------
 
-``tb/dvina_imd_tb.sv`` drives the block at its ports only and checks both streams against the expected files, with monitors for the stream and AXI4-Lite rules. Its runs are listed in ``tb/README.rst``. The workload run times ten cases of different content at the full input rate and prints the worst mean interval between macroblocks as ``FIGURE cycles_per_mb``. It fails if a timed case is over 400 cycles a macroblock on average or over 850 cycles across two macroblocks. In the same cases and in ``dense_transform`` it also times every macroblock from its first input beat to its last coefficient beat, and it fails if one takes over 2,000 cycles, or over 3,000 cycles for the first four macroblocks of a picture that follows another, which wait for the picture boundary. In the simulator the slowest content, ``rate_alternate`` (CABAC), takes 401.1 cycles a macroblock on the base and 400.1 on the final revision, and one of its macroblocks takes 2,005 cycles on the base. The workload run therefore fails on both revisions, and the case is kept as a known miss. The resets run checks that short resets of either domain keep the ports quiet from the cycle after the reset is first sampled low until it has acted, also with AXI4-Lite responses pending and requests on offer when it falls. The boundary run prints the cost of a picture boundary as ``FIGURE boundary_cycles``. The sign-off command builds and runs it in Verilator, and it also runs in the simulator of the project.
+``tb/dvina_imd_tb.sv`` drives the block at its ports only and checks both streams against the expected files, with monitors for the stream and AXI4-Lite rules. Its runs are listed in ``tb/README.rst``. The workload run times ten cases of different content at the full input rate and prints the worst mean interval between macroblocks as ``FIGURE cycles_per_mb``. In the same cases and in ``dense_transform`` it also times every macroblock from its first input beat to its last coefficient beat. It prints the worst of each as a figure, and sign-off's goals hold them to 400 cycles a macroblock on average, 850 cycles across two macroblocks, and 2,000 cycles of latency, or 3,000 for the first four macroblocks of a picture that follows another, which wait for the picture boundary. The run prints ``OVER LIMIT`` for each case over a limit but does not fail on it, since a failing run stops the sign-off's coverage and mutation checks. The slowest content, ``rate_alternate`` (CABAC), takes 401.1 cycles a macroblock on the base and 400.1 on the final revision, and one of its macroblocks takes 2,005 cycles on the base (simulator; 2,004 in Verilator), so those goals fail and stand in ``signoff/pending`` as a known miss. The resets run checks that short resets of either domain keep the ports quiet from the cycle after the reset is first sampled low until it has acted, also with AXI4-Lite responses pending and requests on offer when it falls. The boundary run prints the cost of a picture boundary as ``FIGURE boundary_cycles``. The sign-off command builds and runs it in Verilator, and it also runs in the simulator of the project.
 
 Assertions in the RTL hold rules that the ports show only indirectly. The loop's fetch-to-fetch latency is held at 13 cycles. ``imd_bits`` numbers the costings and landed write-backs of each plane from the picture's initialization, and asserts that costing n reads the states of commit n-2 and that no commit writes before the next costing in its plane has read. ``imd_out`` counts beats at the ports from the core reset and asserts ``coef_first`` on beat 0, ``coef_last`` on beat 15 and ``side_first`` on each header only.
 

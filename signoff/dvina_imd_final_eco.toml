@@ -26,6 +26,20 @@ min = 0.010
 figure = "setup_slack_ns"
 min = 0.030
 
+# the bench reports the worst span over two macroblocks and the worst latency of its timed cases, and these goals
+# judge them beside the limits' bench_cycles_per_mb (specification, Throughput; interface, Throughput)
+[[goal]]
+figure = "bench_two_mb_cycles"
+max = 850
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 2000
+
+[[goal]]
+figure = "bench_boundary_latency_cycles"
+max = 3000
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc", "constraints/func_case.sdc"]
