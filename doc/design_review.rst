@@ -21,7 +21,7 @@ The plan was reviewed against the requirements before design work, by reading it
      - A noisy plane at low QP with all levels above 14 needs about 62 CABAC updates a block, over 1,000 cycles a plane-macroblock at one bin a cycle.
      - serious
      - One coefficient is committed a cycle, with its significance, last, first-level and prefix contexts updated together, bins on other contexts in the same cycle, forwarding for one update a cycle on each context, and a multi-step transition for a prefix's repeated bins.
-     - ``test=workload`` (CABAC, dense levels, lossless chosen), ``FIGURE cycles_per_mb`` at most 400
+     - ``test=workload``, which times the 4x4 workload (CABAC, dense levels, lossless chosen) and the slowest contents (noise at 8x8 at QP' 1, planes at 8x8, 8x8 and 16x16, 16x16 with the lossless option chosen, each in both entropy modes) and fails any of them over 400 cycles a macroblock
    * - 3
      - ``coef_ready`` low for 200 cycles while plane-macroblocks keep being admitted, so unsent coefficient words are rewritten.
      - serious
@@ -61,7 +61,7 @@ The plan was reviewed against the requirements before design work, by reading it
      - The predictor needs up to 128 cycles a plane-macroblock, more than a 104-cycle loop entry.
      - minor
      - The loop admits a plane-macroblock about every 130 cycles, 390 a macroblock in the worst case.
-     - ``test=workload``, ``FIGURE cycles_per_mb`` at most 400
+     - ``test=workload``, ``FIGURE cycles_per_mb`` at most 400 over every timed case. The 4x4 workload alone did not show that the loop at 8x8 and the coefficient slots, not the predictor, set the pace: the slowest contents took up to 440.9 cycles a macroblock until the slot parts, the loop's 16x16 bookings and the estimator's fifo were changed (specification, Pipeline).
    * - 11
      - ``cells = 100000`` in the limits lets synthesis hold up to 150,000 cells against about 50,000 planned.
      - minor
@@ -91,7 +91,7 @@ Two later decisions changed the plan and were reviewed the same way.
      - Sharing the front's predictor with the lossless pass, which must wait for the left compare, stalls the front for the lossless pass of an earlier plane-macroblock.
      - minor
      - The lossless pass has prediction lanes of its own.
-     - ``test=workload`` and the first synthesis count
+     - ``test=workload`` with its timed cases, and the first synthesis count
 
 Second review
 -------------
@@ -276,7 +276,7 @@ The plan of the spare cells and of the SRAM clock change was reviewed against th
 Metal-only fix
 --------------
 
-The plan of release 1.3's fix (specification, Metal-only fix of release 1.3, and Physical design, Metal-only ECO) was reviewed against the specification before the fix was laid out, by a reader who had no part in it and who read only the specification and the plan. Its findings follow, each with the change that the plan took and the test or run that covers it. A row whose run has not yet passed says so.
+The plan of release 1.3's fix, a metal-only ECO of release 1.2's layouts, was reviewed against the specification before the fix was laid out, by a reader who had no part in it and who read only the specification and the plan. Its findings follow, each with the change that the plan took and the test or run that covers it. The fix was laid out and tried on both revisions (run 15, run record "Metal-only fix of release 1.3, trial") and was not released, because release 1.4 lays both revisions out again with the fix in the RTL. Its stage runs at commit 10f5029, and the rows below stand for that commit. Where a row waited for the release run of the fix, it says so.
 
 .. list-table::
    :header-rows: 1
@@ -291,17 +291,17 @@ The plan of release 1.3's fix (specification, Metal-only fix of release 1.3, and
      - The fix starts from the layout that ``make`` rebuilds, and the ``[frozen]`` check compares the result with the same rebuild, so a rebuild that differed from the released layout would go unseen.
      - serious
      - ``eco/release_1.2.sha256`` holds the SHA-256 of the hold-ECO'd DEF and netlist of both revisions as released in run 14, and the patch step stops unless the rebuilt files match them byte for byte. Run 14 had rebuilt run 13's DEF byte for byte.
-     - ``make test-checks`` shows the digest check passing on a file and failing on the same file changed and on a missing entry. In run 15 both rebuilt layouts matched the digests. PENDING: the release run's patch step.
+     - ``make test-checks`` shows the digest check passing on a file and failing on the same file changed and on a missing entry. In run 15 both rebuilt layouts matched the digests. Not run in a release run, since the fix was not released.
    * - 42
      - ``[frozen] layers`` is written from the layers that changed, so a stray via on V5 or a jog on M6 would be listed and pass.
      - serious
      - The layers allowed to change are fixed before the run (M1 to M5 and their vias) and the shapes report fails on any other layer. Sign-off's ``[frozen] layers`` names the layers that must stay as at the start, so the configurations name V5 to M9, and sign-off holds M6, M7 and their vias as well. Connections that the patch did not plan are caught by the equivalence of the layout with the patched netlist.
-     - Run 15: the shapes report passed on both revisions with M1 to M5 and V1 to V4 changed, and sign-off ``frozen`` (14 of 14, with V5 to M9 held) and ``equiv`` passed on both. The first trial listed the changed layers under ``layers`` and failed ``frozen``, which is how the meaning of the key was found. PENDING: the release run.
+     - Run 15: the shapes report passed on both revisions with M1 to M5 and V1 to V4 changed, and sign-off ``frozen`` (14 of 14, with V5 to M9 held) and ``equiv`` passed on both. The first trial listed the changed layers under ``layers`` and failed ``frozen``, which is how the meaning of the key was found. Not run in a release run, since the fix was not released.
    * - 43
      - The nets that the patch reads or cuts are routed again whole, among them the shadow's QP' nets, which also feed the loop, the context initialization and scan shift paths closed by the hold ECO.
      - serious
      - Only the touched nets are routed again, on M2 to M5, with every other net held as fixed shapes. A touched net that had shapes on M6 or M7 keeps its wires and loses only the branches to its cut pins, and the part of such a branch on or beside M6 stays as a stub, so no M6 shape changes. The timing of every path through a touched net is signed off at every mode and corner with the hold and setup goals, and scan shift runs through every chain of the metal-ECO'd netlist.
-     - Run 15: sign-off ``slack`` passed 36 of 36 on both metal-ECO'd layouts with release 1.2's worst figures, and ``make scan-shift`` shifted every chain. PENDING: the release run.
+     - Run 15: sign-off ``slack`` passed 36 of 36 on both metal-ECO'd layouts with release 1.2's worst figures, and ``make scan-shift`` shifted every chain. Not run in a release run, since the fix was not released.
    * - 44
      - The base's patch feeds the header sum and the lossless rate, and the plan gave no slack budget from the QP' shadow and no attempts in advance.
      - serious
@@ -331,7 +331,7 @@ The plan of release 1.3's fix (specification, Metal-only fix of release 1.3, and
      - The listed QP' values reach only two of the five bit-count classes above QP' 32 (11, 9, 7, 5 and 3 bits), so 49 to 62 went unchecked.
      - minor
      - The model tests sweep every QP' from 0 to 63 in both revisions and entropy modes against counts worked from the Exp-Golomb code, and the equivalence proofs cover every QP' on the netlist and the layout.
-     - The sweep is in ``eco/meco_model.patch`` and passes in CI (``make ci``, step ``meco``).
+     - The sweep is in the model's tests (``model/tests/test_lossless_delta.py``) and passes in CI (``make ci``, step ``model``).
    * - 50
      - Spares are picked one gate at a time and could run out of a kind within reach, and a long wire had no figure.
      - minor
@@ -345,8 +345,8 @@ The plan of release 1.3's fix (specification, Metal-only fix of release 1.3, and
    * - 52
      - "ECO'd layout" named both the hold-ECO'd layout of release 1.2 and the layout after the fix, and the hand-off targets read the former.
      - minor
-     - The layout after the fix is the metal-ECO'd layout, variant ``meco``, and it is the hand-off default of every target. Release 1.2's layouts are reached with ``HANDOFF_VARIANT=eco``.
-     - Run 15 built the views of both metal-ECO'd layouts and passed the chip-level read and the band route on them. PENDING: the views of the release run.
+     - The layout after the fix is the metal-ECO'd layout, variant ``meco``. At commit 10f5029 it is the hand-off default of every target and release 1.2's layouts are reached with ``HANDOFF_VARIANT=eco``. From release 1.4 the hold-ECO'd layout is the default again.
+     - Run 15 built the views of both metal-ECO'd layouts and passed the chip-level read and the band route on them. Not run in a release run, since the fix was not released.
    * - 53
      - On a layout after a fix the spare check only reported, so a half-connected spare would pass.
      - minor
@@ -362,3 +362,68 @@ The plan of release 1.3's fix (specification, Metal-only fix of release 1.3, and
      - minor
      - Reach is the distance from a patch gate's target point in both places, slack comes from release 1.2's layout, and the plan names ``delta_bits[1]`` and ``delta_bypass[1]``, which have no enable and load in every cycle. ``delta_rate`` is the CABAC rate register beside them, which the fix leaves alone.
      - The plan's sections as they stand
+
+Release 1.4
+-----------
+
+The RTL changes of release 1.4 (specification, Release 1.4) were reviewed after they were written and before both revisions were laid out again, by a reader who had no part in them and who read the specification, the interface chapter and the changed RTL. The reader found no deadlock in the slot parts, the loop's phase rule or the reset hold. Its findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 56
+     - Planes that alternate between 8x8 and 16x16 from one macroblock to the next keep an 8x8 and a 16x16 job in the loop's two slots throughout, and no timed case had that order. With a younger 16x16 job waiting for an older 8x8 one, such content took about 402 cycles a macroblock.
+     - serious
+     - A 16x16 main pass beside an 8x8 job keeps to its slot's phase of the frame, as 4x4 blocks do. Four other rules were tried and were slower on this content or on ``rate_mixed``. The content still misses the budget by about 1 cycle, which stands as an open item.
+     - ``rate_alternate`` and ``rate_alternate_cavlc`` in ``test=workload``: 401.1 and 399.3 cycles a macroblock in the base, 400.1 and 400.0 in the final, listed in ``signoff/pending``
+   * - 57
+     - The first macroblocks of a picture can be taken while the previous picture is still in the engine, so they wait for the picture boundary as well, and a latency bound of 2,000 cycles could not hold for them.
+     - serious
+     - The interface chapter bounds the latency at 2,000 cycles, and at 3,000 for the first four macroblocks of a picture that follows another.
+     - ``test=workload`` times ``dense_transform`` and, in the final, ``final_workload`` across their picture boundary: 2,372 and 2,379 cycles at most
+   * - 58
+     - "A reset of a single cycle takes effect in full" is false at power-up, when the registers hold unknown values, and no minimum reset length was given.
+     - serious
+     - The interface chapter limits the one-cycle rule to a running engine and asks for both resets low for at least 8 ``clk`` cycles at power-up.
+     - The four-state reset check, swept by hand over ``+reset_cycles``, passes from 7 cycles and fails at 6; ``make -f tools/sim.mk xreset-short`` fails at 1 as it must
+   * - 59
+     - A single hold flop drove ``s_axis_tready`` on the west edge and ``coef_valid`` and ``side_valid`` on the east edge through a gate, 412 um apart, and became a port register under the port skew limit.
+     - minor
+     - Each reset has a hold flop for every unit with ports, beside its reset copies.
+     - Sign-off ``slack`` and ``clocks`` of the release run on both revisions
+   * - 60
+     - The cycle budget gave the output unit 16 + 2 cycles a plane-macroblock, while a coefficient beat leaves every four cycles.
+     - minor
+     - The budget gives 8 + 64 + 4 cycles.
+     - Specification, Throughput, as it stands
+   * - 61
+     - The specification let pictures narrower than about four macroblocks wait, while the interface chapter promised the rate from three.
+     - minor
+     - Both say three.
+     - ``rate_narrow`` (3 x 10) in ``test=workload``: 391.3 cycles a macroblock; scratch runs at width 2 took 510 to 546
+   * - 62
+     - ``coef_valid`` and ``side_valid`` fall at a core reset without their beats being taken, and a write or read accepted at the edge that first samples ``axil_rst_n`` low is never answered.
+     - minor
+     - The interface chapter states both exceptions, and that the AXI4-Lite master must be reset with ``axil_rst_n`` or be idle when it falls.
+     - The stream monitors of ``test=resets`` skip the reset window. An answer lost to a request accepted at the sampling edge is not tested.
+   * - 63
+     - Two macroblocks can now share a coefficient slot, one part each, and nothing checked that a part is never overwritten before its beats are sent.
+     - minor
+     - No RTL assertion was added.
+     - ``test=backpressure`` stalls each stream on ``rate_mixed``, whose slot parts are shared, and the streams stay correct; the sharing itself cannot be seen at the ports
+   * - 64
+     - The eight-beat fifo puts a wider select ahead of the estimator's group registers, in a unit whose header sum is among the tightest paths.
+     - minor
+     - None unless timing shows it.
+     - Sign-off ``slack`` of the release run on both revisions
+   * - 65
+     - The short-reset windows of the testbench ended at the release, so a hold that fell before the reset had acted was caught only through a lost picture.
+     - minor
+     - The windows last until the reset has acted, the fourth ``clk`` or second ``axil_clk`` edge after the first low sample.
+     - ``test=resets``; a mutant that sets the register reset's hold a cycle late, which survived the sign-off's mutation run, now fails it
