@@ -165,7 +165,7 @@ Bit estimate
 
 Each option's rate ``R`` is estimated in sixteenths of a bit, over the header and the coefficient groups that the output would carry. Here the most probable mode of each block comes from the option's own modes and the final modes of the left and above plane-macroblocks.
 
-``mb_qp_delta`` carries the difference ``d`` of the option's QP' from the register's. H.264 derives QP'Y modulo 64 (semantics of ``mb_qp_delta``, clause 7.4.5), so for 10-bit video ``d`` lies in -32 to 31. The transform option's ``d`` is 0 in the base (its adapted QP' less the register's in the final revision, Adaptive quantization). The lossless option codes QP'Y 0, and its ``d`` is ``-QP'`` taken into -32 to 31 modulo 64: ``-QP'`` for a QP' up to 32 and ``64 - QP'`` above 32, for example -32 at QP' 32, +31 at 33, +24 at 40 and +1 at 63. This is the function from release 1.3. Releases up to 1.2 cost the lossless option's ``d`` as ``-QP'`` at every QP', outside the range above 32, which gives 13 bits in CAVLC where the wrapped value gives 11 at QP' 33 and 40 and 3 at 63.
+``mb_qp_delta`` carries the difference ``d`` of the option's QP' from the register's. H.264 derives QP'Y modulo 64 (semantics of ``mb_qp_delta``, clause 7.4.5), so for 10-bit video ``d`` lies in -32 to 31. The transform option's ``d`` is 0 in the base (its adapted QP' less the register's in the final revision, Adaptive quantization). The lossless option codes QP'Y 0, and its ``d`` is ``-QP'`` taken into -32 to 31 modulo 64: ``-QP'`` for a QP' up to 32 and ``64 - QP'`` above 32, for example -32 at QP' 32, +31 at 33, +24 at 40 and +1 at 63. In CAVLC the wrapped value takes 13 bits at QP' 32, 11 at QP' 33 and 40, and 3 at 63.
 
 Coefficient groups
 ~~~~~~~~~~~~~~~~~~
@@ -222,7 +222,7 @@ The categories ``c`` are 0 for 4x4 groups, 1 for 8x8, 2 for 16x16 DC and 3 for 1
 2. For each scan position ``i`` from 0 up to the last nonzero one, but at most ``N - 2``: a significance bin (``v[i] != 0``) and, where it is 1, a last bin (``i`` is the last nonzero position). The context index ``k`` is ``min(i, 14)``, and for 8x8 groups ``min(i >> 2, 14)``.
 3. For each nonzero value in reverse scan order, with ``a = |v| - 1``: prefix bins of ``a`` in truncated unary with a maximum of 14, a suffix of ``a - 14`` in 0th-order Exp-Golomb bypass bins when ``a >= 14``, and one bypass sign bin. The first prefix bin uses level context ``(gt1 != 0) ? 0 : min(4, 1 + eq1)`` and the others ``5 + min(4, gt1)``, where ``eq1`` and ``gt1`` count the values already coded in this group with ``a = 0`` and ``a > 0``.
 
-The header bins are coded first: ``mb_type`` bin 0 (1 for 16x16), then for 4x4 and 8x8 the transform-size bin (1 for 8x8) and for each block in coding order the most-probable-mode flag followed, when it is 0, by three bins of the remaining mode (``mode < mpm ? mode : mode - 1``, least significant bit first). 4x4 and 8x8 then code four coded-block-pattern bins, one for each 8x8 quadrant with a nonzero value, and 16x16 codes two bypass bins of its mode and the AC flag. Last comes the ``mb_qp_delta`` bin 0 (1 when ``d`` is not 0), followed for a nonzero difference ``d`` by ``2*floor(log2(m + 1)) + 1`` bypass bins, with the mapped value ``m = 2|d| - (d > 0)`` (clause 9.3.2.7, Table 9-3). For the lossless option ``d`` is ``-QP'`` taken into -32 to 31 modulo 64, as above, so its bin 0 is always 1 and ``m`` is the mapped value of the wrapped difference: 64 at QP' 32 (13 bins), 61 at 33 and 47 at 40 (11 bins), and 1 at 63 (3 bins). Releases up to 1.2 map ``-QP'``, 13 bins at every QP' from 32 up.
+The header bins are coded first: ``mb_type`` bin 0 (1 for 16x16), then for 4x4 and 8x8 the transform-size bin (1 for 8x8) and for each block in coding order the most-probable-mode flag followed, when it is 0, by three bins of the remaining mode (``mode < mpm ? mode : mode - 1``, least significant bit first). 4x4 and 8x8 then code four coded-block-pattern bins, one for each 8x8 quadrant, 1 when the quadrant holds a nonzero value, and 16x16 codes two bypass bins of its mode and the AC flag, 1 when any AC value of the sixteen blocks is nonzero. Last comes the ``mb_qp_delta`` bin 0 (1 when ``d`` is not 0), followed for a nonzero difference ``d`` by ``2*floor(log2(m + 1)) + 1`` bypass bins, with the mapped value ``m = 2|d| - (d > 0)`` (clause 9.3.2.7, Table 9-3). For the lossless option ``d`` is ``-QP'`` taken into -32 to 31 modulo 64, as above, so its bin 0 is always 1 and ``m`` is the mapped value of the wrapped difference: 64 at QP' 32 (13 bins), 61 at 33 and 47 at 40 (11 bins), and 1 at 63 (3 bins).
 
 A bin costs ``CM[s]`` when it equals ``m`` and ``CL[s]`` otherwise, and a bypass bin costs 16::
 
@@ -305,7 +305,7 @@ The adapted values replace the register values in these rules and in no others:
    * - ``mb_qp_delta`` of the transform option
      - the difference ``d`` in both estimates, CAVLC and CABAC, and in the committed bin 0 (1 when ``d`` is not 0)
    * - ``mb_qp_delta`` of the lossless option
-     - ``-QP'`` of the register's QP' taken into -32 to 31 modulo 64 (``64 - QP'`` above 32), as in the base, in both estimates. This is the function from release 1.3, and releases up to 1.2 cost ``-QP'``.
+     - ``-QP'`` of the register's QP' taken into -32 to 31 modulo 64 (``64 - QP'`` above 32), as in the base, in both estimates.
 
 The candidate lists and costs, ``LAMBDA_MODE``, the lossless option, the compare with ``LAMBDA`` and the CABAC context initialization, which uses the register's QP', are those of the base. ``QP'a`` is never 0, so only the lossless option carries QP' 0. With the offsets at their reset value 0, ``QP'a`` is the register's QP', ``d`` is 0 and the thresholds are the registers', whatever ``BASE`` and the steps hold, so the final revision gives the base's outputs.
 

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Dvina-IMD is delivered to the chip as one hard block in ASAP7, with its 20 SRAMs inside and a single supply. Signals enter and leave at the west, east and south edges on M4 and M5, the supply is taken from M9 straps over the whole block, and the chip's buses may cross it from north to south in reserved bands on M7. Release 1.2 hands over the tapeout layouts of run 13, which carry spare-cell groups and hang the SRAM leaf buffers one level higher in the clock tree, each after a hold ECO that added delay cells in free sites and changed no pin, macro, grid shape, clock tree or cell place (Revisions). The outline, pins, bands, grid and port budgets are those of every earlier release. Figures are from run 13 where a run is named so, and otherwise from run 08, the layout of the run record "Scan chains reordered after the clock tree", whose floorplan, pins and grid run 13 keeps. Coordinates are in um from the die's lower left corner with the block placed R0.
+Dvina-IMD is delivered to the chip as one hard block in ASAP7, with its 20 SRAMs inside and a single supply. Signals enter and leave at the west, east and south edges on M4 and M5, the supply is taken from M9 straps over the whole block, and the chip's buses may cross it from north to south in reserved bands on M7. Release 1.4 hands over both revisions laid out again from the RTL of release 1.4 by the flow of release 1.2. The layouts carry spare-cell groups and hang the SRAM leaf buffers one level higher in the clock tree, and each has had a hold ECO that added delay cells in free sites and changed no pin, macro, grid shape, clock tree or cell place (Revisions). The outline, pins, bands, grid and port budgets are those of every earlier release. The figures of the layouts handed over are given in Revisions, Scan and Power and drop. Elsewhere a figure named for a run is from that run (runs 13 and 14 are release 1.2's layouts), and one named for no run is from run 08, the layout of the run record "Scan chains reordered after the clock tree". Every later layout keeps the floorplan, pins and grid of run 08. Coordinates are in um from the die's lower left corner with the block placed R0.
 
 Outline
 -------
@@ -110,9 +110,10 @@ The block has one power net ``VDD`` and one ground net ``VSS``. Its only supply 
      - 12.28 to 13.88
      - 20
 
-The chip's grid must connect to every one of the 42 straps. The block's static drop was measured with each strap held at the supply over its whole shape (Power and drop), so any drop in the chip's grid up to the straps adds to the block's own. At the workload's 141.1 mW and 0.7 V the block draws::
+The chip's grid must connect to every one of the 42 straps. The block's static drop was measured with each strap held at the supply over its whole shape (Power and drop), so any drop in the chip's grid up to the straps adds to the block's own. At the larger workload power of the two revisions and 0.7 V the block draws::
 
-    I = 141.1 mW / 0.7 V = 202 mA, or 9.6 mA for each strap of a net
+    I = 142.3 mW / 0.7 V
+      = 203 mA, or 9.7 mA for each strap
 
 The straps below M9 (M1 and M2 rails, M5, M6, M7 and M8) are inside the block and are derived in the physical design chapter (Physical design, Power grid).
 
@@ -174,7 +175,7 @@ A trial top checks that a chip bus can cross the block through the bands with no
 
 ``scripts/check_band_route.py`` reads the routed DEF, the router's violation report and the script's report. It fails when the router reports a violation, when a net is unrouted or its wires do not join its two pins, when a net uses a layer other than M7 over the block or does not cross it, and when a net's M7 wire over the block leaves the band under its pins. It also fails when the script's report and the DEF disagree, or when a report line is missing or not understood.
 
-The abstracts of release 1.2 (run 13, ``make signoff``) routed the same bus with the same figures on both revisions: 128 nets, 0 violations and 26,680.3 um of M7 over the block, each net in its own band, and the copy with band 7 obstructed failed on 9 shorts.
+The abstracts of release 1.4 (run 16, ``make signoff``) routed the same bus with the same figures on both revisions: 128 nets, 0 violations and 26,680.3 um of M7 over the block, each net in its own band, and the copy with band 7 obstructed failed on 9 shorts.
 
 .. list-table:: Bus route on release 1.1's abstracts (run 11), ``make band-route THREADS=4``
    :header-rows: 1
@@ -249,9 +250,9 @@ Clocks
 
 The two clocks are related. Paths between them are timed with one core period and have no synchronizer (specification, Clocks and resets). The chip must bring the two clock ports within 50 ps of each other, in function and on the tester. The constraints add those 50 ps to the uncertainty of every crossing, which is 85 ps for setup and 60 ps for hold against 35 ps and 10 ps inside each clock.
 
-The chip's tree should reach the block's clock ports early by the block's insertion delay, so that the block's registers and the chip's registers that face them are clocked together. The port budgets (Port budgets) count from that mean arrival. The table gives the arrival at the clock pins, midway between early and late arrival, from the port edge. It was measured by ``make clock-insertion`` on the ECO'd base of run 13, the release run of release 1.2, with the sign-off run's parasitics, one corner in each session. Port registers are those that a data port reaches or that drive one, scan aside. The registers include the spare registers, 252 on ``clk`` and 4 on ``axil_clk``.
+The chip's tree should reach the block's clock ports early by the block's insertion delay, so that the block's registers and the chip's registers that face them are clocked together. The port budgets (Port budgets) count from that mean arrival. The table gives the arrival at the clock pins, midway between early and late arrival, from the port edge. It was measured by ``make clock-insertion`` on the ECO'd base of run 16, the release run of release 1.4, with the sign-off run's parasitics, one corner in each session. Port registers are those that a data port reaches or that drive one, scan aside. The registers include the spare registers, 252 on ``clk`` and 4 on ``axil_clk``.
 
-.. list-table:: Clock arrival in the base, run 13, extracted
+.. list-table:: Clock arrival in the base, run 16, extracted
    :header-rows: 1
 
    * - clock
@@ -265,69 +266,189 @@ The chip's tree should reach the block's clock ports early by the block's insert
    * - ``clk``
      - registers
      - SS
-     - 30,180
-     - 321.0
-     - 297.6
-     - 352.4
-     - 54.8
+     - 30,454
+     - 343.2
+     - 329.5
+     - 370.8
+     - 41.3
    * - ``clk``
      - on ports
      - SS
-     - 430
-     - 324.2
-     - 312.1
-     - 338.1
-     - 26.0
+     - 434
+     - 340.3
+     - 331.8
+     - 353.4
+     - 21.7
    * - ``clk``
      - SRAMs
      - SS
      - 20
-     - 287.9
-     - 264.7
-     - 303.0
-     - 38.2
+     - 308.0
+     - 287.1
+     - 323.9
+     - 36.8
    * - ``axil_clk``
      - all
      - SS
-     - 152
-     - 320.6
-     - 319.9
-     - 322.4
-     - 2.5
+     - 153
+     - 354.9
+     - 352.4
+     - 355.8
+     - 3.4
    * - ``clk``
      - registers
      - FF
-     - 30,180
-     - 190.4
-     - 172.6
-     - 214.4
-     - 41.7
+     - 30,454
+     - 205.7
+     - 194.9
+     - 221.7
+     - 26.8
    * - ``clk``
      - on ports
      - FF
-     - 430
-     - 196.1
-     - 185.3
-     - 206.7
-     - 21.4
+     - 434
+     - 204.0
+     - 197.5
+     - 210.5
+     - 13.0
    * - ``clk``
      - SRAMs
      - FF
      - 20
+     - 188.9
      - 174.7
-     - 161.9
-     - 186.1
-     - 24.2
+     - 199.4
+     - 24.7
    * - ``axil_clk``
      - all
      - FF
-     - 152
-     - 170.0
-     - 169.2
-     - 172.1
+     - 153
+     - 188.5
+     - 186.5
+     - 189.5
      - 2.9
 
-147 of the ``axil_clk`` registers are on ports. The ``axil_clk`` root has delay stages that match its mean arrival to that of ``clk`` at SS (Physical design, Clock trees). At FF these stages are faster than the deeper ``clk`` tree, so ``axil_clk`` reaches its registers 20.4 ps before ``clk`` reaches its own. Sign-off timed the crossings with this difference, and it is inside the block. The SRAMs reach their clock pins about 33 ps before the registers' mean at SS and 16 ps at FF, since their leaf buffers hang one level higher than the tree builder put them (Physical design, SRAM clock pins one level higher). The chip's tree balances the ports to the figure of each clock. Release 1.1's base had its registers at a mean of 326.2 ps at SS and 195.0 ps at FF (run 08).
+148 of the ``axil_clk`` registers are on ports. The ``axil_clk`` root has delay stages that match its mean arrival to that of ``clk`` at SS (Physical design, Clock trees), here 11.7 ps later. At FF these stages are faster than the deeper ``clk`` tree, so ``axil_clk`` reaches its registers 17.2 ps before ``clk`` reaches its own. Sign-off timed the crossings with this difference, and it is inside the block. The SRAMs reach their clock pins about 35 ps before the registers' mean at SS and 17 ps at FF, since their leaf buffers hang one level higher than the tree builder put them (Physical design, SRAM clock pins one level higher). The chip's tree balances the ports to the figure of each clock. The final's arrival is given in Revisions.
+
+Resets
+------
+
+``rst_n`` resets the core on ``clk`` and ``axil_rst_n`` resets the registers on ``axil_clk``. Both are active low and synchronous to their own clock. Each is registered at its port and passes a pipeline of registers before it acts, and the interface chapter gives the cycles that this takes and the full behaviour (Interface, Resets). The clocks must run while a reset is asserted, because the reset moves through registers and every clock gate opens while its unit's reset is asserted. Each reset may be asserted alone and in any order, and a reset of one domain leaves the other working.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - while asserted
+     - after it is released
+   * - ``rst_n``
+     - ``s_axis_tready``, ``coef_valid`` and ``side_valid`` are low, the work in flight is dropped, and ``MB_COUNT`` (and ``AQ_LOADS`` in the final revision) clear. The registers keep their values.
+     - ``s_axis_tready`` rises if ``CTRL.ENABLE`` is 1, and beats are discarded until a beat 0 with ``s_axis_tuser`` high.
+   * - ``axil_rst_n``
+     - The AXI4-Lite port accepts nothing and gives no response, and every register returns to its reset value, so ``CTRL.ENABLE`` is 0. A picture in flight finishes with its own settings once input resumes.
+     - The ready outputs rise, and software must set ``CTRL.ENABLE`` again.
+
+The handshakes of each reset are held low from the first cycle after its port is sampled low, so a pulse as short as one cycle takes or sends no transfer that the reset then drops or cuts (specification, Clocks and resets). Each reset port has the input budget of its clock (Port budgets).
+
+Port budgets
+------------
+
+The block is signed off with the budgets below (``[[timing.port]]`` of ``signoff/dvina_imd.limits.toml``, and ``constraints/func.sdc`` and ``constraints/scan_shift.sdc``). Each delay counts from the mean arrival of the port's clock at the block's registers, not from the clock port. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. A weaker driver or a larger load than these must be timed again with the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ports
+     - clock
+     - input delay, min to max (ns)
+     - output delay, min to max (ns)
+   * - ``func``
+     - ``s_axis_*``, ``coef_*``, ``side_*``, ``rst_n``, ``scan_en``, ``scan_in[0]`` to ``scan_in[14]``, ``scan_out[0]`` to ``scan_out[14]``
+     - ``clk``
+     - 0 to 0.470
+     - 0 to 0.530
+   * - ``func``
+     - ``s_axil_*``, ``axil_rst_n``, ``scan_in[15]``, ``scan_out[15]``
+     - ``axil_clk``
+     - 0 to 1.18
+     - 0 to 1.18
+   * - ``scan_shift``
+     - every port but the clocks, on the clock of the same port in ``func``
+     - ``clk`` or ``axil_clk``, 10 ns each
+     - 0 to 4.0
+     - 0 to 4.0
+
+The paths that these budgets leave inside the block are derived with the timing targets (specification, Timing targets). A minimum delay of 0 means that an input must hold, and an output holds, until the mean arrival. In ``func``, ``scan_en`` is held at 0 by case analysis, so the chip must tie it low or drive it low outside test. Thirteen AXI4-Lite input bits are read by no logic (``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``, ``s_axil_wdata[31:24]`` and ``s_axil_wstrb[3]``), because the registers are words at word addresses with no bit above 23.
+
+Scan
+----
+
+The block has 16 scan chains with a common ``scan_en``. Chains 0 to 14 hold the flip-flops of ``clk``, balanced to within one flip-flop, and chain 15 holds those of ``axil_clk``. The kit's scan flip-flop has only an inverted output, so the data is inverted at every flip-flop of a chain, and a bit that enters ``scan_in`` leaves ``scan_out`` inverted when the chain's length is odd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - chains
+     - clock
+     - flip-flops each
+     - ``scan_out`` against ``scan_in``
+   * - base
+     - the shorter of 0 to 14
+     - ``clk``
+     - 2,013
+     - inverted
+   * - base
+     - the longer of 0 to 14
+     - ``clk``
+     - 2,014
+     - true
+   * - base
+     - 15
+     - ``axil_clk``
+     - 149
+     - inverted
+   * - final
+     - the shorter of 0 to 14
+     - ``clk``
+     - 2,052
+     - true
+   * - final
+     - the longer of 0 to 14
+     - ``clk``
+     - 2,053
+     - inverted
+   * - final
+     - 15
+     - ``axil_clk``
+     - 316
+     - true
+
+The chain order changes with every layout, so the length of each chain and its order are read from each revision's netlist. The tester drives both clock ports at 100 MHz during shift with ``scan_en`` high and must keep them within 50 ps of each other. A full load takes as many shift cycles as the longest chain holds flip-flops, about 20 us. Capture pulses one clock at a time, a ``clk`` edge with ``axil_clk`` held and then an ``axil_clk`` edge with ``clk`` held (specification, Test).
+
+Power and drop
+--------------
+
+The figures come from the sign-off command's ``power`` and ``ir`` checks on the layouts handed over, at TT with the activity of the workload test. The static drop is computed with every M9 strap held at the supply over its whole shape (Supply).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - final
+     - limit
+   * - power at the workload
+     - 141.2 mW
+     - 142.3 mW
+     -
+   * - static drop of the worst rail
+     - 1.90%
+     - 1.90%
+     - 3%
+
+Any drop in the chip's grid up to the straps adds to the block's own. Against the limit of 3%, the worst rail of either revision leaves 1.10 points, or 7.7 mV at 0.7 V, for the chip's grid.
 
 Spare cells
 -----------
@@ -359,45 +480,42 @@ The base ``dvina_imd`` and the final ``dvina_imd_final`` differ in their logic a
      - reserved
      - ``AQ_CTRL``, ``AQ_MAP0`` to ``AQ_MAP5``, ``TH1_UP``, ``TH1_DOWN``, ``TH2_UP``, ``TH2_DOWN`` and ``AQ_LOADS``
    * - ``clk`` insertion at the registers, mean (spread), SS and FF
-     - 321.0 ps (54.8) and 190.4 ps (41.7), run 13
-     - 322.7 ps (39.4) and 194.3 ps (35.7), run 13
+     - 343.2 (41.3) ps at SS, 205.7 (26.8) ps at FF
+     - 328.0 (48.3) ps at SS, 196.2 (34.2) ps at FF
    * - ``axil_clk`` insertion, mean (spread), SS and FF
-     - 320.6 ps (2.5) and 170.0 ps (2.9), run 13
-     - 345.3 ps (2.4) and 183.8 ps (2.1), run 13
+     - 354.9 (3.4) ps at SS, 188.5 (2.9) ps at FF
+     - 343.9 (3.8) ps at SS, 182.9 (3.9) ps at FF
    * - SRAM clock pins, mean, SS and FF
-     - 287.9 ps and 174.7 ps, run 13
-     - 289.2 ps and 179.0 ps, run 13
+     - 308.0 ps at SS, 188.9 ps at FF
+     - 294.4 ps at SS, 181.4 ps at FF
    * - spare groups
      - 128, 256 spare registers (4 on ``axil_clk``)
      - the same, placed by the same grid
-   * - scan chains
-     - 1,995 to 1,996 flops on ``clk``, 148 on ``axil_clk``
-     - 2,033 to 2,034 flops on ``clk``, 315 on ``axil_clk``
-   * - power at the workload (TT), static drop of the worst rail, after the ECO
-     - 142.2 mW, 1.91% (run 13)
-     - 142.0 mW, 1.90% (run 13)
-   * - hold ECO of release 1.2 (run 13)
-     - 2,052 cells added and 455 resized, 4,599 nets rerouted
-     - 1,813 cells added and 404 resized, 4,094 nets rerouted
-   * - worst slack after the ECO, SS, TT, FF, both modes (run 13)
-     - hold +39.3, +24.8, +16.8 ps; setup +65.6, +280.5, +371.8 ps
-     - hold +32.7, +24.2, +16.2 ps; setup +37.8, +326.6, +401.1 ps
+   * - scan chains, power and static drop
+     - as in Scan and Power and drop
+     - as in Scan and Power and drop
+   * - hold ECO
+     - 2,046 cells added, 511 resized, 4,417 nets routed again (run 16)
+     - 1,987 added, 403 resized, 4,102 nets (run 16)
+   * - worst slack after the ECO, SS, TT, FF, both modes
+     - hold +36.4 / +24.2 / +17.3 ps, setup in ``func`` +35.5 / +273.8 / +378.8 ps
+     - hold +37.4 / +25.5 / +17.7 ps, setup in ``func`` +41.8 / +283.9 / +360.4 ps
    * - views
      - ``make views``
      - ``make REVISION=final views``
 
-The chip's floorplan, supply and bus routing therefore need no change between the revisions. The views, the insertion delays and the chain lengths differ and must be taken from each revision's own build. The insertion figures come from ``make clock-insertion`` and ``make REVISION=final clock-insertion`` on the ECO'd layouts of run 13 with their sign-off parasitics. The hold ECO adds cells on data nets only, so the clock trees, scan chains, spares, pins and grid of the routed layouts stand for the ECO'd ones. The chip must take the timing views of the ECO'd layouts, in which every hold path inside the block keeps at least 10 ps at every corner. Run 14, the release run of release 1.2, rebuilt run 13's layouts with the same DEF, Liberty views and sign-off figures (``runs/14_release.rst``), so the figures of run 13 here and in Clocks stand for the layouts handed over.
+The chip's floorplan, supply and bus routing therefore need no change between the revisions. The views, the insertion delays and the chain lengths differ and must be taken from each revision's own build. The insertion figures come from ``make clock-insertion`` and ``make REVISION=final clock-insertion`` on the ECO'd layouts handed over, with their sign-off parasitics. The hold ECO adds cells on data nets only, so the clock trees, scan chains, spares, pins and grid of the routed layouts stand for the ECO'd ones. The chip must take the timing views of the ECO'd layouts, in which every hold path inside the block keeps at least 10 ps at every corner.
 
-Release 1.3
+Release 1.4
 ~~~~~~~~~~~
 
-Release 1.3 corrects the lossless option's ``mb_qp_delta`` in both revisions by a metal-only fix on release 1.2's layouts (specification, Metal-only fix of release 1.3). For the chip nothing changes but the block's lower metal:
+Release 1.4 replaces the layouts of release 1.2 with new ones of both revisions (specification, Release 1.4). For the chip the following changes:
 
-* No port, pin, pin shape, macro, grid shape, cell place or clock tree changes, and the outline, bands and port budgets stay as above. The ``ID`` register is unchanged, so software cannot tell release 1.3 from release 1.2 by it.
-* The GDS changes on M1 to M5 and V1 to V4 only. M6 to M9 and the vias V5 to V8 are those of release 1.2, so the chip's M7 bands and those masks stay as released. Sign-off holds V5 to M9 unchanged against release 1.2 (the configurations' ``[frozen] layers``), and ``make meco-shapes`` gives the shapes changed on each layer.
-* The fix takes 29 spare gates in the base and 28 in the final, six of them ``BUFx4``, and no spare register. The spare check reports them by group.
-* The constraints of ``func`` add two-cycle paths from the shadow's QP' through the fix's gates (``constraints/func_meco.sdc``). They lie inside the block, and the views' ``func`` SDC carries them.
-* Every view is delivered again, built from the metal-ECO'd layouts into ``build/meco/views/`` and ``build/final/meco/views/``, and the chip-level read and the band route run on them. The chip must take these views, since the extraction of the lower metal changed.
+* No port, pin, pin shape or SRAM place changes, and the outline, bands, grid and port budgets stay as above. The constraints are those of release 1.2, with no two-cycle paths.
+* Every cell place, the clock trees, the scan order and the signal wires change, so the GDS changes on the cell and signal layers, while the grid and the bands stay. The chip must take every view again from the layouts handed over (Views). The chip-level read of these views passed on both revisions in run 16, with the largest input differences +8.0 ps (base, ``s_axis_tuser``, hold at SS) and +11.1 ps (final, ``side_ready``, hold at SS) and outputs down to -40.2 and -39.4 ps (AXI4-Lite at SS), and the band route on their abstracts laid 128 nets on M7 with no violation, 26,680.3 um of M7 over each block.
+* The port handshakes are held low through a reset shorter than its pipeline, so a short pulse on ``rst_n`` or ``axil_rst_n`` takes or sends no transfer that the reset then drops or cuts (Interface, Resets). The block takes a macroblock in at most 400 cycles on average on every block size, except planes that alternate between 8x8 and 16x16, which take up to 401.1 (Interface, Throughput).
+* The lossless option's ``mb_qp_delta`` is costed as ``-QP'`` taken into -32 to 31 modulo 64, so at QP' above 32 the block can choose lossless bypass where release 1.2 chose transform coding.
+* The ``ID`` register is unchanged, so software cannot tell release 1.4 from release 1.2 by it.
 
 Views
 -----
@@ -548,9 +666,9 @@ Outputs may read slower by a further 10% of the view's latest clock tree path. T
 Results
 ~~~~~~~
 
-On release 1.2's views of run 14 (``make signoff``, ``runs/14_release.rst``), with the clock arrival files, both revisions passed in both modes. The largest input difference is +18.4 ps (``s_axis_tvalid`` setup at SS, final), whose boundary term is 11.2 ps, and +13.8 ps in the base (``side_ready`` hold at SS). The largest output differences are -39.5 ps (final) and -37.1 ps (base), both on AXI4-Lite at SS, against the limit of -60.0 ps. The clock rows read 0.0 ps, since the chip now takes the mean that the block's budgets count from. On run 13's views, with the midpoint, the base passed at +20.4 ps and the final failed at ``s_axis_tvalid`` (+29.1 ps); run 14 rebuilt the same layouts and the same Liberty views, so the change of the chip's reference alone moved those figures. Both revisions passed on release 1.1's views (run 11), with the midpoint. Each read took 22 to 32 s on four threads, with the failing copy below. The largest differences are the same in both modes, since they come from the clock tree and the ports' paths, which the modes share.
+On release 1.4's views of run 16 (``make signoff``, run record "Release run of release 1.4"), with the clock arrival files, both revisions passed in both modes. The largest input difference is +11.1 ps in the final (``side_ready`` hold at SS) and +8.0 ps in the base (``s_axis_tuser`` hold at SS). The largest output differences are -40.2 ps (base) and -39.4 ps (final), both on AXI4-Lite at SS, within the lower bound of -61.9 ps at SS and -46.3 ps at FF that the tolerance gives outputs. The clock rows read 0.0 ps, since the chip takes the mean that the block's budgets count from. Each read took under a minute on four threads, with the failing copy below. The largest differences are the same in both modes, since they come from the clock tree and the ports' paths, which the modes share.
 
-.. list-table:: Largest difference of chip from block slack, setup / hold (ps), release 1.1's base views (run 11)
+.. list-table:: Largest difference of chip from block slack, setup / hold (ps), release 1.4's base views (run 16)
    :header-rows: 1
 
    * - ports
@@ -559,42 +677,42 @@ On release 1.2's views of run 14 (``make signoff``, ``runs/14_release.rst``), wi
      - ``scan_shift`` SS
      - ``scan_shift`` FF
    * - clocks
-     - +2.8 / +2.8
-     - +0.2 / +0.2
-     - +2.8 / +2.8
-     - +0.2 / +0.2
+     - +0.0 / +0.0
+     - -0.0 / -0.0
+     - +0.0 / +0.0
+     - -0.0 / -0.0
    * - resets
-     - +3.7 / +9.2
-     - +3.3 / +3.8
-     - +3.7 / +9.2
-     - +3.3 / +3.8
+     - +5.1 / +7.8
+     - +2.8 / +5.1
+     - +5.1 / +7.8
+     - +2.8 / +5.1
    * - macroblock input
-     - +3.5 / +10.5
-     - -9.7 / -9.8
-     - +3.5 / +10.5
-     - -9.7 / -9.8
+     - +6.6 / +8.0
+     - +4.0 / +5.6
+     - +6.6 / +8.0
+     - +4.0 / +5.6
    * - coefficient stream
-     - -12.1 / -17.4
-     - -2.6 / +4.5
-     - -12.1 / -17.4
-     - -2.6 / +4.5
+     - -10.2 / -9.8
+     - -5.8 / -5.7
+     - -10.2 / -9.8
+     - -5.8 / -5.7
    * - side information
-     - -7.1 / +13.0
-     - -2.3 / +7.3
-     - -7.1 / +13.0
-     - -2.3 / +7.3
+     - -14.8 / -15.4
+     - -8.3 / -8.5
+     - -14.8 / -15.4
+     - -8.3 / -8.5
    * - AXI4-Lite
-     - -31.8 / -31.1
-     - -19.1 / -18.9
-     - -31.8 / -31.1
-     - -19.1 / -18.9
+     - -40.2 / -39.7
+     - -20.5 / -20.6
+     - -40.2 / -39.7
+     - -20.5 / -20.6
    * - scan
-     - -37.0 / -36.5
-     - -16.3 / -15.7
-     - -37.0 / -36.5
-     - -16.3 / -15.7
+     - -34.5 / -34.0
+     - -17.5 / -17.5
+     - -34.5 / -34.0
+     - -17.5 / -17.5
 
-.. list-table:: Largest difference of chip from block slack, setup / hold (ps), release 1.1's final views (run 11)
+.. list-table:: Largest difference of chip from block slack, setup / hold (ps), release 1.4's final views (run 16)
    :header-rows: 1
 
    * - ports
@@ -603,40 +721,40 @@ On release 1.2's views of run 14 (``make signoff``, ``runs/14_release.rst``), wi
      - ``scan_shift`` SS
      - ``scan_shift`` FF
    * - clocks
-     - +4.0 / +4.0
-     - +2.5 / +2.5
-     - +4.0 / +4.0
-     - +2.5 / +2.5
+     - -0.0 / -0.0
+     - -0.0 / -0.0
+     - -0.0 / -0.0
+     - -0.0 / -0.0
    * - resets
-     - +4.6 / +10.9
-     - +2.0 / +5.7
-     - +4.6 / +10.9
-     - +2.0 / +5.7
+     - +5.9 / +6.9
+     - +2.1 / +2.9
+     - +5.9 / +6.9
+     - +2.1 / +2.9
    * - macroblock input
-     - +14.4 / +13.1
-     - +6.7 / +7.6
-     - +14.4 / +13.1
-     - +6.7 / +7.6
+     - +6.5 / +7.9
+     - -4.3 / -4.2
+     - +6.5 / +7.9
+     - -4.3 / -4.2
    * - coefficient stream
-     - -5.7 / -13.7
-     - -0.5 / +6.7
-     - -5.7 / -13.7
-     - -0.5 / +6.7
+     - -11.1 / -10.7
+     - -7.9 / -7.8
+     - -11.1 / -10.7
+     - -7.9 / -7.8
    * - side information
-     - -11.5 / -20.0
-     - +0.7 / +6.8
-     - -11.5 / -20.0
-     - +0.7 / +6.8
+     - -10.5 / +11.1
+     - -7.7 / -7.9
+     - -10.5 / +11.1
+     - -7.7 / -7.9
    * - AXI4-Lite
-     - -29.9 / -29.1
-     - -18.6 / -18.5
-     - -29.9 / -29.1
-     - -18.6 / -18.5
+     - -39.4 / -38.7
+     - -16.3 / -16.2
+     - -39.4 / -38.7
+     - -16.3 / -16.2
    * - scan
-     - -29.7 / -28.8
-     - -15.1 / -14.8
-     - -29.7 / -28.8
-     - -15.1 / -14.8
+     - -32.7 / -32.1
+     - -20.2 / -20.2
+     - -32.7 / -32.1
+     - -20.2 / -20.2
 
 Each class gives the difference of largest size, so a class with inputs and outputs shows whichever is larger. The port of each figure is in ``differences.txt`` beside the table.
 
@@ -645,4 +763,4 @@ Each class gives the difference of largest size, so a class with inputs and outp
 Estimates
 ---------
 
-The SRAMs have a typical view only. At SS and FF their delays are the typical ones derated by 10% late and early, so every path into or out of an SRAM is an estimate, in sign-off and in the timing views alike. Their clock-to-output time is 218 ps in the typical view and 240 ps derated. Their power is what the typical view and the sign-off configuration's 3 mW for each macro give, so the SRAMs' 108.5 mW, most of the 141.1 mW, is an estimate, and so is the static drop, whose currents follow that power. The chip's own power and drop analysis inherits these estimates from the block.
+The SRAMs have a typical view only. At SS and FF their delays are the typical ones derated by 10% late and early, so every path into or out of an SRAM is an estimate, in sign-off and in the timing views alike. Their clock-to-output time is 218 ps in the typical view and 240 ps derated. Their power is what the typical view and the sign-off configuration's 3 mW for each macro give, so the SRAMs' 108.5 mW, most of the block's 141.2 to 142.3 mW, is an estimate, and so is the static drop, whose currents follow that power. The chip's own power and drop analysis inherits these estimates from the block.

@@ -105,14 +105,14 @@ Ports
      -
      - scan chains 0 to 15 (chain 15 on ``axil_clk``)
 
-Every stream follows the AXI4-Stream rules: a transfer happens in a cycle in which valid and ready are both high, valid never waits for ready, and data and valid hold until the transfer.
+Every stream follows the AXI4-Stream rules: a transfer happens in a cycle in which valid and ready are both high, valid never waits for ready, and data and valid hold until the transfer. A core reset is the one exception, since ``coef_valid`` and ``side_valid`` fall one cycle after ``rst_n`` falls whether or not their beats were taken (Resets).
 
 Macroblock input
 ----------------
 
 A macroblock is 96 beats: plane 0, then 1, then 2, each as its sixteen 4x4 blocks in raster order, two beats a block. Beat ``2r`` of a plane carries rows 0 and 1 of raster block ``r`` and beat ``2r + 1`` rows 2 and 3. Lane ``n`` of a beat is bits ``16n + 15`` to ``16n``, lanes 0 to 3 hold the first row from left to right and lanes 4 to 7 the second. The sample is in bits 9 to 0 of its lane.
 
-``s_axis_tlast`` is high on beat 95 and ``s_axis_tuser`` on beat 0 of the first macroblock of a picture. Macroblocks come in raster order, and after ``WIDTH_MB`` times ``HEIGHT_MB`` of them the next one starts a new picture whether or not ``s_axis_tuser`` is high.
+``s_axis_tlast`` is high on beat 95 and ``s_axis_tuser`` on beat 0 of the first macroblock of a picture. Macroblocks come in raster order, and after ``WIDTH_MB`` times ``HEIGHT_MB`` of them the next one starts a new picture whether or not ``s_axis_tuser`` is high. ``s_axis_tuser`` high on beat 0 of any macroblock starts a new picture.
 
 A format error sets ``STATUS.FORMAT_ERROR``: a lane whose bits 15 to 10 are not zero (the sample keeps bits 9 to 0), ``s_axis_tlast`` high on another beat than 95, or low on beat 95. Beats are counted regardless, so the macroblock is processed as received. ``s_axis_tuser`` on a beat other than beat 0 of a macroblock is ignored.
 
@@ -192,7 +192,7 @@ The registers are 32 bits wide at word addresses on the AXI4-Lite port. Bits not
      - ``STATUS``
      - RO, W1C
      - 0x0000_0000
-     - 0 ``FORMAT_ERROR`` (sticky, write 1 to clear), 1 ``BUSY`` (read only, a plane-macroblock is in the engine)
+     - 0 ``FORMAT_ERROR`` (sticky, write 1 to clear), 1 ``BUSY`` (read only)
    * - 0x00C
      - ``PICTURE``
      - RW
@@ -227,7 +227,7 @@ The registers are 32 bits wide at word addresses on the AXI4-Lite port. Bits not
      - ``MB_COUNT``
      - RO
      - 0x0000_0000
-     - plane-macroblocks sent on the side stream since the core reset
+     - 31:0 plane-macroblocks whose side beat 1 has been taken since the core reset, modulo 2^32, counted within 2 ``clk`` cycles
    * - 0x040
      - ``AQ_CTRL``
      - RW, final only
@@ -301,6 +301,8 @@ The registers are 32 bits wide at word addresses on the AXI4-Lite port. Bits not
 
 In the base revision the addresses 0x040 to 0x06C are reserved like 0x070 to 0x07C. A write to a read-only register or to a reserved address is ignored with ``OKAY``. ``wstrb`` selects the bytes that a write changes. A ``WIDTH_MB`` of 0 or over 240 is used as 240, and a ``HEIGHT_MB`` of 0 as 1. A ``QP`` of 0 is used as 1, because QP' = 0 marks a lossless macroblock to the decoder.
 
+``STATUS.BUSY`` is 1 from a macroblock's first beat until its planes have been sent on both streams and their context bins committed. ``STATUS.FORMAT_ERROR`` is set at most 4 ``clk`` cycles after the beat in error is taken, and a clear accepted in the ``axil_clk`` cycle that sets it leaves it set.
+
 The registers of the final revision set its adaptive quantization (algorithm chapter, Adaptive quantization). With their reset values every map offset is 0, and the final revision gives the base's streams whatever ``BASE`` and the four threshold steps hold. As in the base, no register holds a bit above 23, so the same AXI4-Lite input bits stay unread.
 
 The port takes one write and one read at a time. A write is accepted when ``awvalid`` and ``wvalid`` are both high, and ``awready`` and ``wready`` rise together for one cycle. A read is accepted in the cycle in which ``arready`` and ``arvalid`` are high. The response follows one or more cycles later and holds until it is taken. If a read and a write of the same register are accepted in the same cycle, the read returns the value from before the write.
@@ -308,7 +310,7 @@ The port takes one write and one read at a time. A write is accepted when ``awva
 Shadows
 ~~~~~~~
 
-``CTRL.ENABLE`` acts at once. The engine reads every other setting (``CTRL.ENTROPY``, ``CTRL.LOSSLESS_EN``, ``PICTURE``, ``QP``, ``TH1``, ``TH2``, ``LAMBDA``, ``LAMBDA_MODE``, and in the final revision ``AQ_CTRL``, ``AQ_MAP0`` to ``AQ_MAP5``, ``TH1_UP``, ``TH1_DOWN``, ``TH2_UP`` and ``TH2_DOWN``) through shadows that are loaded when the first macroblock of a picture enters analysis. A write during a picture therefore takes effect at the next picture. A write accepted in the same ``axil_clk`` cycle as the load is not seen by that picture.
+``CTRL.ENABLE`` acts at once. No beat is taken later than one ``clk`` cycle after the write that clears ``ENABLE`` is accepted. The engine reads every other setting (``CTRL.ENTROPY``, ``CTRL.LOSSLESS_EN``, ``PICTURE``, ``QP``, ``TH1``, ``TH2``, ``LAMBDA``, ``LAMBDA_MODE``, and in the final revision ``AQ_CTRL``, ``AQ_MAP0`` to ``AQ_MAP5``, ``TH1_UP``, ``TH1_DOWN``, ``TH2_UP`` and ``TH2_DOWN``) through shadows that are loaded when the first macroblock of a picture enters analysis. A write during a picture therefore takes effect at the next picture. A write accepted in the same ``axil_clk`` cycle as the load is not seen by that picture.
 
 ``BASE``, the map and the four steps take eleven writes, and a picture that started between two of them would use a mix of old and new values. ``AQ_CTRL.HOLD`` keeps them together. While ``HOLD`` is 1, a picture start loads the other settings as usual and leaves the shadows of ``BASE``, the map and the steps as they are, so that picture is coded with the set of the picture before. To change the set, software sets ``HOLD``, writes the map and the steps, and clears ``HOLD``. The first picture that starts after the clear uses the new set.
 
@@ -317,25 +319,25 @@ Shadows
 Picture boundary
 ----------------
 
-The first macroblock of a picture waits before analysis until the previous picture's last plane-macroblock has been compared and its context bins committed. The shadows are then loaded and the contexts initialized from the new QP. The wait costs under 1,000 cycles a picture.
+The first macroblock of a picture waits before analysis until the previous picture's last plane-macroblock has been compared and its context bins committed. The shadows are then loaded and the contexts initialized from the new QP. A picture takes at most 1,000 cycles more than the same number of macroblocks inside a picture, with the input at full rate and both outputs ready.
 
 Resets
 ------
 
-Each reset is registered at its port and distributed through a pipeline, so it acts a few cycles after the port changes.
+Each reset is registered at its port and passes a pipeline of registers before it acts, and it lasts as long as its port was low. The core reset reaches the units' registers at the fourth ``clk`` edge after the edge that first samples ``rst_n`` low, and the register reset reaches the registers at the second ``axil_clk`` edge after the edge that first samples ``axil_rst_n`` low. The port handshakes of each domain are held low from the edge that first samples its reset low until the reset has acted, so on a running engine a reset of a single cycle also takes effect in full. At power-up, when the registers hold unknown values, both resets must be held low for at least 8 ``clk`` cycles with both clocks running; the four-state reset check finds every control output known after 7 cycles and not after 6.
 
-While ``rst_n`` is low, ``s_axis_tready``, ``coef_valid`` and ``side_valid`` are low, every macroblock in flight is dropped, and ``MB_COUNT`` and ``AQ_LOADS`` clear. The registers keep their values. The shadows are cleared, and in the final revision cleared shadows give no offset, so a picture that starts with ``HOLD`` at 1 after a core reset is coded as the base would code it. After ``rst_n`` rises, ``s_axis_tready`` rises within 8 cycles, and the engine takes and discards beats until a beat 0 with ``s_axis_tuser`` high, which starts a new picture. A beat offered in the first cycle after ``rst_n`` rises is held until ``s_axis_tready`` rises, and is then taken (and discarded unless it starts a picture).
+``s_axis_tready``, ``coef_valid`` and ``side_valid`` are low from one ``clk`` cycle after ``rst_n`` falls, that is, after the edge that first samples it low, while it stays low and until the reset has acted. Beats taken before then are dropped with the work in flight. ``MB_COUNT`` and ``AQ_LOADS`` clear, and the registers keep their values. The shadows are cleared, and in the final revision cleared shadows give no offset, so a picture that starts with ``HOLD`` at 1 after a core reset is coded as the base would code it. After ``rst_n`` rises, ``s_axis_tready`` rises within 8 cycles, and the engine takes and discards beats until a beat 0 with ``s_axis_tuser`` high, which starts a new picture. Discarded beats are not checked for format errors. A beat offered in the first cycle after ``rst_n`` rises is held until ``s_axis_tready`` rises, and is then taken (and discarded unless it starts a picture).
 
 A core reset can cut a plane-macroblock short on either output stream: the receiver may have taken its header and not its mode beat, or some of its sixteen coefficient beats. The receiver need not be reset with the block. The first beat after the reset that the engine sends on each stream has ``side_first`` or ``coef_first`` high, so a receiver that sees a first beat while a plane-macroblock is incomplete discards the incomplete one and starts afresh. Beats are never sent twice: the cut plane-macroblock is lost, and the picture restarts at the next ``s_axis_tuser``.
 
-While ``axil_rst_n`` is low, the AXI4-Lite port accepts nothing (``awready``, ``wready`` and ``arready`` are low) and drives ``bvalid`` and ``rvalid`` low, and every register returns to its reset value. ``CTRL.ENABLE`` is then 0, so ``s_axis_tready`` stays low until software sets it again. The shadows keep their values, so a picture in flight is finished with its own settings once input resumes. In the final revision these include the map and the threshold steps, so the picture in flight keeps its adapted QP's. The next picture loads whatever the registers hold when it starts, which are the reset values unless software has written others since. ``MB_COUNT`` and ``AQ_LOADS`` count on ``clk`` and keep their values. After ``axil_rst_n`` rises, the ready outputs rise within 4 ``axil_clk`` cycles, and a request offered in the first cycle waits until then and completes normally.
+From one ``axil_clk`` cycle after ``axil_rst_n`` falls, while it stays low and until the reset has acted, the AXI4-Lite port accepts nothing (``awready``, ``wready`` and ``arready`` are low) and drives ``bvalid`` and ``rvalid`` low, and every register returns to its reset value. ``CTRL.ENABLE`` is then 0, so ``s_axis_tready`` stays low until software sets it again. The shadows keep their values, so a picture in flight is finished with its own settings once input resumes. In the final revision these include the map and the threshold steps, so the picture in flight keeps its adapted QP's. The next picture loads whatever the registers hold when it starts, which are the reset values unless software has written others since. ``MB_COUNT`` and ``AQ_LOADS`` count on ``clk`` and keep their values. After ``axil_rst_n`` rises, the ready outputs rise within 4 ``axil_clk`` cycles, and a request offered in the first cycle waits until then and completes normally.
 
-A reset of one domain alone leaves the other working.
+A reset of one domain alone leaves the other working. A write or read that the AXI4-Lite port accepts at the ``axil_clk`` edge that first samples ``axil_rst_n`` low gets no response, because the reset clears it before the response can leave, so the AXI4-Lite master must be reset with ``axil_rst_n`` or be idle when it falls.
 
 Throughput
 ----------
 
-The engine takes a macroblock, all three planes, in at most 400 cycles on any content, so the input stalls no more than that while both output streams are ready. A macroblock's coefficients leave about 800 cycles after its first beat.
+With the input offered at full rate and both output streams ready, the macroblocks of a picture after its first two, all three planes of each, are taken at a mean of at most 400 cycles each, and any two consecutive ones in at most 850 cycles, although a single macroblock can take longer. Planes that alternate between 8x8 and 16x16 from one macroblock to the next miss the mean by up to 1.1 cycles (specification, Throughput). The rate holds for pictures at least 3 macroblocks wide, because a narrower picture waits for the macroblock above and to the right. A macroblock's last coefficient beat is sent at most 2,000 cycles after its first beat is taken, most of which it waits in the tile slots behind the macroblocks before it, and 2,005 on those alternating planes. The first four macroblocks of a picture, which the input can take while the previous picture is still in the engine, wait for the picture boundary as well and take at most 3,000 cycles.
 
 Levels
 ------

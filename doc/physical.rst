@@ -11,7 +11,7 @@ The outline was frozen with the RTL, from the routed base design and the final d
     core area = (macro area + routed standard-cell area x 1.08) / 0.54
               = (19,701 um2 + 24,175 um2 x 1.08) / 0.54 = 84,834 um2
 
-The routed standard-cell area is that of run 05 (``runs/04_first_route.rst``), the base RTL routed in the provisional outline: every logic, clock, repair and tie cell, without fill, decap and well taps. A 2:1 core of that area is 411.9 by 205.9 um. The height is rounded up to an even number of rows (0.54 um) and the width is twice the height, so the core is 412.56 by 206.28 um (85,103 um2) and the die, 1.08 um larger on every side, is 414.72 by 208.44 um. ``flow/floorplan.py outline`` writes these figures to ``build/flow/outline.mk`` and stops if a synthesized netlist would need a larger core at 54%.
+The routed standard-cell area is that of run 05 (run record "Clock trees, routing and GDS"), the base RTL routed in the provisional outline: every logic, clock, repair and tie cell, without fill, decap and well taps. A 2:1 core of that area is 411.9 by 205.9 um. The height is rounded up to an even number of rows (0.54 um) and the width is twice the height, so the core is 412.56 by 206.28 um (85,103 um2) and the die, 1.08 um larger on every side, is 414.72 by 208.44 um. ``flow/floorplan.py outline`` writes these figures to ``build/flow/outline.mk`` and stops if a synthesized netlist would need a larger core at 54%.
 
 Floorplan
 ---------
@@ -280,21 +280,21 @@ The flow sets only the buffer list and M5 as the lowest clock layer. The tree bu
      - branches behind gates balanced against the rest, gates not copied
      - Copies of the 402 gates would only add cells that the equivalence check must pair, and the gated branches already land within the tree's spread.
 
-The tree is not changed in the released layouts, since any change moves every clock arrival. The one change that the SRAM analysis below supports is listed there for the next re-implementation.
+The one change that the SRAM analysis below supports is made after the tree is built (SRAM clock pins one level higher).
 
 SRAM clock arrival
 ~~~~~~~~~~~~~~~~~~
 
-The thinnest hold margins of release 1.0 were on the SRAMs' write data at FF (+4.1 ps in the base), where the SRAM clock pin reads 21 to 25 ps later than the clock of the register that launches the data. ``make sram-clock-paths`` lists the ten worst SRAM hold paths at SS and FF with both clock paths cell by cell, and the leaf of each SRAM clock pin (``runs/10_sram_hold.rst``). In the routed layout of run 09 each side has seven buffers. The registers that launch the line buffers' write data (``u_linebuf.write_row``) hang behind the write gate ``u_linebuf.u_write_gate`` at the seventh level, and each SRAM pin on its own ``BUFx12`` leaf, also at the seventh level. Both paths share only the port, the root buffer and the first level (about 45 ps at FF) and part after the second of seven levels.
+The thinnest hold margins of release 1.0 were on the SRAMs' write data at FF (+4.1 ps in the base), where the SRAM clock pin reads 21 to 25 ps later than the clock of the register that launches the data. ``make sram-clock-paths`` lists the ten worst SRAM hold paths at SS and FF with both clock paths cell by cell, and the leaf of each SRAM clock pin (run record "SRAM hold paths of the routed base"). In the routed layout of run 09 each side has seven buffers. The registers that launch the line buffers' write data (``u_linebuf.write_row``) hang behind the write gate ``u_linebuf.u_write_gate`` at the seventh level, and each SRAM pin on its own ``BUFx12`` leaf, also at the seventh level. Both paths share only the port, the root buffer and the first level (about 45 ps at FF) and part after the second of seven levels.
 
 The lateness is mostly on-chip variation and not the tree. With the 5% derates removed the same ten SRAM pins arrive only 3 to 6 ps after their launching registers at FF (13 to 17 ps at SS), and the worst SRAM hold slack is +18.3 ps instead of +4.8 ps. Sign-off times the launch early (0.95) and the capture late (1.05), and credits back only the common 45 ps, so about 150 ps of separate path on each side turns into about 15 ps at FF (about 30 ps at SS). Against that stands a short data path (clock to output, one inverter and the wire, about 80 ps at FF) and the SRAM's hold time of 50 ps from its typical-only view. SS keeps more margin (+54.5 ps on the same pins) because the data path slows with the corner while the SRAM's hold time does not.
 
-At the next re-implementation the SRAM clock pins can hang one level higher, on the net that feeds their leaf buffer, by moving each pin after the tree (the tree builder balances macro pins to the mean and takes no latency target for them). That removes the leaf stage of about 30 ps at FF and 57 ps at SS from the capture path, so the SRAM inputs would gain about 30 ps of hold at FF and need no hold cells, the read paths would gain about 57 ps at SS (their worst setup slack is +757 ps), and the write paths would lose the same 57 ps at SS (their worst is +136.6 ps, on ``u_bits.u_ctx_0``). The cost is a new clock tree, a full layout and sign-off run, and a slightly larger load on 20 level-6 nets. It is not done in the released layouts, whose trees the hold ECO keeps.
+The SRAM clock pins can hang one level higher, on the net that feeds their leaf buffer, by moving each pin after the tree (the tree builder balances macro pins to the mean and takes no latency target for them). That removes the leaf stage of about 30 ps at FF and 57 ps at SS from the capture path, so the SRAM inputs would gain about 30 ps of hold at FF and need no hold cells, the read paths would gain about 57 ps at SS (their worst setup slack is +757 ps), and the write paths would lose the same 57 ps at SS (their worst is +136.6 ps, on ``u_bits.u_ctx_0``). The cost is a new clock tree, a full layout and sign-off run, and a slightly larger load on 20 level-6 nets.
 
 SRAM clock pins one level higher
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 makes that change in a form that keeps each SRAM's own leaf buffer. After the tree is built, the hook after the tree (``flow/cts_repair.tcl``) finds every SRAM's clock pin by query (the clock pins of block masters). Its net must have that pin as its only sink, and its driver, the leaf buffer, and the buffer that drives the leaf buffer must both be buffers of the tree's list. The leaf buffer's input then moves from its net to the net that feeds its driver, so the SRAM skips one stage of the tree and still has a ``BUFx12`` beside it. The level it left loses one load, and the one it joins gains a buffer input of about 1 fF and a wire. The hook stops the flow unless all 20 leaves move. It runs after the tree builder's own repair of clock nets, and before the ``axil_clk`` root delay, the scan reorder and the repair, so all of them see the tree as it is handed over. It prints the worst hold at the SRAM inputs at the fast corner, with placement parasitics, before and after the move.
+The layouts from release 1.2 make that change in a form that keeps each SRAM's own leaf buffer. After the tree is built, the hook after the tree (``flow/cts_repair.tcl``) finds every SRAM's clock pin by query (the clock pins of block masters). Its net must have that pin as its only sink, and its driver, the leaf buffer, and the buffer that drives the leaf buffer must both be buffers of the tree's list. The leaf buffer's input then moves from its net to the net that feeds its driver, so the SRAM skips one stage of the tree and still has a ``BUFx12`` beside it. The level it left loses one load, and the one it joins gains a buffer input of about 1 fF and a wire. The hook stops the flow unless all 20 leaves move. It runs after the tree builder's own repair of clock nets, and before the ``axil_clk`` root delay, the scan reorder and the repair, so all of them see the tree as it is handed over. It prints the worst hold at the SRAM inputs at the fast corner, with placement parasitics, before and after the move.
 
 Moving the SRAM pin itself to the net above its leaf buffer would also skip a stage, but would hang its 25 fF on a net that reaches other leaves, slowing them and the SRAM's own edge. The SRAMs' views do not show a slow clock edge, since their delays do not change with clock slew.
 
@@ -309,7 +309,7 @@ After the hold ECO both revisions must meet release 1.1's ECO goals, hold of at 
 
 The flow's hold repair works on estimated wires, which read the SRAM inputs 3 to 5 ps kinder at FF than sign-off's extraction (run 12). After the constraints are read again, the hook therefore gives the SRAM clock pins a hold uncertainty of 20 ps, 10 ps above the constraints, so that the flow's repair after the tree and after global routing leaves that much more at the SRAM inputs. The figure stays in the flow's own constraints (``4_cts.sdc`` and after), and sign-off, the ECO and the views read the project's constraints with their 10 ps.
 
-In run 12 the move alone raised the worst SRAM input hold at the fast corner from -16.1 to +10.8 ps in the base and from -16.7 to -6.1 ps in the final, with placement parasitics and before any repair (``runs/12_sram_clock_tree.rst``). The SRAMs now reach their clock pins about 35 ps before the registers' mean at SS. The move removes one stage from the SRAM's side, but the launching registers and the SRAM still part near the root, so most of the derate on the separate branches stays. In run 13 the worst SRAM input before the ECO held +21.1 ps at FF in the final, and +9.5 ps in the base (``u_linebuf.u_row_2_2.u_macro/wd_in[21]``), where the flow's repair had left it at +20.3 ps or more on its estimated wires. That 0.5 ps under the target stays open in ``signoff/pending`` after the three attempts of run 12 and 13, and the ECO takes it to +17.3 ps. Hanging each SRAM leaf on the branch of its launching registers (for the line buffers, the net ahead of ``u_linebuf.u_write_gate``) would share more of the path, but it depends on each SRAM's logic and is not done.
+In run 12 the move alone raised the worst SRAM input hold at the fast corner from -16.1 to +10.8 ps in the base and from -16.7 to -6.1 ps in the final, with placement parasitics and before any repair (run record "SRAM leaf buffers one level higher"). The SRAMs now reach their clock pins about 35 ps before the registers' mean at SS. The move removes one stage from the SRAM's side, but the launching registers and the SRAM still part near the root, so most of the derate on the separate branches stays. In run 13 the worst SRAM input before the ECO held +21.1 ps at FF in the final, and +9.5 ps in the base (``u_linebuf.u_row_2_2.u_macro/wd_in[21]``), where the flow's repair had left it at +20.3 ps or more on its estimated wires. That 0.5 ps under the target stays open in ``signoff/pending`` after the three attempts of run 12 and 13, and the ECO takes it to +17.3 ps. Hanging each SRAM leaf on the branch of its launching registers (for the line buffers, the net ahead of ``u_linebuf.u_write_gate``) would share more of the path, but it depends on each SRAM's logic and is not done.
 
 Routing
 -------
@@ -324,7 +324,7 @@ The final drop is laid out by the same flow and settings (``make REVISION=final 
 Hold ECO
 --------
 
-Release 1.1 hands over each revision's routed layout after a hold ECO (``make eco``, ``flow/eco_hold.tcl``). The flow's own hold repair works on estimated wires after global routing, which read about 10 ps kinder than the extracted layout on the SRAM inputs (``runs/08_scan_reorder.rst``), so hold closed with only +4.1 ps (base) and +1.2 ps (final) at FF. The ECO repairs hold on the routed database against the extracted layout instead, and changes nothing else:
+From release 1.1 each revision's routed layout is handed over after a hold ECO (``make eco``, ``flow/eco_hold.tcl``). The flow's own hold repair works on estimated wires after global routing, which read about 10 ps kinder than the extracted layout on the SRAM inputs (run record "Scan chains reordered after the clock tree"), so hold closed with only +4.1 ps (base) and +1.2 ps (final) at FF. The ECO repairs hold on the routed database against the extracted layout instead, and changes nothing else:
 
 #. The sign-off command extracts the routed layout with its release 1.0 configuration (``--only parasitics``), into ``pre_eco/parasitics``.
 #. The ECO stage reads the routed database, times ``func`` and ``scan_shift`` at SS, TT and FF, each corner with its own libraries and that extraction (``flow/eco_scenes.tcl``), and removes the fill.
@@ -338,55 +338,14 @@ The margin of 15 ps is 10 ps, the ECO's target, with 5 ps for what the final ext
 
 ``signoff/dvina_imd_eco.toml`` and ``signoff/dvina_imd_final_eco.toml`` include the same limits as release 1.0. Their ``[frozen]`` table compares the ECO'd layout with the routed one before the ECO and keeps the logic (sizes and buffers may change), the placement of every cell of the routed layout, the clock trees, the pins, the pin order and the outline, with nothing excepted. Their goals are the ECO's targets, hold slack of at least 10 ps and setup slack of at least 30 ps at every mode and corner. The final's ECO'd DEF is also held to the base's routed DEF in every macro, signal pin and grid shape by ``scripts/check_floorplan.py --frozen``.
 
-In run 11 the ECO added 2,188 cells to the base and 2,299 to the final, resized 483 and 488, moved none and routed 4,569 and 4,875 nets again. Hold at FF rose from +4.1 to +16.5 ps and from +1.2 to +13.0 ps in both modes, setup at SS stayed at +39.6 and +51.6 ps, and standard-cell area grew by 0.5% (``runs/11_release.rst``).
+In run 11 the ECO added 2,188 cells to the base and 2,299 to the final, resized 483 and 488, moved none and routed 4,569 and 4,875 nets again. Hold at FF rose from +4.1 to +16.5 ps and from +1.2 to +13.0 ps in both modes, setup at SS stayed at +39.6 and +51.6 ps, and standard-cell area grew by 0.5% (run record "Release run of the hold ECO").
 
-In run 13, on the tapeout layouts of release 1.2, the ECO added 2,052 cells to the base and 1,813 to the final and resized 455 and 404, of which one in the final for setup. Only 26 and 1 of the added cells serve SRAM inputs, against 251 and 234 in run 11, and the rest serve scan inputs (1,477 and 1,425) and register data (503 and 367), whose short paths between leaves of the tree the derates make thin (``runs/13_release.rst``).
+In run 13, on the tapeout layouts of release 1.2, the ECO added 2,052 cells to the base and 1,813 to the final and resized 455 and 404, of which one in the final for setup. Only 26 and 1 of the added cells serve SRAM inputs, against 251 and 234 in run 11, and the rest serve scan inputs (1,477 and 1,425) and register data (503 and 367), whose short paths between leaves of the tree the derates make thin (run record "Release run of the tapeout layouts").
 
 Metal-only ECO
 --------------
 
-Release 1.3 lays out a functional fix on each revision's hold-ECO'd layout of release 1.2 with metal and vias alone (specification, Metal-only fix of release 1.3). No cell is added, removed, moved or resized and the fill stays, so the gates of the fix are spare cells that the layout already holds, connected by new wires. The stage runs from ``make`` in four steps, each a script, and stops at the first that fails.
-
-Patch
-~~~~~
-
-No tool computes a functional patch, so ``scripts/meco_patch.py`` derives it from two netlists: the old layout netlist (the hold-ECO'd ``6_final.v``) and the netlist of the patched RTL. Both keep the RTL's register names, so the register states, the inputs and the macro outputs are the common variables of both.
-
-#. It simulates both netlists on the same random values of those variables, bit-parallel with the cells' Liberty functions, ``scan_en`` held at 0, and lists the endpoints whose next value differs: register data, outputs and macro inputs. The scan outputs, which only the layout drives, are left out.
-#. In the old netlist it takes the fan-in cone of those endpoints back to registers, inputs and macros, and groups the registers that the cone reads by name. For each group of up to eight bits, narrowest first, it tabulates every value ``v`` against every value ``u``: ``u`` matches ``v`` when the old cone with the group at ``u`` gives the new cone's endpoints at ``v`` on every random sample. The first group in which every ``v`` has a match carries the change, and the fix is a function from the group's bits into the old cone.
-#. The function takes ``v`` itself wherever ``v`` matches, else the match nearest in Hamming distance, and is synthesized as a table of at most 256 rows onto the spare kinds alone, the LVT gates of ``flow/spare_group.txt``.
-#. The cut is every input pin of the old cone that reads a bit that the function changes, through the buffer and inverter tree of its register. Where every load of a buffer is cut, the cut moves up to that buffer's input. All of them are cut at once and simulated, and a cut gate whose fan-out reaches an endpoint outside the changed ones that then differs is cloned into the patch: the clone takes the mapped bits and the gate's other inputs, its loads in the cone take the clone's output, and its other loads stay on the old gate. This repeats until no other endpoint differs. The patch reads the group's registers at their own output nets and feeds each cut pin in the polarity that it read.
-#. The old netlist with the patch in place is simulated against the new netlist at every endpoint that the group reaches in either, with every value of the group on random surroundings, and any difference stops the stage. Old gates that lose every load are listed and stay in place with their inputs as they are.
-
-The simulation takes 8 words of 64 random patterns in each of 4 rounds from a fixed seed, so the derivation repeats exactly. ``make test-checks`` runs it on a small case in ``tests/cases/meco_patch``, where it must find the group and the cut, refuse a wrong mapping and stop on a change that no group carries.
-
-For this fix both revisions give the shadow's ``QP'`` (``u_ctrl.settings``, bits 80 to 85 of its 104) as the group. The function maps ``QP'`` above 32 onto a value with the same leading one as ``64 - QP'`` (for example 40 onto 24 and 63 onto 1), and leaves bit 0 as it is. In the final the changed endpoints are bits 1 to 3 of ``delta_bits[1]`` and of ``delta_bypass[1]``, whose cone holds 22 gates. The cut is 17 pins on 4 gates and the patch 22 gates. In the base they are bits of ``rate_lossless`` and of the header sum of ``imd_bits_cost``, whose cone holds 658 gates, since the base does not register the bit counts. There the first cut also changed the CABAC context initialization (``u_bits.init_product``), which reads the same QP' bits through shared gates, so those gates are cloned. The release run's record gives the figures of both.
-
-Spares
-~~~~~~
-
-Each patch gate takes the free spare of its cell nearest the point that its connections give: the registers and pins of the old nets that it reads or feeds and the spares already taken for its neighbours in the patch, found by query of the layout (``scripts/meco_pick.py``) and refined over three rounds. A spare is free while every input is on its group's tie net and its output is open. The reach is two group pitches, 51.57 um (Manhattan) from that point, which the plan of the groups allows a large fix. The stage stops with the gate, its cell and the distance of the nearest free spare when no spare of the cell lies within reach, and ``make test-checks`` shows the stop on a small layout whose only free spare of a kind is 68.8 um away (``tests/cases/meco_far``).
-
-Each register net that the patch reads gets a spare buffer (``buf0``) of its own, placed at the point of the net's old wire nearest the gates that it feeds, and the patch gates read the buffer's output. The shadow's ``QP'`` registers drive the CABAC context initialization and the analysis through single-cycle paths, and the patch's long wires on their output nets cost those paths up to 150 ps at SS. With the buffer each register sees one added pin, and the long wires hang on the buffer. The pick reports every patch wire that spans more than the reach. Only spare buffers and inverters may be added to such a wire, and none is, because the paths through the patch have two cycles (Timing below).
-
-Wiring
-~~~~~~
-
-The ECO session (``flow/meco.tcl``) moves each taken spare's inputs from its tie net onto the patch nets, connects its output, and moves each cut pin onto its patch net. Only the touched nets lose their wires: the new nets, the register nets that the patch reads, the old nets that lose cut pins and the tie nets that lose spare pins. A touched net with wires on M6 or M7 keeps them. It loses only the branches that lead to its cut pins, trimmed back from each pin to the first junction (``scripts/meco_splice.py trim``), and the part of such a branch on or beside M6 stays in place as a stub of the net, so that no M6 shape changes. Because the router rips up and moves neighbouring wires, clock trunks included, every other net near the touched ones is held as special shapes in a scratch session from the DEF (``flow/meco_route.tcl``), the touched nets are routed there on M2 to M5 within 10 um of their pins, and their wiring is spliced into the patched layout, which is read back as the variant ``meco``. The splice stops if the router changed a held shape. ``scripts/meco_shapes.py`` compares the shapes of every metal and via layer with the start, fails on a changed net that the patch did not touch, on a cell added, removed, moved or resized and on a change on a layer that the configuration holds, and gives the layers that changed, the nets routed again and the wire added. Sign-off's ``[frozen] layers`` names the layers whose wires, vias and fill must stay as at the start, so the configurations list the layers that the fix must leave alone, V5 to M9, and sign-off then holds M6, M7 and their vias too. The layers that changed (M1 to M5 and V1 to V4 on both revisions) are the complement, as the shapes report gives them. ``make test-checks`` shows it failing on a layout whose new net climbs to M6 and which moved a wire of another net (``tests/cases/meco_far/routed.def``).
-
-Timing
-~~~~~~
-
-The targets are release 1.2's: +10 ps of hold at SS, TT and FF in ``func`` and ``scan_shift`` and +30 ps of setup at SS. The patch is a table of the shadow's ``QP'`` of eight levels of x1 spare gates, whose output enters the old cone at the cut, and the old cone's rest takes most of the cycle. As a single-cycle path the worst setup through the patch at SS was -310.3 ps in the base and -161.6 ps in the final, with the final report's extraction, against +163.5 and +207.2 ps through the cut pins before the fix. No choice of spares can recover that, since the path from the register to the cut pins must then fit in about 160 ps.
-
-The shadow's ``QP'`` loads only at a picture start, when no macroblock is in flight and the previous picture has been committed, and the costing that reads the patch starts many cycles later, after the CABAC context initialization. Paths from the six shadow bits through the patch's nets (``meco_*``) therefore get two cycles, with hold checked as on a one-cycle path (``constraints/func_meco.sdc``, in ``func`` only). A monitor in the testbench (``tests/meco_mcp``) asserts in every test of both revisions that no macroblock is in flight and the costing does not run in the two cycles after a change of the shadow's ``QP'``, and fails when it sees no change. A spare register holding the patch's output would serve the same argument, but sign-off proves the layout netlist equal to the patched RTL's netlist register by register, so the RTL would have to carry that register too.
-
-With the two-cycle paths and the input buffers, the worst setup slack at SS on each revision is release 1.2's own path (``u_qrl`` in the base, the plane predictor in the final), the paths from the shadow's ``QP'`` that the fix does not cross keep at least +100.1 ps (base) and +44.5 ps (final), and the worst slack through the patch is +928.7 and +986.7 ps of setup at SS and +119.8 and +95.5 ps of hold at FF, all with the final report's extraction. ``make meco-report`` gives the slack through the new logic at SS and FF before the fix, after it with the final report's extraction and with sign-off's, and with sign-off's as a single-cycle path. If a target is still missed, the best figure and its cause go into ``signoff/pending``, and no change of the base layers is made in this release.
-
-Sign-off
-~~~~~~~~
-
-``signoff/dvina_imd_meco.toml`` and ``signoff/dvina_imd_final_meco.toml`` include the same locked limits. Their ``[frozen]`` table starts from the hold-ECO'd layout of release 1.2 and keeps the base layers, placement, clock trees, pins, pin order and outline, and ``layers`` holds V5 to M9 as above. Logic and netlist are not kept, because the function changes on purpose. The goals are release 1.2's hold and setup goals and 0 cells added, removed, resized and moved. ``files.synth`` is the patched RTL's netlist, the design's sources are the patched RTL, and the bench is the patched one. The project's own checks run on both ECO'd layouts as for release 1.2, and the spare check, which fails on a group that a fix has taken from, reports on an ECO'd layout the spares used by kind and group, the spares left by kind and the greatest distance from any site to a free spare of each kind instead of failing on it. The views are written again from the ECO'd layouts, and the chip-level read and the band route run on them.
+Release 1.3 laid the lossless option's wrapped ``mb_qp_delta`` out on each revision's hold-ECO'd layout of release 1.2 with metal and vias alone. A script derived the patch from the layout netlist and the patched RTL's netlist, each patch gate took the nearest free spare of its kind within two group pitches, and the touched nets were routed again on M2 to M5 with every nearby wire held. The paths from the shadow's QP' through the patch needed two cycles to meet setup. The fix was tried and not released, and release 1.4 carries it in the RTL instead (specification, Release 1.4). The stage runs at commit 10f5029 (``git checkout 10f5029 && make signoff``), and its method and figures are given in the run record "Metal-only fix of release 1.3, trial".
 
 Spare cells
 -----------
@@ -432,7 +391,7 @@ The gates are LVT, because a late fix usually lands on a path that was closed wi
 Size of a group
 ~~~~~~~~~~~~~~~
 
-The likeliest late fixes of this design are the three known limits of the final drop's ``mb_qp_delta`` costing (specification, Final RTL drop, Known limits). Each is local to ``imd_bits_cost``, and their logic was estimated from the registers that the RTL already has (``delta_bits`` and ``delta_rate`` of each option).
+The groups were sized for the three likeliest late fixes of the final drop's ``mb_qp_delta`` costing: two of its known limits (specification, Final RTL drop, Known limits) and the lossless option's wrap, which release 1.4 carries in the RTL. Each is local to ``imd_bits_cost``, and their logic was estimated from the registers that the RTL already has (``delta_bits`` and ``delta_rate`` of each option).
 
 .. list-table::
    :header-rows: 1
@@ -500,7 +459,7 @@ Synthesis maps every register to ``DFFHQN``, whose scan twin ``SDFH`` has the sa
 
 The chains invert at every flop. ``scan_out`` leaves its tie-off for the last flop's output, and the timing-driven placement that follows builds the ``scan_en`` buffer tree through repair.
 
-Once the clock tree stands, ``flow/scan_reorder.tcl`` restitches each chain so that flops on one leaf of the tree follow each other. It walks the chain from ``scan_in``, groups its flops by the net on their clock pin, and takes the leaf with a flop nearest the last one placed, nearest flop first within a leaf. Each chain keeps its flops and its last flop, so the lengths stay as above and no chain ends on a synchronizer. The snake order had put neighbours on different leaves, whose skew exceeded the short shift path, and the reorder halved the hold buffers (``runs/08_scan_reorder.rst``).
+Once the clock tree stands, ``flow/scan_reorder.tcl`` restitches each chain so that flops on one leaf of the tree follow each other. It walks the chain from ``scan_in``, groups its flops by the net on their clock pin, and takes the leaf with a flop nearest the last one placed, nearest flop first within a leaf. Each chain keeps its flops and its last flop, so the lengths stay as above and no chain ends on a synchronizer. The snake order had put neighbours on different leaves, whose skew exceeded the short shift path, and the reorder halved the hold buffers (run record "Scan chains reordered after the clock tree").
 
 Constraints
 -----------

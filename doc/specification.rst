@@ -3,7 +3,7 @@ Dvina-IMD block specification
 
 Dvina-IMD is the intra mode-decision engine of one 4K60 channel of an H.264 High 4:4:4 contribution encoder. It takes 10-bit macroblocks whose three colour planes are coded separately, decides block size and prediction modes for each plane, reconstructs the transform-coded option, costs it against lossless transform bypass as distortion plus estimated CAVLC or CABAC bits, and sends the chosen option's coefficients and side information to the entropy coder. The chip carries four of these engines.
 
-The block is closed flat in ASAP7 at 850 MHz, with about 50,000 cells and 20 SRAM macros. A final RTL drop, which adds per-macroblock QP adaptation, is closed later in the same outline. The exact function is given in the chapter on the algorithm, and the ports and registers in the chapter on the interface.
+The block is closed flat in ASAP7 at 850 MHz, with 20 SRAM macros and about 130,000 cells (Size). A final RTL drop, which adds per-macroblock QP adaptation, is closed later in the same outline. The exact function is given in the chapter on the algorithm, and the ports and registers in the chapter on the interface.
 
 Names
 -----
@@ -56,18 +56,47 @@ A 4K picture is 240 by 135 macroblocks, so 4K60 needs 32,400 x 60 = 1.944 M macr
      - about 75
    * - loop
      - ``imd_qrl``
-     - sixteen 4x4 blocks in 13-cycle steps, two plane-macroblocks interleaved
-     - 208 in the loop, one out every 104
+     - sixteen 4x4 blocks in 13-cycle steps, two plane-macroblocks interleaved, or the passes of two 8x8 plane-macroblocks interleaved
+     - 208 in the loop and one out every 104 at 4x4, one out about every 129 at 8x8
    * - bit estimate
      - ``imd_bits``
      - both options costed from the context states, then the chosen option committed
      - about 100 costing, 256 + 50 commit
    * - compare and output
      - ``imd_out``
-     - cost of each option, 16 coefficient beats and 2 side beats
-     - 16 + 2
+     - cost of each option, then 16 coefficient beats, one every four cycles, and 2 side beats, one every two
+     - 8 + 64 + 4
 
-The predictor sets the pace at 4x4 with five candidates. At LANES = 8 each candidate takes two cycles, so the front alone needs about 160 cycles a plane-macroblock and the macroblock about 480, over the budget. LANES = 16 is the smallest setting that meets 400 cycles.
+The pace is set by the loop. It takes about 129 cycles a plane-macroblock with two 8x8 jobs interleaved, and up to about 133 when an 8x8 and a 16x16 job share it, which makes planes that alternate between 8x8 and 16x16 the slowest content found. At 4x4 the front and the predictor with five candidates set it. A plane-macroblock also waits for the compare of the one to its left in its plane, so its loop, costing and compare must together stay within about 400 cycles. They do at every size with the costing at about 100 cycles, but when the loop holds an 8x8 and a 16x16 job throughout, each takes about 265 cycles in it, and ``rate_alternate`` misses the budget (table below). The testbench measures the rate on each kind of content with the input at full rate and both outputs always ready. A figure is the mean interval between the first coefficient beats of consecutive macroblocks, from the third macroblock of the picture to its last.
+
+.. list-table:: Rate of the base at LANES = 16 (sign-off bench, commit cec3e1b)
+   :header-rows: 1
+
+   * - case
+     - content
+     - cycles a macroblock
+   * - ``rate_8x8``, ``rate_8x8_cavlc``
+     - full-range noise at 8x8, QP' 1, CABAC and CAVLC
+     - 391.7, 391.5
+   * - ``rate_mixed``, ``rate_mixed_cavlc``
+     - planes at 8x8, 8x8 and 16x16, QP' 6, CABAC and CAVLC
+     - 395.3, 396.4
+   * - ``rate_alternate``, ``rate_alternate_cavlc``
+     - planes alternating between 8x8 and 16x16 from one macroblock to the next, QP' 6, CABAC and CAVLC
+     - 401.1, 399.3
+   * - ``rate_16x16_lossless``, ``rate_16x16_lossless_cavlc``
+     - full-range noise at 16x16, lossless option chosen, CABAC and CAVLC
+     - 373.5, 382.4
+   * - ``rate_narrow``
+     - ``rate_8x8``'s content in a picture three macroblocks wide
+     - 391.3
+   * - ``workload``
+     - 4x4 with five candidates, dense levels, lossless chosen, CABAC
+     - 340.1
+
+``rate_alternate`` misses the budget by 1.1 cycles, which still gives 2.12 M macroblocks a second at 850 MHz against the 1.944 M of 4K60. A picture boundary adds 358 cycles to the interval between the macroblocks on either side of it (``boundary_cycles``).
+
+At LANES = 8 each candidate takes two cycles, and the testbench measured up to 530.0 cycles a macroblock at that setting (``rate_16x16_lossless_cavlc``, simulator), over the budget. LANES = 16 is the smallest setting that meets 400 cycles.
 
 Reconstruction loop
 -------------------
@@ -94,20 +123,24 @@ The loop has eight lanes at every ``LANES`` setting, so a 4x4 block passes each 
    * - 11 and 12
      - rounding, reconstruction and clipping into the neighbour register
 
-The next block's fetch is in cycle 13. There is no spare cycle, and an assertion in the RTL holds the fetch-to-fetch latency at 13. Two plane-macroblocks are interleaved, one block of each in every 13-cycle step, so the loop finishes a plane-macroblock about every 104 cycles. The plane-macroblock to the right in the same plane needs the left one's final reconstruction, so it enters only after the left one's compare. Because three planes share the loop, that wait falls in the time of the other two planes.
+The next block's fetch is in cycle 13. There is no spare cycle, and an assertion in the RTL holds the fetch-to-fetch latency at 13. Two plane-macroblocks are interleaved, one block of each in every 13-cycle step, so the loop finishes a plane-macroblock about every 104 cycles.
+
+At 8x8 and 16x16 the two jobs share the loop's transform units. A 16x16 main-pass block books them for a whole 13-cycle step, so while an 8x8 job is in the other slot a 16x16 main pass takes its blocks only at its slot's phase of the frame, as 4x4 blocks do, and the frame's other steps are left to the 8x8 passes. Booked wherever they fit, its blocks would hold the 8x8 passes back. Each job then takes about 265 cycles in the loop, so planes that alternate between 8x8 and 16x16 are the slowest content.
+
+The plane-macroblock to the right in the same plane needs the left one's final reconstruction, so it enters only after the left one's compare. Because three planes share the loop, that wait falls in the time of the other two planes.
 
 Mode decision is open loop. Candidates are costed against original samples inside the macroblock and to its left and against the reconstructed row above, because costing five candidates and then quantizing the winner does not fit a 13-cycle loop. The loop then predicts only the chosen mode, from reconstructed neighbours, so the transform option's distortion and bits are exact.
 
 Pipeline
 --------
 
-Every plane-macroblock passes the stages in input order: analysis, predictor and cost, then the loop and the lossless pass side by side, then the bit estimate and the compare. The sequencer (``imd_ctrl``) admits a macroblock when a tile slot and a coefficient slot are free, fetches the row above from the line buffer and the above macroblock's modes from the neighbour store, and holds three dependencies:
+Every plane-macroblock passes the stages in input order: analysis, predictor and cost, then the loop and the lossless pass side by side, then the bit estimate and the compare. The sequencer (``imd_ctrl``) admits a macroblock from its tile slot, and dispatches each plane-macroblock from the front to the loop and the lossless pass when a third of a coefficient slot is free for its plane. It fetches the row above from the line buffer and the above macroblock's modes from the neighbour store, and holds three dependencies:
 
 * the loop and the lossless pass of a plane-macroblock start only after the compare of the plane-macroblock to its left in the same plane;
-* a macroblock is issued only after the macroblock above and to its right has been compared, which only a picture narrower than about four macroblocks ever waits for;
+* a macroblock is issued only after the macroblock above and to its right has been compared, which only a picture narrower than three macroblocks waits for long enough to slow the rate (Interface, Throughput);
 * the first macroblock of a picture waits until the previous picture has been compared and committed, and the shadows and CABAC contexts are then loaded.
 
-Output backpressure fills the coefficient buffers, which then stop admission and so ``s_axis_tready``. A coefficient slot is released only after its beats have been sent.
+The coefficient buffers hold two macroblocks, or six plane-macroblocks. Each plane takes its part of a slot at dispatch and gives it back once that plane's beats have been sent and its commit engine has read them. A part is never overwritten before its beats are sent. Output backpressure fills the buffers, which then stop dispatch and, once the front and the tile slots are full, ``s_axis_tready``. The estimator's coefficient fifo holds eight beats, so the four beats of the next 8x8 group are read while a group is costed.
 
 The lossless option's neighbours equal the open-loop ones for every block that does not touch the macroblock's left edge, since inside the macroblock both are the original samples and the row above comes from the line buffer in both. The front therefore costs each candidate's lossless residual beside its SATD, from the same prediction, and decides the lossless modes of those blocks. The lossless pass, which must wait for the left compare, searches only the blocks on the left edge again (4x4 blocks 0, 2, 8 and 10, 8x8 blocks 0 and 2, the whole 16x16) and then writes the chosen residuals. It has prediction lanes of its own, because it runs while the front works on later plane-macroblocks.
 
@@ -157,7 +190,25 @@ Clocks and resets
 
 The two clock ports are reached by different routes from the divider, so their edges are not exactly together at the block. The integration must keep the arrival of ``axil_clk`` at its port within 50 ps of that of ``clk``, and the tester must do the same in scan. Every path between the two clocks is timed with that skew added to its uncertainty, 85 ps for setup and 60 ps for hold, in both modes.
 
-Both resets are synchronous to their own clock, so no flip-flop has an asynchronous reset and every flip-flop can become a scan flop. Each reset is registered at its port and distributed through a pipeline of registers. A synchronous reset needs a clock edge, so every clock gate opens while its unit's reset is asserted.
+Both resets are synchronous to their own clock, so no flip-flop has an asynchronous reset and every flip-flop can become a scan flop. Each reset is registered at its port and passes a pipeline of registers, and it lasts as long as the port was low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - pipeline
+     - acts after
+     - handshakes held low
+   * - ``rst_n``
+     - port register, two stages, a copy register for each unit (``imd_reset`` in ``imd_ctrl``)
+     - 4 ``clk`` edges
+     - ``s_axis_tready``, ``coef_valid``, ``side_valid``
+   * - ``axil_rst_n``
+     - port register, one copy register (``imd_reset`` in ``imd_regs``)
+     - 2 ``axil_clk`` edges
+     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``, ``s_axil_rvalid``
+
+A pulse shorter than its pipeline has ended at the port before it reaches the units. Each pipeline therefore has a hold register, set from the first cycle after the port is sampled low until the units' reset has acted, which holds the handshakes of the table low. A short pulse then takes or sends nothing that the reset drops or cuts. A synchronous reset needs a clock edge, so every clock gate opens while its unit's reset is asserted.
 
 Clock gates are ``ICGx1`` cells behind the wrapper ``imd_clock_gate``, with the test enable on ``scan_en``. Each unit is gated when it has no work, and wide register banks are gated by their load enables.
 
@@ -194,7 +245,7 @@ Timing targets
 Size
 ----
 
-The planned size was about 50,000 cells. The first synthesis of the complete RTL at ``LANES`` = 16 gave 242,084 cells and 62,007 registers, far over the plan, because whole macroblocks and job records were held in registers and read through wide multiplexers. Area passes that stream samples in coding order, share datapaths between block sizes, and cost the lossless residual in the front brought the block to 129,766 cells, 30,072 registers and 38,984 um2 with unchanged outputs (``runs/``). The kit's only scan flip-flop has an inverted output, and registers keep their polarity, so each register costs a flip-flop and an inverter, and registers make up about 60,000 of the cells. The planned size is therefore corrected to about 130,000 cells. ``LANES`` stays at 16, because at 8 lanes the front takes about 165 cycles a plane-macroblock in its unit bench, so a macroblock would need about 500.
+The planned size was about 50,000 cells. The first synthesis of the complete RTL at ``LANES`` = 16 gave 242,084 cells and 62,007 registers, far over the plan, because whole macroblocks and job records were held in registers and read through wide multiplexers. Area passes that stream samples in coding order, share datapaths between block sizes, and cost the lossless residual in the front brought the block to 129,766 cells, 30,072 registers and 38,984 um2 with unchanged outputs (run records "Synthesis size of the complete RTL" and "Placement of the reduced RTL"). The kit's only scan flip-flop has an inverted output, and registers keep their polarity, so each register costs a flip-flop and an inverter, and registers make up about 60,000 of the cells. The planned size is therefore corrected to about 130,000 cells. ``LANES`` stays at 16, because 8 lanes miss the rate (Throughput).
 
 Outline
 -------
@@ -203,7 +254,7 @@ The outline is a 2:1 rectangle with its long axis from west to east. It was fixe
 
     core area = (macro area + base standard-cell area x (1 + growth)) / 0.54
 
-The macros total 19,701 um2 and the planned growth of the final drop is 8%. Utilization counts every placed standard cell except fill, decap and well taps, plus the macros. At the freeze the base RTL, routed in the provisional outline, had 24,175 um2 of standard cells (run 05, ``runs/04_first_route.rst``), so::
+The macros total 19,701 um2 and the planned growth of the final drop is 8%. Utilization counts every placed standard cell except fill, decap and well taps, plus the macros. At the freeze the base RTL, routed in the provisional outline, had 24,175 um2 of standard cells (run 05, run record "Clock trees, routing and GDS"), so::
 
     core area = (19,701 + 24,175 x 1.08) / 0.54 = 84,834 um2
 
@@ -236,12 +287,12 @@ Two paths are known risks. The neighbour samples of a line-buffer read are regis
 Layers and power
 ----------------
 
-Signals use M2 to M7, and M8 and M9 carry power only. One third of the M7 tracks is reserved for chip buses that cross the block from north to south, as vertical bands 10.24 um wide at a pitch of 30.72 um, at fixed offsets from the die's west edge and free of every shape. The grid has M1 and M2 rails, M5 and M7 vertical straps (M7 outside the bands), M6 and M8 horizontal straps, and M9 vertical straps that are the block's power pins. Macro grids cross the SRAMs' M4 supply pins with M5. Static IR drop is at most 3% of the supply on each rail, with 3 mW for each SRAM. The chapter on the physical design derives the strap pitch and compares it with the measured drop (1.57% on VDD and 1.91% on VSS at the workload's 141 mW, run 07).
+Signals use M2 to M7, and M8 and M9 carry power only. One third of the M7 tracks is reserved for chip buses that cross the block from north to south, as vertical bands 10.24 um wide at a pitch of 30.72 um, at fixed offsets from the die's west edge and free of every shape. The grid has M1 and M2 rails, M5 and M7 vertical straps (M7 outside the bands), M6 and M8 horizontal straps, and M9 vertical straps that are the block's power pins. Macro grids cross the SRAMs' M4 supply pins with M5. Static IR drop is at most 3% of the supply on each rail, with 3 mW for each SRAM. The chapter on the physical design derives the strap pitch and compares it with the drop measured at sign-off.
 
 Final RTL drop
 --------------
 
-The final revision adds per-macroblock QP adaptation. An activity measure from AC1 and AC2 is mapped to a QP offset, TH1 and TH2 are recomputed from the adapted QP, and the loop gets a second quantizer scale path, because the two plane-macroblocks that it interleaves can then have different QPs. The adapted QP' of the transform option is clamped to at least 1, so only the lossless option carries QP' 0. Its registers use the addresses that the base reserves (0x040 to 0x07C). It is a patch applied to a copy of the frozen base RTL and testbench, and its layout starts from the base's floorplan, so outline, pins, SRAM places, M7 bands and grid are the base's.
+The final revision adds per-macroblock QP adaptation. An activity measure from AC1 and AC2 is mapped to a QP offset, TH1 and TH2 are recomputed from the adapted QP, and the loop gets a second quantizer scale path, because the two plane-macroblocks that it interleaves can then have different QPs. The adapted QP' of the transform option is clamped to at least 1, so only the lossless option carries QP' 0. Its registers use the addresses that the base reserves (0x040 to 0x07C). It is a set of patches applied to a copy of the base's RTL and testbench, and its layout starts from the base's floorplan, so outline, pins, SRAM places, M7 bands and grid are the base's.
 
 This section is the plan of that drop. The exact rules are in the algorithm chapter (Adaptive quantization), the registers in the interface chapter, and the reference model computes the final behaviour, with cases ``final_*`` in ``tests/cases`` for its testbench. Each plane-macroblock is adapted on its own, since each plane is coded as a macroblock of its own. With the new registers at their reset values every offset is 0 and the final gives the base's streams bit for bit. The case ``final_neutral`` writes them and reproduces ``two_pictures``.
 
@@ -410,14 +461,14 @@ A slot's set is written in L1 in the cycle after the take and in L2 a cycle late
 
 The take may thus lie in cycles 9 to 14. At back-to-back operation it lies in cycle 9, with five cycles to spare before Q0. The window exists, so each slot needs no pending set (about 196 more register bits), and the sets add no step to the 13-cycle schedule. Jobs of the other sizes leave more room. A 16x16 job's first quantizer beats are its DC terms, which follow sixteen DC-pass tile reads after the take, and an 8x8 job's first ones follow its forward pass. An old 16x16 job quantizes its DC terms before its main pass, so its last beats are main-pass beats as above.
 
-The base admits a job to a slot only when the slot's previous job has been reconstructed, its distortion summed and its result handed to the bit estimate, which is in cycle 17 at the earliest. The new job's first block is then fetched in cycle 26 and picked at Q0 in cycle 30, so this take lies in the window too. A slot whose next job is already waiting therefore spends one idle step a job (221 cycles). The final keeps that admission, and the predictor's pace of about 128 cycles a plane-macroblock, 256 for each slot, hides the step.
+The base admits a job to a slot only when the slot's previous job has been reconstructed, its distortion summed and its result handed to the bit estimate, which is in cycle 17 at the earliest. The new job's first block is then fetched in cycle 26 and picked at Q0 in cycle 30, so this take lies in the window too. A slot whose next job is already waiting therefore spends one idle step a job (221 cycles). The final keeps that admission. At 4x4 the front's pace (Throughput) leaves each slot more than 221 cycles between two of its jobs, so the step is hidden.
 
 An assertion in ``imd_qrl`` holds that a slot's set never changes while a beat tagged with that slot lies between Q0 and the end of dequantization. The final bench reports ``FIGURE loop_idle_steps`` on ``final_workload``, whose plane-macroblocks are all 4x4. It is the mean number of 13-cycle steps in which a slot decides no block between two of its jobs. A job that is waiting when its slot comes free may lose one step to the base's admission and none to the sets.
 
 QP' range and mb_qp_delta
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``QP'a`` is clamped to 1 to 63, the QP'Y range of 10-bit video, and never reaches 0, because QP' 0 marks transform bypass to the decoder (the QP' 0 case of the second design review). Only the lossless option carries QP' 0. Side beat 0 carries ``QP'a`` in bits 5:0 when the transform option is chosen, from the job record instead of the shadow (``imd_out``). The ``mb_qp_delta`` of the transform option is ``d``, its adapted QP' against the register's QP', as the algorithm chapter defines it, where the base costs it as 0. ``imd_bits_cost`` costs it in both estimates. CAVLC counts ``2 floor(log2(2|d|)) + 1`` bits, 1 when ``d`` is 0, and CABAC counts bin 0 in context 170 and ``2 floor(log2(m + 1)) + 1`` bypass bins with ``m = 2|d| - (d > 0)``. ``imd_bits_commit`` commits bin 0 as 1 when the chosen option's difference is not 0, which always holds for the lossless option, whose difference stays ``-QP'``. The CABAC contexts still initialize from the register's QP' (``imd_bits``), since the slice QP does not change.
+``QP'a`` is clamped to 1 to 63, the QP'Y range of 10-bit video, and never reaches 0, because QP' 0 marks transform bypass to the decoder (the QP' 0 case of the second design review). Only the lossless option carries QP' 0. Side beat 0 carries ``QP'a`` in bits 5:0 when the transform option is chosen, from the job record instead of the shadow (``imd_out``). The ``mb_qp_delta`` of the transform option is ``d``, its adapted QP' against the register's QP', as the algorithm chapter defines it, where the base costs it as 0. ``imd_bits_cost`` costs it in both estimates. CAVLC counts ``2 floor(log2(2|d|)) + 1`` bits, 1 when ``d`` is 0, and CABAC counts bin 0 in context 170 and ``2 floor(log2(m + 1)) + 1`` bypass bins with ``m = 2|d| - (d > 0)``. ``imd_bits_commit`` commits bin 0 as 1 when the chosen option's difference is not 0, which always holds for the lossless option, whose difference is ``-QP'`` taken into -32 to 31 modulo 64 and never 0. The CABAC contexts still initialize from the register's QP' (``imd_bits``), since the slice QP does not change.
 
 Register writes and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -531,17 +582,20 @@ Cycle budget
    * - predictor, loop, lossless pass, bit estimate, output
      - as in Throughput
      - Unchanged. No stage enters the 13-cycle loop, each slot takes its set inside the window given above, and the bit counts of ``d`` are ready before the costing reads them.
-   * - worst-case workload
-     - 384 cycles a macroblock
-     - 384 expected, at most 400 required
-   * - picture boundary
-     - 371 cycles
-     - about 377, since the first plane-macroblock's analysis lies on that path
-   * - latency from input to coefficients
-     - about 800 cycles
-     - about 806
+   * - slowest content, at most 400 cycles a macroblock
+     - as in Throughput
+     - 400.1 (``rate_alternate``, over the budget; the other timed cases 340.1 to 400.0)
+   * - 4x4 workload (``workload``)
+     - as in Throughput
+     - 340.1, and 341.3 on ``final_workload``
+   * - picture boundary (``boundary_cycles``)
+     - as in Throughput
+     - 354
+   * - latency from a macroblock's first input beat to its last coefficient beat
+     - at most 2,000 cycles, 3,000 for the first four macroblocks of a picture after another (Interface, Throughput)
+     - the same bound
 
-QP' changes no schedule. The front and the loop take fixed steps a plane-macroblock, the costing takes eight scan positions a cycle, and the commit reads levels as codes of at most 15, so a lower QP' can only add nonzero levels, as the workload's lossless residuals at QP' 12 already do. The final bench measures ``cycles_per_mb`` on ``workload`` and on ``final_workload``, whose plane-macroblocks mix QP' 1, 6 and 12.
+QP' changes no schedule. The front and the loop take fixed steps a plane-macroblock, the costing takes eight scan positions a cycle, and the commit reads levels as codes of at most 15, so a lower QP' can only add nonzero levels, as the workload's lossless residuals at QP' 12 already do. The final bench times the base's cases and ``final_workload``, whose plane-macroblocks mix QP' 1, 6 and 12, in one run, and its ``cycles_per_mb`` is the worst of them.
 
 Size
 ~~~~
@@ -607,7 +661,7 @@ That is about 139,200 synthesized cells against the ceiling of 150,000 (base 135
 Delivery
 ~~~~~~~~
 
-The frozen base's RTL, testbench and scripts stay as they are, so that ``make`` rebuilds the base's database. The final drop is a set of patches in ``eco/`` that ``make`` applies to a copy. They hold the RTL with top module ``dvina_imd_final`` (``eco/rtl.patch``), its unit benches (``eco/unit.patch``), the four-state reset check (``eco/xreset.patch``) and a testbench with the runs below (``eco/tb.patch``), which keeps every test of the base in eight grouped runs. The workload tests run together as ``+test=workload,final_workload``, so that one run prints ``cycles_per_mb``.
+The final drop is a set of patches on the base's sources in ``eco/``, which ``make`` applies to a copy. A change of the base's RTL, model, cases or testbench, as in release 1.4, is carried into both revisions by making the patches again against the changed base. The patches hold the RTL with top module ``dvina_imd_final`` (``eco/rtl.patch``), its unit benches (``eco/unit.patch``), the four-state reset check (``eco/xreset.patch``) and a testbench with the runs below (``eco/tb.patch``), which keeps every test of the base in eight grouped runs. The workload tests run together as ``+test=workload,final_workload``, so that one run prints ``cycles_per_mb``.
 
 .. list-table::
    :header-rows: 1
@@ -622,7 +676,7 @@ The frozen base's RTL, testbench and scripts stay as they are, so that ``make`` 
      - ``final_hold``
      - reset values, read and write of the new addresses, picture 1 coded with the set of picture 0 under ``HOLD`` and picture 2 with the new set once ``HOLD`` is cleared, and ``AQ_LOADS`` at 1, 1 and 2 after the first side beat of each picture
    * - ``+test=final_workload``
-     - ``final_workload``, ``workload``
+     - ``final_workload``, with the cases of the base's ``+test=workload``
      - streams with both outputs always ready and no input gaps, figures ``cycles_per_mb`` (at most 400) and ``loop_idle_steps``
    * - ``+test=final_resets``
      - ``final_resets``
@@ -633,45 +687,37 @@ The frozen base's RTL, testbench and scripts stay as they are, so that ``make`` 
 As built
 ~~~~~~~~
 
-The final drop synthesizes to 138,045 cells and 31,171 registers, 2,126 cells (1.6%) more than the base, which is a fifth of the planned 8% growth. Routed in the base's floorplan it has 24,324 um2 of standard cells, 2.2% over the base's 23,800 um2 of the same flow, and sits at 51.7% utilization instead of the 54% that the outline allows, so the outline keeps room for about 1,900 um2 more logic. The bench gives 385 cycles a macroblock on the worst-case workload and 366 cycles at a picture boundary. At sign-off the worst setup slack at SS in ``func`` is +51.9 ps, on the loop's plane prediction (``u_qrl.s_plane``) as in the base, and the header sum of the bit estimate, the tightest of the paths that the drop lengthens, reads +80.9 ps (+56.0 ps in the base), since the drop adds it as a registered operand. The worst hold slack at FF is +1.2 ps, on the line buffers' write data as in the base (run 09, ``runs/09_release.rst``).
+The final drop synthesizes to 138,442 cells and 31,446 registers in release 1.4, 2,099 cells (1.5%) more than the base's 136,343, against the planned growth of 8%. Routed in the base's floorplan it has 24,883 um2 of standard cells, 3.0% over the base's 24,155 um2, and sits at 52.4% utilization against the 54% that the outline allows. After the hold ECO the worst setup slack at SS in ``func`` is +41.8 ps, on the bit estimate's bin costs (``u_bits.u_cost.terms[45]``), and the worst hold slack is +17.7 ps at FF, on a scan input of the lossless pass (``u_lossless.u_pred.g_top[3].group[13]``) (run 16). The header sum of the bit estimate, the tightest of the paths that the drop lengthens, is not among the ten worst setup paths at SS; its own slack was not reported in run 16.
 
 Hold ECO
 ~~~~~~~~
 
-Release 1.1 hands over both revisions after a hold ECO on their routed databases, a script run by ``make`` after routing (Physical design, Hold ECO). It changes no RTL, test, clock tree, pin or cell place. Its sign-off configurations (``signoff/dvina_imd_eco.toml``, ``signoff/dvina_imd_final_eco.toml``) include the same limits, freeze logic, placement, clock trees, pins, pin order and outline against the routed layout, and have the ECO's own targets of at least +10 ps of hold and +30 ps of setup at every mode and corner. In run 11 hold at FF rose from +4.1 to +16.5 ps in the base and from +1.2 to +13.0 ps in the final, with setup at SS at +39.6 and +51.6 ps (``runs/11_release.rst``).
+Both revisions are handed over after a hold ECO on their routed databases, a script run by ``make`` after routing (Physical design, Hold ECO). It changes no RTL, test, clock tree, pin or cell place. Its sign-off configurations (``signoff/dvina_imd_eco.toml``, ``signoff/dvina_imd_final_eco.toml``) include the same limits, freeze logic, placement, clock trees, pins, pin order and outline against the routed layout, and have the ECO's own targets of at least +10 ps of hold and +30 ps of setup at every mode and corner.
 
-Metal-only fix of release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.4
+~~~~~~~~~~~
 
-Release 1.3 corrects the lossless option's ``mb_qp_delta`` in both revisions. Up to release 1.2 it was costed as ``-QP'``, which lies outside H.264's range of -32 to 31 for 10-bit video when the register's QP' is above 32. H.264 derives QP'Y modulo 64 (semantics of ``mb_qp_delta``, clause 7.4.5), so the coder sends ``64 - QP'`` there, and the estimate overcharged the lossless option by up to 10 bits in CAVLC (13 bits against 3 at QP' 63). At high QP' the block then chose transform coding where lossless bypass cost less. From release 1.3 the lossless option's delta is ``-QP'`` taken into -32 to 31 modulo 64, costed in CAVLC as se(v) and in CABAC by the existing estimate of its mapped value (algorithm chapter, Bit estimate). The transform option's delta, the final's CABAC unary-bin limit and every other rule stay as they are.
-
-The base layers of both release 1.2 layouts are released, so the fix is made on metal and vias only, with gates taken from the spare cells. Release 1.2 stays buildable from its commit, and ``make`` still builds its hold-ECO'd layouts, because they are the fix's starting point.
+Release 1.4 lays both revisions out again from changed RTL. The lossless option's ``mb_qp_delta`` is costed as ``-QP'`` taken into -32 to 31 modulo 64, since H.264 derives QP'Y modulo 64 (semantics of ``mb_qp_delta``, clause 7.4.5), in CAVLC as se(v) and in CABAC by the estimate of its mapped value (algorithm chapter, Bit estimate). The block takes at most 400 cycles a macroblock on every block size but for planes that alternate between 8x8 and 16x16, which take up to 401.1 (Throughput, Pipeline), and the port handshakes are held through a reset shorter than its pipeline (Clocks and resets). The transform option's delta, the final's CABAC unary-bin limit and every other rule are unchanged.
 
 .. list-table:: What changes
    :header-rows: 1
 
    * - item
-     - release 1.3
-   * - RTL
-     - ``qp_delta_bits`` and ``qp_delta_bypass`` of ``imd_bits_pkg`` take the magnitude of the wrapped delta, ``64 - QP'`` above QP' 32 (``eco/meco_rtl.patch``, both revisions). The base reads them from the shadow's QP' into the header sum and the rate of the lossless option. The final reads them into ``delta_bits[1]`` and ``delta_bypass[1]``, its registers of B1.
+     - release 1.4
+   * - RTL, both revisions
+     - ``qp_delta_bits`` and ``qp_delta_bypass`` of ``imd_bits_pkg`` take the magnitude of the wrapped delta, ``64 - QP'`` above QP' 32. The base reads them from the shadow's QP' into the header sum and the rate of the lossless option, and the final into ``delta_bits[1]`` and ``delta_bypass[1]``, its registers of B1. Each plane takes and returns its own third of a coefficient slot, a 16x16 main pass beside an 8x8 job keeps to its slot's phase of the loop's frame, the estimator's coefficient fifo holds eight beats, and each reset has a hold register for every unit with ports. Each reset pipeline drives a hold register on the port handshakes.
    * - model, cases and testbench
-     - ``eco/meco_model.patch``, ``eco/meco_cases.patch`` and ``eco/meco_tb.patch`` (``eco/meco_tb_final.patch`` for the final's bench) hold the model, its tests, the generator and the expected streams that change, and a bench that reads the cases from the patched copy and runs the new case ``meco_wrap``
-   * - sources
-     - ``make REVISION=base meco-sources`` and ``make REVISION=final meco-sources`` apply the patches to a copy in ``build/meco/src`` and ``build/final/meco/src``, the final's after the final drop's own patches
-   * - netlist
-     - the patched RTL synthesized as before (``make meco-synth``), ``files.synth`` of the release 1.3 configurations
+     - the model costs the wrapped delta, the knife-edge cases are searched again under it, and ``meco_wrap`` is a case of both bench lists. The workload run times the ``rate_*`` cases, whose worst figures sign-off's goals hold to their limits, and the resets run pulses each reset for one to four cycles (``reset_pulse``).
    * - layout
-     - a metal-only ECO of each revision's hold-ECO'd layout (Physical design, Metal-only ECO), variant ``meco``
+     - both revisions laid out again by release 1.2's flow: synthesis, floorplan, placement, clock trees, routing and the hold ECO, the final in the base's floorplan, outline, pins and grid
    * - constraints
-     - paths from the shadow's QP' through the fix's gates get two cycles in ``func`` (``constraints/func_meco.sdc``), because the shadow loads only at a picture start with no macroblock in flight and nothing reads the fix until a macroblock is costed (Physical design, Metal-only ECO, Timing)
+     - unchanged, with no two-cycle paths
    * - sign-off
-     - ``signoff/dvina_imd_meco.toml`` and ``signoff/dvina_imd_final_meco.toml``
+     - ``signoff/dvina_imd_eco.toml`` and ``signoff/dvina_imd_final_eco.toml``, on the hold-ECO'd layouts that ``make signoff`` builds
    * - targets
-     - release 1.2's hold and setup goals (+10 ps of hold at SS, TT and FF in ``func`` and ``scan_shift``, +30 ps of setup at SS), and no cell added, removed, resized or moved
+     - release 1.2's: +10 ps of hold at SS, TT and FF in ``func`` and ``scan_shift`` and +30 ps of setup after the hold ECO, and at most 400 cycles a macroblock on the slowest content
 
-The patched RTL must pass each revision's testbench with coverage and mutants at least at release 1.2's figures, and the throughput stays within 400 cycles a macroblock. The model tests check the lossless option's bit count at QP' 0 (the register's 0, used as 1), 1, 31, 32, 33, 40 and 63 in both revisions and both entropy modes against counts worked from the Exp-Golomb code, and ``meco_wrap`` holds plane-macroblocks whose decision turns from transform coding to lossless bypass with the fix.
-
-Synthesis of the whole patched RTL moves cells all over the netlist, since the flat netlist is timed and mapped anew, so its difference from release 1.2's netlist says little about the fix. The changed logic is sized instead by the fan-in cones of the registers whose next value changes, in the old layout netlist and in the new netlist, and by the patch mapped onto the spare kinds (Physical design, Metal-only ECO). Each patch gate must find a free spare of its kind within the reach that the spare plan allows (Physical design, Metal-only ECO).
+The model tests check the lossless option's bit count at QP' 0 (the register's 0, used as 1), 1, 31, 32, 33, 40 and 63 in both revisions and both entropy modes against counts worked from the Exp-Golomb code. ``meco_wrap`` holds plane-macroblocks whose decision turns on the wrapped delta. The metal-only ECO of release 1.3 runs at commit 10f5029 (``git checkout 10f5029 && make signoff``) and is not part of the build.
 
 Known limits
 ~~~~~~~~~~~~
@@ -698,4 +744,6 @@ Change record
    * - 1.2
      - both revisions laid out again for tapeout with 128 spare-cell groups and the SRAM clock pins one level higher in the tree, then the hold ECO; the views carry the mean clock arrival at the registers
    * - 1.3
-     - the lossless option's ``mb_qp_delta`` taken into -32 to 31 modulo 64 in both revisions, as a metal-only fix on the spare cells of release 1.2's layouts (Metal-only fix of release 1.3); the known limit that described the old rule is removed
+     - the lossless option's ``mb_qp_delta`` taken into -32 to 31 modulo 64 as a metal-only fix on the spare cells, laid out and tried on release 1.2's layouts and not released
+   * - 1.4
+     - both revisions laid out again from RTL that carries the wrapped ``mb_qp_delta`` of the lossless option, reaches 400 cycles a macroblock on every block size and holds the port handshakes through a short reset, then the hold ECO (Release 1.4)

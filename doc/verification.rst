@@ -94,17 +94,17 @@ Test cases
    * - ``qp_zero``
      - 4 x 2, 3 pictures
      - the QP register written as 0, with both options chosen, then the first picture again at QP 1, which must give the same streams
-   * - ``meco_wrap`` (release 1.3, ``eco/meco_cases.patch``)
+   * - ``meco_wrap``
      - 3 x 1, 10 pictures
      - knife-edge targets at QP' 33, 40 and 63, at every size and in both entropy modes, that take the lossless option by -1 only because its ``mb_qp_delta`` is taken into -32 to 31 modulo 64 (``64 - QP'``), two at QP' 63 that keep the transform option on a tie, and two at QP' 32 decided as in release 1.2; its ``README`` lists the 18 plane-macroblocks whose choice turns from the transform option to the lossless one against release 1.2's ``-QP'``
 
-Release 1.3 costs the lossless option's ``mb_qp_delta`` as ``-QP'`` taken into -32 to 31 modulo 64 (algorithm chapter, Bit estimate). Its cases are in ``eco/meco_cases.patch``, made by the generator and model of ``eco/meco_model.patch``, and ``make REVISION=base meco-sources`` and ``make REVISION=final meco-sources`` apply both to the copies in ``build/meco/src`` and ``build/final/meco/src``, while ``tests/cases`` keeps release 1.2's for its benches. Besides the new ``meco_wrap``, the patch holds the five cases whose streams the wrapped delta changes, each generated again:
+The lossless option's ``mb_qp_delta`` is costed as ``-QP'`` taken into -32 to 31 modulo 64 (algorithm chapter, Bit estimate). Besides ``meco_wrap``, five cases were generated again under that rule, since the wrapped delta changed their streams:
 
 .. list-table::
    :header-rows: 1
 
    * - case
-     - in release 1.3
+     - under the wrapped delta
    * - ``knife_edge``
      - the 18 targets at QP' 36 to 51 searched again, the two at QP' 28 unchanged; 33 plane-macroblocks of release 1.2's inputs would turn to the lossless option, the nine targets above QP' 32 decided by 0 among them
    * - ``mpm16``
@@ -180,31 +180,15 @@ The sign-off command covers the testbench on RTL and netlists, coverage, mutants
    * - a 128-net chip bus routed through the M7 bands of the abstract
      - ``make band-route``
      - the abstract with band 7 obstructed (``make band-route-bad``), and a stand-in abstract with band 2 obstructed (``tests/cases/band_stand_in``)
-   * - the release layout that a metal-only fix starts from, byte for byte release 1.2's DEF and netlist
-     - the patch step of ``make meco`` (``eco/release_1.2.sha256``)
-     - a file changed after its digest was taken, and a file without a digest (``make test-checks``)
-   * - the patch derived from the old layout netlist and the patched RTL's netlist, equal to the new netlist by random simulation at every endpoint that the register group reaches
-     - ``make meco-patch`` (``scripts/meco_patch.py``)
-     - a wrong mapping and a change that no register group carries (``tests/cases/meco_patch``)
-   * - a free spare of each patch gate's kind within 51.57 um
-     - ``make meco-pick`` (``scripts/meco_pick.py``)
-     - a layout whose only free ``xor0`` is 68.8 um away (``tests/cases/meco_far``)
-   * - shapes changed only on the touched nets and on the configuration's ``[frozen] layers``, no cell added, removed, moved or resized
-     - ``make meco-shapes`` (``scripts/meco_shapes.py``)
-     - a layout whose new net climbs to M6 and which moved a wire of an untouched net (``tests/cases/meco_far/routed.def``)
-   * - spares taken connected and the rest tied on a layout after a fix, with the spares taken and left by kind and the farthest site from a free spare of each kind
-     - ``make check-spares`` (``--eco`` on a metal-ECO'd layout)
-     - ``tests/cases/spares_bad/untied.def`` with ``--eco``, whose taken spare drives nothing
-   * - no macroblock in flight and the costing and commit engines idle in the cycle of a change of the shadow QP' and the two after it, the condition of the two-cycle paths of ``constraints/func_meco.sdc``
-     - ``make meco-mcp`` (``tests/meco_mcp``, every run of the patched testbench on the patched RTL of both revisions)
-     - a copy of the patched RTL whose shadows load with macroblocks in flight (``make meco-mcp-bad``, ``tests/cases/meco_mcp_bad``)
 
-In run 14, the release run of release 1.2, every check of this table passed on both revisions' ECO'd layouts, and each one shown to fail there did so again: the scan shift copy with swapped inputs on chains 3 and 7, the one-cycle reset on the RTL and on each ECO'd netlist, the chip-level read without the arcs of ``s_axis_tvalid`` and the band route with band 7 obstructed (``runs/14_release.rst``). In run 13 the final's chip-level read failed at ``s_axis_tvalid`` before the views carried the clock arrival files.
+The checks of release 1.3's metal-only ECO (the release digests, the patch derivation, the spare pick, the shape check, the spare check of a metal-ECO'd layout and the monitor of its two-cycle paths) run at commit 10f5029, and ``make test-checks-meco`` still runs the scripts' checks on their small cases.
+
+In run 16, the release run of release 1.4, every check of this table passed on both revisions' ECO'd layouts, and each one shown to fail there did so again: the scan shift copy with swapped inputs on chains 3 and 7, the one-cycle reset on the RTL and on each ECO'd netlist, the chip-level read without the arcs of ``s_axis_tvalid`` and the band route with band 7 obstructed (``runs/16_release.rst``).
 
 Surviving mutants
 -----------------
 
-The sign-off draw leaves two mutants that no run catches, with 93.3 % of all mutants caught (28 of 30, and 2 more proved equivalent) and 100 % of the control mutants (20 of 20). Neither can change the output streams or the registers for any input at the ports while ``scan_en`` is 0, so both are known misses. A third survivor of the earlier draws is now caught.
+The sign-off draw on the base leaves two mutants that no run catches, with 93.3 % of all mutants caught (28 of 30, and 3 more proved equivalent) and 100 % of the control mutants (20 of 20), in the landing check of commit 1bdf177. Neither can change the output streams or the registers for any input at the ports while ``scan_en`` is 0, so both are known misses. Two survivors of earlier draws are now caught: the commit cache entry below, and the register reset's port hold set a cycle late (``imd_reset.sv``, ``~reset_n`` held at 0 in ``u_regs.u_reset``), which the resets run kills with an AXI4-Lite response pending at a short register reset.
 
 .. list-table::
    :header-rows: 1
@@ -229,9 +213,9 @@ The final revision is verified as the base is, on the sources that ``make REVISI
    * - check
      - result on the final RTL
    * - testbench, 11 runs in Verilator
-     - all pass, 26.9 s together; ``cycles_per_mb`` 385, ``boundary_cycles`` 366, ``loop_idle_steps`` 3.61
-   * - latency, workload run in the simulator
-     - within both limits, with 1,953 cycles at most outside picture boundaries (``rate_8x8``), and 2,379 cycles (``dense_transform``) and 2,255 cycles (``final_workload``) at a boundary
+     - all pass (sign-off ``bench`` 15 of 15 in run 16); ``cycles_per_mb`` 400.1 on ``rate_alternate``, over the goal of 400 and listed in ``signoff/pending``, ``boundary_cycles`` 354, ``loop_idle_steps`` 1.45
+   * - latency, workload run
+     - within both limits, with 1,999 cycles at most outside picture boundaries (``rate_alternate``), and 2,378 cycles (``dense_transform``) and 2,254 cycles (``final_workload``) at a boundary (run 16)
    * - coverage
      - 99.2% of lines and 99.0% of branches (sign-off ``coverage``)
    * - mutants
