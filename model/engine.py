@@ -158,7 +158,7 @@ def adapted_qp(qp, offset):
 def lossless_qp_delta(qp):
     """mb_qp_delta of the lossless option, whose QP'Y is 0: -QP' of the register taken into -32 to 31 modulo 64,
     since H.264 derives QP'Y modulo 64 (clause 7.4.5) and its range for 10-bit video is -32 to 31. QP' up to 32
-    gives -QP', and QP' above 32 gives 64 - QP' (release 1.3; releases up to 1.2 cost -QP')."""
+    gives -QP', and QP' above 32 gives 64 - QP'."""
     return -qp if qp <= QP_DELTA_WRAP // 2 else QP_DELTA_WRAP - qp
 
 

@@ -1218,9 +1218,9 @@ module dvina_imd_tb;
     end
   endtask
 
-  // release 1.3: the lossless option's mb_qp_delta is -QP' taken into -32 to 31 modulo 64, so above QP' 32 it costs
-  // less than the -QP' of release 1.2, and the targets of meco_wrap at QP' 33, 40 and 63 take the lossless option by
-  // the least margin, which the old cost reverses; its pictures at QP' 32 are decided as before
+  // the lossless option's mb_qp_delta is -QP' taken into -32 to 31 modulo 64, so above QP' 32 it costs less than -QP',
+  // and the targets of meco_wrap at QP' 33, 40 and 63 take the lossless option by the least margin, which a cost of
+  // -QP' reverses; its pictures at QP' 32 are decided either way
   task automatic test_meco_wrap();
     int wrapped [2];
     int kept;
