@@ -21,3 +21,5 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,std_area_um2,utilization,
 13 final,d88bc03 + eco,eco/6_final,37.8,0,16.2,,0,158029,24703,0.522,7.0,13_release.rst
 14,d88bc03,eco/6_final,65.6,0,16.8,,0,155570,24252,0.516,7.1,14_release.rst
 14 final,d88bc03 + eco,eco/6_final,37.8,0,16.2,,0,158029,24703,0.522,7.0,14_release.rst
+16,84687cc,eco/6_final,35.5,0,17.3,,0,154139,24155,0.515,4.7,16_release.rst
+16 final,84687cc + eco,eco/6_final,41.8,0,17.7,,0,158549,24883,0.524,7.2,16_release.rst

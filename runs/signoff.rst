@@ -1,27 +1,34 @@
 Whole sign-off runs
 ===================
 
-The sign-off command (``signoff``, version 1.6d) judged both revisions of release 1.2 in run 14, the release run: ``make signoff SIGNOFF_JOBS=6`` on a clean clone of commit a21c327, which built each revision to its routed layout with the spare groups and the SRAM leaf buffers one level higher, ran the ECO stage on it and then ``signoff run signoff/NAME_eco.toml -j 6 --record`` on the ECO'd layout, the base first. ``runs/signoff.csv`` holds the recorded figures of both ECO configurations beside the routed layouts' configurations, and ``runs/14_release.rst`` the run, the own scripts and the report lines.
+The sign-off command (``signoff``, version 1.6d) judged both revisions of release 1.4 in run 16, the release run: ``make signoff SIGNOFF_JOBS=6`` on a clean clone of commit 1bdf177, which built each revision from the sources to its routed layout, ran the ECO stage on it and then ``signoff run signoff/NAME_eco.toml -j 6 --record`` on the ECO'd layout, the base first. ``runs/signoff.csv`` holds the recorded figures of both ECO configurations beside the routed layouts' configurations, and ``runs/16_release.rst`` the run, the own scripts and the report lines.
 
 Verdicts
 --------
 
 ::
 
-    SIGNOFF PASS dvina_imd_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS dvina_imd_final_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN dvina_imd_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN dvina_imd_final_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Neither revision is signed off. Every check passed on both but ``goals``, whose failing items stand in ``signoff/pending``: the bench's worst rate, 401.1 cycles a macroblock in the base and 400.1 in the final against 400, and the base's worst latency, 2,004 cycles against 2,000, both on ``rate_alternate``.
 
 Checks and slack
 ----------------
 
-.. include:: 14_signoff_tables.rst
+.. include:: 16_signoff_tables.rst
 
 Slack is in ps, extracted, with clocks propagated, 5% derates and 10% on the SRAMs, which have a typical view only.
 
 Earlier runs
 ------------
 
-Run 13, the same command on a clean clone of commit 8b2c1c5, built the same layouts, gave the same verdicts and recorded the same figures in 3 h 26 min (``runs/13_release.rst``, ``runs/13_signoff_tables.rst``). Its ``make signoff`` exited with an error because the final's chip-level read failed at ``s_axis_tvalid``; run 14 differs from it only in the views' clock arrival files and the chip-level read that takes them.
+Release 1.2 was signed off in run 14, the same command on a clean clone of commit a21c327, in 3 h 39 min::
+
+    SIGNOFF PASS dvina_imd_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dvina_imd_final_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its checks and slack are in ``runs/14_signoff_tables.rst`` and its record in ``runs/14_release.rst``. Its workload run timed only the 4x4 workload (384 and 385 cycles a macroblock). Run 13, on a clean clone of commit 8b2c1c5, built the same layouts, gave the same verdicts and recorded the same figures in 3 h 26 min (``runs/13_release.rst``, ``runs/13_signoff_tables.rst``). Its ``make signoff`` exited with an error because the final's chip-level read failed at ``s_axis_tvalid``; run 14 differs from it only in the views' clock arrival files and the chip-level read that takes them.
 
 Release 1.1 was signed off in run 11, ``make signoff SIGNOFF_JOBS=6`` on a clean clone of commit 1f5efef in ``/tmp``, in 3 h 26 min::
 
