@@ -90,7 +90,7 @@ The documents are in `doc/` (reStructuredText): `specification.rst` (the plan wi
 | `make test-checks-meco` | the checks of the retired metal-only ECO's scripts on their small cases, outside CI |
 | `python3 -m model run tests/cases/NAME` | the reference model on one case, compared with its expected streams |
 
-The test command is `make ci`, which `.ci/run` calls after installing `requirements-test.txt`. A clean clone of commit 1bdf177 passed it with an empty `HOME` in 10 min 18 s. `make signoff` runs outside CI and took 2 h 52 min on this machine for both revisions in run 16, 3 h 39 min in run 14 and 3 h 26 min in run 13 (15 cores, 47 GB, six sign-off jobs), so the time varies between runs and machines. Run one at a time, since each whole run needs up to about 30 GB.
+The test command is `make ci`, which `.ci/run` calls after installing `requirements-test.txt`. A clean clone of commit 1bdf177 passed it with an empty `HOME` in 10 min 18 s, and one of 7e03b16 in 9 min 31 s. `make signoff` runs outside CI and took 2 h 52 min on this machine for both revisions in run 16, 3 h 39 min in run 14 and 3 h 26 min in run 13 (15 cores, 47 GB, six sign-off jobs), so the time varies between runs and machines. Run one at a time, since each whole run needs up to about 30 GB.
 
 ## Tools
 
