@@ -338,9 +338,10 @@ module imd_qrl
       is4[s] = busy[s] && size[s] == SIZE_4X4;
       is8[s] = busy[s] && size[s] == SIZE_8X8;
       is16[s] = busy[s] && size[s] == SIZE_16X16;
-      // a 16x16 main pass beside an 8x8 job keeps to its slot's phase of the frame, as 4x4 blocks do, since blocks
-      // booked wherever they fit would hold the 8x8 passes back
-      phased16[s] = is16[s] && p16[s] == P16_MAIN && next_block[s] < 5'd16 && busy[1 - s] && size[1 - s] == SIZE_8X8;
+      // a 16x16 main pass beside an older 8x8 job keeps to its slot's phase of the frame, as 4x4 blocks do, since
+      // blocks booked wherever they fit would hold the older job's passes back
+      phased16[s] = is16[s] && p16[s] == P16_MAIN && next_block[s] < 5'd16 && busy[1 - s] && size[1 - s] == SIZE_8X8
+                    && older != 1'(s);
       if (is4[s] || phased16[s]) begin
         frame_mask = frame_mask | slot_frame[s];
       end
@@ -475,6 +476,7 @@ module imd_qrl
     logic done_edge;
     logic done_p8;
     logic done_g2;
+    logic older_beat8;
     grant_edge = '0;
     grant_dcp = '0;
     grant_dcq = '0;
@@ -501,6 +503,10 @@ module imd_qrl
     done_edge = edge_busy || edge_start;
     done_p8 = 1'b0;
     done_g2 = 1'b0;
+
+    // a younger DC pass waits while the older job has a single 8x8 beat to send, since its beats every other
+    // cycle keep the selection unit booked and would hold the 8x8 job back for the whole pass
+    older_beat8 = want_fwd8[older] || want_rep8[older] || want_dc8[older];
 
     // row passes and DC quantization
     for (int i = 0; i < 2; i++) begin
@@ -534,7 +540,7 @@ module imd_qrl
         taken = taken | USE_BLOCK;
         dynamic = dynamic | USE_BLOCK;
       end
-      if (!done_s3 && want_dcp[s] && fits(USE_DCP, taken)) begin
+      if (!done_s3 && want_dcp[s] && fits(USE_DCP, taken) && !(i == 1 && older_beat8)) begin
         grant_dcp[s] = 1'b1;
         done_s3 = 1'b1;
         taken = taken | USE_DCP;
