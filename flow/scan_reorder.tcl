@@ -1,5 +1,17 @@
 # each chain is reordered so that flops on one leaf of the tree follow each other; the snake order of
 # placement put neighbours on different leaves, and their skew then exceeded the short shift path
+
+# timing repair may drive a shift path with any one-input cell, a clock inverter among them
+proc dvina_repeater {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      lappend pins [$mterm getName]
+    }
+  }
+  return [expr {[lsort $pins] eq {A Y}}]
+}
+
 proc dvina_chain_source {net} {
   set buffers {}
   while {1} {
@@ -21,7 +33,7 @@ proc dvina_chain_source {net} {
     if {[string match SDFH* $master]} {
       return [list flop $inst $buffers]
     }
-    if {![string match BUF* $master] && ![string match INV* $master]} {
+    if {![dvina_repeater [$inst getMaster]]} {
       error "scan: net [$net getName] is driven by $master"
     }
     lappend buffers $inst
