@@ -380,8 +380,8 @@ The RTL changes of release 1.4 (specification, Release 1.4) were reviewed after 
    * - 56
      - Planes that alternate between 8x8 and 16x16 from one macroblock to the next keep an 8x8 and a 16x16 job in the loop's two slots throughout, and no timed case had that order. With a younger 16x16 job waiting for an older 8x8 one, such content took about 402 cycles a macroblock.
      - serious
-     - A 16x16 main pass beside an 8x8 job keeps to its slot's phase of the frame, as 4x4 blocks do. Four other rules were tried and were slower on this content or on ``rate_mixed``. The content still misses the budget by about 1 cycle, which stands as an open item.
-     - ``rate_alternate`` and ``rate_alternate_cavlc`` in ``test=workload``: 401.1 and 399.3 cycles a macroblock in the base, 400.1 and 400.0 in the final, listed in ``signoff/pending``
+     - A 16x16 main pass beside an older 8x8 job keeps to its slot's phase of the frame, as 4x4 blocks do, and a younger DC pass waits for the older job's 8x8 beats (row 66).
+     - ``rate_alternate`` and ``rate_alternate_cavlc`` in ``test=workload``: 374.4 and 373.0 cycles a macroblock in the base, 375.0 and 373.3 in the final (run 17)
    * - 57
      - The first macroblocks of a picture can be taken while the previous picture is still in the engine, so they wait for the picture boundary as well, and a latency bound of 2,000 cycles could not hold for them.
      - serious
@@ -427,3 +427,8 @@ The RTL changes of release 1.4 (specification, Release 1.4) were reviewed after 
      - minor
      - The windows last until the reset has acted, the fourth ``clk`` or second ``axil_clk`` edge after the first low sample.
      - ``test=resets``; a mutant that sets the register reset's hold a cycle late, which survived the sign-off's mutation run, now fails it
+   * - 66
+     - With planes alternating between 8x8 and 16x16, a younger 16x16 job's DC pass sends a beat every other cycle and books the selection unit two and three cycles on, so it holds the unit at the offset of every 8x8 beat for its 16 beats. The older 8x8 job's last forward beats then waited about 30 cycles, each job took about 265 cycles in the loop, and the content took 401.1 cycles a macroblock.
+     - serious
+     - The younger DC pass waits in every cycle in which the older job has an 8x8 beat to send. The phase rule of row 56 then held an older 16x16 job back for nothing, so it applies only to a younger one.
+     - ``rate_alternate`` in ``test=workload`` (row 56); the worst timed case is ``rate_8x8`` at 391.7 in both revisions (run 17)

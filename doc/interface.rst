@@ -337,7 +337,7 @@ A reset of one domain alone leaves the other working. A write or read that the A
 Throughput
 ----------
 
-With the input offered at full rate and both output streams ready, the macroblocks of a picture after its first two, all three planes of each, are taken at a mean of at most 400 cycles each, and any two consecutive ones in at most 850 cycles, although a single macroblock can take longer. Planes that alternate between 8x8 and 16x16 from one macroblock to the next miss the mean by up to 1.1 cycles (specification, Throughput). The rate holds for pictures at least 3 macroblocks wide, because a narrower picture waits for the macroblock above and to the right. A macroblock's last coefficient beat is sent at most 2,000 cycles after its first beat is taken, most of which it waits in the tile slots behind the macroblocks before it, and 2,005 on those alternating planes. The first four macroblocks of a picture, which the input can take while the previous picture is still in the engine, wait for the picture boundary as well and take at most 3,000 cycles.
+With the input offered at full rate and both output streams ready, the macroblocks of a picture after its first two, all three planes of each, are taken at a mean of at most 400 cycles each, and any two consecutive ones in at most 850 cycles, although a single macroblock can take longer. The rate holds for pictures at least 3 macroblocks wide, because a narrower picture waits for the macroblock above and to the right. A macroblock's last coefficient beat is sent at most 2,000 cycles after its first beat is taken, most of which it waits in the tile slots behind the macroblocks before it. The first four macroblocks of a picture, which the input can take while the previous picture is still in the engine, wait for the picture boundary as well and take at most 3,000 cycles.
 
 Levels
 ------

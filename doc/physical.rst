@@ -459,7 +459,7 @@ Synthesis maps every register to ``DFFHQN``, whose scan twin ``SDFH`` has the sa
 
 The chains invert at every flop. ``scan_out`` leaves its tie-off for the last flop's output, and the timing-driven placement that follows builds the ``scan_en`` buffer tree through repair.
 
-Once the clock tree stands, ``flow/scan_reorder.tcl`` restitches each chain so that flops on one leaf of the tree follow each other. It walks the chain from ``scan_in``, groups its flops by the net on their clock pin, and takes the leaf with a flop nearest the last one placed, nearest flop first within a leaf. Each chain keeps its flops and its last flop, so the lengths stay as above and no chain ends on a synchronizer. The snake order had put neighbours on different leaves, whose skew exceeded the short shift path, and the reorder halved the hold buffers (run record "Scan chains reordered after the clock tree").
+Once the clock tree stands, ``flow/scan_reorder.tcl`` restitches each chain so that flops on one leaf of the tree follow each other. It walks the chain from ``scan_in`` through any repeaters that timing repair put on a shift path (every cell whose signal pins are ``A`` and ``Y``, clock inverters included), groups its flops by the net on their clock pin, and takes the leaf with a flop nearest the last one placed, nearest flop first within a leaf. The repeaters of the old shift paths are removed. Each chain keeps its flops and its last flop, so the lengths stay as above and no chain ends on a synchronizer. The snake order had put neighbours on different leaves, whose skew exceeded the short shift path, and the reorder halved the hold buffers (run record "Scan chains reordered after the clock tree").
 
 Constraints
 -----------

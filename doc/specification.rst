@@ -67,9 +67,9 @@ A 4K picture is 240 by 135 macroblocks, so 4K60 needs 32,400 x 60 = 1.944 M macr
      - cost of each option, then 16 coefficient beats, one every four cycles, and 2 side beats, one every two
      - 8 + 64 + 4
 
-The pace is set by the loop. It takes about 129 cycles a plane-macroblock with two 8x8 jobs interleaved, and up to about 133 when an 8x8 and a 16x16 job share it, which makes planes that alternate between 8x8 and 16x16 the slowest content found. At 4x4 the front and the predictor with five candidates set it. A plane-macroblock also waits for the compare of the one to its left in its plane, so its loop, costing and compare must together stay within about 400 cycles. They do at every size with the costing at about 100 cycles, but when the loop holds an 8x8 and a 16x16 job throughout, each takes about 265 cycles in it, and ``rate_alternate`` misses the budget (table below). The testbench measures the rate on each kind of content with the input at full rate and both outputs always ready. A figure is the mean interval between the first coefficient beats of consecutive macroblocks, from the third macroblock of the picture to its last.
+The pace is set by the loop. It takes about 130 cycles a plane-macroblock with two 8x8 jobs interleaved, since they share the loop's 8x8 store, which makes 8x8 content the slowest found, and about 125 when an 8x8 and a 16x16 job share it. At 4x4 the front and the predictor with five candidates set it. A plane-macroblock also waits for the compare of the one to its left in its plane, so its loop, costing and compare must together stay within about 400 cycles, which they do at every size with the costing at about 100 cycles. The testbench measures the rate on each kind of content with the input at full rate and both outputs always ready. A figure is the mean interval between the first coefficient beats of consecutive macroblocks, from the third macroblock of the picture to its last.
 
-.. list-table:: Rate of the base at LANES = 16 (sign-off bench, commit cec3e1b)
+.. list-table:: Rate of the base at LANES = 16 (sign-off bench, run 17)
    :header-rows: 1
 
    * - case
@@ -80,10 +80,10 @@ The pace is set by the loop. It takes about 129 cycles a plane-macroblock with t
      - 391.7, 391.5
    * - ``rate_mixed``, ``rate_mixed_cavlc``
      - planes at 8x8, 8x8 and 16x16, QP' 6, CABAC and CAVLC
-     - 395.3, 396.4
+     - 384.4, 381.6
    * - ``rate_alternate``, ``rate_alternate_cavlc``
      - planes alternating between 8x8 and 16x16 from one macroblock to the next, QP' 6, CABAC and CAVLC
-     - 401.1, 399.3
+     - 374.4, 373.0
    * - ``rate_16x16_lossless``, ``rate_16x16_lossless_cavlc``
      - full-range noise at 16x16, lossless option chosen, CABAC and CAVLC
      - 373.5, 382.4
@@ -94,7 +94,7 @@ The pace is set by the loop. It takes about 129 cycles a plane-macroblock with t
      - 4x4 with five candidates, dense levels, lossless chosen, CABAC
      - 340.1
 
-``rate_alternate`` misses the budget by 1.1 cycles, which still gives 2.12 M macroblocks a second at 850 MHz against the 1.944 M of 4K60. A picture boundary adds 358 cycles to the interval between the macroblocks on either side of it (``boundary_cycles``).
+The slowest, ``rate_8x8``, gives 2.17 M macroblocks a second at 850 MHz against the 1.944 M of 4K60. A picture boundary adds 358 cycles to the interval between the macroblocks on either side of it (``boundary_cycles``).
 
 At LANES = 8 each candidate takes two cycles, and the testbench measured up to 530.0 cycles a macroblock at that setting (``rate_16x16_lossless_cavlc``, simulator), over the budget. LANES = 16 is the smallest setting that meets 400 cycles.
 
@@ -125,7 +125,7 @@ The loop has eight lanes at every ``LANES`` setting, so a 4x4 block passes each 
 
 The next block's fetch is in cycle 13. There is no spare cycle, and an assertion in the RTL holds the fetch-to-fetch latency at 13. Two plane-macroblocks are interleaved, one block of each in every 13-cycle step, so the loop finishes a plane-macroblock about every 104 cycles.
 
-At 8x8 and 16x16 the two jobs share the loop's transform units. A 16x16 main-pass block books them for a whole 13-cycle step, so while an 8x8 job is in the other slot a 16x16 main pass takes its blocks only at its slot's phase of the frame, as 4x4 blocks do, and the frame's other steps are left to the 8x8 passes. Booked wherever they fit, its blocks would hold the 8x8 passes back. Each job then takes about 265 cycles in the loop, so planes that alternate between 8x8 and 16x16 are the slowest content.
+At 8x8 and 16x16 the two jobs share the loop's transform units, and the older job is served first. A 16x16 main-pass block books them for a whole 13-cycle step, so while an older 8x8 job is in the other slot a younger 16x16 main pass takes its blocks only at its slot's phase of the frame, as 4x4 blocks do, and the frame's other steps are left to the 8x8 passes. Booked wherever they fit, its blocks would hold the older job back. A younger 16x16 job's DC pass, which sends a beat every other cycle and so keeps the selection unit booked, waits in every cycle in which the older job has an 8x8 beat to send. An older 16x16 job books its blocks wherever they fit. On planes that alternate between 8x8 and 16x16, an 8x8 job then takes about 245 cycles in the loop and a 16x16 job about 220.
 
 The plane-macroblock to the right in the same plane needs the left one's final reconstruction, so it enters only after the left one's compare. Because three planes share the loop, that wait falls in the time of the other two planes.
 
@@ -584,7 +584,7 @@ Cycle budget
      - Unchanged. No stage enters the 13-cycle loop, each slot takes its set inside the window given above, and the bit counts of ``d`` are ready before the costing reads them.
    * - slowest content, at most 400 cycles a macroblock
      - as in Throughput
-     - 400.1 (``rate_alternate``, over the budget; the other timed cases 340.1 to 400.0)
+     - 391.7 (``rate_8x8``; the other timed cases 340.1 to 391.5)
    * - 4x4 workload (``workload``)
      - as in Throughput
      - 340.1, and 341.3 on ``final_workload``
@@ -687,7 +687,7 @@ The final drop is a set of patches on the base's sources in ``eco/``, which ``ma
 As built
 ~~~~~~~~
 
-The final drop synthesizes to 138,442 cells and 31,446 registers in release 1.4, 2,099 cells (1.5%) more than the base's 136,343, against the planned growth of 8%. Routed in the base's floorplan it has 24,883 um2 of standard cells, 3.0% over the base's 24,155 um2, and sits at 52.4% utilization against the 54% that the outline allows. After the hold ECO the worst setup slack at SS in ``func`` is +41.8 ps, on the bit estimate's bin costs (``u_bits.u_cost.terms[45]``), and the worst hold slack is +17.7 ps at FF, on a scan input of the lossless pass (``u_lossless.u_pred.g_top[3].group[13]``) (run 16). The header sum of the bit estimate, the tightest of the paths that the drop lengthens, is not among the ten worst setup paths at SS; its own slack was not reported in run 16.
+The final drop synthesizes to 138,523 cells and 31,446 registers in release 1.5, 5,496 cells (4.1%) more than the base's 133,027, against the planned growth of 8%. Routed in the base's floorplan it has 24,865 um2 of standard cells, 2.7% over the base's 24,200 um2, and sits at 52.4% utilization against the 54% that the outline allows. After the hold ECO the worst setup slack at SS in ``func`` is +40.5 ps, in the loop (``u_qrl.q1_upper[7][15]``), and the worst hold slack is +17.4 ps at FF, on a scan input of the lossless pass (``u_lossless.u_pred.filtering``) (run 17). The header sum of the bit estimate, the tightest of the paths that the drop lengthens, is not among the ten worst setup paths at SS; its own slack was not reported in run 17.
 
 Hold ECO
 ~~~~~~~~
@@ -697,7 +697,7 @@ Both revisions are handed over after a hold ECO on their routed databases, a scr
 Release 1.4
 ~~~~~~~~~~~
 
-Release 1.4 lays both revisions out again from changed RTL. The lossless option's ``mb_qp_delta`` is costed as ``-QP'`` taken into -32 to 31 modulo 64, since H.264 derives QP'Y modulo 64 (semantics of ``mb_qp_delta``, clause 7.4.5), in CAVLC as se(v) and in CABAC by the estimate of its mapped value (algorithm chapter, Bit estimate). The block takes at most 400 cycles a macroblock on every block size but for planes that alternate between 8x8 and 16x16, which take up to 401.1 (Throughput, Pipeline), and the port handshakes are held through a reset shorter than its pipeline (Clocks and resets). The transform option's delta, the final's CABAC unary-bin limit and every other rule are unchanged.
+Release 1.4 lays both revisions out again from changed RTL. The lossless option's ``mb_qp_delta`` is costed as ``-QP'`` taken into -32 to 31 modulo 64, since H.264 derives QP'Y modulo 64 (semantics of ``mb_qp_delta``, clause 7.4.5), in CAVLC as se(v) and in CABAC by the estimate of its mapped value (algorithm chapter, Bit estimate). The block takes at most 400 cycles a macroblock on every block size but for planes that alternate between 8x8 and 16x16, which release 1.5 brings within the budget (Throughput, Pipeline), and the port handshakes are held through a reset shorter than its pipeline (Clocks and resets). The transform option's delta, the final's CABAC unary-bin limit and every other rule are unchanged.
 
 .. list-table:: What changes
    :header-rows: 1
@@ -718,6 +718,11 @@ Release 1.4 lays both revisions out again from changed RTL. The lossless option'
      - release 1.2's: +10 ps of hold at SS, TT and FF in ``func`` and ``scan_shift`` and +30 ps of setup after the hold ECO, and at most 400 cycles a macroblock on the slowest content
 
 The model tests check the lossless option's bit count at QP' 0 (the register's 0, used as 1), 1, 31, 32, 33, 40 and 63 in both revisions and both entropy modes against counts worked from the Exp-Golomb code. ``meco_wrap`` holds plane-macroblocks whose decision turns on the wrapped delta. The metal-only ECO of release 1.3 runs at commit 10f5029 (``git checkout 10f5029 && make signoff``) and is not part of the build.
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 lays both revisions out again with one change to the loop's grants (Reconstruction loop). A younger 16x16 job's DC pass waits in every cycle in which the older job has an 8x8 beat to send, and a 16x16 main pass keeps to its slot's phase only beside an older 8x8 job, where release 1.4 kept it there beside an 8x8 job of either age. Planes that alternate between 8x8 and 16x16 then take 374.4 cycles a macroblock in the base and 375.0 in the final, and the slowest timed content is ``rate_8x8`` at 391.7 in both (run 17). Ports, registers, model, cases, testbench, constraints, floorplan, flow and the ECO's targets are those of release 1.4, and the final's patches were made again against the changed base.
 
 Known limits
 ~~~~~~~~~~~~
@@ -746,4 +751,6 @@ Change record
    * - 1.3
      - the lossless option's ``mb_qp_delta`` taken into -32 to 31 modulo 64 as a metal-only fix on the spare cells, laid out and tried on release 1.2's layouts and not released
    * - 1.4
-     - both revisions laid out again from RTL that carries the wrapped ``mb_qp_delta`` of the lossless option, reaches 400 cycles a macroblock on every block size and holds the port handshakes through a short reset, then the hold ECO (Release 1.4)
+     - both revisions laid out again from RTL that carries the wrapped ``mb_qp_delta`` of the lossless option, reaches 400 cycles a macroblock on every order of block sizes but one and holds the port handshakes through a short reset, then the hold ECO (Release 1.4)
+   * - 1.5
+     - both revisions laid out again with the loop's grants changed, so that planes alternating between 8x8 and 16x16 also take at most 400 cycles a macroblock, then the hold ECO (Release 1.5)

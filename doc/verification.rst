@@ -121,7 +121,7 @@ Their targets sit at exact cost margins, and above QP' 32 the lossless option's 
 Testbench
 ---------
 
-``tb/dvina_imd_tb.sv`` drives the block at its ports only and checks both streams against the expected files, with monitors for the stream and AXI4-Lite rules. Its runs are listed in ``tb/README.rst``. The workload run times ten cases of different content at the full input rate and prints the worst mean interval between macroblocks as ``FIGURE cycles_per_mb``. In the same cases and in ``dense_transform`` it also times every macroblock from its first input beat to its last coefficient beat. It prints the worst of each as a figure, and sign-off's goals hold them to 400 cycles a macroblock on average, 850 cycles across two macroblocks, and 2,000 cycles of latency, or 3,000 for the first four macroblocks of a picture that follows another, which wait for the picture boundary. The run prints ``OVER LIMIT`` for each case over a limit but does not fail on it, since a failing run stops the sign-off's coverage and mutation checks. The slowest content, ``rate_alternate`` (CABAC), takes 401.1 cycles a macroblock on the base and 400.1 on the final revision, and one of its macroblocks takes 2,005 cycles on the base (simulator; 2,004 in Verilator), so those goals fail and stand in ``signoff/pending`` as a known miss. The resets run checks that short resets of either domain keep the ports quiet from the cycle after the reset is first sampled low until it has acted, also with AXI4-Lite responses pending and requests on offer when it falls. The boundary run prints the cost of a picture boundary as ``FIGURE boundary_cycles``. The sign-off command builds and runs it in Verilator, and it also runs in the simulator of the project.
+``tb/dvina_imd_tb.sv`` drives the block at its ports only and checks both streams against the expected files, with monitors for the stream and AXI4-Lite rules. Its runs are listed in ``tb/README.rst``. The workload run times ten cases of different content at the full input rate and prints the worst mean interval between macroblocks as ``FIGURE cycles_per_mb``. In the same cases and in ``dense_transform`` it also times every macroblock from its first input beat to its last coefficient beat. It prints the worst of each as a figure, and sign-off's goals hold them to 400 cycles a macroblock on average, 850 cycles across two macroblocks, and 2,000 cycles of latency, or 3,000 for the first four macroblocks of a picture that follows another, which wait for the picture boundary. The run prints ``OVER LIMIT`` for each case over a limit but does not fail on it, since a failing run stops the sign-off's coverage and mutation checks. The slowest content, ``rate_8x8`` (CABAC), takes 391.7 cycles a macroblock on both revisions, and one of its macroblocks 1,946 cycles on the base and 1,952 on the final, the longest latency outside a picture boundary (Verilator, run 17). The resets run checks that short resets of either domain keep the ports quiet from the cycle after the reset is first sampled low until it has acted, also with AXI4-Lite responses pending and requests on offer when it falls. The boundary run prints the cost of a picture boundary as ``FIGURE boundary_cycles``. The sign-off command builds and runs it in Verilator, and it also runs in the simulator of the project.
 
 Assertions in the RTL hold rules that the ports show only indirectly. The loop's fetch-to-fetch latency is held at 13 cycles. ``imd_bits`` numbers the costings and landed write-backs of each plane from the picture's initialization, and asserts that costing n reads the states of commit n-2 and that no commit writes before the next costing in its plane has read. ``imd_out`` counts beats at the ports from the core reset and asserts ``coef_first`` on beat 0, ``coef_last`` on beat 15 and ``side_first`` on each header only.
 
@@ -183,12 +183,12 @@ The sign-off command covers the testbench on RTL and netlists, coverage, mutants
 
 The checks of release 1.3's metal-only ECO (the release digests, the patch derivation, the spare pick, the shape check, the spare check of a metal-ECO'd layout and the monitor of its two-cycle paths) run at commit 10f5029, and ``make test-checks-meco`` still runs the scripts' checks on their small cases.
 
-In run 16, the release run of release 1.4, every check of this table passed on both revisions' ECO'd layouts, and each one shown to fail there did so again: the scan shift copy with swapped inputs on chains 3 and 7, the one-cycle reset on the RTL and on each ECO'd netlist, the chip-level read without the arcs of ``s_axis_tvalid`` and the band route with band 7 obstructed (``runs/16_release.rst``).
+In run 17, the release run of release 1.5, every check of this table passed on both revisions' ECO'd layouts, and each one shown to fail there did so again: the scan shift copy with swapped inputs on chains 3 and 7, the one-cycle reset on the RTL and on each ECO'd netlist, the chip-level read without the arcs of ``s_axis_tvalid`` and the band route with band 7 obstructed (``runs/17_release.rst``).
 
 Surviving mutants
 -----------------
 
-The sign-off draw on the base leaves two mutants that no run catches, with 93.3 % of all mutants caught (28 of 30, and 3 more proved equivalent) and 100 % of the control mutants (20 of 20), in the landing check of commit 1bdf177. Neither can change the output streams or the registers for any input at the ports while ``scan_en`` is 0, so both are known misses. Two survivors of earlier draws are now caught: the commit cache entry below, and the register reset's port hold set a cycle late (``imd_reset.sv``, ``~reset_n`` held at 0 in ``u_regs.u_reset``), which the resets run kills with an AXI4-Lite response pending at a short register reset.
+The sign-off draw on the base leaves two mutants that no run catches, with 93.3 % of all mutants caught (28 of 30, and 3 more proved equivalent) and 100 % of the control mutants (20 of 20), in run 17, the release run of commit 1842672, as in every run since release 1.4. Neither can change the output streams or the registers for any input at the ports while ``scan_en`` is 0, so both are known misses. Two survivors of earlier draws are now caught: the commit cache entry below, and the register reset's port hold set a cycle late (``imd_reset.sv``, ``~reset_n`` held at 0 in ``u_regs.u_reset``), which the resets run kills with an AXI4-Lite response pending at a short register reset.
 
 .. list-table::
    :header-rows: 1
@@ -213,9 +213,9 @@ The final revision is verified as the base is, on the sources that ``make REVISI
    * - check
      - result on the final RTL
    * - testbench, 11 runs in Verilator
-     - all pass (sign-off ``bench`` 15 of 15 in run 16); ``cycles_per_mb`` 400.1 on ``rate_alternate``, over the goal of 400 and listed in ``signoff/pending``, ``boundary_cycles`` 354, ``loop_idle_steps`` 1.45
+     - all pass (sign-off ``bench`` 16 of 16 in run 17); ``cycles_per_mb`` 391.7 on ``rate_8x8``, within the goal of 400, ``boundary_cycles`` 354, ``loop_idle_steps`` 1.45
    * - latency, workload run
-     - within both limits, with 1,999 cycles at most outside picture boundaries (``rate_alternate``), and 2,378 cycles (``dense_transform``) and 2,254 cycles (``final_workload``) at a boundary (run 16)
+     - within both limits, with 1,952 cycles at most outside picture boundaries (``rate_8x8``), and 2,378 cycles (``dense_transform``) and 2,254 cycles (``final_workload``) at a boundary (run 17)
    * - coverage
      - 99.2% of lines and 99.0% of branches (sign-off ``coverage``)
    * - mutants

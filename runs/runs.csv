@@ -23,3 +23,5 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,std_area_um2,utilization,
 14 final,d88bc03 + eco,eco/6_final,37.8,0,16.2,,0,158029,24703,0.522,7.0,14_release.rst
 16,84687cc,eco/6_final,35.5,0,17.3,,0,154139,24155,0.515,4.7,16_release.rst
 16 final,84687cc + eco,eco/6_final,41.8,0,17.7,,0,158549,24883,0.524,7.2,16_release.rst
+17,ea89587,eco/6_final,46.0,0,17.3,,0,153734,24200,0.516,5.3,17_release.rst
+17 final,ea89587 + eco,eco/6_final,40.5,0,17.4,,0,158845,24865,0.524,7.5,17_release.rst

@@ -1,27 +1,34 @@
 Whole sign-off runs
 ===================
 
-The sign-off command (``signoff``, version 1.6d) judged both revisions of release 1.4 in run 16, the release run: ``make signoff SIGNOFF_JOBS=6`` on a clean clone of commit 1bdf177, which built each revision from the sources to its routed layout, ran the ECO stage on it and then ``signoff run signoff/NAME_eco.toml -j 6 --record`` on the ECO'd layout, the base first. ``runs/signoff.csv`` holds the recorded figures of both ECO configurations beside the routed layouts' configurations, and ``runs/16_release.rst`` the run, the own scripts and the report lines.
+The sign-off command (``signoff``, version 1.6d) judged both revisions of release 1.5 in run 17, the release run: ``make signoff SIGNOFF_JOBS=6`` on a clean clone of commit 1842672, which built each revision from the sources to its routed layout, ran the ECO stage on it and then ``signoff run signoff/NAME_eco.toml -j 6 --record`` on the ECO'd layout, the base first. ``runs/signoff.csv`` holds the recorded figures of both ECO configurations beside the routed layouts' configurations, and ``runs/17_release.rst`` the run, the own scripts and the report lines.
 
 Verdicts
 --------
 
 ::
 
-    SIGNOFF OPEN dvina_imd_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
-    SIGNOFF OPEN dvina_imd_final_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dvina_imd_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dvina_imd_final_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Neither revision is signed off. Every check passed on both but ``goals``, whose failing items stand in ``signoff/pending``: the bench's worst rate, 401.1 cycles a macroblock in the base and 400.1 in the final against 400, and the base's worst latency, 2,004 cycles against 2,000, both on ``rate_alternate``.
+Both revisions are signed off: every check passed on both, ``goals`` among them, and ``signoff/pending`` is gone. The bench's worst rate is 391.7 cycles a macroblock on ``rate_8x8`` in both revisions, and the worst latency outside a picture boundary 1,946 cycles in the base and 1,952 in the final.
 
 Checks and slack
 ----------------
 
-.. include:: 16_signoff_tables.rst
+.. include:: 17_signoff_tables.rst
 
 Slack is in ps, extracted, with clocks propagated, 5% derates and 10% on the SRAMs, which have a typical view only.
 
 Earlier runs
 ------------
+
+Release 1.4 was judged in run 16, the same command on a clean clone of commit 1bdf177, in 2 h 52 min::
+
+    SIGNOFF OPEN dvina_imd_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN dvina_imd_final_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Its goals failed on ``rate_alternate``, 401.1 cycles a macroblock in the base and 400.1 in the final against 400, and 2,004 cycles of latency in the base against 2,000, so release 1.4 was not signed off. Its checks and slack are in ``runs/16_signoff_tables.rst`` and its record in ``runs/16_release.rst``.
 
 Release 1.2 was signed off in run 14, the same command on a clean clone of commit a21c327, in 3 h 39 min::
 
