@@ -153,6 +153,23 @@ def under_th1(width_mb, height_mb, rng):
     return planes + [noise(width_mb, height_mb, rng, 512, 8)[0]]
 
 
+def flat_or_faint(width_mb, height_mb, rng):
+    """Each plane of each macroblock either flat, one value in all 256 samples, or a value with noise of plus or
+    minus 8, drawn at random; analysis puts both at 16x16 at MIXED_TH1 and MIXED_TH2."""
+    planes = []
+    for p in range(3):
+        plane = np.zeros((16 * height_mb, 16 * width_mb), dtype=np.int64)
+        for mb_y in range(height_mb):
+            for mb_x in range(width_mb):
+                value = int(rng.integers(16, 1008))
+                block = np.full((16, 16), value, dtype=np.int64)
+                if rng.integers(0, 2):
+                    block += rng.integers(-8, 9, (16, 16))
+                plane[16 * mb_y:16 * mb_y + 16, 16 * mb_x:16 * mb_x + 16] = block
+        planes.append(plane)
+    return planes
+
+
 def alternate(width_mb, height_mb, rng):
     """Noise of plus or minus 40, 4 and 40 in planes 0, 1 and 2 of the even macroblocks in raster order (8x8, 16x16
     and 8x8 at MIXED_TH1 and MIXED_TH2), and of plus or minus 4, 40 and 4 in the odd ones, so each plane changes
@@ -339,7 +356,7 @@ def apart(width_mb, height_mb, rng):
 
 
 CONTENT = {f.__name__: f for f in (flat, gradients, edges, noise, texture, dense, alternating, mixed, workload,
-                                   apart, uniform, under_th1, alternate)}
+                                   apart, uniform, under_th1, alternate, flat_or_faint)}
 
 
 def picture(content, seed, **settings):
@@ -467,6 +484,15 @@ CASES = [
     dict(name="rate_16x16_lossless_cavlc", width=8, height=3,
          note="The content and settings of rate_16x16_lossless with CAVLC.",
          pictures=[picture("uniform", 74, lossless_en=1, qp=1, th1=THRESHOLD_MAX, th2=THRESHOLD_MAX)]),
+    dict(name="rate_rows_16x16", width=30, height=5,
+         note="Each plane of each macroblock flat or a value with noise of plus or minus 8, so analysis puts every "
+              "plane-macroblock at 16x16 at TH1 30000 and TH2 2000, with the lossless option enabled and chosen at "
+              "QP' 40 and LAMBDA 0, CABAC; four of its five rows have the row above, so they set the rate.",
+         pictures=[picture("flat_or_faint", 80, entropy=1, lossless_en=1, qp=40, th1=MIXED_TH1, th2=MIXED_TH2,
+                           rate_weight=0)]),
+    dict(name="rate_rows_16x16_cavlc", width=30, height=5,
+         note="The content and settings of rate_rows_16x16 with CAVLC.",
+         pictures=[picture("flat_or_faint", 80, lossless_en=1, qp=40, th1=MIXED_TH1, th2=MIXED_TH2, rate_weight=0)]),
     dict(name="rate_narrow", width=3, height=10,
          note="Independent uniform noise from 0 to 1023 in every sample of a picture 3 macroblocks wide and 10 high, "
               "the narrowest for which the rate holds, every plane-macroblock at 8x8 with the transform option only, "

@@ -923,6 +923,17 @@ module dvina_imd_tb;
       $display("%s picture %0d: %0.1f cycles a macroblock", case_name, p, value);
       if (value > worst) worst = value;
 
+      // the rows after the first, which have the row above and make up nearly all of a tall picture, on their own
+      first = picture_end_mb(p);
+      for (int m = picture_end_mb(p) - 1; m >= picture_first_mb[p]; m--) begin
+        if (side_expected[6 * m][26:19] != 8'd0) first = m;
+      end
+      if (last - first >= 2) begin
+        value = real'(mb_out_cycle[last] - mb_out_cycle[first]) / real'(last - first);
+        $display("%s picture %0d: %0.1f cycles a macroblock in the rows after the first", case_name, p, value);
+        if (value > worst) worst = value;
+      end
+
       // spans from the third macroblock, over the same macroblocks as the mean
       for (int m = picture_first_mb[p] + 2; m + 1 < picture_end_mb(p); m++) begin
         if (mb_out_cycle[m + 1] - mb_out_cycle[m] > interval) interval = mb_out_cycle[m + 1] - mb_out_cycle[m];
@@ -1035,9 +1046,10 @@ module dvina_imd_tb;
   endtask
 
   // tests
-  localparam string RATE_CASES [9] = '{"rate_8x8", "rate_8x8_cavlc", "rate_mixed", "rate_mixed_cavlc",
-                                       "rate_alternate", "rate_alternate_cavlc", "rate_16x16_lossless",
-                                       "rate_16x16_lossless_cavlc", "rate_narrow"};
+  localparam string RATE_CASES [11] = '{"rate_8x8", "rate_8x8_cavlc", "rate_mixed", "rate_mixed_cavlc",
+                                        "rate_alternate", "rate_alternate_cavlc", "rate_16x16_lossless",
+                                        "rate_16x16_lossless_cavlc", "rate_rows_16x16", "rate_rows_16x16_cavlc",
+                                        "rate_narrow"};
 
   task automatic test_workload();
     load_case("workload");
