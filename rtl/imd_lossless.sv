@@ -7,7 +7,7 @@ module imd_lossless
   input  logic reset,
   input  logic scan_en,
 
-  // jobs from dispatch, taken in the same cycle as the loop takes them
+  // jobs from dispatch, handed over in the same cycle as the loop takes them
   input  logic in_valid,
   output logic in_ready,
   input  stage2_t in_data,
@@ -49,8 +49,55 @@ module imd_lossless
   logic [15:0][3:0] lmodes;
   logic decided;
 
-  assign in_ready = !busy;
-  assign take = in_valid && in_ready;
+  // a job that dispatch hands over while the pass is busy waits in one entry, so that dispatch waits for the pass
+  // only when a second job is already waiting; the pass takes the waiting job, or else the offered one, once idle
+  typedef struct packed {
+    job_t job;
+    logic [1:0] size;
+    cand_t [3:0] edge_lists;
+    logic [15:0][3:0] lmodes;
+    top_t top;
+    sample_t [15:0] column;
+  } entry_t;
+
+  entry_t offered;
+  entry_t waiting_entry;
+  entry_t start;
+  logic queued;
+  logic park;
+
+  assign offered = '{job: in_data.front.in.job, size: in_data.front.size,
+                     edge_lists: {in_data.front.cands[10], in_data.front.cands[8], in_data.front.cands[2],
+                                  in_data.front.cands[0]},
+                     lmodes: in_data.front.lmodes, top: in_data.front.in.top, column: in_data.left.column};
+  assign in_ready = !queued;
+  assign take = !busy && (queued || in_valid);
+  assign park = busy && in_valid && !queued;
+  assign start = queued ? waiting_entry : offered;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queued <= 1'b0;
+    end else if (park) begin
+      queued <= 1'b1;
+    end else if (take) begin
+      queued <= 1'b0;
+    end
+  end
+
+  logic wait_clk;
+
+  imd_clock_gate u_wait_gate (
+    .clk(clk),
+    .enable(park),
+    .reset(reset),
+    .scan_en(scan_en),
+    .gated_clk(wait_clk)
+  );
+
+  always_ff @(posedge wait_clk) begin
+    waiting_entry <= offered;
+  end
 
   logic job_clk;
 
@@ -63,9 +110,9 @@ module imd_lossless
   );
 
   always_ff @(posedge job_clk) begin
-    job <= in_data.front.in.job;
-    size <= in_data.front.size;
-    edge_lists <= {in_data.front.cands[10], in_data.front.cands[8], in_data.front.cands[2], in_data.front.cands[0]};
+    job <= start.job;
+    size <= start.size;
+    edge_lists <= start.edge_lists;
   end
 
   always_ff @(posedge clk) begin
@@ -181,7 +228,7 @@ module imd_lossless
     end else begin
       pending <= {pending[0], lossless_tile_req && lossless_tile_gnt};
       if (take) begin
-        request <= first_position(in_data.front.size, in_data.front.in.job.avail_left);
+        request <= first_position(start.size, start.job.avail_left);
         hold <= '0;
         waiting <= 1'b0;
       end else if (lossless_tile_req && lossless_tile_gnt) begin
@@ -235,7 +282,7 @@ module imd_lossless
       beat <= '{pass: SINGLE, unit: 4'd0, done: 1'b1};
       issuing <= 1'b0;
     end else if (take) begin
-      beat <= first_position(in_data.front.size, in_data.front.in.job.avail_left);
+      beat <= first_position(start.size, start.job.avail_left);
       issuing <= 1'b0;
     end else begin
       if (beat_valid) begin
@@ -287,8 +334,8 @@ module imd_lossless
     .reset(reset),
     .scan_en(scan_en),
     .init(take),
-    .top(in_data.front.in.top),
-    .left_column(in_data.left.column),
+    .top(start.top),
+    .left_column(start.column),
     .size(size),
     .avail_left(job.avail_left),
     .avail_top(job.avail_top),
@@ -377,7 +424,7 @@ module imd_lossless
       decided <= sum_valid && sum_tag.last_cand;
     end
     if (take) begin
-      lmodes <= in_data.front.lmodes;
+      lmodes <= start.lmodes;
     end else if (sum_valid && sum_tag.last_cand) begin
       lmodes[block_of(size, sum_tag.unit)] <= take_cand ? sum_tag.mode : best_mode;
     end
