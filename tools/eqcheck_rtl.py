@@ -106,7 +106,7 @@ def main():
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--threads", type=int, default=6)
-    parser.add_argument("--budget", type=int, default=2400, help="seconds for all jobs together")
+    parser.add_argument("--budget", type=int, default=4800, help="seconds for all jobs together")
     parser.add_argument("--synthesis", default="gatesyn")
     parser.add_argument("--checker", default="eqcheck")
     parser.add_argument("--reference-script", required=True)
