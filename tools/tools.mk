@@ -36,8 +36,9 @@ endef
 
 # the synthesized netlist against the RTL, unit by unit, then the flat netlist against the units; folder $(1)
 # the units are the modules that synthesis kept in its second netlist
-EQUIV_THREADS = 6
-# the loop's unit alone took 2,165 s of the run of release 1.6 on a loaded machine, so the budget leaves room
+# the loop's unit took 2,165 s with 6 threads and 922 s with 12 on release 1.6's netlist, each beside a whole sign-off
+# run, so the proof takes 12 and the budget leaves room
+EQUIV_THREADS = 12
 EQUIV_RTL_BUDGET ?= 4800
 EQUIV_CLOCKS = clk axil_clk
 EQUIV_RTL_INPUTS = tools/eqcheck_rtl.py tools/eqcheck_reference.tcl tools/eqcheck_rtl.yaml tools/eqcheck_flat.yaml
