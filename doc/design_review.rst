@@ -432,3 +432,8 @@ The RTL changes of release 1.4 (specification, Release 1.4) were reviewed after 
      - serious
      - The younger DC pass waits in every cycle in which the older job has an 8x8 beat to send. The phase rule of row 56 then held an older 16x16 job back for nothing, so it applies only to a younger one.
      - ``rate_alternate`` in ``test=workload`` (row 56); the worst timed case is ``rate_8x8`` at 391.7 in both revisions (run 17)
+   * - 67
+     - 16x16 plane-macroblocks that take the lossless option, with CAVLC, in the rows after a picture's first. Dispatch handed a plane-macroblock to the loop and the lossless pass only when both were free, and the pass takes 116 to 153 cycles for a 16x16 plane-macroblock beside a left neighbour, since it searches its four candidates in all sixteen units again and loses tile reads to the loop. Dispatch then waited up to 36 cycles after such a pass, and the final revision took 402.2 cycles a macroblock in those rows. The timed cases were pictures of 8 x 3 macroblocks, a third of them in the faster first row, so they showed at most 382.4.
+     - serious
+     - The lossless pass holds one waiting job, so dispatch waits for it only when a second job is already waiting. Each rate case is also timed over the rows after its picture's first, and two pictures of 30 x 5 macroblocks of that content are timed in both entropy modes.
+     - ``rate_rows_16x16`` and ``rate_rows_16x16_cavlc`` in ``test=workload``: 380.1 and 377.6 cycles a macroblock in the base, 391.6 and 388.3 in the final; the worst timed case is ``rate_8x8`` at 392.5 in both revisions

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Dvina-IMD is delivered to the chip as one hard block in ASAP7, with its 20 SRAMs inside and a single supply. Signals enter and leave at the west, east and south edges on M4 and M5, the supply is taken from M9 straps over the whole block, and the chip's buses may cross it from north to south in reserved bands on M7. Release 1.5 hands over both revisions laid out again from the RTL of release 1.5 by the flow of release 1.2, with the scan reorder of release 1.5. The layouts carry spare-cell groups and hang the SRAM leaf buffers one level higher in the clock tree, and each has had a hold ECO that added delay cells in free sites and changed no pin, macro, grid shape, clock tree or cell place (Revisions). The outline, pins, bands, grid and port budgets are those of every earlier release. The figures of the layouts handed over are given in Revisions, Scan and Power and drop. Elsewhere a figure named for a run is from that run (runs 13 and 14 are release 1.2's layouts), and one named for no run is from run 08, the layout of the run record "Scan chains reordered after the clock tree". Every later layout keeps the floorplan, pins and grid of run 08. Coordinates are in um from the die's lower left corner with the block placed R0.
+Dvina-IMD is delivered to the chip as one hard block in ASAP7, with its 20 SRAMs inside and a single supply. Signals enter and leave at the west, east and south edges on M4 and M5, the supply is taken from M9 straps over the whole block, and the chip's buses may cross it from north to south in reserved bands on M7. Release 1.6 hands over both revisions laid out again from the RTL of release 1.6 by the flow of release 1.2, with the scan reorder of release 1.5. The layouts carry spare-cell groups and hang the SRAM leaf buffers one level higher in the clock tree, and each has had a hold ECO that added delay cells in free sites and changed no pin, macro, grid shape, clock tree or cell place (Revisions). The outline, pins, bands, grid and port budgets are those of every earlier release. The figures of the layouts handed over are given in Revisions, Scan and Power and drop. Elsewhere a figure named for a run is from that run (runs 13 and 14 are release 1.2's layouts), and one named for no run is from run 08, the layout of the run record "Scan chains reordered after the clock tree". Every later layout keeps the floorplan, pins and grid of run 08. Coordinates are in um from the die's lower left corner with the block placed R0.
 
 Outline
 -------
@@ -175,7 +175,7 @@ A trial top checks that a chip bus can cross the block through the bands with no
 
 ``scripts/check_band_route.py`` reads the routed DEF, the router's violation report and the script's report. It fails when the router reports a violation, when a net is unrouted or its wires do not join its two pins, when a net uses a layer other than M7 over the block or does not cross it, and when a net's M7 wire over the block leaves the band under its pins. It also fails when the script's report and the DEF disagree, or when a report line is missing or not understood.
 
-The abstracts of release 1.5 (run 17, ``make signoff``) routed the same bus with the same figures on both revisions: 128 nets, 0 violations and 26,680.3 um of M7 over the block, each net in its own band, and the copy with band 7 obstructed failed on 9 shorts.
+The abstracts of release 1.6 (run 18) routed the same bus with the same figures on both revisions: 128 nets, 0 violations and 26,680.3 um of M7 over the block, each net in its own band, and the copy with band 7 obstructed failed on 9 shorts.
 
 .. list-table:: Bus route on release 1.1's abstracts (run 11), ``make band-route THREADS=4``
    :header-rows: 1
@@ -250,9 +250,9 @@ Clocks
 
 The two clocks are related. Paths between them are timed with one core period and have no synchronizer (specification, Clocks and resets). The chip must bring the two clock ports within 50 ps of each other, in function and on the tester. The constraints add those 50 ps to the uncertainty of every crossing, which is 85 ps for setup and 60 ps for hold against 35 ps and 10 ps inside each clock.
 
-The chip's tree should reach the block's clock ports early by the block's insertion delay, so that the block's registers and the chip's registers that face them are clocked together. The port budgets (Port budgets) count from that mean arrival. The table gives the arrival at the clock pins, midway between early and late arrival, from the port edge. It was measured by ``make clock-insertion`` on the ECO'd base of run 17, the release run of release 1.5, with the sign-off run's parasitics, one corner in each session. Port registers are those that a data port reaches or that drive one, scan aside. The registers include the spare registers, 252 on ``clk`` and 4 on ``axil_clk``.
+The chip's tree should reach the block's clock ports early by the block's insertion delay, so that the block's registers and the chip's registers that face them are clocked together. The port budgets (Port budgets) count from that mean arrival. The table gives the arrival at the clock pins, midway between early and late arrival, from the port edge. It was measured by ``make clock-insertion`` on the ECO'd base of run 18, the release run of release 1.6, with the sign-off run's parasitics, one corner in each session. Port registers are those that a data port reaches or that drive one, scan aside. The registers include the spare registers, 252 on ``clk`` and 4 on ``axil_clk``.
 
-.. list-table:: Clock arrival in the base, run 17, extracted
+.. list-table:: Clock arrival in the base, run 18, extracted
    :header-rows: 1
 
    * - clock
@@ -266,69 +266,69 @@ The chip's tree should reach the block's clock ports early by the block's insert
    * - ``clk``
      - registers
      - SS
-     - 30,454
-     - 335.6
-     - 321.6
-     - 363.2
-     - 41.6
+     - 31,040
+     - 317.1
+     - 299.4
+     - 344.3
+     - 44.9
    * - ``clk``
      - on ports
      - SS
      - 434
-     - 333.1
-     - 323.8
-     - 343.5
-     - 19.8
+     - 323.6
+     - 307.7
+     - 332.8
+     - 25.1
    * - ``clk``
      - SRAMs
      - SS
      - 20
-     - 301.1
-     - 288.7
-     - 317.1
-     - 28.5
+     - 294.3
+     - 272.9
+     - 309.5
+     - 36.5
    * - ``axil_clk``
      - all
      - SS
      - 153
-     - 353.4
-     - 351.3
-     - 354.8
-     - 3.5
+     - 322.6
+     - 321.2
+     - 323.5
+     - 2.3
    * - ``clk``
      - registers
      - FF
-     - 30,454
-     - 200.9
-     - 189.1
-     - 214.5
-     - 25.3
+     - 31,040
+     - 191.5
+     - 174.6
+     - 215.2
+     - 40.6
    * - ``clk``
      - on ports
      - FF
      - 434
-     - 198.0
-     - 191.3
-     - 203.6
-     - 12.3
+     - 198.4
+     - 183.4
+     - 209.9
+     - 26.4
    * - ``clk``
      - SRAMs
      - FF
      - 20
-     - 184.0
-     - 175.1
-     - 191.3
-     - 16.3
+     - 181.3
+     - 163.8
+     - 193.2
+     - 29.4
    * - ``axil_clk``
      - all
      - FF
      - 153
-     - 186.8
-     - 185.0
-     - 188.2
-     - 3.1
+     - 173.5
+     - 172.3
+     - 174.6
+     - 2.3
 
-148 of the ``axil_clk`` registers are on ports. The ``axil_clk`` root has delay stages that match its mean arrival to that of ``clk`` at SS (Physical design, Clock trees), here 17.8 ps later. At FF these stages are faster than the deeper ``clk`` tree, so ``axil_clk`` reaches its registers 14.1 ps before ``clk`` reaches its own. Sign-off timed the crossings with this difference, and it is inside the block. The SRAMs reach their clock pins about 35 ps before the registers' mean at SS and 17 ps at FF, since their leaf buffers hang one level higher than the tree builder put them (Physical design, SRAM clock pins one level higher). The chip's tree balances the ports to the figure of each clock. The final's arrival is given in Revisions.
+148 of the ``axil_clk`` registers are on ports. The ``axil_clk`` root has delay stages that match its mean arrival to that of ``clk`` at SS (Physical design, Clock trees), here 5.5 ps later. At FF these stages are faster than the deeper ``clk`` tree, so ``axil_clk`` reaches its registers 18.0 ps before ``clk`` reaches its own. Sign-off timed the crossings with this difference, and it is inside the block. The SRAMs reach their clock pins about 23 ps before the registers' mean at SS and 10 ps at FF, since their leaf buffers hang one level higher than the tree builder put them (Physical design, SRAM clock pins one level higher). The chip's tree balances the ports to the figure of each clock. The final's arrival is given in Revisions.
 
 Resets
 ------
@@ -480,14 +480,14 @@ The base ``dvina_imd`` and the final ``dvina_imd_final`` differ in their logic a
      - reserved
      - ``AQ_CTRL``, ``AQ_MAP0`` to ``AQ_MAP5``, ``TH1_UP``, ``TH1_DOWN``, ``TH2_UP``, ``TH2_DOWN`` and ``AQ_LOADS``
    * - ``clk`` insertion at the registers, mean (spread), SS and FF
-     - 335.6 (41.6) ps at SS, 200.9 (25.3) ps at FF
-     - 322.0 (48.3) ps at SS, 192.1 (42.4) ps at FF
+     - 317.1 (44.9) ps at SS, 191.5 (40.6) ps at FF
+     - 328.2 (54.9) ps at SS, 194.1 (32.4) ps at FF
    * - ``axil_clk`` insertion, mean (spread), SS and FF
-     - 353.4 (3.5) ps at SS, 186.8 (3.1) ps at FF
-     - 345.2 (4.9) ps at SS, 182.7 (4.8) ps at FF
+     - 322.6 (2.3) ps at SS, 173.5 (2.3) ps at FF
+     - 345.8 (4.7) ps at SS, 182.6 (5.1) ps at FF
    * - SRAM clock pins, mean, SS and FF
-     - 301.1 ps at SS, 184.0 ps at FF
-     - 291.7 ps at SS, 178.6 ps at FF
+     - 294.3 ps at SS, 181.3 ps at FF
+     - 299.5 ps at SS, 179.1 ps at FF
    * - spare groups
      - 128, 256 spare registers (4 on ``axil_clk``)
      - the same, placed by the same grid
@@ -495,11 +495,11 @@ The base ``dvina_imd`` and the final ``dvina_imd_final`` differ in their logic a
      - as in Scan and Power and drop
      - as in Scan and Power and drop
    * - hold ECO
-     - 2,113 cells added, 556 resized, 4,792 nets routed again (run 17)
-     - 2,279 added, 583 resized, 5,276 nets (run 17)
+     - 2,487 cells added, 735 resized, 5,153 nets routed again (run 18)
+     - 2,243 added, 840 resized, 4,929 nets (run 18)
    * - worst slack after the ECO, SS, TT, FF, both modes
-     - hold +35.6 / +26.8 / +17.3 ps, setup in ``func`` +46.0 / +307.3 / +374.5 ps
-     - hold +35.1 / +24.3 / +17.4 ps, setup in ``func`` +40.5 / +335.5 / +410.3 ps
+     - hold +31.7 / +26.6 / +16.0 ps, setup in ``func`` +34.9 / +276.5 / +356.5 ps
+     - hold +37.9 / +25.4 / +17.4 ps, setup in ``func`` +54.5 / +266.9 / +368.9 ps
    * - views
      - ``make views``
      - ``make REVISION=final views``
@@ -526,6 +526,16 @@ Release 1.5 replaces the layouts of release 1.4 with new ones of both revisions,
 * Every cell place, the clock trees, the scan order and the signal wires change again, so the chip must take every view again from the layouts handed over (Views). The chip-level read of these views passed on both revisions in run 17 (Chip-level read, Results), and the band route on their abstracts laid 128 nets on M7 with no violation.
 * The block takes a macroblock in at most 400 cycles on average on every timed content, planes that alternate between 8x8 and 16x16 included, and the slowest found takes 391.7 (Interface, Throughput).
 * The ``ID`` register is unchanged, so software cannot tell release 1.5 from release 1.4 by it.
+
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 replaces the layouts of release 1.5 with new ones of both revisions, from RTL with one change to the lossless pass (specification, Release 1.6). For the chip the following changes:
+
+* No port, pin, pin shape, SRAM place, constraint or register changes, and the outline, bands, grid and port budgets stay as above.
+* Every cell place, the clock trees, the scan order and the signal wires change again, so the chip must take every view again from the layouts handed over (Views). The chip-level read of these views passed on the final in run 18 and failed on the base, whose views give five AXI4-Lite address inputs up to 27.2 ps less setup slack at SS than the block has, outside the tolerance of 25 ps and on the safe side (Chip-level read, Results). The band route on their abstracts laid 128 nets on M7 with no violation.
+* The block takes a macroblock in at most 400 cycles on average on every timed content, 16x16 plane-macroblocks that take the lossless option with CAVLC in the rows after a picture's first included, and the slowest found takes 392.5 (Interface, Throughput). The interface chapter now gives the measured spans between macroblocks, the input's wait for a picture's fifth macroblock and the latency of one-macroblock pictures sent back to back, which the chip's input buffering may need.
+* The ``ID`` register is unchanged, so software cannot tell release 1.6 from release 1.5 by it.
 
 Views
 -----
@@ -676,9 +686,9 @@ Outputs may read slower by a further 10% of the view's latest clock tree path. T
 Results
 ~~~~~~~
 
-On release 1.5's views of run 17 (``make signoff``, run record "Release run of release 1.5"), with the clock arrival files, both revisions passed in both modes. The largest input difference is +15.1 ps in the base and +13.3 ps in the final, both ``side_ready`` hold at SS. The largest output differences are -40.8 ps (base) and -39.8 ps (final), both on AXI4-Lite setup at SS, within the lower bounds of -61.1 ps (base) and -60.0 ps (final) at SS and -45.7 ps at FF that the tolerance gives outputs. The clock rows read 0.0 ps, since the chip takes the mean that the block's budgets count from. The largest differences are the same in both modes, since they come from the clock tree and the ports' paths, which the modes share.
+On release 1.6's views of run 18 (run record "Release run of release 1.6"), with the clock arrival files, the final passed in both modes and the base failed. The final's largest input difference is +16.3 ps (``side_ready`` hold at SS), and its largest output difference -33.0 ps (``s_axil_bvalid`` setup at SS), within the lower bounds of -61.1 ps at SS and -45.4 ps at FF that the tolerance gives outputs. In the base, five AXI4-Lite address inputs (``s_axil_awaddr[3]`` and ``[6]`` to ``[9]``) read 26.7 to 27.2 ps less setup slack at SS at the chip than in the block, outside the tolerance of 25 ps. At ``s_axil_awaddr[3]`` the view's setup arc is 164.0 ps, where the block's own path to ``u_regs.th1_reg[10]`` gives 133.3 ps, and the chip's launch reference, 3.9 ps earlier, gives part of it back. The view errs on the safe side there, since the chip sees less slack than the block has, and these inputs keep over 590 ps at the chip, but the base's views do not meet the tolerance, and the cause inside the timing model was not traced. The base's other AXI4-Lite inputs read up to 21.9 ps less (``s_axil_awaddr[10]``), its other inputs stay within +12.8 ps, and its outputs reach -36.2 ps (``scan_out[15]`` hold at SS), within -59.1 ps at SS and -45.8 ps at FF. The clock rows read 0.0 ps, since the chip takes the mean that the block's budgets count from. The largest differences are the same in both modes, since they come from the clock tree and the ports' paths, which the modes share.
 
-.. list-table:: Largest difference of chip from block slack, setup / hold (ps), release 1.5's base views (run 17)
+.. list-table:: Largest difference of chip from block slack, setup / hold (ps), release 1.6's base views (run 18)
    :header-rows: 1
 
    * - ports
@@ -692,37 +702,37 @@ On release 1.5's views of run 17 (``make signoff``, run record "Release run of r
      - +0.0 / +0.0
      - +0.0 / +0.0
    * - resets
-     - +6.4 / +9.6
-     - +1.9 / +4.0
-     - +6.4 / +9.6
-     - +1.9 / +4.0
+     - +4.0 / +12.8
+     - +1.7 / +6.9
+     - +4.0 / +12.8
+     - +1.7 / +6.9
    * - macroblock input
-     - +8.2 / +10.6
-     - -3.9 / -7.6
-     - +8.2 / +10.6
-     - -3.9 / -7.6
+     - +7.6 / +9.3
+     - -3.5 / +5.3
+     - +7.6 / +9.3
+     - -3.5 / +5.3
    * - coefficient stream
-     - +6.6 / +9.5
-     - -3.8 / +4.0
-     - +6.6 / +9.5
-     - -3.8 / +4.0
+     - +5.4 / +9.4
+     - -7.8 / -7.8
+     - +5.4 / +9.4
+     - -7.8 / -7.8
    * - side information
-     - -3.1 / +15.1
-     - -3.9 / +8.1
-     - -3.1 / +15.1
-     - -3.9 / +8.1
+     - +5.1 / +9.6
+     - -10.5 / -10.6
+     - +5.1 / +9.6
+     - -10.5 / -10.6
    * - AXI4-Lite
-     - -40.8 / -40.1
-     - -17.8 / -17.7
-     - -40.8 / -40.1
-     - -17.8 / -17.7
+     - -27.2 / -26.2
+     - -13.3 / -13.3
+     - -26.4 / -26.2
+     - -13.3 / -13.3
    * - scan
-     - -34.3 / -34.2
-     - -20.3 / -20.6
-     - -34.3 / -34.2
-     - -20.3 / -20.6
+     - -35.7 / -36.2
+     - -18.8 / -18.9
+     - -35.7 / -36.2
+     - -18.8 / -18.9
 
-.. list-table:: Largest difference of chip from block slack, setup / hold (ps), release 1.5's final views (run 17)
+.. list-table:: Largest difference of chip from block slack, setup / hold (ps), release 1.6's final views (run 18)
    :header-rows: 1
 
    * - ports
@@ -732,39 +742,40 @@ On release 1.5's views of run 17 (``make signoff``, run record "Release run of r
      - ``scan_shift`` FF
    * - clocks
      - -0.0 / -0.0
-     - +0.0 / +0.0
      - -0.0 / -0.0
-     - +0.0 / +0.0
+     - -0.0 / -0.0
+     - -0.0 / -0.0
    * - resets
-     - +5.4 / +8.5
-     - +2.4 / +4.8
-     - +5.4 / +8.5
-     - +2.4 / +4.8
+     - +6.6 / +10.4
+     - +2.0 / +4.8
+     - +6.6 / +10.4
+     - +2.0 / +4.8
    * - macroblock input
-     - +7.2 / -9.4
-     - +3.7 / +5.3
-     - +7.2 / -9.4
-     - +3.7 / +5.3
+     - +8.7 / +9.6
+     - +3.2 / +4.0
+     - +8.7 / +9.6
+     - +3.2 / +4.0
    * - coefficient stream
-     - +6.9 / +7.3
-     - -5.5 / -5.4
-     - +6.9 / +7.3
-     - -5.5 / -5.4
+     - -18.7 / +8.8
+     - -5.8 / +3.3
+     - -18.7 / +8.8
+     - -5.8 / +3.3
    * - side information
-     - -3.3 / +13.3
-     - -9.3 / -9.3
-     - -3.3 / +13.3
-     - -9.3 / -9.3
+     - -17.1 / +16.3
+     - -6.0 / +8.9
+     - -17.1 / +16.3
+     - -6.0 / +8.9
    * - AXI4-Lite
-     - -39.8 / -39.3
-     - -19.8 / -20.1
-     - -39.8 / -39.3
-     - -19.8 / -20.1
+     - -33.0 / -32.4
+     - -16.8 / -16.7
+     - -33.0 / -32.4
+     - -16.8 / -16.7
    * - scan
-     - -32.3 / -31.7
-     - -16.3 / -16.2
-     - -32.3 / -31.7
-     - -16.3 / -16.2
+     - -32.7 / -32.0
+     - -16.6 / -16.5
+     - -32.7 / -32.0
+     - -16.6 / -16.5
+
 
 Each class gives the difference of largest size, so a class with inputs and outputs shows whichever is larger. The port of each figure is in ``differences.txt`` beside the table.
 

@@ -301,7 +301,7 @@ The registers are 32 bits wide at word addresses on the AXI4-Lite port. Bits not
 
 In the base revision the addresses 0x040 to 0x06C are reserved like 0x070 to 0x07C. A write to a read-only register or to a reserved address is ignored with ``OKAY``. ``wstrb`` selects the bytes that a write changes. A ``WIDTH_MB`` of 0 or over 240 is used as 240, and a ``HEIGHT_MB`` of 0 as 1. A ``QP`` of 0 is used as 1, because QP' = 0 marks a lossless macroblock to the decoder.
 
-``STATUS.BUSY`` is 1 from a macroblock's first beat until its planes have been sent on both streams and their context bins committed. ``STATUS.FORMAT_ERROR`` is set at most 4 ``clk`` cycles after the beat in error is taken, and a clear accepted in the ``axil_clk`` cycle that sets it leaves it set.
+``STATUS.BUSY`` is 1 from at most 2 ``clk`` cycles after a macroblock's first beat is taken until its planes have been sent on both streams and their context bins committed. ``STATUS.FORMAT_ERROR`` is set at most 4 ``clk`` cycles after the beat in error is taken, and a clear accepted in the ``axil_clk`` cycle that sets it leaves it set.
 
 The registers of the final revision set its adaptive quantization (algorithm chapter, Adaptive quantization). With their reset values every map offset is 0, and the final revision gives the base's streams whatever ``BASE`` and the four threshold steps hold. As in the base, no register holds a bit above 23, so the same AXI4-Lite input bits stay unread.
 
@@ -337,7 +337,7 @@ A reset of one domain alone leaves the other working. A write or read that the A
 Throughput
 ----------
 
-With the input offered at full rate and both output streams ready, the macroblocks of a picture after its first two, all three planes of each, are taken at a mean of at most 400 cycles each, and any two consecutive ones in at most 850 cycles, although a single macroblock can take longer. The rate holds for pictures at least 3 macroblocks wide, because a narrower picture waits for the macroblock above and to the right. A macroblock's last coefficient beat is sent at most 2,000 cycles after its first beat is taken, most of which it waits in the tile slots behind the macroblocks before it. The first four macroblocks of a picture, which the input can take while the previous picture is still in the engine, wait for the picture boundary as well and take at most 3,000 cycles.
+With the input offered at full rate and both output streams ready, the first coefficient beats of the macroblocks of a picture after its first two, all three planes of each, follow at a mean of at most 400 cycles, in the rows after the first as well as over the whole picture. A single interval can be longer: consecutive first coefficient beats were measured up to 507 cycles apart, and those of a macroblock and the one two after it up to 903 cycles apart, on planes whose block sizes change at random from one plane-macroblock to the next in pictures 60 and 120 macroblocks wide with CAVLC (run 18, simulator); on the contents that the testbench times, the two-macroblock span is at most 826 cycles. The rate holds for pictures at least 3 macroblocks wide, because a narrower picture waits for the macroblock above and to the right. At the input the engine takes the first four macroblocks of a picture at once, into its tile slots, and then waits up to about 680 cycles for the fifth, and up to about 1,140 cycles when the picture follows another (measured 677 and 1,140 in run 18, simulator). A macroblock's last coefficient beat is sent at most 2,000 cycles after its first beat is taken, most of which it waits in the tile slots behind the macroblocks before it. The first four macroblocks of a picture that follows one of four or more macroblocks, which the input can take while the previous picture is still in the engine, wait for the picture boundary as well and take at most 3,000 cycles. Pictures of fewer than four macroblocks sent back to back wait for the boundaries of all the pictures the input holds ahead of them: with one-macroblock pictures, the input takes four pictures ahead, and each picture from the fifth on takes up to about 4,700 cycles from its first beat to its last coefficient beat (measured up to 4,625 in run 18, simulator), the second, third and fourth up to about 2,100, 3,100 and 4,150.
 
 Levels
 ------

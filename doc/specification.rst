@@ -52,8 +52,8 @@ A 4K picture is 240 by 135 macroblocks, so 4K60 needs 32,400 x 60 = 1.944 M macr
      - 80 + decision
    * - lossless pass
      - ``imd_lossless``
-     - the candidates of the blocks on the left edge again from the final left column, then the chosen residuals of every block
-     - about 75
+     - the candidates of the blocks on the left edge again from the final left column, then the chosen residuals of every block; one job waits in front of it
+     - at most 105 at 4x4 and 8x8, 79 to 153 at 16x16 beside a left neighbour (about 118 on average), from the take to the last residual beat, measured on the timed cases in the simulator
    * - loop
      - ``imd_qrl``
      - sixteen 4x4 blocks in 13-cycle steps, two plane-macroblocks interleaved, or the passes of two 8x8 plane-macroblocks interleaved
@@ -67,9 +67,9 @@ A 4K picture is 240 by 135 macroblocks, so 4K60 needs 32,400 x 60 = 1.944 M macr
      - cost of each option, then 16 coefficient beats, one every four cycles, and 2 side beats, one every two
      - 8 + 64 + 4
 
-The pace is set by the loop. It takes about 130 cycles a plane-macroblock with two 8x8 jobs interleaved, since they share the loop's 8x8 store, which makes 8x8 content the slowest found, and about 125 when an 8x8 and a 16x16 job share it. At 4x4 the front and the predictor with five candidates set it. A plane-macroblock also waits for the compare of the one to its left in its plane, so its loop, costing and compare must together stay within about 400 cycles, which they do at every size with the costing at about 100 cycles. The testbench measures the rate on each kind of content with the input at full rate and both outputs always ready. A figure is the mean interval between the first coefficient beats of consecutive macroblocks, from the third macroblock of the picture to its last.
+The pace is set by the loop and, for 16x16 plane-macroblocks beside a left neighbour, by the lossless pass as well. The loop takes about 130 cycles a plane-macroblock with two 8x8 jobs interleaved, since they share the loop's 8x8 store, which makes 8x8 content the slowest found, and about 125 when an 8x8 and a 16x16 job share it. The lossless pass searches all four 16x16 candidates in all sixteen units again, so a 16x16 plane-macroblock beside a left neighbour takes it 116 to 153 cycles, of which 80 are beats and the rest the decision and the tile reads that the loop takes first. Dispatch hands each plane-macroblock to the loop and to the lossless pass in the same cycle, and a job that the pass cannot start at once waits in its one waiting entry, so dispatch waits for the pass only when that entry is full and the pass's mean, not its longest job, sets the pace. At 4x4 the front and the predictor with five candidates set it. A plane-macroblock also waits for the compare of the one to its left in its plane, so its loop, costing and compare must together stay within about 400 cycles, which they do at every size with the costing at about 100 cycles. The testbench measures the rate on each kind of content with the input at full rate and both outputs always ready. A figure is the worse of two means of the interval between the first coefficient beats of consecutive macroblocks: from the third macroblock of the picture to its last, and from the first macroblock of its second row to its last. The rows after the first have the row above, run slower than the first, and make up 134 of the 135 rows of a 4K picture.
 
-.. list-table:: Rate of the base at LANES = 16 (sign-off bench, run 17)
+.. list-table:: Rate of the base at LANES = 16 (sign-off bench, run 18)
    :header-rows: 1
 
    * - case
@@ -77,26 +77,29 @@ The pace is set by the loop. It takes about 130 cycles a plane-macroblock with t
      - cycles a macroblock
    * - ``rate_8x8``, ``rate_8x8_cavlc``
      - full-range noise at 8x8, QP' 1, CABAC and CAVLC
-     - 391.7, 391.5
+     - 392.5, 392.2
    * - ``rate_mixed``, ``rate_mixed_cavlc``
      - planes at 8x8, 8x8 and 16x16, QP' 6, CABAC and CAVLC
-     - 384.4, 381.6
+     - 379.8, 374.8
    * - ``rate_alternate``, ``rate_alternate_cavlc``
      - planes alternating between 8x8 and 16x16 from one macroblock to the next, QP' 6, CABAC and CAVLC
-     - 374.4, 373.0
+     - 375.3, 371.3
    * - ``rate_16x16_lossless``, ``rate_16x16_lossless_cavlc``
      - full-range noise at 16x16, lossless option chosen, CABAC and CAVLC
-     - 373.5, 382.4
+     - 370.5, 373.4
+   * - ``rate_rows_16x16``, ``rate_rows_16x16_cavlc``
+     - planes flat or with noise of plus or minus 8 at 16x16, lossless option chosen in most, QP' 40, LAMBDA 0, in a picture of 30 x 5 macroblocks, CABAC and CAVLC
+     - 380.1, 377.6
    * - ``rate_narrow``
      - ``rate_8x8``'s content in a picture three macroblocks wide
      - 391.3
    * - ``workload``
      - 4x4 with five candidates, dense levels, lossless chosen, CABAC
-     - 340.1
+     - 342.1
 
-The slowest, ``rate_8x8``, gives 2.17 M macroblocks a second at 850 MHz against the 1.944 M of 4K60. A picture boundary adds 358 cycles to the interval between the macroblocks on either side of it (``boundary_cycles``).
+The slowest, ``rate_8x8``, gives 2.17 M macroblocks a second at 850 MHz against the 1.944 M of 4K60. The final revision's slowest is also ``rate_8x8`` at 392.5, and its ``rate_rows_16x16`` takes 391.6 and ``rate_rows_16x16_cavlc`` 388.3. A picture boundary adds 358 cycles to the interval between the macroblocks on either side of it (``boundary_cycles``).
 
-At LANES = 8 each candidate takes two cycles, and the testbench measured up to 530.0 cycles a macroblock at that setting (``rate_16x16_lossless_cavlc``, simulator), over the budget. LANES = 16 is the smallest setting that meets 400 cycles.
+At LANES = 8 each candidate takes two cycles, and the slowest content measured at that setting, 16x16 plane-macroblocks with the lossless option and CAVLC (``rate_rows_16x16_cavlc``'s content in a picture of 120 x 5 macroblocks), takes up to 592.4 cycles a macroblock over the rows after the first in both revisions (run 18, simulator). That is within the requirements' 800 cycles at 8 lanes but over 400. LANES = 16 is the smallest setting that meets 400 cycles.
 
 Reconstruction loop
 -------------------
@@ -584,10 +587,10 @@ Cycle budget
      - Unchanged. No stage enters the 13-cycle loop, each slot takes its set inside the window given above, and the bit counts of ``d`` are ready before the costing reads them.
    * - slowest content, at most 400 cycles a macroblock
      - as in Throughput
-     - 391.7 (``rate_8x8``; the other timed cases 340.1 to 391.5)
+     - 392.5 (``rate_8x8``; the other timed cases 342.1 to 392.2)
    * - 4x4 workload (``workload``)
      - as in Throughput
-     - 340.1, and 341.3 on ``final_workload``
+     - 342.1, and 344.4 on ``final_workload``
    * - picture boundary (``boundary_cycles``)
      - as in Throughput
      - 354
@@ -687,7 +690,7 @@ The final drop is a set of patches on the base's sources in ``eco/``, which ``ma
 As built
 ~~~~~~~~
 
-The final drop synthesizes to 138,523 cells and 31,446 registers in release 1.5, 5,496 cells (4.1%) more than the base's 133,027, against the planned growth of 8%. Routed in the base's floorplan it has 24,865 um2 of standard cells, 2.7% over the base's 24,200 um2, and sits at 52.4% utilization against the 54% that the outline allows. After the hold ECO the worst setup slack at SS in ``func`` is +40.5 ps, in the loop (``u_qrl.q1_upper[7][15]``), and the worst hold slack is +17.4 ps at FF, on a scan input of the lossless pass (``u_lossless.u_pred.filtering``) (run 17). The header sum of the bit estimate, the tightest of the paths that the drop lengthens, is not among the ten worst setup paths at SS; its own slack was not reported in run 17.
+The final drop synthesizes to 138,593 cells and 32,050 registers in release 1.6, 1,550 cells (1.1%) more than the base's 137,043, against the planned growth of 8%. Routed in the base's floorplan it has 25,145 um2 of standard cells, 1.5% over the base's 24,777 um2, and sits at 52.7% utilization against the 54% that the outline allows. After the hold ECO the worst setup slack at SS in ``func`` is +54.5 ps, in the loop (``u_qrl.q1_upper[4][17]``), and the worst hold slack is +17.4 ps at FF, on a scan input of the control unit (``u_ctrl.aq_settings[23]``) (run 18). The header sum of the bit estimate, the tightest of the paths that the drop lengthens, is not among the ten worst setup paths at SS; its own slack was not reported in run 18.
 
 Hold ECO
 ~~~~~~~~
@@ -724,6 +727,11 @@ Release 1.5
 
 Release 1.5 lays both revisions out again with one change to the loop's grants (Reconstruction loop). A younger 16x16 job's DC pass waits in every cycle in which the older job has an 8x8 beat to send, and a 16x16 main pass keeps to its slot's phase only beside an older 8x8 job, where release 1.4 kept it there beside an 8x8 job of either age. Planes that alternate between 8x8 and 16x16 then take 374.4 cycles a macroblock in the base and 375.0 in the final, and the slowest timed content is ``rate_8x8`` at 391.7 in both (run 17). Ports, registers, model, cases, testbench, constraints, floorplan, flow and the ECO's targets are those of release 1.4, and the final's patches were made again against the changed base.
 
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 lays both revisions out again with one change to the lossless pass (Throughput): it holds one waiting job, so dispatch no longer waits for a 16x16 lossless pass to end. 16x16 plane-macroblocks that take the lossless option with CAVLC then take 377.6 cycles a macroblock in the base and 388.3 in the final over the rows after a picture's first (``rate_rows_16x16_cavlc``), and the slowest timed content is ``rate_8x8`` at 392.5 in both (run 18). The testbench times every rate case over the rows after the first as well, and two 30 x 5 pictures of that content were added to the timed cases. Ports, registers, model, constraints, floorplan, flow and the ECO's targets are those of release 1.5, and the final's testbench patch was made again against the changed base.
+
 Known limits
 ~~~~~~~~~~~~
 
@@ -754,3 +762,5 @@ Change record
      - both revisions laid out again from RTL that carries the wrapped ``mb_qp_delta`` of the lossless option, reaches 400 cycles a macroblock on every order of block sizes but one and holds the port handshakes through a short reset, then the hold ECO (Release 1.4)
    * - 1.5
      - both revisions laid out again with the loop's grants changed, so that planes alternating between 8x8 and 16x16 also take at most 400 cycles a macroblock, then the hold ECO (Release 1.5)
+   * - 1.6
+     - both revisions laid out again with one waiting job in front of the lossless pass, so that 16x16 plane-macroblocks with the lossless option also take at most 400 cycles a macroblock in the rows after a picture's first, then the hold ECO (Release 1.6)

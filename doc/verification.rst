@@ -121,7 +121,7 @@ Their targets sit at exact cost margins, and above QP' 32 the lossless option's 
 Testbench
 ---------
 
-``tb/dvina_imd_tb.sv`` drives the block at its ports only and checks both streams against the expected files, with monitors for the stream and AXI4-Lite rules. Its runs are listed in ``tb/README.rst``. The workload run times ten cases of different content at the full input rate and prints the worst mean interval between macroblocks as ``FIGURE cycles_per_mb``. In the same cases and in ``dense_transform`` it also times every macroblock from its first input beat to its last coefficient beat. It prints the worst of each as a figure, and sign-off's goals hold them to 400 cycles a macroblock on average, 850 cycles across two macroblocks, and 2,000 cycles of latency, or 3,000 for the first four macroblocks of a picture that follows another, which wait for the picture boundary. The run prints ``OVER LIMIT`` for each case over a limit but does not fail on it, since a failing run stops the sign-off's coverage and mutation checks. The slowest content, ``rate_8x8`` (CABAC), takes 391.7 cycles a macroblock on both revisions, and one of its macroblocks 1,946 cycles on the base and 1,952 on the final, the longest latency outside a picture boundary (Verilator, run 17). The resets run checks that short resets of either domain keep the ports quiet from the cycle after the reset is first sampled low until it has acted, also with AXI4-Lite responses pending and requests on offer when it falls. The boundary run prints the cost of a picture boundary as ``FIGURE boundary_cycles``. The sign-off command builds and runs it in Verilator, and it also runs in the simulator of the project.
+``tb/dvina_imd_tb.sv`` drives the block at its ports only and checks both streams against the expected files, with monitors for the stream and AXI4-Lite rules. Its runs are listed in ``tb/README.rst``. The workload run times twelve cases of different content at the full input rate, each over its picture from the third macroblock and over the rows after the first, and prints the worst mean interval between macroblocks as ``FIGURE cycles_per_mb``. In the same cases and in ``dense_transform`` it also times every macroblock from its first input beat to its last coefficient beat. It prints the worst of each as a figure, and sign-off's goals hold them to 400 cycles a macroblock on average, 850 cycles across two macroblocks, and 2,000 cycles of latency, or 3,000 for the first four macroblocks of a picture that follows another, which wait for the picture boundary. The run prints ``OVER LIMIT`` for each case over a limit but does not fail on it, since a failing run stops the sign-off's coverage and mutation checks. The slowest content, ``rate_8x8`` (CABAC), takes 392.5 cycles a macroblock on both revisions over the rows after the first, and one of its macroblocks 1,946 cycles on the base and 1,952 on the final, the longest latency outside a picture boundary (Verilator, run 18). The resets run checks that short resets of either domain keep the ports quiet from the cycle after the reset is first sampled low until it has acted, also with AXI4-Lite responses pending and requests on offer when it falls. The boundary run prints the cost of a picture boundary as ``FIGURE boundary_cycles``. The sign-off command builds and runs it in Verilator, and it also runs in the simulator of the project.
 
 Assertions in the RTL hold rules that the ports show only indirectly. The loop's fetch-to-fetch latency is held at 13 cycles. ``imd_bits`` numbers the costings and landed write-backs of each plane from the picture's initialization, and asserts that costing n reads the states of commit n-2 and that no commit writes before the next costing in its plane has read. ``imd_out`` counts beats at the ports from the core reset and asserts ``coef_first`` on beat 0, ``coef_last`` on beat 15 and ``side_first`` on each header only.
 
@@ -183,7 +183,7 @@ The sign-off command covers the testbench on RTL and netlists, coverage, mutants
 
 The checks of release 1.3's metal-only ECO (the release digests, the patch derivation, the spare pick, the shape check, the spare check of a metal-ECO'd layout and the monitor of its two-cycle paths) run at commit 10f5029, and ``make test-checks-meco`` still runs the scripts' checks on their small cases.
 
-In run 17, the release run of release 1.5, every check of this table passed on both revisions' ECO'd layouts, and each one shown to fail there did so again: the scan shift copy with swapped inputs on chains 3 and 7, the one-cycle reset on the RTL and on each ECO'd netlist, the chip-level read without the arcs of ``s_axis_tvalid`` and the band route with band 7 obstructed (``runs/17_release.rst``).
+In run 18, the release run of release 1.6, every check of this table passed on the final's ECO'd layout, and on the base's every one but the chip-level read, which failed its tolerance of 25 ps on five AXI4-Lite address inputs by up to 2.2 ps, on the safe side (Integration, Chip-level read). Each one shown to fail did so again on both: the scan shift copy with swapped inputs on chains 3 and 7, the one-cycle reset on the RTL and on each ECO'd netlist, the chip-level read without the arcs of ``s_axis_tvalid`` and the band route with band 7 obstructed (``runs/18_release.rst``).
 
 Surviving mutants
 -----------------
@@ -195,7 +195,7 @@ The sign-off draw on the base leaves two mutants that no run catches, with 93.3 
 
    * - mutant
      - outcome
-   * - ``imd_lossless.sv`` line 331, the reset value of ``unit_valid`` inverted
+   * - ``imd_lossless.sv`` line 378, the reset value of ``unit_valid`` inverted
      - Equivalent at the ports. The mutant holds ``unit_valid`` high during a core reset and for one cycle after it, which can give one spurious ``sum_valid`` and then one ``decided``. These load ``sums``, ``cand_sad``, ``sum_tag``, ``best_sad``, ``best_mode`` and one entry of ``lmodes``, and clear ``waiting``, which the reset has already cleared. Each of them is written again before it is read. The first unit of each candidate sets its entry of ``sums`` without adding the old value, candidate 0 of each block always loads ``best_sad`` and ``best_mode``, and ``lmodes`` is loaded whole when a job is taken. All units leave reset in the same cycle, and a job reaches the lossless unit only after the 32 input beats of its plane, so no job is taken while the pulses last. In all 11 runs on the mutant the pulses end at most 2 cycles after a release, the first job is taken at least 415 cycles after it (17 releases in the resets run), and every run passes.
    * - ``imd_linebuf.sv`` line 252, ``avail_topright`` reloaded in every cycle
      - Equivalent at the ports. The register only reaches ``fetch_top.topright``, which the control unit takes in the cycle of ``fetch_done``. Its input ``fetch_avail_topright`` comes from the macroblock position in the control unit and the ``WIDTH_MB`` shadow. The position changes only in the ``OFFER`` state and the shadow only in ``DRAIN``, and the control unit stays in ``TOP`` from the cycle in which the line buffer takes a fetch until ``fetch_done``. The input is therefore constant over every fetch, and reloading it gives the value taken with the fetch. Both units leave reset in the same cycle. With ``scan_en`` high the clock gate of the shadow opens, but ``scan_en`` is 0 in functional mode. In all 11 runs on the mutant, 2,702 fetches (525 with the flag set) never saw the input change during a fetch, and the register held the value of the take at every ``fetch_done``.
@@ -213,15 +213,15 @@ The final revision is verified as the base is, on the sources that ``make REVISI
    * - check
      - result on the final RTL
    * - testbench, 11 runs in Verilator
-     - all pass (sign-off ``bench`` 16 of 16 in run 17); ``cycles_per_mb`` 391.7 on ``rate_8x8``, within the goal of 400, ``boundary_cycles`` 354, ``loop_idle_steps`` 1.45
+     - all pass (sign-off ``bench`` 15 of 15 in run 18); ``cycles_per_mb`` 392.5 on ``rate_8x8``, within the goal of 400, ``rate_rows_16x16_cavlc`` 388.3, ``boundary_cycles`` 354, ``loop_idle_steps`` 1.45
    * - latency, workload run
-     - within both limits, with 1,952 cycles at most outside picture boundaries (``rate_8x8``), and 2,378 cycles (``dense_transform``) and 2,254 cycles (``final_workload``) at a boundary (run 17)
+     - within both limits, with 1,952 cycles at most outside picture boundaries (``rate_8x8``), and 2,378 cycles (``dense_transform``) and 2,254 cycles (``final_workload``) at a boundary (run 18)
    * - coverage
-     - 99.2% of lines and 99.0% of branches (sign-off ``coverage``)
+     - 99.2% of lines and 99.0% of branches (sign-off ``coverage``, run 18)
    * - mutants
-     - 28 of 30 and 20 of 20 in control; the two survivors are the base's two (``imd_lossless.sv`` line 331 and ``imd_linebuf.sv`` line 252), which the final leaves unchanged and which are shown above to change no output
+     - 28 of 30 and 20 of 20 in control; the two survivors are the base's two (``imd_lossless.sv`` line 378 and ``imd_linebuf.sv`` line 252), which the final leaves unchanged and which are shown above to change no output
    * - equivalence, unit by unit and flat
-     - equal in 566 s (``make REVISION=final equivalence-rtl``), with both changed-gate copies told apart
+     - equal in 566 s on the RTL of release 1.5 (``make REVISION=final equivalence-rtl``), with both changed-gate copies told apart; not run on release 1.6, whose final passed sign-off's ``equiv`` and ``rtl`` in run 18
    * - four-state reset
      - passes, and the one-cycle reset fails as it must (``make -f tools/sim.mk xreset XRESET_FILES=build/final/src/tests/xreset/files.f``)
    * - scan shift

@@ -25,3 +25,5 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,std_area_um2,utilization,
 16 final,84687cc + eco,eco/6_final,41.8,0,17.7,,0,158549,24883,0.524,7.2,16_release.rst
 17,ea89587,eco/6_final,46.0,0,17.3,,0,153734,24200,0.516,5.3,17_release.rst
 17 final,ea89587 + eco,eco/6_final,40.5,0,17.4,,0,158845,24865,0.524,7.5,17_release.rst
+18,1d9b386,eco/6_final,34.9,0,16.0,,0,158939,24777,0.523,7.5,18_release.rst
+18 final,1d9b386 + eco,eco/6_final,54.5,0,17.4,,0,159812,25145,0.527,7.5,18_release.rst

@@ -1,7 +1,7 @@
 Whole sign-off runs
 ===================
 
-The sign-off command (``signoff``, version 1.6d) judged both revisions of release 1.5 in run 17, the release run: ``make signoff SIGNOFF_JOBS=6`` on a clean clone of commit 1842672, which built each revision from the sources to its routed layout, ran the ECO stage on it and then ``signoff run signoff/NAME_eco.toml -j 6 --record`` on the ECO'd layout, the base first. ``runs/signoff.csv`` holds the recorded figures of both ECO configurations beside the routed layouts' configurations, and ``runs/17_release.rst`` the run, the own scripts and the report lines.
+The sign-off command (``signoff``, version 1.6d) judged both revisions of release 1.6 in run 18, the release run, on a clean clone of commit 1d9b386: the make targets of each revision built it from the sources to its routed layout and ran the ECO stage on it, and ``signoff run signoff/NAME_eco.toml -j 6 --record`` then judged the ECO'd layout, the final first, since the base's first whole run was ended by the machine running out of memory and ran again alone. ``runs/signoff.csv`` holds the recorded figures of both ECO configurations beside the routed layouts' configurations, and ``runs/18_release.rst`` the run, the own scripts and the report lines.
 
 Verdicts
 --------
@@ -11,17 +11,24 @@ Verdicts
     SIGNOFF PASS dvina_imd_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS dvina_imd_final_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Both revisions are signed off: every check passed on both, ``goals`` among them, and ``signoff/pending`` is gone. The bench's worst rate is 391.7 cycles a macroblock on ``rate_8x8`` in both revisions, and the worst latency outside a picture boundary 1,946 cycles in the base and 1,952 in the final.
+Both revisions are signed off: every check of the command passed on both, ``goals`` among them, and ``signoff/pending`` stays absent. The bench's worst rate is 392.5 cycles a macroblock on ``rate_8x8`` in both revisions, timed from the third macroblock and over the rows after the first, and the worst latency outside a picture boundary 1,946 cycles in the base and 1,952 in the final. The base's chip-level read, an own script and not a check of the command, failed its tolerance on five AXI4-Lite address inputs (``runs/18_release.rst``).
 
 Checks and slack
 ----------------
 
-.. include:: 17_signoff_tables.rst
+.. include:: 18_signoff_tables.rst
 
 Slack is in ps, extracted, with clocks propagated, 5% derates and 10% on the SRAMs, which have a typical view only.
 
 Earlier runs
 ------------
+
+Release 1.5 was signed off in run 17, ``make signoff SIGNOFF_JOBS=6`` on a clean clone of commit 1842672, in 5 h 10 min::
+
+    SIGNOFF PASS dvina_imd_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dvina_imd_final_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its bench timed every case from the third macroblock of an 8 x 3 picture only, a third of which is the faster first row, and showed 391.7 cycles a macroblock at worst; over the rows after the first its final takes 402.2 on 16x16 lossless content with CAVLC (run 18's record). Its checks and slack are in ``runs/17_signoff_tables.rst`` and its record in ``runs/17_release.rst``.
 
 Release 1.4 was judged in run 16, the same command on a clean clone of commit 1bdf177, in 2 h 52 min::
 

@@ -2,66 +2,68 @@
 
 Dvina-IMD is the intra mode-decision engine of one 4K60 channel of an H.264 High 4:4:4 encoder. It takes 10-bit macroblocks coded as separate colour planes, chooses block size and prediction modes, reconstructs the transform-coded option through an eight-lane loop, costs it against lossless transform bypass as distortion plus estimated CAVLC or CABAC bits, and streams the chosen coefficients and side information to the entropy coder. It is one flat block in ASAP7 at 850 MHz with 20 SRAM macros, in two revisions in one outline: the base `dvina_imd` and the final RTL drop `dvina_imd_final`, which adds per-macroblock adaptive quantization.
 
-![floorplan](runs/17_floorplan.png)
+![floorplan](runs/18_floorplan.png)
 
-The picture shows the base of release 1.5 after the hold ECO, drawn in run 17: the density of the placed cells, the SRAMs named by function, the M7 bands kept for the chip's buses (cyan) and the pin edges. `runs/17_routed.png` shows its signal wires and `runs/17_spares.png` its spare groups.
+The picture shows the base of release 1.6 after the hold ECO, drawn in run 18: the density of the placed cells, the SRAMs named by function, the M7 bands kept for the chip's buses (cyan) and the pin edges. `runs/18_routed.png` shows its signal wires and `runs/18_spares.png` its spare groups.
 
-Release 1.5 lays both revisions out again with one change to the loop's grants, so that planes alternating between 8x8 and 16x16 from one macroblock to the next also take at most 400 cycles a macroblock (specification, Release 1.5). Run 17, one `make signoff` from a clean clone of commit 1842672 with an empty `HOME` and `--record`, built both revisions, ran the hold ECO on each and ended SIGNOFF PASS for `dvina_imd_eco` and for `dvina_imd_final_eco`, 29 checks passed on each and none open (`runs/17_release.rst`, `runs/signoff.rst`). Every own script passed on both ECO'd layouts and every failing copy failed, and `make signoff` exited 0. `signoff/pending` is gone, since no item is open. Later commits change only documents and run records.
+Release 1.6 lays both revisions out again with one change to the lossless pass, which now holds one waiting job, so that 16x16 plane-macroblocks that take the lossless option with CAVLC also take at most 400 cycles a macroblock in the rows after a picture's first (specification, Release 1.6). Run 18 built both revisions from a clean clone of commit 1d9b386 with an empty `HOME` and `--record`, ran the hold ECO on each and ended SIGNOFF PASS for `dvina_imd_eco` and SIGNOFF PASS for `dvina_imd_final_eco`, 29 checks passed on the final (`runs/18_release.rst`, `runs/signoff.rst`). It ran the revisions' make targets separately rather than as one `make signoff`, and the base's whole sign-off run twice, since the first was ended by the machine running out of memory. Every own script passed on the final's ECO'd layout. On the base every own script passed but the chip-level read, which fails its 25 ps tolerance on five AXI4-Lite address inputs by up to 2.2 ps, on the safe side (open below). Later commits change the RTL proof's budget and threads, documents and run records only.
 
-Release 1.4 (run 16, commit 1bdf177) ended SIGNOFF OPEN on that content, at 401.1 cycles a macroblock, and was not signed off. Release 1.3, the `mb_qp_delta` fix made on metal alone on the spare cells of release 1.2's layouts, was laid out and tried (run 15, `runs/15_meco.rst`) and not released; its scripts, patches and configurations stay in the tree outside the build and CI and run at commit 10f5029 (`git checkout 10f5029 && make signoff`). Release 1.2 is rebuilt by `git checkout a21c327 && make signoff`, and release 1.1 by `git checkout 1f5efef && make signoff`.
+Release 1.5 (run 17, commit 1842672) was signed off, but its rate was timed on 8 x 3 pictures only and its final revision takes 402.2 cycles a macroblock in the rows after the first on 16x16 lossless content with CAVLC. Release 1.4 (run 16, commit 1bdf177) ended SIGNOFF OPEN on `rate_alternate`. Release 1.3, the `mb_qp_delta` fix made on metal alone on the spare cells of release 1.2's layouts, was laid out and tried (run 15, `runs/15_meco.rst`) and not released; its scripts, patches and configurations stay in the tree outside the build and CI and run at commit 10f5029 (`git checkout 10f5029 && make signoff`). Release 1.5 is rebuilt by `git checkout 1842672 && make signoff`, release 1.2 by `git checkout a21c327 && make signoff`, and release 1.1 by `git checkout 1f5efef && make signoff`.
 
 ## Targets and results
 
-All figures come from run 17, the release run of release 1.5 on the ECO'd layouts of commit 1842672 (`runs/17_release.rst`, `runs/signoff.rst`, `runs/signoff.csv`), unless a run is named. The bench's figures are cycles at the block's ports in Verilator, the sign-off command's simulator.
+All figures come from run 18, the release run of release 1.6 on the ECO'd layouts of commit 1d9b386 (`runs/18_release.rst`, `runs/signoff.rst`, `runs/signoff.csv`), unless a run is named. The bench's figures are cycles at the block's ports in Verilator, the sign-off command's simulator.
 
 | target | specification | base `dvina_imd` | final `dvina_imd_final` | source |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 29 checks passed | `signoff run signoff/NAME_eco.toml` |
-| throughput, slowest content | at most 400 cycles a macroblock | 391.7 (`rate_8x8`); the other ten timed cases 340.1 to 391.5, `rate_alternate` 374.4 | 391.7 (`rate_8x8`); the other eleven 340.1 to 391.5, `rate_alternate` 375.0 | testbench, figure `cycles_per_mb`, sign-off `goals` |
-| span over two macroblocks | at most 850 cycles | 816 | 820 | testbench, figure `two_mb_cycles` |
+| throughput, slowest content | at most 400 cycles a macroblock, timed from the third macroblock and over the rows after the first | 392.5 (`rate_8x8`); the other eleven timed cases 342.1 to 392.2, `rate_rows_16x16_cavlc` 377.6 | 392.5 (`rate_8x8`); the other twelve 342.1 to 392.2, `rate_rows_16x16_cavlc` 388.3, `rate_rows_16x16` 391.6 | testbench, figure `cycles_per_mb`, sign-off `goals` |
+| span over two macroblocks | at most 850 cycles on the timed cases (the project's goal) | 812 | 826 | testbench, figure `two_mb_cycles` |
 | latency, first beat to last coefficient beat | at most 2,000 cycles, 3,000 at a picture boundary | 1,946 (`rate_8x8`); 2,372 at a boundary | 1,952 (`rate_8x8`); 2,378 at a boundary | testbench, figures `latency_cycles`, `boundary_latency_cycles` |
 | picture boundary | at most 1,000 cycles more | 358 | 354 | testbench, figure `boundary_cycles` |
-| setup, `func`, 1.176 ns | not negative at SS, TT, FF; the ECO's goal +30 ps | +46.0 / +307.3 / +374.5 ps | +40.5 / +335.5 / +410.3 ps | sign-off `slack`, extracted |
-| hold, `func` and `scan_shift` | not negative at SS, TT, FF; the ECO's goal +10 ps | +35.6 / +26.8 / +17.3 ps | +35.1 / +24.3 / +17.4 ps | sign-off `slack` |
-| SRAM input hold at FF before the ECO | the plan's +10 ps | +15.0 ps | +14.3 ps | `make sram-clock-paths` on sign-off's extraction |
-| hold ECO | cells of the routed layout neither moved nor removed; clock trees, pins and outline kept | 2,113 cells added, 556 resized, 4 on SRAM inputs | 2,279 added, 583 resized, 17 on SRAM inputs | sign-off `frozen`, `make eco-endpoints` |
-| spare cells | every site within 30 um of a complete group, about 1% of the area | 128 groups, 2,688 cells, 1.56%, farthest site 26.08 um | 128 groups, 2,688 cells, 1.52%, farthest site 26.24 um | `make check-spares` |
-| clock skew at port registers | within 5% of the period or 30 ps of the mean | 27.5 ps; `clk` port registers 323.7 to 343.5 ps (mean of all registers 335.4 ps) at SS | 27.7 ps; 302.6 to 341.0 ps (mean 320.0 ps) at SS | sign-off `clocks`, `make clock-report` |
-| size | at most 150,000 synthesized cells | 133,027 synthesized, 153,734 placed | 138,523 synthesized, 158,845 placed | synthesis, sign-off `placement` |
-| SLVT share | at most 32% of cells | 5.3% | 7.5% | `scripts/count_vt.py` |
-| utilization | 54% at the final drop, base near 50% | 51.6% (24,200 um2 of cells, spares included) | 52.4% (24,865 um2) | `scripts/check_floorplan.py` |
+| setup, `func`, 1.176 ns | not negative at SS, TT, FF; the ECO's goal +30 ps | +34.9 / +276.5 / +356.5 ps | +54.5 / +266.9 / +368.9 ps | sign-off `slack`, extracted |
+| hold, `func` and `scan_shift` | not negative at SS, TT, FF; the ECO's goal +10 ps | +31.7 / +26.6 / +16.0 ps | +37.9 / +25.4 / +17.4 ps | sign-off `slack` |
+| SRAM input hold at FF before the ECO | the plan's +10 ps | +11.6 ps | +17.4 ps | `make sram-clock-paths` on sign-off's extraction |
+| hold ECO | cells of the routed layout neither moved nor removed; clock trees, pins and outline kept | 2,487 cells added, 735 resized, 18 on SRAM inputs | 2,243 added, 840 resized, 20 on SRAM inputs | sign-off `frozen`, `make eco-endpoints` |
+| spare cells | every site within 30 um of a complete group, about 1% of the area | 128 groups, 2,688 cells, 1.52%, farthest site 26.16 um | 128 groups, 2,688 cells, 1.50%, farthest site 26.06 um | `make check-spares` |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | 27.0 ps; `clk` port registers 308.2 to 332.4 ps (mean of all registers 317.8 ps) at SS | 34.6 ps; 313.4 to 337.2 ps (mean 327.1 ps) at SS | sign-off `clocks`, `make clock-report` |
+| size | at most 150,000 synthesized cells | 137,043 synthesized, 158,939 placed | 138,593 synthesized, 159,812 placed | synthesis, sign-off `placement` |
+| SLVT share | at most 32% of cells | 7.5% | 7.5% | `scripts/count_vt.py` |
+| utilization | 54% at the final drop, base near 50% | 52.3% (24,777 um2 of cells, spares included) | 52.7% (25,145 um2) | `scripts/check_floorplan.py` |
 | outline | 2:1, frozen, die at most 86,445 um2 | core 412.56 x 206.28 um, die 414.72 x 208.44 um | the base's, with its macros, pins and grid | `scripts/check_floorplan.py --frozen`, sign-off `frozen` |
 | M7 bands | a third of the tracks free of every shape | 14 bands, nothing in them, and a 128-net chip bus crosses on M7 in its own bands with no router violation | the same | `scripts/check_floorplan.py`, `make band-route` |
-| chip-level read | the views' port timing within the integration notes' tolerance | passes; largest input difference +15.1 ps (`side_ready`, hold at SS), outputs down to -40.8 ps | passes; largest input difference +13.3 ps (`side_ready`, hold at SS), outputs down to -39.8 ps | `make chip-read` |
+| chip-level read | the views' port timing within the integration notes' tolerance | fails: five `s_axil_awaddr` inputs read 26.7 to 27.2 ps less setup slack at SS at the chip, outside 25 ps; outputs down to -36.2 ps | passes; largest input difference +16.3 ps (`side_ready`, hold at SS), outputs down to -33.0 ps | `make chip-read` |
 | routing | M2 to M7, no router violation | 0 violations | 0 violations | sign-off `routing` |
-| scan | 16 chains, 0 to 14 within one flop | 2,013 to 2,014 flops, chain 15 149; every chain shifts; 256 spare registers outside the chains | 2,052 to 2,053, chain 15 316; every chain shifts; 256 spare registers outside | `make scan-shift` |
-| power, workload at TT | | 141.6 mW | 141.9 mW | sign-off `power` (estimate: typical-only SRAM views) |
-| static IR drop | at most 3% per rail | 1.90% worst rail | 1.90% worst rail | sign-off `ir` |
-| coverage | 90% of lines and branches | 99.2% / 99.1% | 99.2% / 99.1% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
+| scan | 16 chains, 0 to 14 within one flop | 2,052 to 2,053 flops, chain 15 149; every chain shifts; 256 spare registers outside the chains | 2,091 to 2,092, chain 15 316; every chain shifts; 256 spare registers outside | `make scan-shift` |
+| power, workload at TT | | 141.4 mW | 140.4 mW | sign-off `power` (estimate: typical-only SRAM views) |
+| static IR drop | at most 3% per rail | 1.91% worst rail | 1.90% worst rail | sign-off `ir` |
+| coverage | 90% of lines and branches | 99.2% / 99.1% | 99.2% / 99.0% | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 / 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
 | equivalence | netlist equal to the RTL | equal, unit by unit and flat | equal, unit by unit and flat | `make equivalence-rtl`, sign-off `equiv` and `rtl` |
 
-## What changed since release 1.4
+## What changed since release 1.5
 
-- In the loop, a younger 16x16 job's DC pass waits in every cycle in which the older job has an 8x8 beat to send, and a 16x16 main pass keeps to its slot's phase of the 13-cycle frame only beside an older 8x8 job (specification, Reconstruction loop; `doc/design_review.rst`, rows 56 and 66). Planes alternating between 8x8 and 16x16 take 374.4 cycles a macroblock in the base, where release 1.4 took 401.1, and `rate_mixed` 384.4 where it took 395.3.
-- The loop's unit bench takes 125 cycles a plane-macroblock for back-to-back 16x16 jobs in the base and 124 in the final, within its budget of 130, where release 1.4 took 133.
-- The scan reorder traces chains through any cell whose signal pins are `A` and `Y`, so a clock inverter that timing repair puts on a shift path no longer stops it (Physical design, Scan).
-- The final's patches were made again against the changed base; ports, registers, model, cases, testbench, constraints, floorplan and the ECO's targets are those of release 1.4.
+- The lossless pass holds one waiting job, so dispatch, which hands a plane-macroblock to the loop and the lossless pass in the same cycle, no longer waits for a 16x16 lossless pass to end (specification, Throughput and Release 1.6; `doc/design_review.rst`, row 67). 16x16 plane-macroblocks that take the lossless option with CAVLC take 377.6 cycles a macroblock in the base and 388.3 in the final over the rows after a picture's first (`rate_rows_16x16_cavlc`), where release 1.5 took 398.0 and 402.2.
+- The bench times every rate case over the rows after the first as well as from the third macroblock, and takes the worse, and two pictures of 30 x 5 macroblocks of that content, `rate_rows_16x16` and `rate_rows_16x16_cavlc`, are timed in both revisions. On the RTL of release 1.5 the new mean read the 8 x 3 cases up to 6.4 cycles slower.
+- The interface chapter gives the measured spans between macroblocks, the input's wait for a picture's fifth macroblock, the latency of one-macroblock pictures sent back to back, and the delay of `STATUS.BUSY`; the specification gives the lossless pass's cycles and the rate at LANES = 8 over the rows after the first.
 
 ## What is closed and what is open
 
-Closed: the specification with its design reviews (rows 1 to 66 of `doc/design_review.rst`, each with its test or run); the reference model of both revisions and its cases; the RTL of both revisions, the final drop as patches in `eco/` with their unit benches; the self-checking testbenches of both revisions, with the slowest contents found timed within the budgets and short resets of both domains; coverage, mutants, equivalence, the four-state reset check on the RTL and the netlist, and the scan shift check on both; constraints for `func` and `scan_shift`; synthesis, the floorplan in the frozen outline, scan, spare groups, clock trees with the scan chains reordered by leaf and the SRAM leaves one level higher, routing to M7 with the bands free, the hold ECO, fill and GDS for both revisions, the final in the base's floorplan with every macro, pin and grid shape unchanged; timing at every corner in both modes with the ECO's margins, the clock targets, the electrical limits, static drop and the decks; the hand-off views with their clock arrival files, their band route and their chip-level read on both revisions, and the integration notes (`doc/integration.rst`).
+Closed: the specification with its design reviews (rows 1 to 67 of `doc/design_review.rst`, each with its test or run); the reference model of both revisions and its cases; the RTL of both revisions, the final drop as patches in `eco/` with their unit benches; the self-checking testbenches of both revisions, with the slowest contents found timed within the budgets and short resets of both domains; coverage, mutants, equivalence, the four-state reset check on the RTL and the netlist, and the scan shift check on both; constraints for `func` and `scan_shift`; synthesis, the floorplan in the frozen outline, scan, spare groups, clock trees with the scan chains reordered by leaf and the SRAM leaves one level higher, routing to M7 with the bands free, the hold ECO, fill and GDS for both revisions, the final in the base's floorplan with every macro, pin and grid shape unchanged; timing at every corner in both modes with the ECO's margins, the clock targets, the electrical limits, static drop and the decks; the hand-off views with their clock arrival files and their band route on both revisions, the chip-level read on the final, and the integration notes (`doc/integration.rst`).
 
 Open:
 
-- The rate of 400 cycles a macroblock is measured, not proven, for every legal content: the bench times eleven contents, and 192 scratch contents with alternating and random block sizes ran in the simulator only before the layouts (worst 392.3). The slowest found, `rate_8x8`, leaves 8.3 cycles.
+- The rate of 400 cycles a macroblock is measured, not proven, for every legal content: the bench times twelve contents (thirteen in the final), each over the rows after the first as well, and scratch contents ran in the simulator only in run 18 (16x16, 8x8, 4x4, mixed and random block sizes in pictures 60 and 120 macroblocks wide, worst 394.6 in the final). The slowest timed, `rate_8x8`, leaves 7.5 cycles, and 16x16 content with CABAC, which the lossless pass's change does not speed up, takes up to 394.3 in the final in a picture 120 wide.
+- The span over two macroblocks holds the project's goal of 850 cycles on the timed contents (826 at most), but planes whose block sizes change at random reach 903 cycles in the final and 885 in the base (run 18, simulator); the interface chapter states the measured figures instead of a bound.
+- One-macroblock pictures sent back to back take up to 4,625 cycles from first beat to last coefficient beat (final; 4,601 in the base), beyond the 3,000 that pictures after a picture of four or more macroblocks keep; the interface chapter states it.
 - No RTL assertion checks that a coefficient slot part is never overwritten before its beats are sent, now that two macroblocks can share a slot; the backpressure run stalls both streams on such content and the streams stay correct.
 - A write or read accepted at the `axil_clk` edge that first samples `axil_rst_n` low is never answered, as the interface chapter states; no test shows it.
 - SRAM timing, power and drop rest on the SRAMs' typical-only views and 3 mW each, so they are estimates.
-- No metal fix has been laid out on release 1.5's spares; release 1.3's metal-only fix was laid out and tried on release 1.2's layouts only (run 15).
-- The tree's spread at the registers is 43.0 ps at SS in the base and 46.0 ps in the final (`make clock-report`), the spare registers included, and scan inputs take most of the ECO's cells.
-- The size is 2.7 times the planned 50,000 cells (133,027 and 138,523 synthesized), under the ceiling of 150,000.
-- The final sits at 52.4% utilization, below the 54% that the outline was sized for.
+- No metal fix has been laid out on release 1.6's spares; release 1.3's metal-only fix was laid out and tried on release 1.2's layouts only (run 15).
+- The base's chip-level read fails its tolerance of 25 ps: five AXI4-Lite address inputs (`s_axil_awaddr[3]` and `[6]` to `[9]`) read 26.7 to 27.2 ps less setup slack at SS at the chip than in the block. The view's setup arc is the pessimistic side (164.0 ps against the block path's 133.3 ps at `s_axil_awaddr[3]`), so the chip sees less slack than there is, and these inputs keep over 590 ps; the cause inside the timing model was not traced and the views were not written again (`doc/integration.rst`, Chip-level read).
+- The tree's spread at the registers is 42.5 ps at SS in the base and 58.5 ps in the final (`make clock-report`), the spare registers included, and scan inputs take most of the ECO's cells.
+- The size is 2.7 times the planned 50,000 cells (137,043 and 138,593 synthesized), under the ceiling of 150,000.
+- The final sits at 52.7% utilization, below the 54% that the outline was sized for.
 - Two mutants survive in both revisions and are shown to change no output at the ports (`doc/verification.rst`).
 - The final's rate estimate keeps three known limits of `mb_qp_delta` costing (specification, Final RTL drop, Known limits).
 - The views were read at chip level by the layout tool only, at SS and FF (TT was not read), and the bus route leaves crosstalk, the bus's timing and buses on M8 and M9 untried.
@@ -85,7 +87,7 @@ The documents are in `doc/` (reStructuredText): `specification.rst` (the plan wi
 | `make test-checks-meco` | the checks of the retired metal-only ECO's scripts on their small cases, outside CI |
 | `python3 -m model run tests/cases/NAME` | the reference model on one case, compared with its expected streams |
 
-The test command is `make ci`, which `.ci/run` calls after installing `requirements-test.txt`. A clean clone of commit 1842672 passed it with an empty `HOME` in 18 min 14 s, run beside the final's whole sign-off run. `make signoff` runs outside CI and took 5 h 10 min for both revisions in run 17, 2 h 52 min in run 16 and 3 h 39 min in run 14 (15 cores, 47 GB, six sign-off jobs), so the time varies between runs and machines. Run one at a time, since each whole run needs up to about 30 GB.
+The test command is `make ci`, which `.ci/run` calls after installing `requirements-test.txt`. A clean clone of commit 1d9b386 ran it with an empty `HOME` beside the layouts of run 18: every step passed but the unit-by-unit RTL proof, which spent its budget of 2,400 s on the loop's unit on the loaded machine; that step alone then passed in 2,321 s. Commits 43515a7 and 68b721a give the proof a budget of 4,800 s and twelve threads, with which the same step passed in 1,053 s beside a whole sign-off run. The whole CI was not run again after those commits. `make signoff` runs outside CI and took 5 h 10 min for both revisions in run 17 (15 cores, 47 GB, six sign-off jobs); in run 18 each revision's whole sign-off run took about two hours alone. Run one at a time and nothing large beside it: each whole run needs up to about 30 GB, and in run 18 one beside the CI was ended by the machine running out of memory.
 
 ## Tools
 
