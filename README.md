@@ -6,7 +6,7 @@ Dvina-IMD is the intra mode-decision engine of one 4K60 channel of an H.264 High
 
 The picture shows the base of release 1.6 after the hold ECO, drawn in run 18: the density of the placed cells, the SRAMs named by function, the M7 bands kept for the chip's buses (cyan) and the pin edges. `runs/18_routed.png` shows its signal wires and `runs/18_spares.png` its spare groups.
 
-Release 1.6 lays both revisions out again with one change to the lossless pass, which now holds one waiting job, so that 16x16 plane-macroblocks that take the lossless option with CAVLC also take at most 400 cycles a macroblock in the rows after a picture's first (specification, Release 1.6). Run 18 built both revisions from a clean clone of commit 1d9b386 with an empty `HOME` and `--record`, ran the hold ECO on each and ended SIGNOFF PASS for `dvina_imd_eco` and SIGNOFF PASS for `dvina_imd_final_eco`, 29 checks passed on the final (`runs/18_release.rst`, `runs/signoff.rst`). It ran the revisions' make targets separately rather than as one `make signoff`, and the base's whole sign-off run twice, since the first was ended by the machine running out of memory. Every own script passed on the final's ECO'd layout. On the base every own script passed but the chip-level read, which fails its 25 ps tolerance on five AXI4-Lite address inputs by up to 2.2 ps, on the safe side (open below). Later commits change the RTL proof's budget and threads, documents and run records only.
+Release 1.6 lays both revisions out again with one change to the lossless pass, which now holds one waiting job, so that 16x16 plane-macroblocks that take the lossless option with CAVLC also take at most 400 cycles a macroblock in the rows after a picture's first (specification, Release 1.6). Run 18 built both revisions from a clean clone of commit 1d9b386 with an empty `HOME` and `--record`, ran the hold ECO on each and ended SIGNOFF PASS for both `dvina_imd_eco` and `dvina_imd_final_eco`, 29 checks passed on each and none open (`runs/18_release.rst`, `runs/signoff.rst`). `signoff/pending` stays absent. It ran the revisions' make targets separately rather than as one `make signoff`, and the base's whole sign-off run twice, since the first was ended by the machine running out of memory. Every own script passed on the final's ECO'd layout. On the base every own script passed but the chip-level read, which fails its 25 ps tolerance on five AXI4-Lite address inputs by up to 2.2 ps, on the safe side (open below). Later commits change the RTL proof's budget and threads, documents and run records only.
 
 Release 1.5 (run 17, commit 1842672) was signed off, but its rate was timed on 8 x 3 pictures only and its final revision takes 402.2 cycles a macroblock in the rows after the first on 16x16 lossless content with CAVLC. Release 1.4 (run 16, commit 1bdf177) ended SIGNOFF OPEN on `rate_alternate`. Release 1.3, the `mb_qp_delta` fix made on metal alone on the spare cells of release 1.2's layouts, was laid out and tried (run 15, `runs/15_meco.rst`) and not released; its scripts, patches and configurations stay in the tree outside the build and CI and run at commit 10f5029 (`git checkout 10f5029 && make signoff`). Release 1.5 is rebuilt by `git checkout 1842672 && make signoff`, release 1.2 by `git checkout a21c327 && make signoff`, and release 1.1 by `git checkout 1f5efef && make signoff`.
 
