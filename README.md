@@ -87,7 +87,7 @@ The documents are in `doc/` (reStructuredText): `specification.rst` (the plan wi
 | `make test-checks-meco` | the checks of the retired metal-only ECO's scripts on their small cases, outside CI |
 | `python3 -m model run tests/cases/NAME` | the reference model on one case, compared with its expected streams |
 
-The test command is `make ci`, which `.ci/run` calls after installing `requirements-test.txt`. A clean clone of commit 1d9b386 ran it with an empty `HOME` beside the layouts of run 18: every step passed but the unit-by-unit RTL proof, which spent its budget of 2,400 s on the loop's unit on the loaded machine; that step alone then passed in 2,321 s. Commits 43515a7 and 68b721a give the proof a budget of 4,800 s and twelve threads, with which the same step passed in 1,053 s beside a whole sign-off run. The whole CI was not run again after those commits. `make signoff` runs outside CI and took 5 h 10 min for both revisions in run 17 (15 cores, 47 GB, six sign-off jobs); in run 18 each revision's whole sign-off run took about two hours alone. Run one at a time and nothing large beside it: each whole run needs up to about 30 GB, and in run 18 one beside the CI was ended by the machine running out of memory.
+The test command is `make ci`, which `.ci/run` calls after installing `requirements-test.txt`. A clean clone of commit 1d9b386 ran it with an empty `HOME` beside the layouts of run 18: every step passed but the unit-by-unit RTL proof, which spent its budget of 2,400 s on the loop's unit on the loaded machine; that step alone then passed in 2,321 s. Commits 43515a7 and 68b721a give the proof a budget of 4,800 s and twelve threads, with which the same step passed in 1,053 s beside a whole sign-off run. A clean clone of commit b7749f0 with an empty `HOME` then passed the whole `.ci/run` alone in 49 min 54 s, the RTL proof taking 2,959 s of it. `make signoff` runs outside CI and took 5 h 10 min for both revisions in run 17 (15 cores, 47 GB, six sign-off jobs); in run 18 each revision's whole sign-off run took about two hours alone. Run one at a time and nothing large beside it: each whole run needs up to about 30 GB, and in run 18 one beside the CI was ended by the machine running out of memory.
 
 ## Tools
 
