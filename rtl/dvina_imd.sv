@@ -95,7 +95,9 @@ module dvina_imd
   logic [5:0] front_tile_addr;
   logic front_tile_gnt;
   logic front_tile_rvalid;
-  logic [255:0] tile_rdata;
+  logic [255:0] loop_tile_rdata;
+  logic [255:0] lossless_tile_rdata;
+  logic [255:0] front_tile_rdata;
 
   // line buffer fetch
   logic fetch_valid;
@@ -221,7 +223,9 @@ module dvina_imd
     .front_tile_addr(front_tile_addr),
     .front_tile_gnt(front_tile_gnt),
     .front_tile_rvalid(front_tile_rvalid),
-    .tile_rdata(tile_rdata)
+    .loop_tile_rdata(loop_tile_rdata),
+    .lossless_tile_rdata(lossless_tile_rdata),
+    .front_tile_rdata(front_tile_rdata)
   );
 
   imd_ctrl u_ctrl (
@@ -315,7 +319,7 @@ module dvina_imd
     .front_tile_addr(front_tile_addr),
     .front_tile_gnt(front_tile_gnt),
     .front_tile_rvalid(front_tile_rvalid),
-    .tile_rdata(tile_rdata)
+    .tile_rdata(front_tile_rdata)
   );
 
   imd_qrl u_qrl (
@@ -331,7 +335,7 @@ module dvina_imd
     .loop_tile_addr(loop_tile_addr),
     .loop_tile_gnt(loop_tile_gnt),
     .loop_tile_rvalid(loop_tile_rvalid),
-    .tile_rdata(tile_rdata),
+    .tile_rdata(loop_tile_rdata),
     .loop_coef_we(loop_coef_we),
     .loop_coef_slot(loop_coef_slot),
     .loop_coef_addr(loop_coef_addr),
@@ -355,7 +359,7 @@ module dvina_imd
     .lossless_tile_addr(lossless_tile_addr),
     .lossless_tile_gnt(lossless_tile_gnt),
     .lossless_tile_rvalid(lossless_tile_rvalid),
-    .tile_rdata(tile_rdata),
+    .tile_rdata(lossless_tile_rdata),
     .lossless_coef_we(lossless_coef_we),
     .lossless_coef_slot(lossless_coef_slot),
     .lossless_coef_addr(lossless_coef_addr),

@@ -25,23 +25,26 @@ module imd_in (
   // slot release, oldest first
   input  logic tile_release,
 
-  // tile read ports: gnt in the request cycle, rvalid and tile_rdata two cycles later
+  // tile read ports: gnt in the request cycle, rvalid and the port's rdata two cycles later; each plane's buffer
+  // takes one read or write a cycle, so readers of different planes are granted in the same cycle
   input  logic loop_tile_req,
   input  logic [1:0] loop_tile_plane,
   input  logic [5:0] loop_tile_addr,
   output logic loop_tile_gnt,
   output logic loop_tile_rvalid,
+  output logic [255:0] loop_tile_rdata,
   input  logic lossless_tile_req,
   input  logic [1:0] lossless_tile_plane,
   input  logic [5:0] lossless_tile_addr,
   output logic lossless_tile_gnt,
   output logic lossless_tile_rvalid,
+  output logic [255:0] lossless_tile_rdata,
   input  logic front_tile_req,
   input  logic [1:0] front_tile_plane,
   input  logic [5:0] front_tile_addr,
   output logic front_tile_gnt,
   output logic front_tile_rvalid,
-  output logic [255:0] tile_rdata
+  output logic [255:0] front_tile_rdata
 );
 
   localparam int QUEUE_DEPTH = 3;
@@ -266,35 +269,23 @@ module imd_in (
     end
   end
 
-  // arbiter: loop, then the queued write, then lossless, then front
+  // arbiter of each plane's buffer: loop, then the queued write, then lossless, then front; a reader waits only
+  // for a reader or the write of its own plane
+  logic loop_blocks_lossless;
+  logic loop_blocks_front;
   logic read_lossless;
   logic read_front;
-  logic read_any;
-  logic [1:0] read_plane;
-  logic [5:0] read_addr;
 
   assign pop = head_valid & ~(loop_tile_req & (loop_tile_plane == head_plane));
-  assign read_lossless = lossless_tile_req & ~loop_tile_req & ~(pop & (head_plane == lossless_tile_plane));
-  assign read_front = front_tile_req & ~loop_tile_req & ~lossless_tile_req & ~(pop & (head_plane == front_tile_plane));
+  assign loop_blocks_lossless = loop_tile_req & (loop_tile_plane == lossless_tile_plane);
+  assign loop_blocks_front = loop_tile_req & (loop_tile_plane == front_tile_plane);
+  assign read_lossless = lossless_tile_req & ~loop_blocks_lossless & ~(pop & (head_plane == lossless_tile_plane));
+  assign read_front = front_tile_req & ~loop_blocks_front & ~(pop & (head_plane == front_tile_plane))
+                      & ~(read_lossless & (lossless_tile_plane == front_tile_plane));
 
   assign loop_tile_gnt = loop_tile_req;
   assign lossless_tile_gnt = read_lossless;
   assign front_tile_gnt = read_front;
-
-  assign read_any = loop_tile_req | read_lossless | read_front;
-
-  always_comb begin
-    if (loop_tile_req) begin
-      read_plane = loop_tile_plane;
-      read_addr = loop_tile_addr;
-    end else if (lossless_tile_req) begin
-      read_plane = lossless_tile_plane;
-      read_addr = lossless_tile_addr;
-    end else begin
-      read_plane = front_tile_plane;
-      read_addr = front_tile_addr;
-    end
-  end
 
   // tile buffers
   logic [2:0] tile_enable;
@@ -305,8 +296,17 @@ module imd_in (
   always_comb begin
     for (int p = 0; p < 3; p++) begin
       tile_write[p] = pop & (head_plane == 2'(p));
-      tile_enable[p] = tile_write[p] | (read_any & (read_plane == 2'(p)));
-      tile_addr[p] = tile_write[p] ? head_addr : read_addr;
+      tile_enable[p] = tile_write[p] | (loop_tile_req & (loop_tile_plane == 2'(p)))
+                       | (read_lossless & (lossless_tile_plane == 2'(p))) | (read_front & (front_tile_plane == 2'(p)));
+      if (tile_write[p]) begin
+        tile_addr[p] = head_addr;
+      end else if (loop_tile_req & (loop_tile_plane == 2'(p))) begin
+        tile_addr[p] = loop_tile_addr;
+      end else if (lossless_tile_req & (lossless_tile_plane == 2'(p))) begin
+        tile_addr[p] = lossless_tile_addr;
+      end else begin
+        tile_addr[p] = front_tile_addr;
+      end
     end
   end
 
@@ -337,9 +337,11 @@ module imd_in (
     .read_data(tile_data[2])
   );
 
-  // read return
+  // read return, each reader's data from the buffer of the plane that it read
   logic [1:0][2:0] return_owner;
-  logic [1:0][1:0] return_plane;
+  logic [1:0][1:0] loop_return_plane;
+  logic [1:0][1:0] lossless_return_plane;
+  logic [1:0][1:0] front_return_plane;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -350,20 +352,26 @@ module imd_in (
   end
 
   always_ff @(posedge clk) begin
-    return_plane <= {return_plane[0], read_plane};
+    loop_return_plane <= {loop_return_plane[0], loop_tile_plane};
+    lossless_return_plane <= {lossless_return_plane[0], lossless_tile_plane};
+    front_return_plane <= {front_return_plane[0], front_tile_plane};
   end
 
   assign loop_tile_rvalid = return_owner[1][0];
   assign lossless_tile_rvalid = return_owner[1][1];
   assign front_tile_rvalid = return_owner[1][2];
 
-  always_comb begin
-    case (return_plane[1])
-      2'd1: tile_rdata = tile_data[1];
-      2'd2: tile_rdata = tile_data[2];
-      default: tile_rdata = tile_data[0];
+  function automatic logic [255:0] plane_data(input logic [2:0][255:0] data, input logic [1:0] plane);
+    case (plane)
+      2'd1: return data[1];
+      2'd2: return data[2];
+      default: return data[0];
     endcase
-  end
+  endfunction
+
+  assign loop_tile_rdata = plane_data(tile_data, loop_return_plane[1]);
+  assign lossless_tile_rdata = plane_data(tile_data, lossless_return_plane[1]);
+  assign front_tile_rdata = plane_data(tile_data, front_return_plane[1]);
 
   // slots: filled in order, handed out in order, released in order
   logic [1:0] issue_slot;

@@ -27,7 +27,10 @@ module imd_in_tb;
   logic [2:0][5:0] addr = '0;
   logic [2:0] gnt;
   logic [2:0] rvalid;
-  logic [255:0] tile_rdata;
+  logic [2:0][255:0] tile_rdata;
+
+  // reads of two planes granted in one cycle: loop and lossless, lossless and front, loop and front
+  int concurrent [3] = '{0, 0, 0};
 
   imd_in dut (
     .clk(clk),
@@ -52,17 +55,19 @@ module imd_in_tb;
     .loop_tile_addr(addr[0]),
     .loop_tile_gnt(gnt[0]),
     .loop_tile_rvalid(rvalid[0]),
+    .loop_tile_rdata(tile_rdata[0]),
     .lossless_tile_req(req[1]),
     .lossless_tile_plane(plane[1]),
     .lossless_tile_addr(addr[1]),
     .lossless_tile_gnt(gnt[1]),
     .lossless_tile_rvalid(rvalid[1]),
+    .lossless_tile_rdata(tile_rdata[1]),
     .front_tile_req(req[2]),
     .front_tile_plane(plane[2]),
     .front_tile_addr(addr[2]),
     .front_tile_gnt(gnt[2]),
     .front_tile_rvalid(rvalid[2]),
-    .tile_rdata(tile_rdata)
+    .front_tile_rdata(tile_rdata[2])
   );
 
   logic [139:0] beats [MAX_BEATS];
@@ -134,6 +139,12 @@ module imd_in_tb;
     end
     if (hold_stalls == 0) begin
       $error("imd_in_tb: hold never held back a beat");
+      errors++;
+    end
+    $display("imd_in_tb: reads of two planes in one cycle: loop and lossless %0d, lossless and front %0d, loop and front %0d",
+             concurrent[0], concurrent[1], concurrent[2]);
+    if (concurrent[0] == 0 || concurrent[1] == 0 || concurrent[2] == 0) begin
+      $error("imd_in_tb: two readers of different planes were never granted in one cycle");
       errors++;
     end
     if (errors == 0) begin
@@ -256,7 +267,7 @@ module imd_in_tb;
         errors++;
       end else if (rvalid[r] && held_mb >= 0) begin
         checks++;
-        if (tile_rdata !== words[expected_late[r]]) begin
+        if (tile_rdata[r] !== words[expected_late[r]]) begin
           $error("imd_in_tb: reader %0d word %0d wrong in cycle %0d", r, expected_late[r], cycle);
           errors++;
         end
@@ -270,14 +281,22 @@ module imd_in_tb;
         expected_early[r] <= held_mb * 48 + 16 * plane[r] + addr[r][3:0];
       end
     end
-    if (gnt[1] && req[0]) begin
-      $error("imd_in_tb: lossless granted over the loop");
+    // each plane's buffer: the loop, then the queued write, then lossless, then front; a reader of another plane
+    // is granted in the same cycle
+    if (!reset && gnt[1] !== (req[1] && !(req[0] && plane[0] == plane[1]) && !(dut.pop && dut.head_plane == plane[1]))) begin
+      $error("imd_in_tb: lossless grant %b in cycle %0d, loop %b on plane %0d, write %b on plane %0d, lossless plane %0d",
+             gnt[1], cycle, req[0], plane[0], dut.pop, dut.head_plane, plane[1]);
       errors++;
     end
-    if (gnt[2] && (req[0] || req[1])) begin
-      $error("imd_in_tb: front granted over a higher requester");
+    if (!reset && gnt[2] !== (req[2] && !(req[0] && plane[0] == plane[2]) && !(gnt[1] && plane[1] == plane[2])
+                              && !(dut.pop && dut.head_plane == plane[2]))) begin
+      $error("imd_in_tb: front grant %b in cycle %0d, loop %b on plane %0d, lossless %b on plane %0d, write %b on plane %0d, front plane %0d",
+             gnt[2], cycle, req[0], plane[0], gnt[1], plane[1], dut.pop, dut.head_plane, plane[2]);
       errors++;
     end
+    if (gnt[1] && gnt[2] && plane[1] != plane[2]) concurrent[1] <= concurrent[1] + 1;
+    if (gnt[0] && gnt[1] && plane[0] != plane[1]) concurrent[0] <= concurrent[0] + 1;
+    if (gnt[0] && gnt[2] && plane[0] != plane[2]) concurrent[2] <= concurrent[2] + 1;
 
     // new requests, held until granted
     for (int r = 0; r < 2; r++) begin
