@@ -820,6 +820,20 @@ FINAL_CASES += [
                            mode_weight=0x40, aq_base=20, aq_map=APART, **th_steps(300, 80))]),
 ]
 
+# the rate contents again in pictures 120 macroblocks wide and 2 high: the second row is timed on its own, and a row
+# of 120 comes within a cycle a macroblock of a row of a 4K picture, 240 wide, where rows of 8 or 30 run faster
+WIDE_RATE_FROM = ["rate_8x8", "rate_8x8_cavlc", "rate_mixed", "rate_mixed_cavlc", "rate_alternate",
+                  "rate_alternate_cavlc", "rate_16x16_lossless", "rate_16x16_lossless_cavlc", "rate_rows_16x16",
+                  "rate_rows_16x16_cavlc"]
+WIDE_WIDTH = 120
+WIDE_HEIGHT = 2
+CASES += [dict(name=source["name"].replace("rate_", "rate_wide_", 1), width=WIDE_WIDTH, height=WIDE_HEIGHT,
+               note="The content and settings of %s in a picture of %d x %d macroblocks, whose second row sets the "
+                    "rate over the rows after the first." % (source["name"], WIDE_WIDTH, WIDE_HEIGHT),
+               pictures=source["pictures"])
+          for source in CASES if source["name"] in WIDE_RATE_FROM]
+assert len(CASES) == len({case["name"] for case in CASES})
+
 CASES += FINAL_CASES
 
 

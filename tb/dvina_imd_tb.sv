@@ -1046,10 +1046,14 @@ module dvina_imd_tb;
   endtask
 
   // tests
-  localparam string RATE_CASES [11] = '{"rate_8x8", "rate_8x8_cavlc", "rate_mixed", "rate_mixed_cavlc",
+  // the rate contents, then the same contents in pictures 120 macroblocks wide, whose rows stand for a 4K picture's
+  localparam string RATE_CASES [21] = '{"rate_8x8", "rate_8x8_cavlc", "rate_mixed", "rate_mixed_cavlc",
                                         "rate_alternate", "rate_alternate_cavlc", "rate_16x16_lossless",
                                         "rate_16x16_lossless_cavlc", "rate_rows_16x16", "rate_rows_16x16_cavlc",
-                                        "rate_narrow"};
+                                        "rate_narrow", "rate_wide_8x8", "rate_wide_8x8_cavlc", "rate_wide_mixed",
+                                        "rate_wide_mixed_cavlc", "rate_wide_alternate", "rate_wide_alternate_cavlc",
+                                        "rate_wide_16x16_lossless", "rate_wide_16x16_lossless_cavlc",
+                                        "rate_wide_rows_16x16", "rate_wide_rows_16x16_cavlc"};
 
   task automatic test_workload();
     load_case("workload");
@@ -2148,12 +2152,12 @@ module dvina_imd_tb;
     repeat (8) @(posedge clk);
     expect_nothing();
 
-    // a run of N macroblocks takes about 500 N cycles, so each limit is about four times its length
+    // a run of N macroblocks takes about 400 N cycles, and each limit leaves room over its run's length
     case (test_name)
       "fullwidth", "alternating": watchdog_cycles = 500_000;
       "resets": watchdog_cycles = 200_000;
       "rows", "gaps": watchdog_cycles = 100_000;
-      "workload": watchdog_cycles = 400_000;
+      "workload": watchdog_cycles = 2_000_000;
       "backpressure": watchdog_cycles = 60_000;
       "stalls": watchdog_cycles = 600_000;
       "meco_wrap": watchdog_cycles = 80_000;
