@@ -436,4 +436,9 @@ The RTL changes of release 1.4 (specification, Release 1.4) were reviewed after 
      - 16x16 plane-macroblocks that take the lossless option, with CAVLC, in the rows after a picture's first. Dispatch handed a plane-macroblock to the loop and the lossless pass only when both were free, and the pass takes 116 to 153 cycles for a 16x16 plane-macroblock beside a left neighbour, since it searches its four candidates in all sixteen units again and loses tile reads to the loop. Dispatch then waited up to 36 cycles after such a pass, and the final revision took 402.2 cycles a macroblock in those rows. The timed cases were pictures of 8 x 3 macroblocks, a third of them in the faster first row, so they showed at most 382.4.
      - serious
      - The lossless pass holds one waiting job, so dispatch waits for it only when a second job is already waiting. Each rate case is also timed over the rows after its picture's first, and two pictures of 30 x 5 macroblocks of that content are timed in both entropy modes.
-     - ``rate_rows_16x16`` and ``rate_rows_16x16_cavlc`` in ``test=workload``: 380.1 and 377.6 cycles a macroblock in the base, 391.6 and 388.3 in the final; the worst timed case is ``rate_8x8`` at 392.5 in both revisions
+     - ``rate_rows_16x16`` and ``rate_rows_16x16_cavlc`` in ``test=workload``: 354.1 and 354.3 cycles a macroblock in both revisions (run 19)
+   * - 68
+     - 16x16 full-range noise with the lossless option chosen and CABAC, in the rows after the first of a picture 120 or more macroblocks wide. One grant a cycle served all three tile buffers, in the order loop, input write, lossless pass, front, so the lossless pass's reads of one plane refused the front's prediction reads of another. With the lossless pass's waiting job of row 67, the pass starts a job as soon as the one before ends, while the front predicts the next plane-macroblock. The front then set the pace at about 134 cycles a plane-macroblock, and the final revision took 401.5 cycles a macroblock over the rows after the first of a 120 x 3 picture and 402.0 at 240 wide. The timed rows were 8 and 30 macroblocks long, and a row's mean grows with its length, so the bench showed at most 392.5.
+     - serious
+     - Each plane's tile buffer has an arbiter of its own, in the same order, and each reader its own read data, so readers of different planes read in the same cycle. The rate contents are timed again in both entropy modes in pictures of 120 x 2 macroblocks, whose second row stands for a row of a 4K picture.
+     - the ten ``rate_wide_`` cases in ``test=workload``: ``rate_wide_16x16_lossless`` takes 372.7 cycles a macroblock in both revisions, where the RTL of release 1.6 took 401.9 in the final, and the slowest, ``rate_wide_8x8_cavlc``, 389.9 (run 19); the input unit's bench checks each plane's grants and that readers of two planes are granted in one cycle, and fails on a copy in which any lossless request refuses the front

@@ -337,7 +337,7 @@ A reset of one domain alone leaves the other working. A write or read that the A
 Throughput
 ----------
 
-With the input offered at full rate and both output streams ready, the first coefficient beats of the macroblocks of a picture after its first two, all three planes of each, follow at a mean of at most 400 cycles, in the rows after the first as well as over the whole picture. A single interval can be longer: consecutive first coefficient beats were measured up to 507 cycles apart, and those of a macroblock and the one two after it up to 903 cycles apart, on planes whose block sizes change at random from one plane-macroblock to the next in pictures 60 and 120 macroblocks wide with CAVLC (run 18, simulator); on the contents that the testbench times, the two-macroblock span is at most 826 cycles. The rate holds for pictures at least 3 macroblocks wide, because a narrower picture waits for the macroblock above and to the right. At the input the engine takes the first four macroblocks of a picture at once, into its tile slots, and then waits up to about 680 cycles for the fifth, and up to about 1,140 cycles when the picture follows another (measured 677 and 1,140 in run 18, simulator). A macroblock's last coefficient beat is sent at most 2,000 cycles after its first beat is taken, most of which it waits in the tile slots behind the macroblocks before it. The first four macroblocks of a picture that follows one of four or more macroblocks, which the input can take while the previous picture is still in the engine, wait for the picture boundary as well and take at most 3,000 cycles. Pictures of fewer than four macroblocks sent back to back wait for the boundaries of all the pictures the input holds ahead of them: with one-macroblock pictures, the input takes four pictures ahead, and each picture from the fifth on takes up to about 4,700 cycles from its first beat to its last coefficient beat (measured up to 4,625 in run 18, simulator), the second, third and fourth up to about 2,100, 3,100 and 4,150.
+With the input offered at full rate and both output streams ready, the first coefficient beats of the macroblocks of a picture after its first two, all three planes of each, follow at a mean of at most 400 cycles, in the rows after the first as well as over the whole picture. That mean is what the design holds. A single interval is not bounded: a plane-macroblock's time depends on its block size and option and on those of its neighbours, so consecutive first coefficient beats can lie further apart than the mean, and those of a macroblock and the one two after it further apart than twice the mean. For example, planes whose block sizes change at random from one plane-macroblock to the next, with the lossless option enabled at ``QP`` 20 and ``LAMBDA`` 0 or disabled at ``QP`` 6, in both entropy modes, put consecutive first coefficient beats up to 488 cycles apart and those two macroblocks apart up to 892 cycles apart in pictures 60 and 120 macroblocks wide (run 19, simulator, both revisions). On the contents that the testbench times, the two-macroblock span is at most 784 cycles, within the project's goal of 850. The rate holds for pictures at least 3 macroblocks wide, because a narrower picture waits for the macroblock above and to the right. At the input the engine takes the first four macroblocks of a picture at once, into its tile slots, and then waits for the fifth. That wait is not bounded either; it was measured up to 697 cycles, and up to 1,168 cycles when the picture follows another (run 19, simulator). A macroblock's last coefficient beat is sent at most 2,000 cycles after its first beat is taken, most of which it waits in the tile slots behind the macroblocks before it. The first four macroblocks of a picture that follows one of four or more macroblocks, which the input can take while the previous picture is still in the engine, wait for the picture boundary as well and take at most 3,000 cycles. Pictures of fewer than four macroblocks sent back to back wait for the boundaries of all the pictures the input holds ahead of them: with one-macroblock pictures the input takes four pictures ahead, and no bound is given for them. The second, third and fourth such pictures were measured at up to 2,063, 3,091 and 4,131 cycles from first beat to last coefficient beat, and each picture from the fifth on at up to 4,620 (run 19, simulator, final; 4,568 in the base).
 
 Levels
 ------

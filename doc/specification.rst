@@ -67,39 +67,47 @@ A 4K picture is 240 by 135 macroblocks, so 4K60 needs 32,400 x 60 = 1.944 M macr
      - cost of each option, then 16 coefficient beats, one every four cycles, and 2 side beats, one every two
      - 8 + 64 + 4
 
-The pace is set by the loop and, for 16x16 plane-macroblocks beside a left neighbour, by the lossless pass as well. The loop takes about 130 cycles a plane-macroblock with two 8x8 jobs interleaved, since they share the loop's 8x8 store, which makes 8x8 content the slowest found, and about 125 when an 8x8 and a 16x16 job share it. The lossless pass searches all four 16x16 candidates in all sixteen units again, so a 16x16 plane-macroblock beside a left neighbour takes it 116 to 153 cycles, of which 80 are beats and the rest the decision and the tile reads that the loop takes first. Dispatch hands each plane-macroblock to the loop and to the lossless pass in the same cycle, and a job that the pass cannot start at once waits in its one waiting entry, so dispatch waits for the pass only when that entry is full and the pass's mean, not its longest job, sets the pace. At 4x4 the front and the predictor with five candidates set it. A plane-macroblock also waits for the compare of the one to its left in its plane, so its loop, costing and compare must together stay within about 400 cycles, which they do at every size with the costing at about 100 cycles. The testbench measures the rate on each kind of content with the input at full rate and both outputs always ready. A figure is the worse of two means of the interval between the first coefficient beats of consecutive macroblocks: from the third macroblock of the picture to its last, and from the first macroblock of its second row to its last. The rows after the first have the row above, run slower than the first, and make up 134 of the 135 rows of a 4K picture.
+The pace is set by the loop and, for 16x16 plane-macroblocks beside a left neighbour, by the lossless pass as well. The loop takes about 130 cycles a plane-macroblock with two 8x8 jobs interleaved, since they share the loop's 8x8 store, which makes 8x8 content the slowest found, and about 125 when an 8x8 and a 16x16 job share it. The lossless pass searches all four 16x16 candidates in all sixteen units again, so a 16x16 plane-macroblock beside a left neighbour takes it 103 to 147 cycles from its start to its result (simulator, run 19), of which 80 are beats and the rest the decision and the tile reads that the loop or the input's write takes first in its plane. Each of the three tile buffers, one a plane, takes one read or write a cycle under an arbiter of its own, which grants the loop, then the input's write, then the lossless pass, then the front, so readers of different planes read in the same cycle. The front predicts a plane-macroblock while the loop and the lossless pass work on earlier ones, which lie in the other planes, so its prediction reads wait only for readers of its own plane. Dispatch hands each plane-macroblock to the loop and to the lossless pass in the same cycle, and a job that the pass cannot start at once waits in its one waiting entry, so dispatch waits for the pass only when that entry is full and the pass's mean, not its longest job, sets the pace. At 4x4 the front and the predictor with five candidates set it. A plane-macroblock also waits for the compare of the one to its left in its plane, so its loop, costing and compare must together stay within about 400 cycles, which they do at every size with the costing at about 100 cycles. The testbench measures the rate on each kind of content with the input at full rate and both outputs always ready. A figure is the worse of two means of the interval between the first coefficient beats of consecutive macroblocks: from the third macroblock of the picture to its last, and from the first macroblock of its second row to its last. The rows after the first have the row above, run slower than the first, and make up 134 of the 135 rows of a 4K picture. A row's mean also grows with its length, since each row starts faster, so the rate contents are timed again in pictures of 120 x 2 macroblocks (the ``rate_wide_`` cases), whose second row came within 0.6 cycles a macroblock of a row of 240, as long as a 4K picture's, on five of these contents (simulator, run 19).
 
-.. list-table:: Rate of the base at LANES = 16 (sign-off bench, run 18)
+.. list-table:: Rate at LANES = 16, cycles a macroblock, the same in both revisions (sign-off bench, run 19)
    :header-rows: 1
 
-   * - case
-     - content
-     - cycles a macroblock
-   * - ``rate_8x8``, ``rate_8x8_cavlc``
-     - full-range noise at 8x8, QP' 1, CABAC and CAVLC
-     - 392.5, 392.2
-   * - ``rate_mixed``, ``rate_mixed_cavlc``
-     - planes at 8x8, 8x8 and 16x16, QP' 6, CABAC and CAVLC
-     - 379.8, 374.8
-   * - ``rate_alternate``, ``rate_alternate_cavlc``
-     - planes alternating between 8x8 and 16x16 from one macroblock to the next, QP' 6, CABAC and CAVLC
-     - 375.3, 371.3
-   * - ``rate_16x16_lossless``, ``rate_16x16_lossless_cavlc``
-     - full-range noise at 16x16, lossless option chosen, CABAC and CAVLC
-     - 370.5, 373.4
-   * - ``rate_rows_16x16``, ``rate_rows_16x16_cavlc``
-     - planes flat or with noise of plus or minus 8 at 16x16, lossless option chosen in most, QP' 40, LAMBDA 0, in a picture of 30 x 5 macroblocks, CABAC and CAVLC
-     - 380.1, 377.6
-   * - ``rate_narrow``
-     - ``rate_8x8``'s content in a picture three macroblocks wide
-     - 391.3
-   * - ``workload``
-     - 4x4 with five candidates, dense levels, lossless chosen, CABAC
-     - 342.1
+   * - content
+     - cases, CABAC and CAVLC
+     - in the case's own picture
+     - in a picture of 120 x 2 (``rate_wide_`` cases)
+   * - full-range noise at 8x8, QP' 1
+     - ``rate_8x8``, ``rate_8x8_cavlc``, 8 x 3
+     - 388.2, 388.4
+     - 389.8, 389.9
+   * - planes at 8x8, 8x8 and 16x16, QP' 6
+     - ``rate_mixed``, ``rate_mixed_cavlc``, 8 x 3
+     - 374.0, 381.9
+     - 374.0, 382.0
+   * - planes alternating between 8x8 and 16x16 from one macroblock to the next, QP' 6
+     - ``rate_alternate``, ``rate_alternate_cavlc``, 8 x 3
+     - 373.1, 368.0
+     - 374.9, 370.3
+   * - full-range noise at 16x16, lossless option chosen
+     - ``rate_16x16_lossless``, ``rate_16x16_lossless_cavlc``, 8 x 3
+     - 365.9, 342.7
+     - 372.7, 357.9
+   * - planes flat or with noise of plus or minus 8 at 16x16, lossless option chosen in most, QP' 40, LAMBDA 0
+     - ``rate_rows_16x16``, ``rate_rows_16x16_cavlc``, 30 x 5
+     - 354.1, 354.3
+     - 355.4, 357.8
+   * - ``rate_8x8``'s content in a picture three macroblocks wide
+     - ``rate_narrow``, 3 x 10, CABAC only
+     - 390.0
+     -
+   * - 4x4 with five candidates, dense levels, lossless chosen, CABAC
+     - ``workload``, 8 x 3
+     - 330.7
+     -
 
-The slowest, ``rate_8x8``, gives 2.17 M macroblocks a second at 850 MHz against the 1.944 M of 4K60. The final revision's slowest is also ``rate_8x8`` at 392.5, and its ``rate_rows_16x16`` takes 391.6 and ``rate_rows_16x16_cavlc`` 388.3. A picture boundary adds 358 cycles to the interval between the macroblocks on either side of it (``boundary_cycles``).
+The slowest, ``rate_narrow``, gives 2.18 M macroblocks a second at 850 MHz against the 1.944 M of 4K60, and the slowest in rows of 120, ``rate_wide_8x8_cavlc``, 389.9. A picture boundary adds 375 cycles in the base and 371 in the final to the interval between the macroblocks on either side of it (``boundary_cycles``).
 
-At LANES = 8 each candidate takes two cycles, and the slowest content measured at that setting, 16x16 plane-macroblocks with the lossless option and CAVLC (``rate_rows_16x16_cavlc``'s content in a picture of 120 x 5 macroblocks), takes up to 592.4 cycles a macroblock over the rows after the first in both revisions (run 18, simulator). That is within the requirements' 800 cycles at 8 lanes but over 400. LANES = 16 is the smallest setting that meets 400 cycles.
+At LANES = 8 each candidate takes two cycles. The design's rate at that setting is at most 600 cycles a macroblock over the rows after the first, with the input at full rate and both outputs ready, in both revisions. The figure is measured, not proven: the slowest contents measured, 16x16 planes, flat or with full-range noise, with the lossless option chosen or not, in CAVLC and CABAC, take 565.4 to 565.9 cycles a macroblock in pictures of 120 x 3 and 120 x 5 macroblocks, 34.1 cycles within it, and 4x4, 8x8, mixed and random block sizes take 449.5 to 533.6 (run 19, simulator). That is within the requirements' 800 cycles at 8 lanes but over 400. LANES = 16 is the smallest setting that meets 400 cycles.
 
 Reconstruction loop
 -------------------
@@ -690,7 +698,7 @@ The final drop is a set of patches on the base's sources in ``eco/``, which ``ma
 As built
 ~~~~~~~~
 
-The final drop synthesizes to 138,593 cells and 32,050 registers in release 1.6, 1,550 cells (1.1%) more than the base's 137,043, against the planned growth of 8%. Routed in the base's floorplan it has 25,145 um2 of standard cells, 1.5% over the base's 24,777 um2, and sits at 52.7% utilization against the 54% that the outline allows. After the hold ECO the worst setup slack at SS in ``func`` is +54.5 ps, in the loop (``u_qrl.q1_upper[4][17]``), and the worst hold slack is +17.4 ps at FF, on a scan input of the control unit (``u_ctrl.aq_settings[23]``) (run 18). The header sum of the bit estimate, the tightest of the paths that the drop lengthens, is not among the ten worst setup paths at SS; its own slack was not reported in run 18.
+The final drop synthesizes to 139,259 cells and 32,058 registers in release 1.7, 1,375 cells (1.0%) more than the base's 137,884, against the planned growth of 8%. Routed in the base's floorplan it has 25,014 um2 of standard cells, 1.8% over the base's 24,582 um2, and sits at 52.5% utilization against the 54% that the outline allows. After the hold ECO the worst setup slack at SS in ``func`` is +35.2 ps, in the loop (``u_qrl.q1_upper[5][17]`` at +35.0 ps in the path table), and the worst hold slack is +17.5 ps at FF, on a scan input of the bit estimate (``u_bits.u_cost.lossless[3]``) (run 19). The header sum of the bit estimate, the tightest of the paths that the drop lengthens, is not among the ten worst setup paths at SS; its own slack was not reported in run 19.
 
 Hold ECO
 ~~~~~~~~
@@ -732,6 +740,11 @@ Release 1.6
 
 Release 1.6 lays both revisions out again with one change to the lossless pass (Throughput): it holds one waiting job, so dispatch no longer waits for a 16x16 lossless pass to end. 16x16 plane-macroblocks that take the lossless option with CAVLC then take 377.6 cycles a macroblock in the base and 388.3 in the final over the rows after a picture's first (``rate_rows_16x16_cavlc``), and the slowest timed content is ``rate_8x8`` at 392.5 in both (run 18). The testbench times every rate case over the rows after the first as well, and two 30 x 5 pictures of that content were added to the timed cases. Ports, registers, model, constraints, floorplan, flow and the ECO's targets are those of release 1.5, and the final's testbench patch was made again against the changed base.
 
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7 lays both revisions out again with one change to the input unit (Throughput): each plane's tile buffer has an arbiter of its own, and each reader its own read data, so readers of different planes read in the same cycle. The front's prediction reads no longer wait for the lossless pass's reads of another plane. 16x16 full-range noise with the lossless option and CABAC then takes 372.7 cycles a macroblock over the second row of a picture of 120 x 2 macroblocks in both revisions (``rate_wide_16x16_lossless``), and the slowest timed content is ``rate_narrow`` at 390.0 (run 19). The testbench times the rate contents in both entropy modes in pictures of 120 x 2 macroblocks as well. Ports, registers, model, constraints, floorplan, flow and the ECO's targets are those of release 1.6, and the final's patches were made again against the changed base.
+
 Known limits
 ~~~~~~~~~~~~
 
@@ -764,3 +777,5 @@ Change record
      - both revisions laid out again with the loop's grants changed, so that planes alternating between 8x8 and 16x16 also take at most 400 cycles a macroblock, then the hold ECO (Release 1.5)
    * - 1.6
      - both revisions laid out again with one waiting job in front of the lossless pass, so that 16x16 plane-macroblocks with the lossless option also take at most 400 cycles a macroblock in the rows after a picture's first, then the hold ECO (Release 1.6)
+   * - 1.7
+     - both revisions laid out again with an arbiter for each plane's tile buffer, so that 16x16 plane-macroblocks with the lossless option and CABAC also take at most 400 cycles a macroblock in the rows of a picture 120 or more macroblocks wide, then the hold ECO (Release 1.7)

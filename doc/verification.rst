@@ -64,6 +64,12 @@ Test cases
    * - ``rate_16x16_lossless``, ``rate_16x16_lossless_cavlc``
      - 8 x 3
      - uniform noise from 0 to 1023, every plane-macroblock at 16x16 with the lossless option chosen at QP' 1, in each entropy mode
+   * - ``rate_rows_16x16``, ``rate_rows_16x16_cavlc``
+     - 30 x 5
+     - planes flat or with noise of plus or minus 8, every plane-macroblock at 16x16, the lossless option chosen in most at QP' 40 and ``LAMBDA`` 0, in each entropy mode
+   * - the ten ``rate_wide_`` cases
+     - 120 x 2
+     - the contents and settings of ``rate_8x8``, ``rate_mixed``, ``rate_alternate``, ``rate_16x16_lossless`` and ``rate_rows_16x16``, in each entropy mode, so that a row as long as half a 4K picture's is timed
    * - ``rate_narrow``
      - 3 x 10
      - uniform noise from 0 to 1023 at 8x8 with the transform option at QP' 1, CABAC, in the narrowest picture for which the rate holds
@@ -121,14 +127,14 @@ Their targets sit at exact cost margins, and above QP' 32 the lossless option's 
 Testbench
 ---------
 
-``tb/dvina_imd_tb.sv`` drives the block at its ports only and checks both streams against the expected files, with monitors for the stream and AXI4-Lite rules. Its runs are listed in ``tb/README.rst``. The workload run times twelve cases of different content at the full input rate, each over its picture from the third macroblock and over the rows after the first, and prints the worst mean interval between macroblocks as ``FIGURE cycles_per_mb``. In the same cases and in ``dense_transform`` it also times every macroblock from its first input beat to its last coefficient beat. It prints the worst of each as a figure, and sign-off's goals hold them to 400 cycles a macroblock on average, 850 cycles across two macroblocks, and 2,000 cycles of latency, or 3,000 for the first four macroblocks of a picture that follows another, which wait for the picture boundary. The run prints ``OVER LIMIT`` for each case over a limit but does not fail on it, since a failing run stops the sign-off's coverage and mutation checks. The slowest content, ``rate_8x8`` (CABAC), takes 392.5 cycles a macroblock on both revisions over the rows after the first, and one of its macroblocks 1,946 cycles on the base and 1,952 on the final, the longest latency outside a picture boundary (Verilator, run 18). The resets run checks that short resets of either domain keep the ports quiet from the cycle after the reset is first sampled low until it has acted, also with AXI4-Lite responses pending and requests on offer when it falls. The boundary run prints the cost of a picture boundary as ``FIGURE boundary_cycles``. The sign-off command builds and runs it in Verilator, and it also runs in the simulator of the project.
+``tb/dvina_imd_tb.sv`` drives the block at its ports only and checks both streams against the expected files, with monitors for the stream and AXI4-Lite rules. Its runs are listed in ``tb/README.rst``. The workload run times 22 cases of different content at the full input rate, each over its picture from the third macroblock and over the rows after the first, ten of them in pictures 120 macroblocks wide, and prints the worst mean interval between macroblocks as ``FIGURE cycles_per_mb``. In the same cases and in ``dense_transform`` it also times every macroblock from its first input beat to its last coefficient beat. It prints the worst of each as a figure, and sign-off's goals hold them to 400 cycles a macroblock on average, 850 cycles across two macroblocks, and 2,000 cycles of latency, or 3,000 for the first four macroblocks of a picture that follows another, which wait for the picture boundary. The run prints ``OVER LIMIT`` for each case over a limit but does not fail on it, since a failing run stops the sign-off's coverage and mutation checks. The slowest content, ``rate_narrow``, takes 390.0 cycles a macroblock on both revisions over the rows after the first, and the slowest in rows of 120, ``rate_wide_8x8_cavlc``, 389.9; one macroblock of ``rate_8x8`` takes 1,897 cycles on the base and 1,903 on the final, the longest latency outside a picture boundary (Verilator, run 19). The resets run checks that short resets of either domain keep the ports quiet from the cycle after the reset is first sampled low until it has acted, also with AXI4-Lite responses pending and requests on offer when it falls. The boundary run prints the cost of a picture boundary as ``FIGURE boundary_cycles``. The sign-off command builds and runs it in Verilator, and it also runs in the simulator of the project.
 
 Assertions in the RTL hold rules that the ports show only indirectly. The loop's fetch-to-fetch latency is held at 13 cycles. ``imd_bits`` numbers the costings and landed write-backs of each plane from the picture's initialization, and asserts that costing n reads the states of commit n-2 and that no commit writes before the next costing in its plane has read. ``imd_out`` counts beats at the ports from the core reset and asserts ``coef_first`` on beat 0, ``coef_last`` on beat 15 and ``side_first`` on each header only.
 
 Unit tests
 ----------
 
-Each unit has a bench in ``tests/unit/<module>/`` whose vectors come from the model's traces at test time (``make -f tools/sim.mk unit-<module>``). These were used to bring the units up one at a time and stay as regression tests of the units.
+Each unit has a bench in ``tests/unit/<module>/`` whose vectors come from the model's traces at test time (``make -f tools/sim.mk unit-<module>``). These were used to bring the units up one at a time and stay as regression tests of the units. The input unit's bench (``imd_in``) sweeps the tile buffers with random reads from the loop's and the lossless pass's ports beside the front's sweep, and checks in every cycle that each reader is granted exactly when no higher reader and no write holds its plane's buffer, that each gets its own words back, and that readers of two planes were granted in one cycle for each pair; it fails on a copy of the unit in which any lossless request refuses the front.
 
 Own checks
 ----------
@@ -183,12 +189,12 @@ The sign-off command covers the testbench on RTL and netlists, coverage, mutants
 
 The checks of release 1.3's metal-only ECO (the release digests, the patch derivation, the spare pick, the shape check, the spare check of a metal-ECO'd layout and the monitor of its two-cycle paths) run at commit 10f5029, and ``make test-checks-meco`` still runs the scripts' checks on their small cases.
 
-In run 18, the release run of release 1.6, every check of this table passed on the final's ECO'd layout, and on the base's every one but the chip-level read, which failed its tolerance of 25 ps on five AXI4-Lite address inputs by up to 2.2 ps, on the safe side (Integration, Chip-level read). Each one shown to fail did so again on both: the scan shift copy with swapped inputs on chains 3 and 7, the one-cycle reset on the RTL and on each ECO'd netlist, the chip-level read without the arcs of ``s_axis_tvalid`` and the band route with band 7 obstructed (``runs/18_release.rst``).
+In run 19, the release run of release 1.7, every check of this table passed on both ECO'd layouts. Each one shown to fail did so again on both: the scan shift copy with swapped inputs on chains 3 and 7, the one-cycle reset on the RTL and on each ECO'd netlist, the chip-level read without the arcs of ``s_axis_tvalid`` and the band route with band 7 obstructed (``runs/19_release.rst``).
 
 Surviving mutants
 -----------------
 
-The sign-off draw on the base leaves two mutants that no run catches, with 93.3 % of all mutants caught (28 of 30, and 3 more proved equivalent) and 100 % of the control mutants (20 of 20), in run 17, the release run of commit 1842672, as in every run since release 1.4. Neither can change the output streams or the registers for any input at the ports while ``scan_en`` is 0, so both are known misses. Two survivors of earlier draws are now caught: the commit cache entry below, and the register reset's port hold set a cycle late (``imd_reset.sv``, ``~reset_n`` held at 0 in ``u_regs.u_reset``), which the resets run kills with an AXI4-Lite response pending at a short register reset.
+The sign-off draw on the base leaves two mutants that no run catches, with 93.3 % of all mutants caught (28 of 30, and 3 more proved equivalent) and 100 % of the control mutants (20 of 20), in run 17, the release run of commit 1842672, as in every run since release 1.4, and again on release 1.7 in run 19. Neither can change the output streams or the registers for any input at the ports while ``scan_en`` is 0, so both are known misses. Two survivors of earlier draws are now caught: the commit cache entry below, and the register reset's port hold set a cycle late (``imd_reset.sv``, ``~reset_n`` held at 0 in ``u_regs.u_reset``), which the resets run kills with an AXI4-Lite response pending at a short register reset.
 
 .. list-table::
    :header-rows: 1
@@ -213,15 +219,15 @@ The final revision is verified as the base is, on the sources that ``make REVISI
    * - check
      - result on the final RTL
    * - testbench, 11 runs in Verilator
-     - all pass (sign-off ``bench`` 15 of 15 in run 18); ``cycles_per_mb`` 392.5 on ``rate_8x8``, within the goal of 400, ``rate_rows_16x16_cavlc`` 388.3, ``boundary_cycles`` 354, ``loop_idle_steps`` 1.45
+     - all pass (sign-off ``bench`` 15 of 15 in run 19); ``cycles_per_mb`` 390.0 on ``rate_narrow``, within the goal of 400, ``rate_wide_8x8_cavlc`` 389.9, ``rate_wide_16x16_lossless`` 372.7, ``boundary_cycles`` 371, ``loop_idle_steps`` 1.00
    * - latency, workload run
-     - within both limits, with 1,952 cycles at most outside picture boundaries (``rate_8x8``), and 2,378 cycles (``dense_transform``) and 2,254 cycles (``final_workload``) at a boundary (run 18)
+     - within both limits, with 1,903 cycles at most outside picture boundaries (``rate_8x8``), and 2,341 cycles (``dense_transform``) and 2,206 cycles (``final_workload``) at a boundary (run 19)
    * - coverage
-     - 99.2% of lines and 99.0% of branches (sign-off ``coverage``, run 18)
+     - 99.2% of lines and 99.0% of branches (sign-off ``coverage``, run 19)
    * - mutants
      - 28 of 30 and 20 of 20 in control; the two survivors are the base's two (``imd_lossless.sv`` line 378 and ``imd_linebuf.sv`` line 252), which the final leaves unchanged and which are shown above to change no output
    * - equivalence, unit by unit and flat
-     - equal in 566 s on the RTL of release 1.5 (``make REVISION=final equivalence-rtl``), with both changed-gate copies told apart; not run on release 1.6, whose final passed sign-off's ``equiv`` and ``rtl`` in run 18
+     - equal in 566 s on the RTL of release 1.5 (``make REVISION=final equivalence-rtl``), with both changed-gate copies told apart; not run on releases 1.6 and 1.7, whose finals passed sign-off's ``equiv`` and ``rtl`` in runs 18 and 19
    * - four-state reset
      - passes, and the one-cycle reset fails as it must (``make -f tools/sim.mk xreset XRESET_FILES=build/final/src/tests/xreset/files.f``)
    * - scan shift
