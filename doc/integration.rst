@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Dvina-IMD is delivered to the chip as one hard block in ASAP7, with its 20 SRAMs inside and a single supply. Signals enter and leave at the west, east and south edges on M4 and M5, the supply is taken from M9 straps over the whole block, and the chip's buses may cross it from north to south in reserved bands on M7. Release 1.6 hands over both revisions laid out again from the RTL of release 1.6 by the flow of release 1.2, with the scan reorder of release 1.5. The layouts carry spare-cell groups and hang the SRAM leaf buffers one level higher in the clock tree, and each has had a hold ECO that added delay cells in free sites and changed no pin, macro, grid shape, clock tree or cell place (Revisions). The outline, pins, bands, grid and port budgets are those of every earlier release. The figures of the layouts handed over are given in Revisions, Scan and Power and drop. Elsewhere a figure named for a run is from that run (runs 13 and 14 are release 1.2's layouts), and one named for no run is from run 08, the layout of the run record "Scan chains reordered after the clock tree". Every later layout keeps the floorplan, pins and grid of run 08. Coordinates are in um from the die's lower left corner with the block placed R0.
+Dvina-IMD is delivered to the chip as one hard block in ASAP7, with its 20 SRAMs inside and a single supply. Signals enter and leave at the west, east and south edges on M4 and M5, the supply is taken from M9 straps over the whole block, and the chip's buses may cross it from north to south in reserved bands on M7. Release 1.7 hands over both revisions laid out again from the RTL of release 1.7 by the flow of release 1.2, with the scan reorder of release 1.5. The layouts carry spare-cell groups and hang the SRAM leaf buffers one level higher in the clock tree, and each has had a hold ECO that added delay cells in free sites and changed no pin, macro, grid shape, clock tree or cell place (Revisions). The outline, pins, bands, grid and port budgets are those of every earlier release. The figures of the layouts handed over are given in Revisions, Scan and Power and drop. Elsewhere a figure named for a run is from that run (runs 13 and 14 are release 1.2's layouts), and one named for no run is from run 08, the layout of the run record "Scan chains reordered after the clock tree". Every later layout keeps the floorplan, pins and grid of run 08. Coordinates are in um from the die's lower left corner with the block placed R0.
 
 Outline
 -------
@@ -175,7 +175,7 @@ A trial top checks that a chip bus can cross the block through the bands with no
 
 ``scripts/check_band_route.py`` reads the routed DEF, the router's violation report and the script's report. It fails when the router reports a violation, when a net is unrouted or its wires do not join its two pins, when a net uses a layer other than M7 over the block or does not cross it, and when a net's M7 wire over the block leaves the band under its pins. It also fails when the script's report and the DEF disagree, or when a report line is missing or not understood.
 
-The abstracts of release 1.6 (run 18) routed the same bus with the same figures on both revisions: 128 nets, 0 violations and 26,680.3 um of M7 over the block, each net in its own band, and the copy with band 7 obstructed failed on 9 shorts.
+The abstracts of release 1.7 (run 19) routed the same bus with the same figures on both revisions: 128 nets, 0 violations and 26,680.3 um of M7 over the block, each net in its own band, and the copy with band 7 obstructed failed on 9 shorts.
 
 .. list-table:: Bus route on release 1.1's abstracts (run 11), ``make band-route THREADS=4``
    :header-rows: 1
@@ -252,7 +252,7 @@ The two clocks are related. Paths between them are timed with one core period an
 
 The chip's tree should reach the block's clock ports early by the block's insertion delay, so that the block's registers and the chip's registers that face them are clocked together. The port budgets (Port budgets) count from that mean arrival. The table gives the arrival at the clock pins, midway between early and late arrival, from the port edge. It was measured by ``make clock-insertion`` on the ECO'd base of run 18, the release run of release 1.6, with the sign-off run's parasitics, one corner in each session. Port registers are those that a data port reaches or that drive one, scan aside. The registers include the spare registers, 252 on ``clk`` and 4 on ``axil_clk``.
 
-.. list-table:: Clock arrival in the base, run 18, extracted
+.. list-table:: Clock arrival in the base, run 19, extracted
    :header-rows: 1
 
    * - clock
@@ -266,69 +266,69 @@ The chip's tree should reach the block's clock ports early by the block's insert
    * - ``clk``
      - registers
      - SS
-     - 31,040
-     - 317.1
-     - 299.4
-     - 344.3
-     - 44.9
+     - 31,048
+     - 324.6
+     - 304.5
+     - 352.7
+     - 48.2
    * - ``clk``
      - on ports
      - SS
      - 434
-     - 323.6
-     - 307.7
-     - 332.8
-     - 25.1
+     - 316.0
+     - 307.8
+     - 332.2
+     - 24.4
    * - ``clk``
      - SRAMs
      - SS
      - 20
-     - 294.3
-     - 272.9
-     - 309.5
-     - 36.5
+     - 293.2
+     - 273.5
+     - 301.7
+     - 28.2
    * - ``axil_clk``
      - all
      - SS
      - 153
-     - 322.6
-     - 321.2
-     - 323.5
-     - 2.3
+     - 339.2
+     - 337.7
+     - 340.8
+     - 3.1
    * - ``clk``
      - registers
      - FF
-     - 31,040
-     - 191.5
-     - 174.6
-     - 215.2
-     - 40.6
+     - 31,048
+     - 191.7
+     - 176.1
+     - 211.8
+     - 35.8
    * - ``clk``
      - on ports
      - FF
      - 434
-     - 198.4
-     - 183.4
-     - 209.9
-     - 26.4
+     - 187.6
+     - 179.6
+     - 202.8
+     - 23.1
    * - ``clk``
      - SRAMs
      - FF
      - 20
-     - 181.3
-     - 163.8
-     - 193.2
-     - 29.4
+     - 176.2
+     - 160.6
+     - 187.3
+     - 26.7
    * - ``axil_clk``
      - all
      - FF
      - 153
-     - 173.5
-     - 172.3
-     - 174.6
-     - 2.3
+     - 180.9
+     - 179.1
+     - 182.6
+     - 3.5
 
-148 of the ``axil_clk`` registers are on ports. The ``axil_clk`` root has delay stages that match its mean arrival to that of ``clk`` at SS (Physical design, Clock trees), here 5.5 ps later. At FF these stages are faster than the deeper ``clk`` tree, so ``axil_clk`` reaches its registers 18.0 ps before ``clk`` reaches its own. Sign-off timed the crossings with this difference, and it is inside the block. The SRAMs reach their clock pins about 23 ps before the registers' mean at SS and 10 ps at FF, since their leaf buffers hang one level higher than the tree builder put them (Physical design, SRAM clock pins one level higher). The chip's tree balances the ports to the figure of each clock. The final's arrival is given in Revisions.
+148 of the ``axil_clk`` registers are on ports. The ``axil_clk`` root has delay stages that match its mean arrival to that of ``clk`` at SS (Physical design, Clock trees), here 14.6 ps later. At FF these stages are faster than the deeper ``clk`` tree, so ``axil_clk`` reaches its registers 10.8 ps before ``clk`` reaches its own. Sign-off timed the crossings with this difference, and it is inside the block. The SRAMs reach their clock pins about 31 ps before the registers' mean at SS and 16 ps at FF, since their leaf buffers hang one level higher than the tree builder put them (Physical design, SRAM clock pins one level higher). The chip's tree balances the ports to the figure of each clock. The final's arrival is given in Revisions.
 
 Resets
 ------
@@ -397,12 +397,12 @@ The block has 16 scan chains with a common ``scan_en``. Chains 0 to 14 hold the 
    * - base
      - the shorter of 0 to 14
      - ``clk``
-     - 2,013
+     - 2,053
      - inverted
    * - base
      - the longer of 0 to 14
      - ``clk``
-     - 2,014
+     - 2,054
      - true
    * - base
      - 15
@@ -412,13 +412,13 @@ The block has 16 scan chains with a common ``scan_en``. Chains 0 to 14 hold the 
    * - final
      - the shorter of 0 to 14
      - ``clk``
-     - 2,052
-     - true
+     - 2,091
+     - inverted
    * - final
      - the longer of 0 to 14
      - ``clk``
-     - 2,053
-     - inverted
+     - 2,092
+     - true
    * - final
      - 15
      - ``axil_clk``
@@ -440,11 +440,11 @@ The figures come from the sign-off command's ``power`` and ``ir`` checks on the 
      - final
      - limit
    * - power at the workload
-     - 141.2 mW
-     - 142.3 mW
+     - 141.1 mW
+     - 140.8 mW
      -
    * - static drop of the worst rail
-     - 1.90%
+     - 1.91%
      - 1.90%
      - 3%
 
@@ -480,14 +480,14 @@ The base ``dvina_imd`` and the final ``dvina_imd_final`` differ in their logic a
      - reserved
      - ``AQ_CTRL``, ``AQ_MAP0`` to ``AQ_MAP5``, ``TH1_UP``, ``TH1_DOWN``, ``TH2_UP``, ``TH2_DOWN`` and ``AQ_LOADS``
    * - ``clk`` insertion at the registers, mean (spread), SS and FF
-     - 317.1 (44.9) ps at SS, 191.5 (40.6) ps at FF
-     - 328.2 (54.9) ps at SS, 194.1 (32.4) ps at FF
+     - 324.6 (48.2) ps at SS, 191.7 (35.8) ps at FF
+     - 320.2 (49.2) ps at SS, 191.0 (37.4) ps at FF
    * - ``axil_clk`` insertion, mean (spread), SS and FF
-     - 322.6 (2.3) ps at SS, 173.5 (2.3) ps at FF
-     - 345.8 (4.7) ps at SS, 182.6 (5.1) ps at FF
+     - 339.2 (3.1) ps at SS, 180.9 (3.5) ps at FF
+     - 320.1 (3.3) ps at SS, 169.3 (2.9) ps at FF
    * - SRAM clock pins, mean, SS and FF
-     - 294.3 ps at SS, 181.3 ps at FF
-     - 299.5 ps at SS, 179.1 ps at FF
+     - 293.2 ps at SS, 176.2 ps at FF
+     - 291.8 ps at SS, 178.4 ps at FF
    * - spare groups
      - 128, 256 spare registers (4 on ``axil_clk``)
      - the same, placed by the same grid
@@ -495,11 +495,11 @@ The base ``dvina_imd`` and the final ``dvina_imd_final`` differ in their logic a
      - as in Scan and Power and drop
      - as in Scan and Power and drop
    * - hold ECO
-     - 2,487 cells added, 735 resized, 5,153 nets routed again (run 18)
-     - 2,243 added, 840 resized, 4,929 nets (run 18)
+     - 1,787 cells added, 360 resized, 3,755 nets routed again (run 19)
+     - 1,753 added, 300 resized, 3,657 nets (run 19)
    * - worst slack after the ECO, SS, TT, FF, both modes
-     - hold +31.7 / +26.6 / +16.0 ps, setup in ``func`` +34.9 / +276.5 / +356.5 ps
-     - hold +37.9 / +25.4 / +17.4 ps, setup in ``func`` +54.5 / +266.9 / +368.9 ps
+     - hold +26.4 / +25.6 / +17.1 ps, setup in ``func`` +32.9 / +235.7 / +344.4 ps
+     - hold +37.6 / +25.5 / +17.5 ps, setup in ``func`` +35.2 / +241.8 / +349.6 ps
    * - views
      - ``make views``
      - ``make REVISION=final views``
@@ -536,6 +536,16 @@ Release 1.6 replaces the layouts of release 1.5 with new ones of both revisions,
 * Every cell place, the clock trees, the scan order and the signal wires change again, so the chip must take every view again from the layouts handed over (Views). The chip-level read of these views passed on the final in run 18 and failed on the base, whose views give five AXI4-Lite address inputs up to 27.2 ps less setup slack at SS than the block has, outside the tolerance of 25 ps and on the safe side (Chip-level read, Results). The band route on their abstracts laid 128 nets on M7 with no violation.
 * The block takes a macroblock in at most 400 cycles on average on every timed content, 16x16 plane-macroblocks that take the lossless option with CAVLC in the rows after a picture's first included, and the slowest found takes 392.5 (Interface, Throughput). The interface chapter now gives the measured spans between macroblocks, the input's wait for a picture's fifth macroblock and the latency of one-macroblock pictures sent back to back, which the chip's input buffering may need.
 * The ``ID`` register is unchanged, so software cannot tell release 1.6 from release 1.5 by it.
+
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7 replaces the layouts of release 1.6 with new ones of both revisions, from RTL with one change to the input unit's tile buffers, which are arbitrated plane by plane (specification, Release 1.7). For the chip the following changes:
+
+* No port, pin, pin shape, SRAM place, constraint or register changes, and the outline, bands, grid and port budgets stay as above.
+* Every cell place, the clock trees, the scan order and the signal wires change again, so the chip must take every view again from the layouts handed over (Views). The chip-level read of these views passed on both revisions in run 19 (Chip-level read, Results). The band route on their abstracts laid 128 nets on M7 with no violation.
+* The block takes a macroblock in at most 400 cycles on average on every timed content, in the rows of pictures 120 macroblocks wide as well, and the slowest found takes 390.0 (Interface, Throughput). The interface chapter states that single intervals between macroblocks, the input's wait for a picture's fifth macroblock and the latency of one-macroblock pictures sent back to back are not bounded, with the figures measured, which the chip's input buffering may need.
+* The ``ID`` register is unchanged, so software cannot tell release 1.7 from release 1.6 by it.
 
 Views
 -----
@@ -686,9 +696,9 @@ Outputs may read slower by a further 10% of the view's latest clock tree path. T
 Results
 ~~~~~~~
 
-On release 1.6's views of run 18 (run record "Release run of release 1.6"), with the clock arrival files, the final passed in both modes and the base failed. The final's largest input difference is +16.3 ps (``side_ready`` hold at SS), and its largest output difference -33.0 ps (``s_axil_bvalid`` setup at SS), within the lower bounds of -61.1 ps at SS and -45.4 ps at FF that the tolerance gives outputs. In the base, five AXI4-Lite address inputs (``s_axil_awaddr[3]`` and ``[6]`` to ``[9]``) read 26.7 to 27.2 ps less setup slack at SS at the chip than in the block, outside the tolerance of 25 ps. At ``s_axil_awaddr[3]`` the view's setup arc is 164.0 ps, where the block's own path to ``u_regs.th1_reg[10]`` gives 133.3 ps, and the chip's launch reference, 3.9 ps earlier, gives part of it back. The view errs on the safe side there, since the chip sees less slack than the block has, and these inputs keep over 590 ps at the chip, but the base's views do not meet the tolerance, and the cause inside the timing model was not traced. The base's other AXI4-Lite inputs read up to 21.9 ps less (``s_axil_awaddr[10]``), its other inputs stay within +12.8 ps, and its outputs reach -36.2 ps (``scan_out[15]`` hold at SS), within -59.1 ps at SS and -45.8 ps at FF. The clock rows read 0.0 ps, since the chip takes the mean that the block's budgets count from. The largest differences are the same in both modes, since they come from the clock tree and the ports' paths, which the modes share.
+On release 1.7's views of run 19 (run record "Release run of release 1.7"), with the clock arrival files, both revisions passed in both modes: every input lies within the tolerance of 25 ps, and every output within the lower bound that the tolerance gives outputs, -60.4 ps at SS and -45.5 ps at FF for the base and -59.5 and -44.8 ps for the final. The largest input differences are +12.9 ps in the base and +16.4 ps in the final (``side_ready`` hold at SS). The largest output differences are -31.9 ps in the base (``s_axil_arready`` and ``scan_out[15]`` setup at SS) and -30.1 ps in the final (``s_axil_wready`` setup at SS). The AXI4-Lite address inputs that release 1.6's base views read up to 27.2 ps short fall within the tolerance on these views; the cause of that error inside the timing model was not traced. The clock rows read 0.0 ps, since the chip takes the mean that the block's budgets count from. The largest differences are the same in both modes, since they come from the clock tree and the ports' paths, which the modes share.
 
-.. list-table:: Largest difference of chip from block slack, setup / hold (ps), release 1.6's base views (run 18)
+.. list-table:: Largest difference of chip from block slack, setup / hold (ps), release 1.7's base views (run 19)
    :header-rows: 1
 
    * - ports
@@ -702,37 +712,37 @@ On release 1.6's views of run 18 (run record "Release run of release 1.6"), with
      - +0.0 / +0.0
      - +0.0 / +0.0
    * - resets
-     - +4.0 / +12.8
-     - +1.7 / +6.9
-     - +4.0 / +12.8
-     - +1.7 / +6.9
+     - +5.6 / +7.5
+     - +2.6 / +4.1
+     - +5.6 / +7.5
+     - +2.6 / +4.1
    * - macroblock input
-     - +7.6 / +9.3
-     - -3.5 / +5.3
-     - +7.6 / +9.3
-     - -3.5 / +5.3
+     - -9.3 / +10.1
+     - +3.4 / +6.8
+     - -9.3 / +10.1
+     - +3.4 / +6.8
    * - coefficient stream
-     - +5.4 / +9.4
-     - -7.8 / -7.8
-     - +5.4 / +9.4
-     - -7.8 / -7.8
+     - +5.7 / +7.4
+     - -6.1 / -6.3
+     - +5.7 / +7.4
+     - -6.1 / -6.3
    * - side information
-     - +5.1 / +9.6
-     - -10.5 / -10.6
-     - +5.1 / +9.6
-     - -10.5 / -10.6
+     - -4.5 / +12.9
+     - -10.1 / -10.4
+     - -4.5 / +12.9
+     - -10.1 / -10.4
    * - AXI4-Lite
-     - -27.2 / -26.2
-     - -13.3 / -13.3
-     - -26.4 / -26.2
-     - -13.3 / -13.3
+     - -31.9 / -31.2
+     - -19.7 / -19.8
+     - -31.9 / -31.2
+     - -19.7 / -19.8
    * - scan
-     - -35.7 / -36.2
-     - -18.8 / -18.9
-     - -35.7 / -36.2
-     - -18.8 / -18.9
+     - -31.9 / -31.0
+     - -15.9 / -15.7
+     - -31.9 / -31.0
+     - -15.9 / -15.7
 
-.. list-table:: Largest difference of chip from block slack, setup / hold (ps), release 1.6's final views (run 18)
+.. list-table:: Largest difference of chip from block slack, setup / hold (ps), release 1.7's final views (run 19)
    :header-rows: 1
 
    * - ports
@@ -741,41 +751,40 @@ On release 1.6's views of run 18 (run record "Release run of release 1.6"), with
      - ``scan_shift`` SS
      - ``scan_shift`` FF
    * - clocks
+     - +0.0 / +0.0
      - -0.0 / -0.0
-     - -0.0 / -0.0
-     - -0.0 / -0.0
+     - +0.0 / +0.0
      - -0.0 / -0.0
    * - resets
-     - +6.6 / +10.4
-     - +2.0 / +4.8
-     - +6.6 / +10.4
-     - +2.0 / +4.8
+     - +4.6 / +9.0
+     - +1.9 / +5.8
+     - +4.6 / +9.0
+     - +1.9 / +5.8
    * - macroblock input
-     - +8.7 / +9.6
-     - +3.2 / +4.0
-     - +8.7 / +9.6
-     - +3.2 / +4.0
+     - -10.9 / -10.4
+     - +3.9 / +7.3
+     - -10.9 / -10.4
+     - +3.9 / +7.3
    * - coefficient stream
-     - -18.7 / +8.8
-     - -5.8 / +3.3
-     - -18.7 / +8.8
-     - -5.8 / +3.3
+     - +5.6 / +7.6
+     - -5.4 / -5.4
+     - +5.6 / +7.6
+     - -5.4 / -5.4
    * - side information
-     - -17.1 / +16.3
-     - -6.0 / +8.9
-     - -17.1 / +16.3
-     - -6.0 / +8.9
+     - -4.3 / +16.4
+     - -5.5 / +10.5
+     - -4.3 / +16.4
+     - -5.5 / +10.5
    * - AXI4-Lite
-     - -33.0 / -32.4
-     - -16.8 / -16.7
-     - -33.0 / -32.4
-     - -16.8 / -16.7
+     - -30.1 / -29.4
+     - -18.6 / -18.6
+     - -30.1 / -29.4
+     - -18.6 / -18.6
    * - scan
-     - -32.7 / -32.0
-     - -16.6 / -16.5
-     - -32.7 / -32.0
-     - -16.6 / -16.5
-
+     - -29.8 / -29.4
+     - -15.1 / -14.9
+     - -29.8 / -29.4
+     - -15.1 / -14.9
 
 Each class gives the difference of largest size, so a class with inputs and outputs shows whichever is larger. The port of each figure is in ``differences.txt`` beside the table.
 
@@ -784,4 +793,4 @@ Each class gives the difference of largest size, so a class with inputs and outp
 Estimates
 ---------
 
-The SRAMs have a typical view only. At SS and FF their delays are the typical ones derated by 10% late and early, so every path into or out of an SRAM is an estimate, in sign-off and in the timing views alike. Their clock-to-output time is 218 ps in the typical view and 240 ps derated. Their power is what the typical view and the sign-off configuration's 3 mW for each macro give, so the SRAMs' 108.5 mW, most of the block's 141.2 to 142.3 mW, is an estimate, and so is the static drop, whose currents follow that power. The chip's own power and drop analysis inherits these estimates from the block.
+The SRAMs have a typical view only. At SS and FF their delays are the typical ones derated by 10% late and early, so every path into or out of an SRAM is an estimate, in sign-off and in the timing views alike. Their clock-to-output time is 218 ps in the typical view and 240 ps derated. Their power is what the typical view and the sign-off configuration's 3 mW for each macro give, so the SRAMs' 108.5 mW, most of the block's 141.1 to 140.8 mW (run 19), is an estimate, and so is the static drop, whose currents follow that power. The chip's own power and drop analysis inherits these estimates from the block.

@@ -27,3 +27,5 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,std_area_um2,utilization,
 17 final,ea89587 + eco,eco/6_final,40.5,0,17.4,,0,158845,24865,0.524,7.5,17_release.rst
 18,1d9b386,eco/6_final,34.9,0,16.0,,0,158939,24777,0.523,7.5,18_release.rst
 18 final,1d9b386 + eco,eco/6_final,54.5,0,17.4,,0,159812,25145,0.527,7.5,18_release.rst
+19,eb8de0f,eco/6_final,32.9,0,17.1,,0,156481,24582,0.520,6.4,19_release.rst
+19 final,eb8de0f + eco,eco/6_final,35.2,0,17.5,,0,158773,25014,0.525,8.1,19_release.rst

@@ -13,61 +13,91 @@ dvina_imd,setup_slack_ns,0.039665
 dvina_imd,synth_cells,135899
 dvina_imd,timed_endpoints,157064
 dvina_imd,wire_length_um,1.29746e+06
-dvina_imd_eco,bench_boundary_cycles,358
-dvina_imd_eco,bench_boundary_latency_cycles,2372
-dvina_imd_eco,bench_boundary_latency_cycles_dense_transform,2372
-dvina_imd_eco,bench_cycles_per_mb,392.5
-dvina_imd_eco,bench_cycles_per_mb_rate_16x16_lossless,370.5
-dvina_imd_eco,bench_cycles_per_mb_rate_16x16_lossless_cavlc,373.4
-dvina_imd_eco,bench_cycles_per_mb_rate_8x8,392.5
-dvina_imd_eco,bench_cycles_per_mb_rate_8x8_cavlc,392.2
-dvina_imd_eco,bench_cycles_per_mb_rate_alternate,375.3
-dvina_imd_eco,bench_cycles_per_mb_rate_alternate_cavlc,371.3
-dvina_imd_eco,bench_cycles_per_mb_rate_mixed,379.8
-dvina_imd_eco,bench_cycles_per_mb_rate_mixed_cavlc,374.8
-dvina_imd_eco,bench_cycles_per_mb_rate_narrow,391.3
-dvina_imd_eco,bench_cycles_per_mb_rate_rows_16x16,380.1
-dvina_imd_eco,bench_cycles_per_mb_rate_rows_16x16_cavlc,377.6
-dvina_imd_eco,bench_cycles_per_mb_workload,342.1
-dvina_imd_eco,bench_latency_cycles,1946
-dvina_imd_eco,bench_latency_cycles_dense_transform,1752
-dvina_imd_eco,bench_latency_cycles_rate_16x16_lossless,1784
-dvina_imd_eco,bench_latency_cycles_rate_16x16_lossless_cavlc,1709
-dvina_imd_eco,bench_latency_cycles_rate_8x8,1946
-dvina_imd_eco,bench_latency_cycles_rate_8x8_cavlc,1912
-dvina_imd_eco,bench_latency_cycles_rate_alternate,1856
-dvina_imd_eco,bench_latency_cycles_rate_alternate_cavlc,1774
-dvina_imd_eco,bench_latency_cycles_rate_mixed,1872
-dvina_imd_eco,bench_latency_cycles_rate_mixed_cavlc,1799
-dvina_imd_eco,bench_latency_cycles_rate_narrow,1941
-dvina_imd_eco,bench_latency_cycles_rate_rows_16x16,1751
-dvina_imd_eco,bench_latency_cycles_rate_rows_16x16_cavlc,1705
-dvina_imd_eco,bench_latency_cycles_workload,1741
-dvina_imd_eco,bench_two_mb_cycles,812
-dvina_imd_eco,bench_two_mb_cycles_rate_16x16_lossless,790
-dvina_imd_eco,bench_two_mb_cycles_rate_16x16_lossless_cavlc,799
-dvina_imd_eco,bench_two_mb_cycles_rate_8x8,781
-dvina_imd_eco,bench_two_mb_cycles_rate_8x8_cavlc,782
-dvina_imd_eco,bench_two_mb_cycles_rate_alternate,775
-dvina_imd_eco,bench_two_mb_cycles_rate_alternate_cavlc,776
-dvina_imd_eco,bench_two_mb_cycles_rate_mixed,766
-dvina_imd_eco,bench_two_mb_cycles_rate_mixed_cavlc,762
-dvina_imd_eco,bench_two_mb_cycles_rate_narrow,782
-dvina_imd_eco,bench_two_mb_cycles_rate_rows_16x16,812
-dvina_imd_eco,bench_two_mb_cycles_rate_rows_16x16_cavlc,792
-dvina_imd_eco,bench_two_mb_cycles_workload,693
-dvina_imd_eco,cell_area_um2,24777.3
+dvina_imd_eco,bench_boundary_cycles,375
+dvina_imd_eco,bench_boundary_latency_cycles,2335
+dvina_imd_eco,bench_boundary_latency_cycles_dense_transform,2335
+dvina_imd_eco,bench_cycles_per_mb,390
+dvina_imd_eco,bench_cycles_per_mb_rate_16x16_lossless,365.9
+dvina_imd_eco,bench_cycles_per_mb_rate_16x16_lossless_cavlc,342.7
+dvina_imd_eco,bench_cycles_per_mb_rate_8x8,388.2
+dvina_imd_eco,bench_cycles_per_mb_rate_8x8_cavlc,388.4
+dvina_imd_eco,bench_cycles_per_mb_rate_alternate,373.1
+dvina_imd_eco,bench_cycles_per_mb_rate_alternate_cavlc,368
+dvina_imd_eco,bench_cycles_per_mb_rate_mixed,374
+dvina_imd_eco,bench_cycles_per_mb_rate_mixed_cavlc,381.9
+dvina_imd_eco,bench_cycles_per_mb_rate_narrow,390
+dvina_imd_eco,bench_cycles_per_mb_rate_rows_16x16,354.1
+dvina_imd_eco,bench_cycles_per_mb_rate_rows_16x16_cavlc,354.3
+dvina_imd_eco,bench_cycles_per_mb_rate_wide_16x16_lossless,372.7
+dvina_imd_eco,bench_cycles_per_mb_rate_wide_16x16_lossless_cavlc,357.9
+dvina_imd_eco,bench_cycles_per_mb_rate_wide_8x8,389.8
+dvina_imd_eco,bench_cycles_per_mb_rate_wide_8x8_cavlc,389.9
+dvina_imd_eco,bench_cycles_per_mb_rate_wide_alternate,374.9
+dvina_imd_eco,bench_cycles_per_mb_rate_wide_alternate_cavlc,370.3
+dvina_imd_eco,bench_cycles_per_mb_rate_wide_mixed,374
+dvina_imd_eco,bench_cycles_per_mb_rate_wide_mixed_cavlc,382
+dvina_imd_eco,bench_cycles_per_mb_rate_wide_rows_16x16,355.4
+dvina_imd_eco,bench_cycles_per_mb_rate_wide_rows_16x16_cavlc,357.8
+dvina_imd_eco,bench_cycles_per_mb_workload,330.7
+dvina_imd_eco,bench_latency_cycles,1897
+dvina_imd_eco,bench_latency_cycles_dense_transform,1730
+dvina_imd_eco,bench_latency_cycles_rate_16x16_lossless,1793
+dvina_imd_eco,bench_latency_cycles_rate_16x16_lossless_cavlc,1633
+dvina_imd_eco,bench_latency_cycles_rate_8x8,1897
+dvina_imd_eco,bench_latency_cycles_rate_8x8_cavlc,1875
+dvina_imd_eco,bench_latency_cycles_rate_alternate,1846
+dvina_imd_eco,bench_latency_cycles_rate_alternate_cavlc,1773
+dvina_imd_eco,bench_latency_cycles_rate_mixed,1841
+dvina_imd_eco,bench_latency_cycles_rate_mixed_cavlc,1810
+dvina_imd_eco,bench_latency_cycles_rate_narrow,1897
+dvina_imd_eco,bench_latency_cycles_rate_rows_16x16,1755
+dvina_imd_eco,bench_latency_cycles_rate_rows_16x16_cavlc,1617
+dvina_imd_eco,bench_latency_cycles_rate_wide_16x16_lossless,1793
+dvina_imd_eco,bench_latency_cycles_rate_wide_16x16_lossless_cavlc,1633
+dvina_imd_eco,bench_latency_cycles_rate_wide_8x8,1897
+dvina_imd_eco,bench_latency_cycles_rate_wide_8x8_cavlc,1875
+dvina_imd_eco,bench_latency_cycles_rate_wide_alternate,1855
+dvina_imd_eco,bench_latency_cycles_rate_wide_alternate_cavlc,1777
+dvina_imd_eco,bench_latency_cycles_rate_wide_mixed,1841
+dvina_imd_eco,bench_latency_cycles_rate_wide_mixed_cavlc,1810
+dvina_imd_eco,bench_latency_cycles_rate_wide_rows_16x16,1728
+dvina_imd_eco,bench_latency_cycles_rate_wide_rows_16x16_cavlc,1611
+dvina_imd_eco,bench_latency_cycles_workload,1721
+dvina_imd_eco,bench_two_mb_cycles,784
+dvina_imd_eco,bench_two_mb_cycles_rate_16x16_lossless,750
+dvina_imd_eco,bench_two_mb_cycles_rate_16x16_lossless_cavlc,728
+dvina_imd_eco,bench_two_mb_cycles_rate_8x8,784
+dvina_imd_eco,bench_two_mb_cycles_rate_8x8_cavlc,783
+dvina_imd_eco,bench_two_mb_cycles_rate_alternate,765
+dvina_imd_eco,bench_two_mb_cycles_rate_alternate_cavlc,745
+dvina_imd_eco,bench_two_mb_cycles_rate_mixed,753
+dvina_imd_eco,bench_two_mb_cycles_rate_mixed_cavlc,765
+dvina_imd_eco,bench_two_mb_cycles_rate_narrow,784
+dvina_imd_eco,bench_two_mb_cycles_rate_rows_16x16,737
+dvina_imd_eco,bench_two_mb_cycles_rate_rows_16x16_cavlc,731
+dvina_imd_eco,bench_two_mb_cycles_rate_wide_16x16_lossless,753
+dvina_imd_eco,bench_two_mb_cycles_rate_wide_16x16_lossless_cavlc,728
+dvina_imd_eco,bench_two_mb_cycles_rate_wide_8x8,784
+dvina_imd_eco,bench_two_mb_cycles_rate_wide_8x8_cavlc,783
+dvina_imd_eco,bench_two_mb_cycles_rate_wide_alternate,769
+dvina_imd_eco,bench_two_mb_cycles_rate_wide_alternate_cavlc,745
+dvina_imd_eco,bench_two_mb_cycles_rate_wide_mixed,753
+dvina_imd_eco,bench_two_mb_cycles_rate_wide_mixed_cavlc,765
+dvina_imd_eco,bench_two_mb_cycles_rate_wide_rows_16x16,744
+dvina_imd_eco,bench_two_mb_cycles_rate_wide_rows_16x16_cavlc,720
+dvina_imd_eco,bench_two_mb_cycles_workload,664
+dvina_imd_eco,cell_area_um2,24582.4
 dvina_imd_eco,core_area_um2,85102.9
 dvina_imd_eco,die_area_um2,86444.2
 dvina_imd_eco,excepted_endpoints,0
 dvina_imd_eco,exceptions,1
-dvina_imd_eco,hold_slack_ns,0.01596
+dvina_imd_eco,hold_slack_ns,0.017086
 dvina_imd_eco,period_ns,1.176
-dvina_imd_eco,power_mw,141.436
-dvina_imd_eco,setup_slack_ns,0.034908
-dvina_imd_eco,synth_cells,137023
-dvina_imd_eco,timed_endpoints,161384
-dvina_imd_eco,wire_length_um,1.33126e+06
+dvina_imd_eco,power_mw,141.148
+dvina_imd_eco,setup_slack_ns,0.032915
+dvina_imd_eco,synth_cells,137864
+dvina_imd_eco,timed_endpoints,161424
+dvina_imd_eco,wire_length_um,1.32864e+06
 dvina_imd_final,bench_boundary_cycles,366
 dvina_imd_final,bench_cycles_per_mb,385
 dvina_imd_final,bench_loop_idle_steps,3.61
@@ -83,63 +113,93 @@ dvina_imd_final,setup_slack_ns,0.051892
 dvina_imd_final,synth_cells,138025
 dvina_imd_final,timed_endpoints,160764
 dvina_imd_final,wire_length_um,1.28922e+06
-dvina_imd_final_eco,bench_boundary_cycles,354
-dvina_imd_final_eco,bench_boundary_latency_cycles,2378
-dvina_imd_final_eco,bench_boundary_latency_cycles_dense_transform,2378
-dvina_imd_final_eco,bench_boundary_latency_cycles_final_workload,2254
-dvina_imd_final_eco,bench_cycles_per_mb,392.5
-dvina_imd_final_eco,bench_cycles_per_mb_final_workload,344.4
-dvina_imd_final_eco,bench_cycles_per_mb_rate_16x16_lossless,379.8
-dvina_imd_final_eco,bench_cycles_per_mb_rate_16x16_lossless_cavlc,380.2
-dvina_imd_final_eco,bench_cycles_per_mb_rate_8x8,392.5
-dvina_imd_final_eco,bench_cycles_per_mb_rate_8x8_cavlc,392.2
-dvina_imd_final_eco,bench_cycles_per_mb_rate_alternate,375.4
-dvina_imd_final_eco,bench_cycles_per_mb_rate_alternate_cavlc,371.4
-dvina_imd_final_eco,bench_cycles_per_mb_rate_mixed,380.4
-dvina_imd_final_eco,bench_cycles_per_mb_rate_mixed_cavlc,376.2
-dvina_imd_final_eco,bench_cycles_per_mb_rate_narrow,391.3
-dvina_imd_final_eco,bench_cycles_per_mb_rate_rows_16x16,391.6
-dvina_imd_final_eco,bench_cycles_per_mb_rate_rows_16x16_cavlc,388.3
-dvina_imd_final_eco,bench_cycles_per_mb_workload,342.1
-dvina_imd_final_eco,bench_latency_cycles,1952
-dvina_imd_final_eco,bench_latency_cycles_dense_transform,1755
-dvina_imd_final_eco,bench_latency_cycles_final_workload,1747
-dvina_imd_final_eco,bench_latency_cycles_rate_16x16_lossless,1788
-dvina_imd_final_eco,bench_latency_cycles_rate_16x16_lossless_cavlc,1717
-dvina_imd_final_eco,bench_latency_cycles_rate_8x8,1952
-dvina_imd_final_eco,bench_latency_cycles_rate_8x8_cavlc,1918
-dvina_imd_final_eco,bench_latency_cycles_rate_alternate,1867
-dvina_imd_final_eco,bench_latency_cycles_rate_alternate_cavlc,1776
-dvina_imd_final_eco,bench_latency_cycles_rate_mixed,1878
-dvina_imd_final_eco,bench_latency_cycles_rate_mixed_cavlc,1809
-dvina_imd_final_eco,bench_latency_cycles_rate_narrow,1947
-dvina_imd_final_eco,bench_latency_cycles_rate_rows_16x16,1762
-dvina_imd_final_eco,bench_latency_cycles_rate_rows_16x16_cavlc,1713
-dvina_imd_final_eco,bench_latency_cycles_workload,1757
-dvina_imd_final_eco,bench_loop_idle_steps,1.45
-dvina_imd_final_eco,bench_two_mb_cycles,826
-dvina_imd_final_eco,bench_two_mb_cycles_final_workload,693
-dvina_imd_final_eco,bench_two_mb_cycles_rate_16x16_lossless,814
-dvina_imd_final_eco,bench_two_mb_cycles_rate_16x16_lossless_cavlc,803
-dvina_imd_final_eco,bench_two_mb_cycles_rate_8x8,781
-dvina_imd_final_eco,bench_two_mb_cycles_rate_8x8_cavlc,782
-dvina_imd_final_eco,bench_two_mb_cycles_rate_alternate,775
-dvina_imd_final_eco,bench_two_mb_cycles_rate_alternate_cavlc,776
-dvina_imd_final_eco,bench_two_mb_cycles_rate_mixed,771
-dvina_imd_final_eco,bench_two_mb_cycles_rate_mixed_cavlc,768
-dvina_imd_final_eco,bench_two_mb_cycles_rate_narrow,782
-dvina_imd_final_eco,bench_two_mb_cycles_rate_rows_16x16,826
-dvina_imd_final_eco,bench_two_mb_cycles_rate_rows_16x16_cavlc,799
-dvina_imd_final_eco,bench_two_mb_cycles_workload,693
-dvina_imd_final_eco,cell_area_um2,25144.9
+dvina_imd_final_eco,bench_boundary_cycles,371
+dvina_imd_final_eco,bench_boundary_latency_cycles,2341
+dvina_imd_final_eco,bench_boundary_latency_cycles_dense_transform,2341
+dvina_imd_final_eco,bench_boundary_latency_cycles_final_workload,2206
+dvina_imd_final_eco,bench_cycles_per_mb,390
+dvina_imd_final_eco,bench_cycles_per_mb_final_workload,330.7
+dvina_imd_final_eco,bench_cycles_per_mb_rate_16x16_lossless,365.9
+dvina_imd_final_eco,bench_cycles_per_mb_rate_16x16_lossless_cavlc,342.7
+dvina_imd_final_eco,bench_cycles_per_mb_rate_8x8,388.2
+dvina_imd_final_eco,bench_cycles_per_mb_rate_8x8_cavlc,388.4
+dvina_imd_final_eco,bench_cycles_per_mb_rate_alternate,373.1
+dvina_imd_final_eco,bench_cycles_per_mb_rate_alternate_cavlc,368
+dvina_imd_final_eco,bench_cycles_per_mb_rate_mixed,374
+dvina_imd_final_eco,bench_cycles_per_mb_rate_mixed_cavlc,381.9
+dvina_imd_final_eco,bench_cycles_per_mb_rate_narrow,390
+dvina_imd_final_eco,bench_cycles_per_mb_rate_rows_16x16,354.1
+dvina_imd_final_eco,bench_cycles_per_mb_rate_rows_16x16_cavlc,354.3
+dvina_imd_final_eco,bench_cycles_per_mb_rate_wide_16x16_lossless,372.7
+dvina_imd_final_eco,bench_cycles_per_mb_rate_wide_16x16_lossless_cavlc,357.9
+dvina_imd_final_eco,bench_cycles_per_mb_rate_wide_8x8,389.8
+dvina_imd_final_eco,bench_cycles_per_mb_rate_wide_8x8_cavlc,389.9
+dvina_imd_final_eco,bench_cycles_per_mb_rate_wide_alternate,374.9
+dvina_imd_final_eco,bench_cycles_per_mb_rate_wide_alternate_cavlc,370.3
+dvina_imd_final_eco,bench_cycles_per_mb_rate_wide_mixed,374
+dvina_imd_final_eco,bench_cycles_per_mb_rate_wide_mixed_cavlc,382
+dvina_imd_final_eco,bench_cycles_per_mb_rate_wide_rows_16x16,355.4
+dvina_imd_final_eco,bench_cycles_per_mb_rate_wide_rows_16x16_cavlc,357.8
+dvina_imd_final_eco,bench_cycles_per_mb_workload,330.7
+dvina_imd_final_eco,bench_latency_cycles,1903
+dvina_imd_final_eco,bench_latency_cycles_dense_transform,1733
+dvina_imd_final_eco,bench_latency_cycles_final_workload,1727
+dvina_imd_final_eco,bench_latency_cycles_rate_16x16_lossless,1799
+dvina_imd_final_eco,bench_latency_cycles_rate_16x16_lossless_cavlc,1639
+dvina_imd_final_eco,bench_latency_cycles_rate_8x8,1903
+dvina_imd_final_eco,bench_latency_cycles_rate_8x8_cavlc,1881
+dvina_imd_final_eco,bench_latency_cycles_rate_alternate,1845
+dvina_imd_final_eco,bench_latency_cycles_rate_alternate_cavlc,1777
+dvina_imd_final_eco,bench_latency_cycles_rate_mixed,1847
+dvina_imd_final_eco,bench_latency_cycles_rate_mixed_cavlc,1816
+dvina_imd_final_eco,bench_latency_cycles_rate_narrow,1903
+dvina_imd_final_eco,bench_latency_cycles_rate_rows_16x16,1761
+dvina_imd_final_eco,bench_latency_cycles_rate_rows_16x16_cavlc,1623
+dvina_imd_final_eco,bench_latency_cycles_rate_wide_16x16_lossless,1799
+dvina_imd_final_eco,bench_latency_cycles_rate_wide_16x16_lossless_cavlc,1639
+dvina_imd_final_eco,bench_latency_cycles_rate_wide_8x8,1903
+dvina_imd_final_eco,bench_latency_cycles_rate_wide_8x8_cavlc,1881
+dvina_imd_final_eco,bench_latency_cycles_rate_wide_alternate,1857
+dvina_imd_final_eco,bench_latency_cycles_rate_wide_alternate_cavlc,1780
+dvina_imd_final_eco,bench_latency_cycles_rate_wide_mixed,1847
+dvina_imd_final_eco,bench_latency_cycles_rate_wide_mixed_cavlc,1816
+dvina_imd_final_eco,bench_latency_cycles_rate_wide_rows_16x16,1734
+dvina_imd_final_eco,bench_latency_cycles_rate_wide_rows_16x16_cavlc,1617
+dvina_imd_final_eco,bench_latency_cycles_workload,1737
+dvina_imd_final_eco,bench_loop_idle_steps,1
+dvina_imd_final_eco,bench_two_mb_cycles,784
+dvina_imd_final_eco,bench_two_mb_cycles_final_workload,668
+dvina_imd_final_eco,bench_two_mb_cycles_rate_16x16_lossless,750
+dvina_imd_final_eco,bench_two_mb_cycles_rate_16x16_lossless_cavlc,728
+dvina_imd_final_eco,bench_two_mb_cycles_rate_8x8,784
+dvina_imd_final_eco,bench_two_mb_cycles_rate_8x8_cavlc,783
+dvina_imd_final_eco,bench_two_mb_cycles_rate_alternate,765
+dvina_imd_final_eco,bench_two_mb_cycles_rate_alternate_cavlc,745
+dvina_imd_final_eco,bench_two_mb_cycles_rate_mixed,753
+dvina_imd_final_eco,bench_two_mb_cycles_rate_mixed_cavlc,765
+dvina_imd_final_eco,bench_two_mb_cycles_rate_narrow,784
+dvina_imd_final_eco,bench_two_mb_cycles_rate_rows_16x16,737
+dvina_imd_final_eco,bench_two_mb_cycles_rate_rows_16x16_cavlc,731
+dvina_imd_final_eco,bench_two_mb_cycles_rate_wide_16x16_lossless,753
+dvina_imd_final_eco,bench_two_mb_cycles_rate_wide_16x16_lossless_cavlc,728
+dvina_imd_final_eco,bench_two_mb_cycles_rate_wide_8x8,784
+dvina_imd_final_eco,bench_two_mb_cycles_rate_wide_8x8_cavlc,783
+dvina_imd_final_eco,bench_two_mb_cycles_rate_wide_alternate,769
+dvina_imd_final_eco,bench_two_mb_cycles_rate_wide_alternate_cavlc,745
+dvina_imd_final_eco,bench_two_mb_cycles_rate_wide_mixed,753
+dvina_imd_final_eco,bench_two_mb_cycles_rate_wide_mixed_cavlc,765
+dvina_imd_final_eco,bench_two_mb_cycles_rate_wide_rows_16x16,744
+dvina_imd_final_eco,bench_two_mb_cycles_rate_wide_rows_16x16_cavlc,720
+dvina_imd_final_eco,bench_two_mb_cycles_workload,664
+dvina_imd_final_eco,cell_area_um2,25013.8
 dvina_imd_final_eco,core_area_um2,85102.9
 dvina_imd_final_eco,die_area_um2,86444.2
 dvina_imd_final_eco,excepted_endpoints,0
 dvina_imd_final_eco,exceptions,1
-dvina_imd_final_eco,hold_slack_ns,0.017375
+dvina_imd_final_eco,hold_slack_ns,0.017487
 dvina_imd_final_eco,period_ns,1.176
-dvina_imd_final_eco,power_mw,140.44
-dvina_imd_final_eco,setup_slack_ns,0.054536
-dvina_imd_final_eco,synth_cells,138573
-dvina_imd_final_eco,timed_endpoints,165084
-dvina_imd_final_eco,wire_length_um,1.32707e+06
+dvina_imd_final_eco,power_mw,140.808
+dvina_imd_final_eco,setup_slack_ns,0.035218
+dvina_imd_final_eco,synth_cells,139239
+dvina_imd_final_eco,timed_endpoints,165124
+dvina_imd_final_eco,wire_length_um,1.31023e+06

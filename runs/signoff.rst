@@ -1,7 +1,7 @@
 Whole sign-off runs
 ===================
 
-The sign-off command (``signoff``, version 1.6d) judged both revisions of release 1.6 in run 18, the release run, on a clean clone of commit 1d9b386: the make targets of each revision built it from the sources to its routed layout and ran the ECO stage on it, and ``signoff run signoff/NAME_eco.toml -j 6 --record`` then judged the ECO'd layout, the final first, since the base's first whole run was ended by the machine running out of memory and ran again alone. ``runs/signoff.csv`` holds the recorded figures of both ECO configurations beside the routed layouts' configurations, and ``runs/18_release.rst`` the run, the own scripts and the report lines.
+The sign-off command (``signoff``, version 1.6d) judged both revisions of release 1.7 in run 19, the release run, on a clean clone of the project: the make targets of each revision built it from the sources to its routed layout at commit eb8de0f and ran the ECO stage on it, and ``signoff run signoff/NAME_eco.toml --record`` then judged the ECO'd layout at commit 624330b, which adds the ``rate_wide_`` cases and the testbench that times them to the same RTL and layout scripts. The final ran first, with four jobs; the base's first whole run beside it was ended by the machine running out of memory and ran again alone with eight jobs. ``runs/signoff.csv`` holds the recorded figures of both ECO configurations beside the routed layouts' configurations, and ``runs/19_release.rst`` the run, the own scripts and the report lines.
 
 Verdicts
 --------
@@ -11,17 +11,24 @@ Verdicts
     SIGNOFF PASS dvina_imd_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS dvina_imd_final_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Both revisions are signed off: every check of the command passed on both, ``goals`` among them, and ``signoff/pending`` stays absent. The bench's worst rate is 392.5 cycles a macroblock on ``rate_8x8`` in both revisions, timed from the third macroblock and over the rows after the first, and the worst latency outside a picture boundary 1,946 cycles in the base and 1,952 in the final. The base's chip-level read, an own script and not a check of the command, failed its tolerance on five AXI4-Lite address inputs (``runs/18_release.rst``).
+Both revisions are signed off: every check of the command passed on both, ``goals`` among them, and ``signoff/pending`` stays absent. The bench's worst rate is 390.0 cycles a macroblock on ``rate_narrow`` in both revisions, and 389.9 in rows of 120 (``rate_wide_8x8_cavlc``), timed from the third macroblock and over the rows after the first; the worst latency outside a picture boundary is 1,897 cycles in the base and 1,903 in the final. Every own script passed on both ECO'd layouts, the base's chip-level read among them (``runs/19_release.rst``).
 
 Checks and slack
 ----------------
 
-.. include:: 18_signoff_tables.rst
+.. include:: 19_signoff_tables.rst
 
 Slack is in ps, extracted, with clocks propagated, 5% derates and 10% on the SRAMs, which have a typical view only.
 
 Earlier runs
 ------------
+
+Release 1.6 was signed off in run 18, the revisions' targets run separately on a clean clone of commit 1d9b386, each whole run with six jobs::
+
+    SIGNOFF PASS dvina_imd_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dvina_imd_final_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its bench timed rows of 8 and 30 macroblocks only and showed 392.5 cycles a macroblock at worst; over a row of 120 its final takes 401.9 on 16x16 lossless content with CABAC (run 19's record). Its checks and slack are in ``runs/18_signoff_tables.rst`` and its record in ``runs/18_release.rst``.
 
 Release 1.5 was signed off in run 17, ``make signoff SIGNOFF_JOBS=6`` on a clean clone of commit 1842672, in 5 h 10 min::
 

@@ -2,68 +2,68 @@
 
 Dvina-IMD is the intra mode-decision engine of one 4K60 channel of an H.264 High 4:4:4 encoder. It takes 10-bit macroblocks coded as separate colour planes, chooses block size and prediction modes, reconstructs the transform-coded option through an eight-lane loop, costs it against lossless transform bypass as distortion plus estimated CAVLC or CABAC bits, and streams the chosen coefficients and side information to the entropy coder. It is one flat block in ASAP7 at 850 MHz with 20 SRAM macros, in two revisions in one outline: the base `dvina_imd` and the final RTL drop `dvina_imd_final`, which adds per-macroblock adaptive quantization.
 
-![floorplan](runs/18_floorplan.png)
+![floorplan](runs/19_floorplan.png)
 
-The picture shows the base of release 1.6 after the hold ECO, drawn in run 18: the density of the placed cells, the SRAMs named by function, the M7 bands kept for the chip's buses (cyan) and the pin edges. `runs/18_routed.png` shows its signal wires and `runs/18_spares.png` its spare groups.
+The picture shows the base of release 1.7 after the hold ECO, drawn in run 19: the density of the placed cells, the SRAMs named by function, the M7 bands kept for the chip's buses (cyan) and the pin edges. `runs/19_routed.png` shows its signal wires and `runs/19_spares.png` its spare groups.
 
-Release 1.6 lays both revisions out again with one change to the lossless pass, which now holds one waiting job, so that 16x16 plane-macroblocks that take the lossless option with CAVLC also take at most 400 cycles a macroblock in the rows after a picture's first (specification, Release 1.6). Run 18 built both revisions from a clean clone of commit 1d9b386 with an empty `HOME` and `--record`, ran the hold ECO on each and ended SIGNOFF PASS for both `dvina_imd_eco` and `dvina_imd_final_eco`, 29 checks passed on each and none open (`runs/18_release.rst`, `runs/signoff.rst`). `signoff/pending` stays absent. It ran the revisions' make targets separately rather than as one `make signoff`, and the base's whole sign-off run twice, since the first was ended by the machine running out of memory. Every own script passed on the final's ECO'd layout. On the base every own script passed but the chip-level read, which fails its 25 ps tolerance on five AXI4-Lite address inputs by up to 2.2 ps, on the safe side (open below). Later commits change the RTL proof's budget and threads, documents and run records only.
+Release 1.7 lays both revisions out again with one change to the input unit: each plane's tile buffer has an arbiter of its own, so that the lossless pass's reads of one plane no longer refuse the front's reads of another, and 16x16 plane-macroblocks that take the lossless option with CABAC also take at most 400 cycles a macroblock in the rows of a picture 120 or more macroblocks wide (specification, Throughput and Release 1.7). The bench now times the rate contents in both entropy modes in pictures of 120 x 2 macroblocks as well, and on the RTL of release 1.6 that timing reads 401.9 in the final. Run 19 built both revisions from a clean clone (the layouts at commit eb8de0f, the sign-off runs at commit 624330b, which adds the cases and the testbench change; the same RTL, constraints and layout scripts) with `--record`, ran the hold ECO on each and ended SIGNOFF PASS for both `dvina_imd_eco` and `dvina_imd_final_eco`, 29 checks passed on each and none open (`runs/19_release.rst`, `runs/signoff.rst`). `signoff/pending` stays absent. It ran the revisions' make targets separately rather than as one `make signoff`, and the base's whole sign-off run twice, since the first was ended by the machine running out of memory beside the final's. Every own script passed on both ECO'd layouts, the base's chip-level read among them, and every failing copy failed. Later commits change documents and run records only.
 
-Release 1.5 (run 17, commit 1842672) was signed off, but its rate was timed on 8 x 3 pictures only and its final revision takes 402.2 cycles a macroblock in the rows after the first on 16x16 lossless content with CAVLC. Release 1.4 (run 16, commit 1bdf177) ended SIGNOFF OPEN on `rate_alternate`. Release 1.3, the `mb_qp_delta` fix made on metal alone on the spare cells of release 1.2's layouts, was laid out and tried (run 15, `runs/15_meco.rst`) and not released; its scripts, patches and configurations stay in the tree outside the build and CI and run at commit 10f5029 (`git checkout 10f5029 && make signoff`). Release 1.5 is rebuilt by `git checkout 1842672 && make signoff`, release 1.2 by `git checkout a21c327 && make signoff`, and release 1.1 by `git checkout 1f5efef && make signoff`.
+Release 1.6 (run 18, commit 1d9b386) was signed off, but its rate was timed in rows of 8 and 30 macroblocks only, and its final revision takes 401.9 cycles a macroblock over a row of 120 on 16x16 lossless content with CABAC. Release 1.5 (run 17, commit 1842672) was signed off, but its final revision takes 402.2 cycles a macroblock in the rows after the first on 16x16 lossless content with CAVLC. Release 1.4 (run 16, commit 1bdf177) ended SIGNOFF OPEN on `rate_alternate`. Release 1.3, the `mb_qp_delta` fix made on metal alone on the spare cells of release 1.2's layouts, was laid out and tried (run 15, `runs/15_meco.rst`) and not released; its scripts, patches and configurations stay in the tree outside the build and CI and run at commit 10f5029 (`git checkout 10f5029 && make signoff`). Release 1.6 is rebuilt by `git checkout 1d9b386 && make signoff`, release 1.5 by `git checkout 1842672 && make signoff`, release 1.2 by `git checkout a21c327 && make signoff`, and release 1.1 by `git checkout 1f5efef && make signoff`.
 
 ## Targets and results
 
-All figures come from run 18, the release run of release 1.6 on the ECO'd layouts of commit 1d9b386 (`runs/18_release.rst`, `runs/signoff.rst`, `runs/signoff.csv`), unless a run is named. The bench's figures are cycles at the block's ports in Verilator, the sign-off command's simulator.
+All figures come from run 19, the release run of release 1.7 on the ECO'd layouts of commit eb8de0f judged at commit 624330b (`runs/19_release.rst`, `runs/signoff.rst`, `runs/signoff.csv`), unless a run is named. The bench's figures are cycles at the block's ports in Verilator, the sign-off command's simulator.
 
 | target | specification | base `dvina_imd` | final `dvina_imd_final` | source |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 29 checks passed | `signoff run signoff/NAME_eco.toml` |
-| throughput, slowest content | at most 400 cycles a macroblock, timed from the third macroblock and over the rows after the first | 392.5 (`rate_8x8`); the other eleven timed cases 342.1 to 392.2, `rate_rows_16x16_cavlc` 377.6 | 392.5 (`rate_8x8`); the other twelve 342.1 to 392.2, `rate_rows_16x16_cavlc` 388.3, `rate_rows_16x16` 391.6 | testbench, figure `cycles_per_mb`, sign-off `goals` |
-| span over two macroblocks | at most 850 cycles on the timed cases (the project's goal) | 812 | 826 | testbench, figure `two_mb_cycles` |
-| latency, first beat to last coefficient beat | at most 2,000 cycles, 3,000 at a picture boundary | 1,946 (`rate_8x8`); 2,372 at a boundary | 1,952 (`rate_8x8`); 2,378 at a boundary | testbench, figures `latency_cycles`, `boundary_latency_cycles` |
-| picture boundary | at most 1,000 cycles more | 358 | 354 | testbench, figure `boundary_cycles` |
-| setup, `func`, 1.176 ns | not negative at SS, TT, FF; the ECO's goal +30 ps | +34.9 / +276.5 / +356.5 ps | +54.5 / +266.9 / +368.9 ps | sign-off `slack`, extracted |
-| hold, `func` and `scan_shift` | not negative at SS, TT, FF; the ECO's goal +10 ps | +31.7 / +26.6 / +16.0 ps | +37.9 / +25.4 / +17.4 ps | sign-off `slack` |
-| SRAM input hold at FF before the ECO | the plan's +10 ps | +11.6 ps | +17.4 ps | `make sram-clock-paths` on sign-off's extraction |
-| hold ECO | cells of the routed layout neither moved nor removed; clock trees, pins and outline kept | 2,487 cells added, 735 resized, 18 on SRAM inputs | 2,243 added, 840 resized, 20 on SRAM inputs | sign-off `frozen`, `make eco-endpoints` |
-| spare cells | every site within 30 um of a complete group, about 1% of the area | 128 groups, 2,688 cells, 1.52%, farthest site 26.16 um | 128 groups, 2,688 cells, 1.50%, farthest site 26.06 um | `make check-spares` |
-| clock skew at port registers | within 5% of the period or 30 ps of the mean | 27.0 ps; `clk` port registers 308.2 to 332.4 ps (mean of all registers 317.8 ps) at SS | 34.6 ps; 313.4 to 337.2 ps (mean 327.1 ps) at SS | sign-off `clocks`, `make clock-report` |
-| size | at most 150,000 synthesized cells | 137,043 synthesized, 158,939 placed | 138,593 synthesized, 159,812 placed | synthesis, sign-off `placement` |
-| SLVT share | at most 32% of cells | 7.5% | 7.5% | `scripts/count_vt.py` |
-| utilization | 54% at the final drop, base near 50% | 52.3% (24,777 um2 of cells, spares included) | 52.7% (25,145 um2) | `scripts/check_floorplan.py` |
+| throughput, slowest content | at most 400 cycles a macroblock, timed from the third macroblock and over the rows after the first, in rows of 120 as well | 390.0 (`rate_narrow`); in rows of 120, 389.9 (`rate_wide_8x8_cavlc`); the other timed cases 330.7 to 389.8, `rate_wide_16x16_lossless` 372.7 | the same figures, case by case | testbench, figure `cycles_per_mb`, sign-off `goals` |
+| span over two macroblocks | at most 850 cycles on the timed cases (the project's goal) | 784 | 784 | testbench, figure `two_mb_cycles` |
+| latency, first beat to last coefficient beat | at most 2,000 cycles, 3,000 at a picture boundary | 1,897 (`rate_8x8`); 2,335 at a boundary | 1,903 (`rate_8x8`); 2,341 at a boundary | testbench, figures `latency_cycles`, `boundary_latency_cycles` |
+| picture boundary | at most 1,000 cycles more | 375 | 371 | testbench, figure `boundary_cycles` |
+| setup, `func`, 1.176 ns | not negative at SS, TT, FF; the ECO's goal +30 ps | +32.9 / +235.7 / +344.4 ps | +35.2 / +241.8 / +349.6 ps | sign-off `slack`, extracted |
+| hold, `func` and `scan_shift` | not negative at SS, TT, FF; the ECO's goal +10 ps | +26.4 / +25.6 / +17.1 ps | +37.6 / +25.5 / +17.5 ps | sign-off `slack` |
+| SRAM input hold at FF before the ECO | the plan's +10 ps | +16.0 ps | +15.0 ps | `make sram-clock-paths` on sign-off's extraction |
+| hold ECO | cells of the routed layout neither moved nor removed; clock trees, pins and outline kept | 1,787 cells added, 360 resized, 31 on SRAM inputs | 1,753 added, 300 resized, 28 on SRAM inputs | sign-off `frozen`, `make eco-endpoints` |
+| spare cells | every site within 30 um of a complete group, about 1% of the area | 128 groups, 2,688 cells, 1.53%, farthest site 26.06 um | 128 groups, 2,688 cells, 1.51%, farthest site 26.00 um | `make check-spares` |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | 25.3 ps; `clk` port registers 309.5 to 335.0 ps (mean of all registers 325.8 ps) at SS | 28.0 ps; `clk` port registers 303.1 to 331.6 ps (mean of all registers 317.7 ps) at SS | sign-off `clocks`, `make clock-report` |
+| size | at most 150,000 synthesized cells | 137,884 synthesized, 156,481 placed | 139,259 synthesized, 158,773 placed | synthesis, sign-off `placement` |
+| SLVT share | at most 32% of cells | 6.4% | 8.1% | `scripts/count_vt.py` |
+| utilization | 54% at the final drop, base near 50% | 52.0% (24,582 um2 of cells, spares included) | 52.5% (25,014 um2) | `scripts/check_floorplan.py` |
 | outline | 2:1, frozen, die at most 86,445 um2 | core 412.56 x 206.28 um, die 414.72 x 208.44 um | the base's, with its macros, pins and grid | `scripts/check_floorplan.py --frozen`, sign-off `frozen` |
 | M7 bands | a third of the tracks free of every shape | 14 bands, nothing in them, and a 128-net chip bus crosses on M7 in its own bands with no router violation | the same | `scripts/check_floorplan.py`, `make band-route` |
-| chip-level read | the views' port timing within the integration notes' tolerance | fails: five `s_axil_awaddr` inputs read 26.7 to 27.2 ps less setup slack at SS at the chip, outside 25 ps; outputs down to -36.2 ps | passes; largest input difference +16.3 ps (`side_ready`, hold at SS), outputs down to -33.0 ps | `make chip-read` |
+| chip-level read | the views' port timing within the integration notes' tolerance | passes; largest input difference +12.9 ps (`side_ready`, hold at SS), outputs down to -31.9 ps against a bound of -60.4 ps at SS | passes; largest input difference +16.4 ps (`side_ready`, hold at SS), outputs down to -30.1 ps against a bound of -59.5 ps at SS | `make chip-read` |
 | routing | M2 to M7, no router violation | 0 violations | 0 violations | sign-off `routing` |
-| scan | 16 chains, 0 to 14 within one flop | 2,052 to 2,053 flops, chain 15 149; every chain shifts; 256 spare registers outside the chains | 2,091 to 2,092, chain 15 316; every chain shifts; 256 spare registers outside | `make scan-shift` |
-| power, workload at TT | | 141.4 mW | 140.4 mW | sign-off `power` (estimate: typical-only SRAM views) |
+| scan | 16 chains, 0 to 14 within one flop | 2,053 to 2,054 flops, chain 15 149; every chain shifts; 256 spare registers outside the chains | 2,091 to 2,092, chain 15 316; every chain shifts; 256 spare registers outside | `make scan-shift` |
+| power, workload at TT | | 141.1 mW | 140.8 mW | sign-off `power` (estimate: typical-only SRAM views) |
 | static IR drop | at most 3% per rail | 1.91% worst rail | 1.90% worst rail | sign-off `ir` |
 | coverage | 90% of lines and branches | 99.2% / 99.1% | 99.2% / 99.0% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 / 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | sign-off `mutants` |
 | equivalence | netlist equal to the RTL | equal, unit by unit and flat | equal, unit by unit and flat | `make equivalence-rtl`, sign-off `equiv` and `rtl` |
 
-## What changed since release 1.5
+## What changed since release 1.6
 
-- The lossless pass holds one waiting job, so dispatch, which hands a plane-macroblock to the loop and the lossless pass in the same cycle, no longer waits for a 16x16 lossless pass to end (specification, Throughput and Release 1.6; `doc/design_review.rst`, row 67). 16x16 plane-macroblocks that take the lossless option with CAVLC take 377.6 cycles a macroblock in the base and 388.3 in the final over the rows after a picture's first (`rate_rows_16x16_cavlc`), where release 1.5 took 398.0 and 402.2.
-- The bench times every rate case over the rows after the first as well as from the third macroblock, and takes the worse, and two pictures of 30 x 5 macroblocks of that content, `rate_rows_16x16` and `rate_rows_16x16_cavlc`, are timed in both revisions. On the RTL of release 1.5 the new mean read the 8 x 3 cases up to 6.4 cycles slower.
-- The interface chapter gives the measured spans between macroblocks, the input's wait for a picture's fifth macroblock, the latency of one-macroblock pictures sent back to back, and the delay of `STATUS.BUSY`; the specification gives the lossless pass's cycles and the rate at LANES = 8 over the rows after the first.
+- Each plane's tile buffer has an arbiter of its own, in the order loop, input write, lossless pass, front, and each reader its own read data, so readers of different planes read in the same cycle (specification, Throughput and Release 1.7; `doc/design_review.rst`, row 68). 16x16 full-range noise with the lossless option and CABAC takes 372.7 cycles a macroblock over a row of 120 in both revisions (`rate_wide_16x16_lossless`), where release 1.6 took 401.9 in the final and 384.4 in the base.
+- The bench times the contents of `rate_8x8`, `rate_mixed`, `rate_alternate`, `rate_16x16_lossless` and `rate_rows_16x16` in both entropy modes again in pictures of 120 x 2 macroblocks (the ten `rate_wide_` cases), whose second row stands for a row of a 4K picture; on scratch contents rows of 240 came within 0.6 cycles a macroblock of rows of 120.
+- The specification gives the rate at LANES = 8 as at most 600 cycles a macroblock, 34 over the slowest content measured, and the interface chapter states that single intervals between macroblocks, the input's wait for a picture's fifth macroblock and one-macroblock pictures sent back to back are not bounded, with the figures measured on release 1.7.
 
 ## What is closed and what is open
 
-Closed: the specification with its design reviews (rows 1 to 67 of `doc/design_review.rst`, each with its test or run); the reference model of both revisions and its cases; the RTL of both revisions, the final drop as patches in `eco/` with their unit benches; the self-checking testbenches of both revisions, with the slowest contents found timed within the budgets and short resets of both domains; coverage, mutants, equivalence, the four-state reset check on the RTL and the netlist, and the scan shift check on both; constraints for `func` and `scan_shift`; synthesis, the floorplan in the frozen outline, scan, spare groups, clock trees with the scan chains reordered by leaf and the SRAM leaves one level higher, routing to M7 with the bands free, the hold ECO, fill and GDS for both revisions, the final in the base's floorplan with every macro, pin and grid shape unchanged; timing at every corner in both modes with the ECO's margins, the clock targets, the electrical limits, static drop and the decks; the hand-off views with their clock arrival files and their band route on both revisions, the chip-level read on the final, and the integration notes (`doc/integration.rst`).
+Closed: the specification with its design reviews (rows 1 to 68 of `doc/design_review.rst`, each with its test or run); the reference model of both revisions and its cases; the RTL of both revisions, the final drop as patches in `eco/` with their unit benches; the self-checking testbenches of both revisions, with the slowest contents found timed within the budgets and short resets of both domains; coverage, mutants, equivalence, the four-state reset check on the RTL and the netlist, and the scan shift check on both; constraints for `func` and `scan_shift`; synthesis, the floorplan in the frozen outline, scan, spare groups, clock trees with the scan chains reordered by leaf and the SRAM leaves one level higher, routing to M7 with the bands free, the hold ECO, fill and GDS for both revisions, the final in the base's floorplan with every macro, pin and grid shape unchanged; timing at every corner in both modes with the ECO's margins, the clock targets, the electrical limits, static drop and the decks; the hand-off views with their clock arrival files, their band route and their chip-level read on both revisions, and the integration notes (`doc/integration.rst`).
 
 Open:
 
-- The rate of 400 cycles a macroblock is measured, not proven, for every legal content: the bench times twelve contents (thirteen in the final), each over the rows after the first as well, and scratch contents ran in the simulator only in run 18 (16x16, 8x8, 4x4, mixed and random block sizes in pictures 60 and 120 macroblocks wide, worst 394.6 in the final). The slowest timed, `rate_8x8`, leaves 7.5 cycles, and 16x16 content with CABAC, which the lossless pass's change does not speed up, takes up to 394.3 in the final in a picture 120 wide.
-- The span over two macroblocks holds the project's goal of 850 cycles on the timed contents (826 at most), but planes whose block sizes change at random reach 903 cycles in the final and 885 in the base (run 18, simulator); the interface chapter states the measured figures instead of a bound.
-- One-macroblock pictures sent back to back take up to 4,625 cycles from first beat to last coefficient beat (final; 4,601 in the base), beyond the 3,000 that pictures after a picture of four or more macroblocks keep; the interface chapter states it.
+- The rate of 400 cycles a macroblock is measured, not proven, for every legal content: the bench times 22 contents (23 in the final), each over the rows after the first as well, ten of them in pictures 120 macroblocks wide, and scratch contents ran in the simulator only in run 19 (16x16, 8x8, 4x4, mixed and random block sizes in pictures 60, 120 and 240 macroblocks wide, worst 389.9 in both revisions). The slowest timed, `rate_narrow`, leaves 10.0 cycles.
+- Single intervals between macroblocks are not bounded, as the interface chapter states: planes whose block sizes change at random put consecutive first coefficient beats up to 488 cycles apart and those two macroblocks apart up to 892 (run 19, simulator, both revisions), beyond the project's goal of 850 cycles that the timed contents keep (784 at most).
+- One-macroblock pictures sent back to back take up to 4,620 cycles from first beat to last coefficient beat (final; 4,568 in the base), beyond the 3,000 that pictures after a picture of four or more macroblocks keep; the interface chapter states it and gives no bound.
+- The rate at LANES = 8 is given as at most 600 cycles a macroblock from measurements only (565.9 at most, run 19, simulator).
 - No RTL assertion checks that a coefficient slot part is never overwritten before its beats are sent, now that two macroblocks can share a slot; the backpressure run stalls both streams on such content and the streams stay correct.
 - A write or read accepted at the `axil_clk` edge that first samples `axil_rst_n` low is never answered, as the interface chapter states; no test shows it.
 - SRAM timing, power and drop rest on the SRAMs' typical-only views and 3 mW each, so they are estimates.
-- No metal fix has been laid out on release 1.6's spares; release 1.3's metal-only fix was laid out and tried on release 1.2's layouts only (run 15).
-- The base's chip-level read fails its tolerance of 25 ps: five AXI4-Lite address inputs (`s_axil_awaddr[3]` and `[6]` to `[9]`) read 26.7 to 27.2 ps less setup slack at SS at the chip than in the block. The view's setup arc is the pessimistic side (164.0 ps against the block path's 133.3 ps at `s_axil_awaddr[3]`), so the chip sees less slack than there is, and these inputs keep over 590 ps; the cause inside the timing model was not traced and the views were not written again (`doc/integration.rst`, Chip-level read).
-- The tree's spread at the registers is 42.5 ps at SS in the base and 58.5 ps in the final (`make clock-report`), the spare registers included, and scan inputs take most of the ECO's cells.
-- The size is 2.7 times the planned 50,000 cells (137,043 and 138,593 synthesized), under the ceiling of 150,000.
-- The final sits at 52.7% utilization, below the 54% that the outline was sized for.
+- No metal fix has been laid out on release 1.7's spares; release 1.3's metal-only fix was laid out and tried on release 1.2's layouts only (run 15).
+- The tree's spread at the registers is 51.0 ps at SS in the base and 50.3 ps in the final (`make clock-report`), the spare registers included, and scan inputs take most of the ECO's cells.
+- The size is 2.7 times the planned 50,000 cells (137,884 and 139,259 synthesized), under the ceiling of 150,000.
+- The final sits at 52.5% utilization, below the 54% that the outline was sized for.
 - Two mutants survive in both revisions and are shown to change no output at the ports (`doc/verification.rst`).
 - The final's rate estimate keeps three known limits of `mb_qp_delta` costing (specification, Final RTL drop, Known limits).
 - The views were read at chip level by the layout tool only, at SS and FF (TT was not read), and the bus route leaves crosstalk, the bus's timing and buses on M8 and M9 untried.
@@ -87,7 +87,7 @@ The documents are in `doc/` (reStructuredText): `specification.rst` (the plan wi
 | `make test-checks-meco` | the checks of the retired metal-only ECO's scripts on their small cases, outside CI |
 | `python3 -m model run tests/cases/NAME` | the reference model on one case, compared with its expected streams |
 
-The test command is `make ci`, which `.ci/run` calls after installing `requirements-test.txt`. A clean clone of commit 1d9b386 ran it with an empty `HOME` beside the layouts of run 18: every step passed but the unit-by-unit RTL proof, which spent its budget of 2,400 s on the loop's unit on the loaded machine; that step alone then passed in 2,321 s. Commits 43515a7 and 68b721a give the proof a budget of 4,800 s and twelve threads, with which the same step passed in 1,053 s beside a whole sign-off run. A clean clone of commit b7749f0 with an empty `HOME` then passed the whole `.ci/run` alone in 49 min 54 s, the RTL proof taking 2,959 s of it. `make signoff` runs outside CI and took 5 h 10 min for both revisions in run 17 (15 cores, 47 GB, six sign-off jobs); in run 18 each revision's whole sign-off run took about two hours alone. Run one at a time and nothing large beside it: each whole run needs up to about 30 GB, and in run 18 one beside the CI was ended by the machine running out of memory.
+The test command is `make ci`, which `.ci/run` calls after installing `requirements-test.txt`. A clean clone of commit b7749f0 with an empty `HOME` passed the whole `.ci/run` alone in 49 min 54 s, the RTL proof taking 2,959 s of it. On release 1.7 its steps ran one at a time in the release clone of run 19 with the machine's `HOME` and passed: the model tests with the new cases in 164 s, the function step of the base in 1,383 s, the final's bench, the RTL proof in 265 s with six threads, and the steps of the placed design; the whole `.ci/run` was not rehearsed as one command on a clean clone. The workload run of the bench now takes about 90 s of the sign-off bench's time, over the sign-off command's guide of 40 s for all runs, which lengthens its gate-level and mutation checks. `make signoff` runs outside CI and took 5 h 10 min for both revisions in run 17 (15 cores, 47 GB, six sign-off jobs); in run 19 the final's whole sign-off run took 2 h 57 min at four jobs and the base's 2 h 1 min, of which 7 min paused at eight. Run one whole sign-off run at a time and nothing large beside it: the sign-off command's own process holds up to about 25 GB, and in runs 18 and 19 a whole run beside another large job was ended by the machine running out of memory.
 
 ## Tools
 
